@@ -7,7 +7,7 @@ module rbs_reset_sync (
 
   logic [1:0] stage;
 
-  // the only asynchronous-reset flops of the design, so assertion needs no clock
+  // asynchronous assertion, release on the second edge
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage <= 2'b00;
