@@ -1,0 +1,18 @@
+module rbs_pipe_stage #(
+  parameter int WIDTH = 576
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      q <= '0;
+    end else begin
+      q <= d;
+    end
+  end
+
+endmodule
