@@ -38,7 +38,7 @@ LIST
 # lint the real design only, since signoff also runs benches in verilator
 if [ "$mode" = "normal" ]; then
   if ! verilator --lint-only -Wall -Wno-SPECIFYIGN -Wno-ZERODLY --timescale 1ns/1ps \
-      "$root/scripts/kit_cells.vlt" -f "$out/files.f" --top-module tb_clock_controller > "$out/lint.log" 2>&1; then
+      "$root/scripts/lint_waivers.vlt" -f "$out/files.f" --top-module tb_clock_controller > "$out/lint.log" 2>&1; then
     cat "$out/lint.log"
     echo "FAIL: clock controller lint"
     exit 1
