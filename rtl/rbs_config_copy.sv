@@ -25,18 +25,19 @@ module rbs_config_copy #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       values <= RESET_VALUE;
-      loaded <= 1'b0;
+      load_req <= 1'b1;
       update_ack <= 1'b0;
     end else if (request_seen && !update_ack && (between || !loaded)) begin
       values <= values_async;
-      loaded <= 1'b1;
+      load_req <= 1'b0;
       update_ack <= 1'b1;
     end else if (!request_seen) begin
       update_ack <= 1'b0;
     end
   end
 
-  assign load_req = !loaded;
+  // load_req crosses to clk_cfg straight from its flop
+  assign loaded = !load_req;
 
   load_only_on_request : assert property (@(posedge clk) disable iff (!rst_n)
     $past(rst_n) && values != $past(values) |-> $past(request_seen));
