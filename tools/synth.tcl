@@ -15,6 +15,8 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+set_reset_inputs $::env(RESET_PORTS)
+
 read_rtl -top $top -parameter EPOCH_ENTRIES=$::env(EPOCH_ENTRIES) {*}$::env(RTL_FILES)
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
