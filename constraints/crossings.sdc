@@ -1,0 +1,56 @@
+# clk_rx and clk_pcie are asynchronous and meet only at Gray pointers and
+# synchronized flags. Bound their paths by the shorter period so that a
+# pointer's bits stay within one sampling edge, and drop hold.
+set_max_delay -ignore_clock_latency 833 -from [get_clocks clk_rx] -to [get_clocks clk_pcie]
+set_max_delay -ignore_clock_latency 833 -from [get_clocks clk_pcie] -to [get_clocks clk_rx]
+set_false_path -hold -from [get_clocks clk_rx] -to [get_clocks clk_pcie]
+set_false_path -hold -from [get_clocks clk_pcie] -to [get_clocks clk_rx]
+
+# clk_cfg is asynchronous to clk_pcie. The configuration copy and the event
+# counters cross through synchronizers and held words, bounded by the clk_pcie
+# period.
+if {$mode eq "func"} {
+  set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk_cfg] -to [get_clocks clk_pcie]
+  set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk_pcie] -to [get_clocks clk_cfg]
+  set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_pcie]
+  set_false_path -hold -from [get_clocks clk_pcie] -to [get_clocks clk_cfg]
+}
+
+# scan_clk is asynchronous to the functional clocks. It meets them at the
+# capture triggers of the clock controllers, which are synchronized, at the
+# scan ports, and in capture between clk_cfg's domain and the fast ones.
+set_max_delay -ignore_clock_latency 833 -from [get_clocks scan_clk] -to [get_clocks clk_rx]
+set_max_delay -ignore_clock_latency 833 -from [get_clocks clk_rx] -to [get_clocks scan_clk]
+set_max_delay -ignore_clock_latency 1000 -from [get_clocks scan_clk] -to [get_clocks clk_pcie]
+set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk_pcie] -to [get_clocks scan_clk]
+set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks clk_rx]
+set_false_path -hold -from [get_clocks clk_rx] -to [get_clocks scan_clk]
+set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks clk_pcie]
+set_false_path -hold -from [get_clocks clk_pcie] -to [get_clocks scan_clk]
+
+# In the functional mode clk_cfg's chain meets scan_clk only at its scan
+# ports, which are bounded below, so only hold is dropped.
+if {$mode eq "func"} {
+  set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks clk_cfg]
+  set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks scan_clk]
+}
+
+# The resets are asserted asynchronously. Each is bounded by its domain's
+# period up to the reset synchronizer (and in test modes up to every register
+# of the domain), with no removal check.
+set_max_delay -ignore_clock_latency 833 -from [get_ports rst_rx_n]
+set_max_delay -ignore_clock_latency 1000 -from [get_ports rst_pcie_n]
+set_max_delay -ignore_clock_latency 1666 -from [get_ports rst_cfg_n]
+set_false_path -hold -from [get_ports {rst_rx_n rst_pcie_n rst_cfg_n}]
+
+# test_two_pulses is set before a capture and held, so it is bounded by one
+# clk_rx period into both controllers, with no hold check.
+set_max_delay -ignore_clock_latency 833 -from [get_ports test_two_pulses]
+set_false_path -hold -from [get_ports test_two_pulses]
+
+# Scan ports move only while shifting. In the other modes they are held, so
+# their paths into and out of the fast domains get the scan period as bound.
+if {$mode ne "shift"} {
+  set_max_delay -ignore_clock_latency 10000 -from [get_ports scan_in*]
+  set_max_delay -ignore_clock_latency 10000 -to [get_ports scan_out*]
+}
