@@ -1,0 +1,83 @@
+source [file join [file dirname [info script]] load.tcl]
+load_design $build/4_stitch.odb
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# timing-driven placement
+global_placement -timing_driven -density $place_density
+estimate_parasitics -placement
+
+# scan_en is held by case analysis in the functional mode, and would keep
+# every scan enable pin on one net without -case_ports
+repair_design -case_ports
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# stop on an unconstrained endpoint
+with_output_to_variable unconstrained { check_setup -unconstrained_endpoints -no_clock -generated_clocks -loops }
+puts -nonewline $unconstrained
+if {[string trim $unconstrained] ne ""} {
+  error "place: timing is not fully constrained"
+}
+
+# stop on a macro off the core, off the grid, turned or overlapping
+set core [$block getCoreArea]
+set grid [[ord::get_db_tech] getManufacturingGrid]
+set macros [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
+foreach macro $macros {
+  set box [$macro getBBox]
+  set name [$macro getName]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    error "place: macro $name lies outside the core"
+  }
+  if {[$box xMin] % $grid || [$box yMin] % $grid} {
+    error "place: macro $name is off the manufacturing grid"
+  }
+  if {[$macro getOrient] ni {R0 MY MX R180}} {
+    error "place: macro $name is turned to [$macro getOrient]"
+  }
+  if {![$macro isFixed]} {
+    error "place: macro $name is not fixed"
+  }
+  foreach other $macros {
+    if {$other eq $macro} continue
+    set them [$other getBBox]
+    if {[$box xMin] < [$them xMax] && [$them xMin] < [$box xMax] && [$box yMin] < [$them yMax] && [$them yMin] < [$box yMax]} {
+      error "place: macros $name and [$other getName] overlap"
+    }
+  }
+}
+
+# stop on a supply pin left open
+global_connect
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ni {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne $type} {
+      error "place: supply pin [$inst getName]/[[$iterm getMTerm] getName] is not on a $type net"
+    }
+  }
+}
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+# reports
+report_design_area
+with_output_to_variable area { report_design_area }
+set timing $reports/5_place_timing.txt
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 > $timing
+report_checks -path_delay max -group_path_count 20 -format end -digits 1 >> $timing
+report_tns -digits 1 >> $timing
+report_wns -digits 1 >> $timing
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing
+report_cell_usage > $reports/5_place_cells.txt
+
+save_stage 5_place
+write_def $build/5_place.def
+write_verilog -remove_cells [list $tap_master] $build/5_place.v
