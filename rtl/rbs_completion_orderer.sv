@@ -3,6 +3,7 @@ module rbs_completion_orderer #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        cfg_rst_n_async,
   input  logic        scan_en,
   input  logic        link_stop,
   input  logic        link_clear,
@@ -384,31 +385,35 @@ module rbs_completion_orderer #(
   assign ev_record = cr_popped;
 
   rbs_event_count u_flush_errors (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .event_pulse (ev_flush_error),
-    .gray        (flush_errors_gray)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .cfg_rst_n_async (cfg_rst_n_async),
+    .event_pulse     (ev_flush_error),
+    .gray            (flush_errors_gray)
   );
 
   rbs_event_count u_flush_timeouts (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .event_pulse (ev_timeout),
-    .gray        (flush_timeouts_gray)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .cfg_rst_n_async (cfg_rst_n_async),
+    .event_pulse     (ev_timeout),
+    .gray            (flush_timeouts_gray)
   );
 
   rbs_event_count u_unexpected (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .event_pulse (ev_unexpected),
-    .gray        (unexpected_gray)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .cfg_rst_n_async (cfg_rst_n_async),
+    .event_pulse     (ev_unexpected),
+    .gray            (unexpected_gray)
   );
 
   rbs_event_count u_records (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .event_pulse (ev_record),
-    .gray        (records_gray)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .cfg_rst_n_async (cfg_rst_n_async),
+    .event_pulse     (ev_record),
+    .gray            (records_gray)
   );
 
   // the oldest epoch is complete once every GPU in its mask is done; the

@@ -16,7 +16,7 @@ module rbs_pcie_path #(
   input  logic [7:0]      stg_head,
   output logic [7:0]      stg_free_lines,
   input  logic [7:0]      cq_push,
-  input  logic [7:0][63:0] cq_push_entry,
+  input  logic [63:0]     cq_push_entry,
   output logic [7:0][6:0] cq_free,
   input  logic            epoch_wr_valid,
   output logic            epoch_wr_ready,
@@ -27,6 +27,7 @@ module rbs_pcie_path #(
 
   input  logic            clk_pcie,
   input  logic            pcie_rst_n,
+  input  logic            cfg_rst_n_async,
   input  logic            link_stop,
   input  logic            link_clear,
   output logic            idle,
@@ -124,7 +125,7 @@ module rbs_pcie_path #(
       .wr_rst_n   (rx_rst_n),
       .wr_clear   (rx_link_clear),
       .push       (cq_push[g]),
-      .push_entry (cq_push_entry[g]),
+      .push_entry (cq_push_entry),
       .free       (cq_free[g]),
       .rd_clk     (clk_pcie),
       .rd_rst_n   (pcie_rst_n),
@@ -205,6 +206,7 @@ module rbs_pcie_path #(
   rbs_completion_orderer #(.EPOCH_ENTRIES(EPOCH_ENTRIES)) u_orderer (
     .clk                   (clk_pcie),
     .rst_n                 (pcie_rst_n),
+    .cfg_rst_n_async       (cfg_rst_n_async),
     .scan_en               (scan_en),
     .link_stop             (link_stop),
     .link_clear            (link_clear),
