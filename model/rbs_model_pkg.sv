@@ -1,0 +1,813 @@
+package rbs_model_pkg;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int GPUS = 8;
+  localparam int QUEUES = 128;
+  localparam int SLOTS = 4;
+  localparam longint PAGE_BYTES = 4096;
+  localparam int MAX_ENTRIES = 48;
+
+  int unsigned failures;
+  int unsigned failure_print_limit = 40;
+
+  function automatic string now_ns();
+    return $sformatf("%0.3f ns", $realtime);
+  endfunction
+
+  function automatic void fail(string message);
+    failures++;
+    if (failures <= failure_print_limit) begin
+      $display("BENCH FAIL at %s: %s", now_ns(), message);
+      $error("%s", message);
+    end
+  endfunction
+
+  function automatic void note(string message);
+    $display("%s: %s", now_ns(), message);
+  endfunction
+
+  function automatic int count_in(ref realtime events[$], input realtime after, input realtime upto);
+    int total = 0;
+    for (int i = events.size() - 1; i >= 0; i--) begin
+      if (events[i] <= after)
+        break;
+      if (events[i] <= upto)
+        total++;
+    end
+    return total;
+  endfunction
+
+  typedef class rbs_packet;
+
+  class rbs_descriptor;
+    longint address = 0;
+    int length = 0;
+    int gpu = 0;
+    int buffer_id = 0;
+    realtime arrival = 0.0;
+
+    function void decode(logic [127:0] data, realtime now);
+      address = longint'({data[47:6], 6'b0});
+      length = int'({data[62:54], 6'b0});
+      gpu = int'(data[65:63]);
+      buffer_id = int'(data[81:66]);
+      arrival = now;
+    endfunction
+  endclass
+
+  // bytes of one packet that land in one buffer
+  class rbs_piece;
+    rbs_packet packet;
+    int gpu = 0;
+    longint address = 0;
+    longint buffer_end = 0;
+    int first_byte = 0;
+    int length = 0;
+    int written = 0;
+    bit closed = 0;
+    bit old = 0;
+    realtime old_deadline = 0.0;
+    realtime first_byte_time = 0.0;
+    realtime first_write_sop = 0.0;
+    bit first_write_seen = 0;
+  endclass
+
+  class rbs_packet;
+    int id = 0;
+    int queue = 0;
+    int length = 0;
+    byte unsigned data[];
+    int accepted = 0;
+    int sequence_number = 0;
+    realtime sop_time = 0.0;
+    realtime eop_time = 0.0;
+    bit [1:0] limits = '0;
+    int written_length = 0;
+    bit truncated = 0;
+    bit next_buffer = 0;
+    bit has_buffer = 0;
+    int offset = 0;
+    int buffer_id = 0;
+    bit ended = 0;
+    bit dropped = 0;
+    int expect_flush_error = 0;
+    rbs_piece pieces[$];
+    realtime last_eop[GPUS] = '{default: 0.0};
+    bit [GPUS-1:0] gpus = '0;
+    int beats = 0;
+    int phase = 0;
+  endclass
+
+  class rbs_queue;
+    rbs_descriptor held[$];
+    rbs_descriptor current;
+    int offset = 0;
+    int owed = 0;
+    bit uncertain = 0;
+    bit requested = 0;
+    realtime last_segment_time = 0.0;
+
+    function void clear();
+      held.delete();
+      current = null;
+      offset = 0;
+      owed = 0;
+      uncertain = 0;
+      requested = 0;
+      last_segment_time = -1.0e9;
+    endfunction
+
+    function bit current_full();
+      if (current == null)
+        return 0;
+      return offset >= current.length;
+    endfunction
+
+    function int live();
+      if (current == null)
+        return held.size();
+      return held.size() + ((offset < current.length) ? 1 : 0);
+    endfunction
+
+    // bytes that packets can still place without a further refill
+    function longint room();
+      longint total = 0;
+      if (current != null)
+        total = current.length - offset;
+      foreach (held[i])
+        total += held[i].length;
+      return total;
+    endfunction
+  endclass
+
+  class rbs_flush;
+    int tag = 0;
+    int gpu = 0;
+    realtime raise_time = 0.0;
+    realtime request_time = 0.0;
+    realtime done_time = 0.0;
+    realtime timeout_ns = 0.0;
+    realtime cancel_time = 0.0;
+    bit done = 0;
+    bit error = 0;
+    bit cancelled = 0;
+
+    // a reset of clk_pcie takes the PCIe controller with it, so the read neither returns nor times out
+    function bit timed_out_by(realtime now);
+      if (request_time + timeout_ns >= now)
+        return 0;
+      if (cancelled && cancel_time <= request_time + timeout_ns)
+        return 0;
+      return !done || done_time > request_time + timeout_ns;
+    endfunction
+
+    function bit failed_by(realtime now, output realtime when);
+      if (done && error && done_time < now) begin
+        when = done_time;
+        return 1;
+      end
+      if (timed_out_by(now)) begin
+        when = request_time + timeout_ns;
+        return 1;
+      end
+      return 0;
+    endfunction
+  endclass
+
+  class rbs_write;
+    int gpu = 0;
+    longint address = 0;
+    int length = 0;
+    int queue = 0;
+    bit last = 0;
+    byte unsigned data[];
+    int beats = 0;
+    realtime present_time = 0.0;
+    realtime sop_time = 0.0;
+    realtime eop_time = 0.0;
+  endclass
+
+  class rbs_memory;
+    byte unsigned bytes[longint];
+  endclass
+
+  class rbs_model;
+    rbs_queue queues[QUEUES];
+    rbs_piece pending[GPUS][$];
+    rbs_packet records[$];
+    rbs_packet old_records[$];
+    realtime old_records_deadline = 0.0;
+    rbs_packet open;
+    rbs_flush flushes[GPUS][$];
+    rbs_flush outstanding[int];
+    rbs_memory memory[GPUS];
+    int sequence_next = 0;
+    int packet_ids = 0;
+    bit first_request_due = 0;
+    int phase = 0;
+
+    // clk_rx copy of payload_128 and the register behind it
+    bit payload_128 = 0;
+    bit payload_pending = 0;
+    bit payload_pending_value = 0;
+    realtime payload_change_time = 0.0;
+    realtime payload_ambiguity_ns = 25.0;
+    bit register_payload_128 = 0;
+
+    // clk_pcie copy of FLUSH_TIMEOUT
+    int flush_timeout_cycles = 'h1000;
+    bit [15:0] register_flush_timeout = 'h1000;
+    real pcie_period_ns = 1.0;
+
+    // counter events since the start of the run
+    realtime packet_events[$];
+    realtime truncated_events[$];
+    realtime dropped_events[$];
+    realtime flush_error_events[$];
+    realtime unexpected_events[$];
+    realtime record_events[$];
+    realtime counter_base_high = -1.0e9;
+    realtime counter_base_low = -1.0e9;
+
+    // figures
+    realtime latency_worst = 0.0;
+    int latency_samples = 0;
+    bit latency_enable = 0;
+    int writes_checked = 0;
+    longint bytes_checked = 0;
+    int records_checked = 0;
+    int truncated_records = 0;
+    int flush_error_records = 0;
+    int released_beats[$];
+    int released_phase[$];
+
+    function new();
+      foreach (queues[i]) begin
+        queues[i] = new;
+        queues[i].clear();
+      end
+      foreach (memory[g])
+        memory[g] = new;
+      first_request_due = 1;
+    endfunction
+
+    // configuration seen by the block
+
+    // a write to any control register publishes all of them to both copies
+    function void control_written(logic [11:0] address, logic [31:0] data, logic [3:0] strobe, realtime now);
+      bit effective = payload_pending ? payload_pending_value : payload_128;
+      if (address[11:2] == 0 && strobe[0])
+        register_payload_128 = data[0];
+      if (address[11:2] == 2) begin
+        if (strobe[0])
+          register_flush_timeout[7:0] = data[7:0];
+        if (strobe[1])
+          register_flush_timeout[15:8] = data[15:8];
+      end
+      if (address[11:2] > 2)
+        return;
+      flush_timeout_cycles = (register_flush_timeout == 0) ? 1 : register_flush_timeout;
+      if (register_payload_128 == effective)
+        return;
+      payload_pending = 1;
+      payload_pending_value = register_payload_128;
+      payload_change_time = now;
+    endfunction
+
+    function bit [1:0] limits_at(realtime now);
+      if (payload_pending) begin
+        if (now - payload_change_time < payload_ambiguity_ns)
+          return 2'b11;
+        payload_128 = payload_pending_value;
+        payload_pending = 0;
+      end
+      return payload_128 ? 2'b10 : 2'b01;
+    endfunction
+
+    // descriptor refill
+
+    function void request(int queue, int count, realtime now);
+      rbs_queue q = queues[queue];
+      if (count < 1 || count > SLOTS)
+        fail($sformatf("refill request for queue %0d asks for %0d descriptors", queue, count));
+      if (first_request_due) begin
+        if (queue != 0)
+          fail($sformatf("first refill request after reset is for queue %0d, not queue 0", queue));
+        first_request_due = 0;
+      end
+      if (!q.requested) begin
+        if (count != SLOTS)
+          fail($sformatf("first refill request of queue %0d after reset asks for %0d, not 4", queue, count));
+        q.requested = 1;
+      end
+      q.owed += count;
+      if (q.owed + q.live() > SLOTS)
+        fail($sformatf("queue %0d has %0d descriptors asked for and %0d held, more than 4", queue, q.owed, q.live()));
+    endfunction
+
+    function bit descriptor(int queue, logic [127:0] data, realtime now);
+      rbs_queue q = queues[queue];
+      rbs_descriptor d;
+      if (q.owed == 0)
+        return 0;
+      q.owed--;
+      d = new;
+      d.decode(data, now);
+      q.held.push_back(d);
+      return 1;
+    endfunction
+
+    function void check_refill_quiet();
+      foreach (queues[i]) begin
+        rbs_queue q = queues[i];
+        int total = q.owed + q.live();
+        if (q.uncertain)
+          continue;
+        if (!(total == SLOTS || (total == SLOTS - 1 && q.current_full())))
+          fail($sformatf("queue %0d at rest holds %0d and has %0d asked for; four slots expected", i, q.live(), q.owed));
+      end
+    endfunction
+
+    // segments
+
+    function void segment(int queue, logic [511:0] data, logic [63:0] keep, bit sop, bit eop, int length,
+                          int expectation, realtime now);
+      int count = 0;
+      rbs_packet p;
+      while (count < 64 && keep[count])
+        count++;
+      if (sop) begin
+        if (open != null)
+          if (!open.dropped)
+            fail("bench: a packet starts inside another");
+        p = new;
+        p.id = packet_ids++;
+        p.queue = queue;
+        p.length = length;
+        p.data = new[length];
+        p.sequence_number = sequence_next;
+        sequence_next = (sequence_next + 1) % 1024;
+        p.sop_time = now;
+        p.limits = limits_at(now);
+        p.expect_flush_error = expectation;
+        p.phase = phase;
+        packet_events.push_back(now);
+        if (queues[queue].uncertain)
+          fail($sformatf("bench: packet sent to queue %0d whose state a reset left unknown", queue));
+        open = p;
+      end
+      if (open == null) begin
+        fail("bench: segment outside a packet");
+        return;
+      end
+      p = open;
+      if (queue != p.queue)
+        fail("bench: queue changes inside a packet");
+      if (p.accepted + count > p.length) begin
+        fail("bench: packet longer than its rx_seg_tlen");
+        count = p.length - p.accepted;
+      end
+      for (int k = 0; k < count; k++)
+        p.data[p.accepted + k] = data[8 * k +: 8];
+      queues[p.queue].last_segment_time = now;
+      if (!p.dropped)
+        place(p, p.accepted, count, now);
+      p.accepted += count;
+      if (eop) begin
+        if (p.accepted != p.length)
+          fail("bench: packet shorter than its rx_seg_tlen");
+        open = null;
+        if (p.dropped)
+          return;
+        p.ended = 1;
+        p.eop_time = now;
+        if (p.pieces.size() > 0)
+          p.pieces[$].closed = 1;
+        if (p.truncated)
+          truncated_events.push_back(now);
+        records.push_back(p);
+      end
+    endfunction
+
+    function void place(rbs_packet p, int start, int count, realtime now);
+      rbs_queue q = queues[p.queue];
+      rbs_piece piece;
+      int take = 0;
+      while (count > 0) begin
+        if (p.truncated)
+          return;
+        if (q.current == null ? 1'b1 : q.offset >= q.current.length) begin
+          if (q.held.size() == 0) begin
+            p.truncated = 1;
+            if (p.pieces.size() > 0)
+              p.pieces[$].closed = 1;
+            return;
+          end
+          q.current = q.held.pop_front();
+          q.offset = 0;
+          if (p.has_buffer)
+            p.next_buffer = 1;
+        end
+        if (p.pieces.size() == 0 || p.pieces[$].closed) begin
+          piece = new;
+          piece.packet = p;
+          piece.gpu = q.current.gpu;
+          piece.address = q.current.address + q.offset;
+          piece.buffer_end = q.current.address + q.current.length;
+          piece.first_byte = start;
+          piece.first_byte_time = now;
+          p.pieces.push_back(piece);
+          pending[piece.gpu].push_back(piece);
+          if (!p.has_buffer) begin
+            p.has_buffer = 1;
+            p.offset = q.offset;
+            p.buffer_id = q.current.buffer_id;
+          end
+        end
+        piece = p.pieces[$];
+        take = q.current.length - q.offset;
+        if (count < take)
+          take = count;
+        piece.length += take;
+        q.offset += take;
+        p.written_length += take;
+        start += take;
+        count -= take;
+        if (q.offset >= q.current.length)
+          piece.closed = 1;
+      end
+    endfunction
+
+    // posted writes
+
+    function int cut_length(rbs_piece piece, longint position, longint limit);
+      longint stop = (position / limit + 1) * limit;
+      longint page = (position / PAGE_BYTES + 1) * PAGE_BYTES;
+      longint piece_end = piece.address + piece.length;
+      if (page < stop)
+        stop = page;
+      if (piece.buffer_end < stop)
+        stop = piece.buffer_end;
+      if (piece_end < stop)
+        stop = piece_end;
+      return int'(stop - position);
+    endfunction
+
+    function void write_seen(rbs_write w);
+      rbs_piece piece;
+      rbs_packet p;
+      longint position = 0;
+      int length_256 = 0;
+      int length_128 = 0;
+      bit fits_256 = 0;
+      bit fits_128 = 0;
+      bit last_expected = 0;
+      forever begin
+        if (pending[w.gpu].size() == 0) begin
+          fail($sformatf("write to GPU %0d at 0x%0h, %0d bytes, that no packet needs", w.gpu, w.address, w.length));
+          return;
+        end
+        piece = pending[w.gpu][0];
+        position = piece.address + piece.written;
+        if (piece.old && (w.address != position || w.present_time > piece.old_deadline)) begin
+          void'(pending[w.gpu].pop_front());
+          continue;
+        end
+        break;
+      end
+      p = piece.packet;
+      if (w.address != position) begin
+        fail($sformatf("write to GPU %0d at 0x%0h, %0d bytes; the next bytes for this GPU are at 0x%0h (queue %0d, packet byte %0d)",
+                       w.gpu, w.address, w.length, position, p.queue, piece.first_byte + piece.written));
+        return;
+      end
+      if (w.address + w.length > piece.address + piece.length) begin
+        fail($sformatf("write to GPU %0d at 0x%0h, %0d bytes, goes past the %0d bytes received for it",
+                       w.gpu, w.address, w.length, piece.address + piece.length - position));
+        return;
+      end
+      length_256 = cut_length(piece, position, 256);
+      length_128 = cut_length(piece, position, 128);
+      if (!piece.closed && length_256 > int'(piece.address + piece.length - position))
+        length_256 = -1;
+      if (!piece.closed && length_128 > int'(piece.address + piece.length - position))
+        length_128 = -1;
+      fits_256 = p.limits[0] && w.length == length_256;
+      fits_128 = p.limits[1] && w.length == length_128;
+      if (!fits_256 && !fits_128) begin
+        string limit_text = "256";
+        if (p.limits == 2'b11)
+          limit_text = "128 or 256";
+        else if (p.limits[1])
+          limit_text = "128";
+        fail($sformatf("write to GPU %0d at 0x%0h has %0d bytes; the cut rules give %0d (limit %s)",
+                       w.gpu, w.address, w.length, p.limits[1] ? length_128 : length_256, limit_text));
+      end
+      else if (p.limits == 2'b11 && fits_256 != fits_128)
+        p.limits = fits_256 ? 2'b01 : 2'b10;
+      if (w.queue != p.queue)
+        fail($sformatf("write at 0x%0h carries queue %0d, its packet is on queue %0d", w.address, w.queue, p.queue));
+      last_expected = p.ended && piece == p.pieces[$] && piece.closed
+                      && w.address + w.length == piece.address + piece.length;
+      if (!p.truncated && !p.dropped && !piece.old && w.last != last_expected)
+        fail($sformatf("write at 0x%0h on GPU %0d has last = %0d, expected %0d", w.address, w.gpu, w.last, last_expected));
+      for (int k = 0; k < w.length; k++) begin
+        longint address = w.address + k;
+        byte unsigned expected = p.data[piece.first_byte + piece.written + k];
+        if (w.data[k] !== expected) begin
+          fail($sformatf("byte at 0x%0h on GPU %0d is 0x%02h, packet byte %0d of queue %0d is 0x%02h",
+                         address, w.gpu, w.data[k], piece.first_byte + piece.written + k, p.queue, expected));
+          break;
+        end
+      end
+      for (int k = 0; k < w.length; k++) begin
+        longint address = w.address + k;
+        if (memory[w.gpu].bytes.exists(address))
+          fail($sformatf("byte at 0x%0h on GPU %0d written twice", address, w.gpu));
+        memory[w.gpu].bytes[address] = w.data[k];
+      end
+      if (!piece.first_write_seen) begin
+        piece.first_write_seen = 1;
+        piece.first_write_sop = w.sop_time;
+        if (latency_enable) begin
+          latency_samples++;
+          if (w.sop_time - piece.first_byte_time > latency_worst)
+            latency_worst = w.sop_time - piece.first_byte_time;
+        end
+      end
+      piece.written += w.length;
+      p.beats += w.beats;
+      p.gpus[w.gpu] = 1;
+      if (w.eop_time > p.last_eop[w.gpu])
+        p.last_eop[w.gpu] = w.eop_time;
+      writes_checked++;
+      if (piece.written == piece.length && piece.closed)
+        void'(pending[w.gpu].pop_front());
+    endfunction
+
+    function bit write_due(int gpu);
+      for (int i = 0; i < pending[gpu].size(); i++)
+        if (!pending[gpu][i].old && pending[gpu][i].written < pending[gpu][i].length)
+          return 1;
+      return 0;
+    endfunction
+
+    function int pending_writes();
+      int total = 0;
+      foreach (pending[g])
+        for (int i = 0; i < pending[g].size(); i++)
+          if (!pending[g][i].old)
+            total++;
+      return total;
+    endfunction
+
+    function void purge_old();
+      foreach (pending[g]) begin
+        rbs_piece kept[$];
+        for (int i = 0; i < pending[g].size(); i++)
+          if (!pending[g][i].old)
+            kept.push_back(pending[g][i]);
+        pending[g] = kept;
+      end
+      old_records.delete();
+    endfunction
+
+    // flush reads
+
+    function void flush_requested(int gpu, int tag, realtime raised, realtime now);
+      rbs_flush f;
+      if (tag[2:0] != gpu[2:0])
+        fail($sformatf("flush tag 0x%0h for GPU %0d does not carry the GPU in bits 2:0", tag, gpu));
+      if (tag[8:3] >= MAX_ENTRIES)
+        fail($sformatf("flush tag 0x%0h names epoch entry %0d", tag, tag[8:3]));
+      if (outstanding.exists(tag))
+        fail($sformatf("flush tag 0x%0h sent again while its read of %0.3f ns is outstanding",
+                       tag, outstanding[tag].request_time));
+      f = new;
+      f.tag = tag;
+      f.gpu = gpu;
+      f.raise_time = raised;
+      f.request_time = now;
+      f.timeout_ns = flush_timeout_cycles * pcie_period_ns;
+      flushes[gpu].push_back(f);
+      outstanding[tag] = f;
+      if (flushes[gpu].size() > 4000)
+        void'(flushes[gpu].pop_front());
+    endfunction
+
+    // returns 1 when the completion was awaited
+    function bit flush_completed(int tag, bit error, realtime now);
+      rbs_flush f;
+      if (!outstanding.exists(tag)) begin
+        unexpected_events.push_back(now);
+        return 0;
+      end
+      f = outstanding[tag];
+      outstanding.delete(tag);
+      f.done = 1;
+      f.error = error;
+      f.done_time = now;
+      if (error)
+        flush_error_events.push_back(now);
+      return 1;
+    endfunction
+
+    function bit flushed_after(int gpu, realtime written, realtime now);
+      for (int i = flushes[gpu].size() - 1; i >= 0; i--) begin
+        rbs_flush f = flushes[gpu][i];
+        if (f.raise_time < written)
+          break;
+        if (f.done && !f.error && f.done_time < now)
+          return 1;
+      end
+      return 0;
+    endfunction
+
+    function bit failed_between(realtime after, realtime now);
+      realtime when = 0.0;
+      foreach (flushes[g])
+        for (int i = flushes[g].size() - 1; i >= 0; i--) begin
+          rbs_flush f = flushes[g][i];
+          if (f.raise_time <= after)
+            break;
+          if (f.failed_by(now, when))
+            return 1;
+        end
+      return 0;
+    endfunction
+
+    function int timeouts_by(realtime now);
+      int total = 0;
+      foreach (flushes[g])
+        for (int i = 0; i < flushes[g].size(); i++)
+          if (flushes[g][i].timed_out_by(now) && flushes[g][i].request_time + flushes[g][i].timeout_ns > counter_base_high)
+            total++;
+      return total;
+    endfunction
+
+    // completion records
+
+    function void record_seen(logic [63:0] data, realtime presented, realtime now);
+      rbs_packet p;
+      int queue = int'(data[6:0]);
+      int length = int'(data[20:7]);
+      int offset = int'(data[34:21]);
+      int buffer_id = int'(data[50:35]);
+      bit truncated = data[51];
+      bit flush_error = data[52];
+      bit next_buffer = data[53];
+      int sequence_number = int'(data[63:54]);
+      record_events.push_back(now);
+      if (old_records.size() > 0) begin
+        if (presented <= old_records_deadline && old_records[0].queue == queue && old_records[0].sequence_number == sequence_number) begin
+          p = old_records.pop_front();
+          check_record(p, data, now);
+          return;
+        end
+        old_records.delete();
+      end
+      if (records.size() == 0) begin
+        fail($sformatf("record released for queue %0d, sequence_number %0d, with no packet waiting for one", queue, sequence_number));
+        return;
+      end
+      p = records.pop_front();
+      check_record(p, data, now);
+    endfunction
+
+    function void check_record(rbs_packet p, logic [63:0] data, realtime now);
+      int queue = int'(data[6:0]);
+      int length = int'(data[20:7]);
+      int offset = int'(data[34:21]);
+      int buffer_id = int'(data[50:35]);
+      bit truncated = data[51];
+      bit flush_error = data[52];
+      bit next_buffer = data[53];
+      int sequence_number = int'(data[63:54]);
+      bit unflushed = 0;
+      string expected = $sformatf("queue %0d, sequence_number %0d, length %0d, offset %0d, buffer %0d, truncated %0d, next_buffer %0d",
+                                  p.queue, p.sequence_number, p.written_length, p.offset, p.buffer_id, p.truncated, p.next_buffer);
+      string seen = $sformatf("queue %0d, sequence_number %0d, length %0d, offset %0d, buffer %0d, truncated %0d, next_buffer %0d",
+                              queue, sequence_number, length, offset, buffer_id, truncated, next_buffer);
+      records_checked++;
+      if (queue != p.queue || sequence_number != p.sequence_number || length != p.written_length || truncated != p.truncated
+          || next_buffer != p.next_buffer || (p.has_buffer && (offset != p.offset || buffer_id != p.buffer_id))) begin
+        fail($sformatf("record %s; expected %s", seen, expected));
+        return;
+      end
+      if (p.truncated)
+        truncated_records++;
+      if (p.phase > 0) begin
+        released_beats.push_back(p.beats);
+        released_phase.push_back(p.phase);
+      end
+      if (flush_error)
+        flush_error_records++;
+      foreach (p.pieces[i]) begin
+        rbs_piece piece = p.pieces[i];
+        if (piece.written != piece.length) begin
+          fail($sformatf("record of queue %0d, sequence_number %0d, released with %0d of its %0d bytes for GPU %0d at 0x%0h written",
+                         p.queue, p.sequence_number, piece.written, piece.length, piece.gpu, piece.address));
+          continue;
+        end
+        for (int k = 0; k < piece.length; k++) begin
+          longint address = piece.address + k;
+          if (!memory[piece.gpu].bytes.exists(address) || memory[piece.gpu].bytes[address] !== p.data[piece.first_byte + k]) begin
+            fail($sformatf("at release of queue %0d, sequence_number %0d: byte %0d is not at 0x%0h on GPU %0d",
+                           p.queue, p.sequence_number, piece.first_byte + k, address, piece.gpu));
+            break;
+          end
+        end
+        for (int k = 0; k < piece.length; k++)
+          memory[piece.gpu].bytes.delete(piece.address + k);
+        bytes_checked += piece.length;
+      end
+      for (int g = 0; g < GPUS; g++)
+        if (p.gpus[g] && !flushed_after(g, p.last_eop[g], now))
+          unflushed = 1;
+      if (unflushed && !flush_error)
+        fail($sformatf("record of queue %0d, sequence_number %0d, released before a flush read of every GPU it wrote returned after the writes",
+                       p.queue, p.sequence_number));
+      if (flush_error && !failed_between(p.sop_time, now))
+        fail($sformatf("record of queue %0d, sequence_number %0d, has flush_error, but no flush read since its packet started failed",
+                       p.queue, p.sequence_number));
+      if (p.expect_flush_error >= 0 && flush_error != p.expect_flush_error[0])
+        fail($sformatf("record of queue %0d, sequence_number %0d, has flush_error = %0d, expected %0d",
+                       p.queue, p.sequence_number, flush_error, p.expect_flush_error));
+    endfunction
+
+    // resets of one domain
+
+    function void rx_reset(realtime now, realtime deadline);
+      if (open != null)
+        if (!open.dropped)
+          dropped_events.push_back(now);
+      open = null;
+      foreach (pending[g])
+        for (int i = 0; i < pending[g].size(); i++) begin
+          pending[g][i].old = 1;
+          pending[g][i].old_deadline = deadline;
+        end
+      old_records = records;
+      records.delete();
+      old_records_deadline = deadline;
+      foreach (queues[i])
+        queues[i].clear();
+      sequence_next = 0;
+      first_request_due = 1;
+      payload_128 = register_payload_128;
+      payload_pending = 0;
+    endfunction
+
+    function void pcie_reset(realtime now, realtime window);
+      if (open != null)
+        if (!open.dropped) begin
+          open.dropped = 1;
+          dropped_events.push_back(now);
+          queues[open.queue].uncertain = 1;
+        end
+      foreach (queues[i])
+        if (queues[i].last_segment_time > now - window)
+          queues[i].uncertain = 1;
+      foreach (pending[g])
+        pending[g].delete();
+      records.delete();
+      old_records.delete();
+      foreach (outstanding[tag]) begin
+        outstanding[tag].cancelled = 1;
+        outstanding[tag].cancel_time = now;
+      end
+      outstanding.delete();
+      flush_timeout_cycles = (register_flush_timeout == 0) ? 1 : register_flush_timeout;
+    endfunction
+
+    function void cfg_reset(realtime asserted, realtime released, realtime margin);
+      counter_base_high = asserted - margin;
+      counter_base_low = released + margin;
+      register_payload_128 = 0;
+      register_flush_timeout = 'h1000;
+    endfunction
+
+    function void expected_count(string name, realtime read_start, realtime read_end, realtime window,
+                                 output longint low, output longint high);
+      realtime events[$];
+      case (name)
+        "PACKETS": events = packet_events;
+        "TRUNCATED": events = truncated_events;
+        "DROPPED": events = dropped_events;
+        "FLUSH_ERRORS": events = flush_error_events;
+        "UNEXPECTED": events = unexpected_events;
+        "RECORDS": events = record_events;
+        default: ;
+      endcase
+      if (name == "FLUSH_TIMEOUTS") begin
+        low = timeouts_by(read_start - window);
+        high = timeouts_by(read_end);
+        return;
+      end
+      low = count_in(events, counter_base_low, read_start - window);
+      high = count_in(events, counter_base_high, read_end);
+    endfunction
+  endclass
+
+endpackage

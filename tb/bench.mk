@@ -1,0 +1,24 @@
+BENCH_BUILD := build/bench
+BENCH_RUNS ?= test=workload test=latency test=reset_rx test=reset_pcie test=reset_cfg test=starvation \
+  test=paused_gpu test=flush test=buffer_end test=random,seed=1 test=random,seed=2
+BENCH_EPOCH_ENTRIES ?= 16 48
+export BENCH_RUNS BENCH_EPOCH_ENTRIES
+
+BENCH_SOURCES = $(RTL_FILES) $(sort $(wildcard tb/macros/*.sv)) \
+  $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)) \
+  model/rbs_model_pkg.sv tb/rbs_bench_pkg.sv tb/elbaite_rbs_tb.sv
+
+.PHONY: bench bench-poppy bench-epochs bench-xcheck
+
+bench:
+	tb/bench_runs.sh verilator $(BENCH_BUILD) $(BENCH_SOURCES)
+
+bench-poppy:
+	tb/bench_runs.sh event $(BENCH_BUILD)/event $(BENCH_SOURCES)
+
+bench-epochs:
+	tb/bench_runs.sh epochs $(BENCH_BUILD)/epochs $(BENCH_SOURCES)
+
+# short four-state run: no control output may be unknown once reset has acted
+bench-xcheck:
+	tb/bench_runs.sh xcheck $(BENCH_BUILD)/xcheck $(BENCH_SOURCES)
