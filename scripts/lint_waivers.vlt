@@ -7,3 +7,10 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/rbs_config.sv" -match "*'csr_araddr'*"
 // only the low half of a write reaches a register
 lint_off -rule UNUSEDSIGNAL -file "*rtl/rbs_config.sv" -match "*'csr_wdata'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/rbs_config.sv" -match "*'csr_wstrb'*"
+// reserved and ignored descriptor bits
+lint_off -rule UNUSEDSIGNAL -file "*rtl/rbs_ingress.sv" -match "*'rx_desc_tdata'*"
+// the queue word leaves the top bits of both queue-state macros unused
+lint_off -rule UNUSEDSIGNAL -file "*rtl/rbs_queue_state.sv" -match "*'ram_rd_*'*"
+// the clk_rx bench models its neighbours with plain procedural code
+lint_off -rule BLKSEQ -file "*tests/units/tb_rx_path.sv"
+lint_off -rule INITIALDLY -file "*tests/units/tb_rx_path.sv"

@@ -1,0 +1,136 @@
+module rbs_queue_state (
+  input  logic        clk,
+  input  logic        rst_n,
+  output logic        sweep_done,
+
+  input  logic        read_en,
+  input  logic [6:0]  read_queue,
+
+  input  logic        install_pending,
+  input  logic [6:0]  install_queue,
+  input  logic [68:0] install_word,
+
+  output logic [83:0] word,
+
+  input  logic        write_en,
+  input  logic [6:0]  write_queue,
+  input  logic [83:0] write_word
+);
+
+  // word: [13:0] offset, [14] buffer valid, [83:15] descriptor as in the cache
+  // (address [56:15], last block [64:57], GPU [67:65], buffer_id [83:68])
+  logic [7:0]  sweep_count;
+  logic [6:0]  last_queue;
+  logic        near_hit;
+  logic        far_hit;
+  logic        install_hit;
+
+  logic        back_valid;
+  logic [6:0]  back_queue;
+  logic [83:0] back_word;
+  logic        older_valid;
+  logic [83:0] older_word;
+
+  logic        ram_wr_en;
+  logic [6:0]  ram_wr_addr;
+  logic [63:0] ram_wr_low;
+  logic [63:0] ram_wr_high;
+  logic [63:0] ram_rd_low;
+  logic [63:0] ram_rd_high;
+  logic [83:0] ram_word;
+
+  // clearing sweep after reset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sweep_count <= '0;
+    end else if (!sweep_count[7]) begin
+      sweep_count <= sweep_count + 8'd1;
+    end
+  end
+
+  assign sweep_done = sweep_count[7];
+
+  // two macros make one 128-bit word per queue: offset, valid, last block,
+  // GPU and buffer_id in the low one, the address in the high one
+  assign ram_wr_en = !sweep_done || back_valid;
+  assign ram_wr_addr = sweep_done ? back_queue : sweep_count[6:0];
+  assign ram_wr_low = sweep_done ? {22'd0, back_word[83:57], back_word[14:0]} : '0;
+  assign ram_wr_high = sweep_done ? {22'd0, back_word[56:15]} : '0;
+
+  rbs_ram_regfile_128x64 u_low (
+    .wr_clk  (clk),
+    .wr_en   (ram_wr_en),
+    .wr_addr (ram_wr_addr),
+    .wr_data (ram_wr_low),
+    .wr_mask ({64{1'b1}}),
+    .rd_clk  (clk),
+    .rd_en   (read_en),
+    .rd_addr (read_queue),
+    .rd_data (ram_rd_low)
+  );
+
+  rbs_ram_regfile_128x64 u_high (
+    .wr_clk  (clk),
+    .wr_en   (ram_wr_en),
+    .wr_addr (ram_wr_addr),
+    .wr_data (ram_wr_high),
+    .wr_mask ({64{1'b1}}),
+    .rd_clk  (clk),
+    .rd_en   (read_en),
+    .rd_addr (read_queue),
+    .rd_data (ram_rd_high)
+  );
+
+  assign ram_word = {ram_rd_low[41:15], ram_rd_high[41:0], ram_rd_low[14:0]};
+
+  // a word reaches the macro two edges after its segment left the offset
+  // stage, so the two younger segments take it from the write-back registers
+  always_ff @(posedge clk) begin
+    if (read_en) begin
+      last_queue <= read_queue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      near_hit <= 1'b0;
+      far_hit <= 1'b0;
+      install_hit <= 1'b0;
+    end else begin
+      near_hit <= read_en && (read_queue == last_queue);
+      far_hit <= read_en && (read_queue == back_queue);
+      install_hit <= read_en && install_pending && (read_queue == install_queue);
+    end
+  end
+
+  // a descriptor being installed is newer than any write-back of its queue
+  always_comb begin
+    if (install_hit) begin
+      word = {install_word, 1'b1, 14'd0};
+    end else if (near_hit && back_valid) begin
+      word = back_word;
+    end else if (far_hit && older_valid) begin
+      word = older_word;
+    end else begin
+      word = ram_word;
+    end
+  end
+
+  // write-back
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      back_valid <= 1'b0;
+      older_valid <= 1'b0;
+    end else begin
+      back_valid <= write_en;
+      older_valid <= back_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    back_queue <= write_queue;
+    back_word <= write_word;
+    older_word <= back_word;
+  end
+
+endmodule
