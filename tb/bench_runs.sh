@@ -45,9 +45,10 @@ case $mode in
     done
     ;;
   event)
+    printf "%s\n" "${sources[@]}" > "$out/files.f"
     for run in $BENCH_RUNS; do
-      printf "%s\n" "${sources[@]}" $(plusargs "$run") > "$out/$run.f"
-      one "$run" "$out/run.$run.log" tools/simulate.sh $top "$out/$run.f" 1
+      # shellcheck disable=SC2046
+      one "$run" "$out/run.$run.log" tools/simulate.sh $top "$out/files.f" 1 $(plusargs "$run")
     done
     ;;
   epochs)
@@ -55,13 +56,16 @@ case $mode in
     for entries in $BENCH_EPOCH_ENTRIES; do
       printf "config epochs_%s;\n  design %s;\n  instance %s.dut use #(.EPOCH_ENTRIES(%s));\nendconfig\n" \
         "$entries" $top $top "$entries" > "$out/epochs_$entries.sv"
-      printf "%s\n" "${sources[@]}" "$out/epochs_$entries.sv" $(plusargs test=workload) > "$out/epochs_$entries.f"
-      one "EPOCH_ENTRIES=$entries" "$out/run.$entries.log" tools/simulate.sh "epochs_$entries" "$out/epochs_$entries.f" 1
+      printf "%s\n" "${sources[@]}" "$out/epochs_$entries.sv" > "$out/epochs_$entries.f"
+      # shellcheck disable=SC2046
+      one "EPOCH_ENTRIES=$entries" "$out/run.$entries.log" tools/simulate.sh "epochs_$entries" "$out/epochs_$entries.f" 1 \
+        $(plusargs test=workload)
     done
     ;;
   xcheck)
-    printf "%s\n" "${sources[@]}" $(plusargs test=xcheck) > "$out/xcheck.f"
-    one test=xcheck "$out/run.log" tools/simulate.sh $top "$out/xcheck.f" 1
+    printf "%s\n" "${sources[@]}" > "$out/files.f"
+    # shellcheck disable=SC2046
+    one test=xcheck "$out/run.log" tools/simulate.sh $top "$out/files.f" 1 $(plusargs test=xcheck)
     ;;
   *)
     echo "usage: $0 verilator|event|epochs|xcheck FOLDER SOURCE..."
