@@ -288,27 +288,27 @@ package rbs_model_pkg;
 
     // descriptor refill
 
-    function void request(int queue, int count, realtime now);
-      rbs_queue q = queues[queue];
+    function void request(int queue_number, int count, realtime now);
+      rbs_queue q = queues[queue_number];
       if (count < 1 || count > SLOTS)
-        fail($sformatf("refill request for queue %0d asks for %0d descriptors", queue, count));
+        fail($sformatf("refill request for queue %0d asks for %0d descriptors", queue_number, count));
       if (first_request_due) begin
-        if (queue != 0)
-          fail($sformatf("first refill request after reset is for queue %0d, not queue 0", queue));
+        if (queue_number != 0)
+          fail($sformatf("first refill request after reset is for queue %0d, not queue 0", queue_number));
         first_request_due = 0;
       end
       if (!q.requested) begin
         if (count != SLOTS)
-          fail($sformatf("first refill request of queue %0d after reset asks for %0d, not 4", queue, count));
+          fail($sformatf("first refill request of queue %0d after reset asks for %0d, not 4", queue_number, count));
         q.requested = 1;
       end
       q.owed += count;
       if (q.owed + q.live() > SLOTS)
-        fail($sformatf("queue %0d has %0d descriptors asked for and %0d held, more than 4", queue, q.owed, q.live()));
+        fail($sformatf("queue %0d has %0d descriptors asked for and %0d held, more than 4", queue_number, q.owed, q.live()));
     endfunction
 
-    function bit descriptor(int queue, logic [127:0] data, realtime now);
-      rbs_queue q = queues[queue];
+    function bit descriptor(int queue_number, logic [127:0] data, realtime now);
+      rbs_queue q = queues[queue_number];
       rbs_descriptor d;
       if (q.owed == 0)
         return 0;
@@ -332,7 +332,7 @@ package rbs_model_pkg;
 
     // segments
 
-    function void segment(int queue, logic [511:0] data, logic [63:0] keep, bit sop, bit eop, int length,
+    function void segment(int queue_number, logic [511:0] data, logic [63:0] keep, bit sop, bit eop, int length,
                           int expectation, realtime now);
       int count = 0;
       rbs_packet p;
@@ -344,7 +344,7 @@ package rbs_model_pkg;
             fail("bench: a packet starts inside another");
         p = new;
         p.id = packet_ids++;
-        p.queue = queue;
+        p.queue = queue_number;
         p.length = length;
         p.data = new[length];
         p.sequence_number = sequence_next;
@@ -354,8 +354,8 @@ package rbs_model_pkg;
         p.expect_flush_error = expectation;
         p.phase = phase;
         packet_events.push_back(now);
-        if (queues[queue].uncertain)
-          fail($sformatf("bench: packet sent to queue %0d whose state a reset left unknown", queue));
+        if (queues[queue_number].uncertain)
+          fail($sformatf("bench: packet sent to queue %0d whose state a reset left unknown", queue_number));
         open = p;
       end
       if (open == null) begin
@@ -363,7 +363,7 @@ package rbs_model_pkg;
         return;
       end
       p = open;
-      if (queue != p.queue)
+      if (queue_number != p.queue)
         fail("bench: queue changes inside a packet");
       if (p.accepted + count > p.length) begin
         fail("bench: packet longer than its rx_seg_tlen");
@@ -651,7 +651,7 @@ package rbs_model_pkg;
 
     function void record_seen(logic [63:0] data, realtime presented, realtime now);
       rbs_packet p;
-      int queue = int'(data[6:0]);
+      int queue_number = int'(data[6:0]);
       int length = int'(data[20:7]);
       int offset = int'(data[34:21]);
       int buffer_id = int'(data[50:35]);
@@ -661,7 +661,7 @@ package rbs_model_pkg;
       int sequence_number = int'(data[63:54]);
       record_events.push_back(now);
       if (old_records.size() > 0) begin
-        if (presented <= old_records_deadline && old_records[0].queue == queue && old_records[0].sequence_number == sequence_number) begin
+        if (presented <= old_records_deadline && old_records[0].queue == queue_number && old_records[0].sequence_number == sequence_number) begin
           p = old_records.pop_front();
           check_record(p, data, now);
           return;
@@ -669,7 +669,7 @@ package rbs_model_pkg;
         old_records.delete();
       end
       if (records.size() == 0) begin
-        fail($sformatf("record released for queue %0d, sequence_number %0d, with no packet waiting for one", queue, sequence_number));
+        fail($sformatf("record released for queue %0d, sequence %0d, with no packet waiting for one", queue_number, sequence_number));
         return;
       end
       p = records.pop_front();
@@ -677,7 +677,7 @@ package rbs_model_pkg;
     endfunction
 
     function void check_record(rbs_packet p, logic [63:0] data, realtime now);
-      int queue = int'(data[6:0]);
+      int queue_number = int'(data[6:0]);
       int length = int'(data[20:7]);
       int offset = int'(data[34:21]);
       int buffer_id = int'(data[50:35]);
@@ -686,12 +686,12 @@ package rbs_model_pkg;
       bit next_buffer = data[53];
       int sequence_number = int'(data[63:54]);
       bit unflushed = 0;
-      string expected = $sformatf("queue %0d, sequence_number %0d, length %0d, offset %0d, buffer %0d, truncated %0d, next_buffer %0d",
+      string expected = $sformatf("queue %0d, sequence %0d, length %0d, offset %0d, buffer %0d, truncated %0d, next_buffer %0d",
                                   p.queue, p.sequence_number, p.written_length, p.offset, p.buffer_id, p.truncated, p.next_buffer);
-      string seen = $sformatf("queue %0d, sequence_number %0d, length %0d, offset %0d, buffer %0d, truncated %0d, next_buffer %0d",
-                              queue, sequence_number, length, offset, buffer_id, truncated, next_buffer);
+      string seen = $sformatf("queue %0d, sequence %0d, length %0d, offset %0d, buffer %0d, truncated %0d, next_buffer %0d",
+                              queue_number, sequence_number, length, offset, buffer_id, truncated, next_buffer);
       records_checked++;
-      if (queue != p.queue || sequence_number != p.sequence_number || length != p.written_length || truncated != p.truncated
+      if (queue_number != p.queue || sequence_number != p.sequence_number || length != p.written_length || truncated != p.truncated
           || next_buffer != p.next_buffer || (p.has_buffer && (offset != p.offset || buffer_id != p.buffer_id))) begin
         fail($sformatf("record %s; expected %s", seen, expected));
         return;
@@ -707,14 +707,14 @@ package rbs_model_pkg;
       foreach (p.pieces[i]) begin
         rbs_piece piece = p.pieces[i];
         if (piece.written != piece.length) begin
-          fail($sformatf("record of queue %0d, sequence_number %0d, released with %0d of its %0d bytes for GPU %0d at 0x%0h written",
+          fail($sformatf("record of queue %0d, sequence %0d, released with %0d of its %0d bytes for GPU %0d at 0x%0h written",
                          p.queue, p.sequence_number, piece.written, piece.length, piece.gpu, piece.address));
           continue;
         end
         for (int k = 0; k < piece.length; k++) begin
           longint address = piece.address + k;
           if (!memory[piece.gpu].bytes.exists(address) || memory[piece.gpu].bytes[address] !== p.data[piece.first_byte + k]) begin
-            fail($sformatf("at release of queue %0d, sequence_number %0d: byte %0d is not at 0x%0h on GPU %0d",
+            fail($sformatf("at release of queue %0d, sequence %0d: byte %0d is not at 0x%0h on GPU %0d",
                            p.queue, p.sequence_number, piece.first_byte + k, address, piece.gpu));
             break;
           end
@@ -727,13 +727,13 @@ package rbs_model_pkg;
         if (p.gpus[g] && !flushed_after(g, p.last_eop[g], now))
           unflushed = 1;
       if (unflushed && !flush_error)
-        fail($sformatf("record of queue %0d, sequence_number %0d, released before a flush read of every GPU it wrote returned after the writes",
+        fail($sformatf("record of queue %0d, sequence %0d, released before a flush read of every GPU it wrote returned after the writes",
                        p.queue, p.sequence_number));
       if (flush_error && !failed_between(p.sop_time, now))
-        fail($sformatf("record of queue %0d, sequence_number %0d, has flush_error, but no flush read since its packet started failed",
+        fail($sformatf("record of queue %0d, sequence %0d, has flush_error, but no flush read since its packet started failed",
                        p.queue, p.sequence_number));
       if (p.expect_flush_error >= 0 && flush_error != p.expect_flush_error[0])
-        fail($sformatf("record of queue %0d, sequence_number %0d, has flush_error = %0d, expected %0d",
+        fail($sformatf("record of queue %0d, sequence %0d, has flush_error = %0d, expected %0d",
                        p.queue, p.sequence_number, flush_error, p.expect_flush_error));
     endfunction
 

@@ -1179,7 +1179,7 @@ module elbaite_rbs_tb;
     if (send_queue.size() > 0 || sending != null)
       fail($sformatf("%0d packets never sent", send_queue.size() + (sending != null)));
     if (model.records.size() > 0)
-      fail($sformatf("%0d completion records never released, the oldest of queue %0d, sequence_number %0d",
+      fail($sformatf("%0d completion records never released, the oldest of queue %0d, sequence %0d",
                      model.records.size(), model.records[0].queue, model.records[0].sequence_number));
     if (model.pending_writes() > 0)
       fail($sformatf("%0d pieces of packets never written", model.pending_writes()));
@@ -1556,7 +1556,7 @@ module elbaite_rbs_tb;
   endtask
 
   task automatic run_paused_gpu();
-    longint count_before = 0;
+    longint accepted_before = 0;
     // 1,500-byte packets with one GPU paused for 2 us
     generator_queue_high = 63;
     generator_on = 1;
@@ -1578,12 +1578,12 @@ module elbaite_rbs_tb;
       wait_queue_full(q);
     gpu_pause_until[5] = $realtime + 2000.0;
     stall_longest = 0;
-    count_before = packets_sent;
+    accepted_before = packets_sent;
     generator_on = 1;
     #(1990.0);
-    note($sformatf("%0d packets accepted while GPU 5 was paused, longest stall %0d cycles", packets_sent - count_before, stall_longest));
-    if (packets_sent - count_before > 72 || packets_sent - count_before < 40)
-      fail($sformatf("%0d 64-byte packets accepted for a paused GPU with a 64-entry command queue", packets_sent - count_before));
+    note($sformatf("%0d packets accepted while GPU 5 was paused, longest stall %0d cycles", packets_sent - accepted_before, stall_longest));
+    if (packets_sent - accepted_before > 72 || packets_sent - accepted_before < 40)
+      fail($sformatf("%0d 64-byte packets accepted for a paused GPU with a 64-entry command queue", packets_sent - accepted_before));
     if (stall_longest < 1000)
       fail("the port did not stop once the command queue of the paused GPU was full");
     wait_packets(200);
@@ -1598,7 +1598,7 @@ module elbaite_rbs_tb;
   endtask
 
   task automatic run_flush();
-    longint count_before = 0;
+    longint requests_before = 0;
     int late_tag = 0;
     realtime late_time = 0.0;
     int reused = -1;
@@ -1665,8 +1665,8 @@ module elbaite_rbs_tb;
     generator_gap_high = 54;
     generator_needs_room = 1;
     generator_on = 1;
-    count_before = flush_requests;
-    wait (flush_requests >= count_before + 2);
+    requests_before = flush_requests;
+    wait (flush_requests >= requests_before + 2);
     plan_flush(4, 0, 0, -1.0, 1);
     @(flush_request_event);
     late_tag = last_flush_tag;
