@@ -22,6 +22,7 @@ module rbs_ingress (
   output logic         issue_sop,
   output logic         issue_eop,
   input  logic         rewind,
+  input  logic         rewind_to_issue,
   input  logic [1:0]   rewind_index,
   input  logic         rewind_skip,
   input  logic [5:0]   rewind_skip_value,
@@ -57,7 +58,7 @@ module rbs_ingress (
   logic         seg_valid;
   logic [3:0]   entry_clk;
   logic [511:0] entry_data [4];
-  logic [63:0]  entry_keep [4];
+  logic [6:0]   entry_bytes [4];
   logic [6:0]   entry_queue [4];
   logic [3:0]   entry_sop;
   logic [3:0]   entry_eop;
@@ -71,7 +72,6 @@ module rbs_ingress (
   logic         write_entry;
   logic         eop_gap;
   logic [2:0]   rewind_ptr;
-  logic [63:0]  issue_keep;
 
   // port-level packet tracking
   logic         in_packet;
@@ -133,10 +133,21 @@ module rbs_ingress (
     end
 
     assign entry_data[e] = stored_data;
-    assign entry_keep[e] = stored_keep;
     assign entry_queue[e] = stored_queue;
     assign entry_sop[e] = stored_sop;
     assign entry_eop[e] = stored_eop;
+
+    // valid bytes are contiguous from byte 0, so bit k of the count is set
+    // where the keep bits step down inside an odd multiple of 2^k
+    always_comb begin
+      entry_bytes[e] = '0;
+      entry_bytes[e][6] = stored_keep[63];
+      for (int k = 0; k < 6; k++) begin
+        for (int j = 1; j * (1 << k) < 64; j += 2) begin
+          entry_bytes[e][k] = entry_bytes[e][k] || (stored_keep[j * (1 << k) - 1] && !stored_keep[(j + 1) * (1 << k) - 1]);
+        end
+      end
+    end
 
     // an entry leaves with its skip cleared for the next segment
     always_ff @(posedge clk) begin
@@ -197,23 +208,11 @@ module rbs_ingress (
 
   assign issue_valid = link_up && !eop_gap && (issue_ptr != write_ptr_next);
   assign issue_index = issue_ptr[1:0];
-  assign issue_keep = entry_keep[issue_ptr[1:0]];
+  assign issue_bytes = entry_bytes[issue_ptr[1:0]];
   assign issue_queue = entry_queue[issue_ptr[1:0]];
   assign issue_skip = entry_skip[issue_ptr[1:0]];
   assign issue_sop = entry_sop[issue_ptr[1:0]];
   assign issue_eop = entry_eop[issue_ptr[1:0]];
-
-  // valid bytes are contiguous from byte 0, so bit k of the count is set
-  // where the keep bits step down inside an odd multiple of 2^k
-  always_comb begin
-    issue_bytes = '0;
-    issue_bytes[6] = issue_keep[63];
-    for (int k = 0; k < 6; k++) begin
-      for (int j = 1; j * (1 << k) < 64; j += 2) begin
-        issue_bytes[k] = issue_bytes[k] || (issue_keep[j * (1 << k) - 1] && !issue_keep[(j + 1) * (1 << k) - 1]);
-      end
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || !link_up) begin
@@ -224,9 +223,9 @@ module rbs_ingress (
     end else begin
       write_ptr <= write_ptr_next;
       free_ptr <= free_ptr + 3'(release_entry);
-      if (rewind) begin
+      if (rewind && !rewind_to_issue) begin
         issue_ptr <= rewind_ptr;
-      end else if (issue_valid) begin
+      end else if (issue_valid && !rewind) begin
         issue_ptr <= issue_ptr + 3'd1;
       end
       // a cycle without issue follows every packet end, which leaves the

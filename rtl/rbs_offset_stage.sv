@@ -13,6 +13,7 @@ module rbs_offset_stage (
   input  logic        issue_eop,
 
   output logic        rewind,
+  output logic        rewind_to_issue,
   output logic [1:0]  rewind_index,
   output logic        rewind_skip,
   output logic [5:0]  rewind_skip_value,
@@ -79,6 +80,7 @@ module rbs_offset_stage (
   // offset update
   logic [6:0]  low_sum;
   logic        in_last_block;
+  logic [7:0]  block_up;
   logic [13:0] offset_next;
   logic        end_reached;
   logic        beyond_end;
@@ -143,7 +145,8 @@ module rbs_offset_stage (
   assign in_last_block = (base[13:6] == buffer_last);
   assign end_reached = low_sum[6] && in_last_block;
   assign beyond_end = end_reached && (low_sum[5:0] != 6'd0);
-  assign offset_next = {base[13:6] + 8'(low_sum[6]), low_sum[5:0]};
+  assign block_up = base[13:6] + 8'd1;
+  assign offset_next = {low_sum[6] ? block_up : base[13:6], low_sum[5:0]};
 
   // buffers end on a 64-byte boundary, so the bytes up to the end are known
   // from the low offset bits alone
@@ -152,7 +155,10 @@ module rbs_offset_stage (
 
   assign next_held = (slot_filled >= 3'd2);
   assign any_held = (slot_filled != 3'd0);
-  assign younger_same = issue_valid && (issue_queue == seg_queue);
+  // a segment may or may not wait at the issue point; replaying it from
+  // there costs nothing when there is none, which keeps the issue logic off
+  // this path
+  assign younger_same = (issue_queue == seg_queue);
 
   // segments after a truncation are dropped up to the end of their packet
   assign discard = packet_truncated && !seg_first;
@@ -174,6 +180,7 @@ module rbs_offset_stage (
 
   always_comb begin
     rewind = 1'b0;
+    rewind_to_issue = 1'b0;
     rewind_index = seg_index;
     rewind_skip = 1'b0;
     rewind_skip_value = seg_skip + to_end[5:0];
@@ -190,7 +197,7 @@ module rbs_offset_stage (
     end else if (commit && buffer_valid && !discard && end_reached && younger_same) begin
       // the younger segment read the buffer that is now used up
       rewind = 1'b1;
-      rewind_index = issue_index;
+      rewind_to_issue = 1'b1;
       install = next_held;
     end
   end

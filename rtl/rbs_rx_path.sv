@@ -70,6 +70,7 @@ module rbs_rx_path #(
   logic         issue_sop;
   logic         issue_eop;
   logic         rewind;
+  logic         rewind_to_issue;
   logic [1:0]   rewind_index;
   logic         rewind_skip;
   logic [5:0]   rewind_skip_value;
@@ -130,6 +131,7 @@ module rbs_rx_path #(
     .issue_sop         (issue_sop),
     .issue_eop         (issue_eop),
     .rewind            (rewind),
+    .rewind_to_issue   (rewind_to_issue),
     .rewind_index      (rewind_index),
     .rewind_skip       (rewind_skip),
     .rewind_skip_value (rewind_skip_value),
@@ -214,6 +216,7 @@ module rbs_rx_path #(
     .issue_sop             (issue_sop),
     .issue_eop             (issue_eop),
     .rewind                (rewind),
+    .rewind_to_issue       (rewind_to_issue),
     .rewind_index          (rewind_index),
     .rewind_skip           (rewind_skip),
     .rewind_skip_value     (rewind_skip_value),
