@@ -638,6 +638,17 @@ package rbs_model_pkg;
       return 0;
     endfunction
 
+    // a read that timed out keeps its tag out of use; a later read that needs the same tag may fail at once
+    function bit quarantined_between(realtime after, realtime now);
+      foreach (flushes[g])
+        for (int i = flushes[g].size() - 1; i >= 0; i--) begin
+          rbs_flush f = flushes[g][i];
+          if (f.timed_out_by(now + 4.0) && (!f.done || f.done_time > after))
+            return 1;
+        end
+      return 0;
+    endfunction
+
     function int timeouts_by(realtime now);
       int total = 0;
       foreach (flushes[g])
@@ -729,7 +740,7 @@ package rbs_model_pkg;
       if (unflushed && !flush_error)
         fail($sformatf("record of queue %0d, sequence %0d, released before a flush read of every GPU it wrote returned after the writes",
                        p.queue, p.sequence_number));
-      if (flush_error && !failed_between(p.sop_time, now))
+      if (flush_error && !failed_between(p.sop_time, now) && !quarantined_between(p.sop_time, now))
         fail($sformatf("record of queue %0d, sequence %0d, has flush_error, but no flush read since its packet started failed",
                        p.queue, p.sequence_number));
       if (p.expect_flush_error >= 0 && flush_error != p.expect_flush_error[0])

@@ -1633,11 +1633,12 @@ module elbaite_rbs_tb;
       send(21, 64, 180, 0);
     drain();
 
-    // a failed flush read
-    plan_flush(6, 0, 1, -1.0, 0);
-    send(21, 64, 180, 1);
+    // a failed flush read, on another GPU so that the lost read's tag plays no part
+    wait_queue_full(25);
+    plan_flush(7, 0, 1, -1.0, 0);
+    send(25, 64, 180, 1);
     for (int i = 0; i < 5; i++)
-      send(21, 64, 180, 0);
+      send(25, 64, 180, 0);
     drain();
     strict_flush_check = 0;
 
@@ -1727,6 +1728,7 @@ module elbaite_rbs_tb;
       queue_gpu[q] = 6;
     queue_gpu[22] = 1;
     queue_gpu[23] = 4;
+    queue_gpu[25] = 7;
     buffer_length_low = 4096;
     buffer_length_high = 16384;
   endtask
