@@ -50,15 +50,15 @@ module rbs_splitter #(
   input  logic [7:0]         stg_free_lines,
 
   output logic [7:0]         cq_push,
-  output logic [63:0]        cq_entry,
+  output logic [63:0]        cq_push_entry,
   input  logic [7:0][6:0]    cq_free,
 
-  output logic               epoch_valid,
-  output logic [13:0]        epoch_data,
-  input  logic               epoch_ready,
-  output logic               record_valid,
-  output logic [63:0]        record_data,
-  input  logic               record_ready,
+  output logic               epoch_wr_valid,
+  output logic [13:0]        epoch_wr_data,
+  input  logic               epoch_wr_ready,
+  output logic               record_wr_valid,
+  output logic [63:0]        record_wr_data,
+  input  logic               record_wr_ready,
   input  logic [6:0]         epochs_released_gray,
   input  logic [9:0]         records_released_gray,
 
@@ -250,9 +250,9 @@ module rbs_splitter #(
     .pass_record_next   (pass_record_next),
     .room               (builder_room),
     .truncated_event    (truncated_event),
-    .record_valid       (record_valid),
-    .record_data        (record_data),
-    .record_ready       (record_ready)
+    .record_valid       (record_wr_valid),
+    .record_data        (record_wr_data),
+    .record_ready       (record_wr_ready)
   );
 
   rbs_byte_rotator u_rotator (
@@ -324,9 +324,9 @@ module rbs_splitter #(
     .stg_info_data      (stg_info_data),
     .stg_head           (stg_head),
     .cq_push            (cq_push),
-    .cq_entry           (cq_entry),
-    .epoch_valid        (epoch_valid),
-    .epoch_data         (epoch_data),
+    .cq_push_entry           (cq_push_entry),
+    .epoch_wr_valid        (epoch_wr_valid),
+    .epoch_wr_data         (epoch_wr_data),
     .closing_busy       (writer_busy),
     .marker_stall       (marker_stall)
   );
@@ -335,6 +335,6 @@ module rbs_splitter #(
   assign closing_busy = writer_busy || line_token;
 
   epoch_fifo_has_room : assert property (@(posedge clk) disable iff (!rst_n || !link_up)
-    epoch_valid |-> epoch_ready);
+    epoch_wr_valid |-> epoch_wr_ready);
 
 endmodule

@@ -35,10 +35,10 @@ module rbs_staging_writer #(
   output logic [7:0]   stg_head,
 
   output logic [7:0]   cq_push,
-  output logic [63:0]  cq_entry,
+  output logic [63:0]  cq_push_entry,
 
-  output logic         epoch_valid,
-  output logic [13:0]  epoch_data,
+  output logic         epoch_wr_valid,
+  output logic [13:0]  epoch_wr_data,
 
   output logic         closing_busy,
   output logic         marker_stall
@@ -288,17 +288,17 @@ module rbs_staging_writer #(
     if (!rst_n || !link_up) begin
       stg_info_en <= 1'b0;
       cq_push <= '0;
-      epoch_valid <= 1'b0;
+      epoch_wr_valid <= 1'b0;
     end else begin
       stg_info_en <= push;
       cq_push <= marker_push ? markers : push_mask;
-      epoch_valid <= token_apply;
+      epoch_wr_valid <= token_apply;
     end
   end
 
   always_ff @(posedge clk) begin
     if (push || marker_push) begin
-      cq_entry <= marker_push ? {1'b1, 57'd0, marker_entry} : {1'b0, push_first, push_end - push_address[7:0] - 8'd1, push_address};
+      cq_push_entry <= marker_push ? {1'b1, 57'd0, marker_entry} : {1'b0, push_first, push_end - push_address[7:0] - 8'd1, push_address};
     end
   end
 
@@ -311,7 +311,7 @@ module rbs_staging_writer #(
 
   always_ff @(posedge clk) begin
     if (token_apply) begin
-      epoch_data <= {apply_open, apply_records, epoch_gpus};
+      epoch_wr_data <= {apply_open, apply_records, epoch_gpus};
     end
   end
 
