@@ -48,9 +48,11 @@ module rbs_command_queue (
     .q   (rd_gray_at_wr)
   );
 
-  always_comb begin
+  // the read pointer is decoded into a register first, which only makes the
+  // free count later, never larger
+  always_ff @(posedge wr_clk) begin
     for (int i = 0; i < 7; i++) begin
-      rd_bin_at_wr[i] = ^(rd_gray_at_wr >> i);
+      rd_bin_at_wr[i] <= ^(rd_gray_at_wr >> i);
     end
   end
 

@@ -75,8 +75,12 @@ module rbs_completion_orderer #(
   // flush timer
   logic [15:0] now;
   logic [15:0] limit;
+  logic [15:0] limit_used;
+  logic [15:0] limit_less_one;
   logic [15:0] rem;
-  logic [15:0] delay;
+  logic [15:0] soonest;
+  logic [15:0] after_last;
+  logic        use_last;
   logic [15:0] arm_deadline;
 
   // markers
@@ -115,6 +119,8 @@ module rbs_completion_orderer #(
   logic [8:0] timeouts_pending;
   logic [3:0] timeouts_now;
   logic [7:0] timed_any;
+  logic [7:0] timed_seen;
+  logic       failed_seen;
   logic       ev_flush_error;
   logic       ev_timeout;
   logic       ev_unexpected;
@@ -243,24 +249,35 @@ module rbs_completion_orderer #(
     && !done[cpl_entry[EW-1:0]][cpl_gpu];
 
   // flush timer: every new deadline lies after all earlier ones, so at most
-  // one entry expires per cycle even after FLUSH_TIMEOUT is lowered
-  assign limit = (flush_timeout == 16'd0) ? 16'd1 : flush_timeout;
-  assign delay = (rem >= limit) ? rem + 16'd1 : limit;
-  assign arm_deadline = now + delay;
+  // one entry expires per cycle even after FLUSH_TIMEOUT is lowered. rem
+  // counts down to the latest deadline given; soonest is now + limit_used
+  // and after_last the cycle after the latest deadline, all in registers.
+  assign use_last = (rem >= limit_used);
+  assign arm_deadline = use_last ? after_last : soonest;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       now <= '0;
+      limit <= 16'd1;
+      limit_used <= 16'd1;
+      limit_less_one <= '0;
+      soonest <= 16'd1;
     end else begin
       now <= now + 16'd1;
+      limit <= (flush_timeout == 16'd0) ? 16'd1 : flush_timeout;
+      limit_used <= limit;
+      limit_less_one <= limit - 16'd1;
+      soonest <= now + limit + 16'd1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n || link_clear) begin
       rem <= '0;
+      after_last <= '0;
     end else if (xfer) begin
-      rem <= delay - 16'd1;
+      rem <= use_last ? rem : limit_less_one;
+      after_last <= use_last ? after_last + 16'd1 : soonest + 16'd1;
     end else if (rem != 16'd0) begin
       rem <= rem - 16'd1;
     end
@@ -364,10 +381,21 @@ module rbs_completion_orderer #(
     end
   end
 
+  // time-outs are counted a cycle later, out of the expiry's path
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      timed_seen <= '0;
+      failed_seen <= 1'b0;
+    end else begin
+      timed_seen <= timed_any;
+      failed_seen <= mk_fail;
+    end
+  end
+
   always_comb begin
-    timeouts_now = 4'(mk_fail);
+    timeouts_now = 4'(failed_seen);
     for (int g = 0; g < 8; g++) begin
-      timeouts_now = timeouts_now + 4'(timed_any[g]);
+      timeouts_now = timeouts_now + 4'(timed_seen[g]);
     end
   end
 
@@ -380,9 +408,17 @@ module rbs_completion_orderer #(
   end
 
   assign ev_timeout = (timeouts_pending != 9'd0);
-  assign ev_flush_error = cpl_valid_q && cpl_live && cpl_err_q;
-  assign ev_unexpected = cpl_valid_q && !cpl_busy;
   assign ev_record = cr_popped;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ev_flush_error <= 1'b0;
+      ev_unexpected <= 1'b0;
+    end else begin
+      ev_flush_error <= cpl_valid_q && cpl_live && cpl_err_q;
+      ev_unexpected <= cpl_valid_q && !cpl_busy;
+    end
+  end
 
   rbs_event_count u_flush_errors (
     .clk             (clk),

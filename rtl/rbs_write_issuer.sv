@@ -36,18 +36,26 @@ module rbs_write_issuer (
 );
 
   // port inputs
+  logic [15:0] ready_copy;
   logic       pw_ready_q;
   logic [7:0] gpu_ready_q;
 
   // output buffer
   logic         out_popped;
   logic         out_shown;
+  logic         out_shown_q;
   logic         out_shown_eop;
   logic [1:0]   out_count;
   logic [1:0]   out_count_now;
   logic [1:0]   out_count_next;
+  logic         out_full;
+  logic         out_taken;
   logic         out_head;
   logic         out_head_now;
+  logic         out_flip;
+  logic [15:0]  head_copy;
+  logic [15:0]  flip_copy;
+  logic [15:0]  head_now_copy;
   logic         out_push;
   logic         out_slot;
   logic [1:0]        out_sop;
@@ -76,12 +84,20 @@ module rbs_write_issuer (
   logic [2:0] cur_lines;
   logic       cur_busy;
 
-  // prefetched head command
+  // prefetched commands, two deep so that choosing the next one never waits
+  // on this cycle's issue
   logic        next_valid;
   logic [62:0] next_entry;
   logic [2:0]  next_gpu;
-  logic        next_clk;
-  logic [8:0]  next_span;
+  logic [1:0]  held_count;
+  logic        held_rd;
+  logic        held_wr;
+  logic [1:0][62:0] held_entry;
+  logic [1:0][2:0]  held_gpu;
+  logic [1:0][2:0]  held_lines;
+  logic [1:0][5:0]  held_end;
+  logic [7:0][8:0] queue_span;
+  logic [8:0]  write_span;
   logic [2:0]  next_lines;
   logic [5:0]  next_end;
   logic [67:0] next_hdr;
@@ -90,16 +106,23 @@ module rbs_write_issuer (
   logic issue_cur;
   logic issue_next;
 
-  // arbitration
+  // arbitration, writes and markers apart
   logic [7:0]  is_marker;
-  logic [7:0]  eligible;
-  logic [7:0]  above_last;
-  logic [7:0]  upper;
-  logic [7:0]  grant;
-  logic [2:0]  grant_gpu;
-  logic [2:0]  last_gpu;
-  logic [63:0] grant_entry;
   logic        slot_ok;
+  logic [7:0]  write_eligible;
+  logic [7:0]  write_above;
+  logic [7:0]  write_upper;
+  logic [7:0]  write_grant;
+  logic [2:0]  write_gpu;
+  logic [2:0]  write_last;
+  logic [62:0] write_entry;
+  logic [7:0]  mark_eligible;
+  logic [7:0]  mark_above;
+  logic [7:0]  mark_upper;
+  logic [7:0]  mark_grant;
+  logic [2:0]  mark_gpu;
+  logic [2:0]  mark_last;
+  logic [5:0]  mark_entry;
   logic        pop_write;
   logic        pop_marker;
 
@@ -125,43 +148,63 @@ module rbs_write_issuer (
     return {64{1'b1}} >> (6'd63 - last);
   endfunction
 
-  // port inputs
+  // port inputs; pw_ready is taken in sixteen registers, each of which
+  // selects one sixteenth of the output buffer, to keep the select fan-out
+  // low on the way to the pw_* pins
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pw_ready_q <= 1'b0;
+      ready_copy <= '0;
       gpu_ready_q <= '0;
     end else begin
-      pw_ready_q <= pw_ready;
+      ready_copy <= {16{pw_ready}};
       gpu_ready_q <= pw_gpu_ready;
     end
   end
 
+  assign pw_ready_q = ready_copy[0];
+
   // output buffer: pw_ready reaches only a register, so a beat's transfer is
   // known one cycle late and the port shows the older of two entries
+  // the select of each slice is one mux of registers: the head entry, or
+  // the other one (flip) when the beat shown last cycle was taken
+  assign out_head = head_copy[0];
+  assign out_flip = flip_copy[0];
+  assign out_shown = out_head ^ out_flip;
   assign out_popped = pw_ready_q && out_shown;
   assign out_count_now = out_count - 2'(out_popped);
   assign out_head_now = out_head ^ out_popped;
   assign out_push = beat_valid && (out_count_now != 2'd2);
   assign out_slot = out_head_now ^ out_count_now[0];
   assign out_count_next = out_count_now + 2'(out_push);
+  assign out_taken = pw_ready_q && out_shown_q;
+  assign head_now_copy = (ready_copy & flip_copy) | (~ready_copy & head_copy);
 
   assign pw_valid = (out_count_now != 2'd0);
   assign pw_sop = out_sop[out_head_now];
   assign pw_eop = out_eop[out_head_now];
-  assign pw_data = out_data[out_head_now];
-  assign pw_be = out_be[out_head_now];
-  assign pw_hdr = {60'd0, out_hdr[out_head_now]};
+  assign pw_hdr[127:68] = '0;
+  assign pw_hdr[67:64] = out_hdr[head_now_copy[15]][67:64];
+
+  for (genvar part = 0; part < 16; part++) begin : g_part
+    assign pw_data[32*part +: 32] = out_data[head_now_copy[part]][32*part +: 32];
+    assign pw_be[4*part +: 4] = out_be[head_now_copy[part]][4*part +: 4];
+    assign pw_hdr[4*part +: 4] = out_hdr[head_now_copy[part]][4*part +: 4];
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || link_clear) begin
       out_count <= '0;
-      out_head <= 1'b0;
-      out_shown <= 1'b0;
+      out_full <= 1'b0;
+      out_shown_q <= 1'b0;
+      head_copy <= '0;
+      flip_copy <= '0;
       out_shown_eop <= 1'b0;
     end else begin
       out_count <= out_count_next;
-      out_head <= out_head_now;
-      out_shown <= pw_valid;
+      out_full <= (out_count_next == 2'd2);
+      out_shown_q <= pw_valid;
+      head_copy <= {16{out_head_now}};
+      flip_copy <= {16{out_head_now ^ pw_valid}};
       out_shown_eop <= pw_valid && pw_eop;
     end
   end
@@ -202,7 +245,8 @@ module rbs_write_issuer (
 
   // staging read: a new line is read only when the macro output is free or
   // moves into the output buffer in this cycle, since the macro holds it
-  assign read_ok = !beat_valid || out_push;
+  // read_ok equals !beat_valid || out_push, written on registers alone
+  assign read_ok = !beat_valid || !out_full || out_taken;
   assign cur_busy = (cur_left != 3'd0);
   assign issue_cur = read_ok && cur_busy;
   assign issue_next = read_ok && !cur_busy && next_valid && !link_stop;
@@ -212,9 +256,6 @@ module rbs_write_issuer (
   assign stg_info_line = next_entry[62:56];
 
   // head command decode
-  assign next_span = 9'(next_entry[5:0]) + 9'(next_entry[55:48]);
-  assign next_lines = next_span[8:6] + 3'd1;
-  assign next_end = next_span[5:0];
   assign next_hdr = {stg_info_data, next_gpu, 9'(next_entry[55:48]) + 9'd1, next_entry[47:0]};
 
   always_comb begin
@@ -317,64 +358,115 @@ module rbs_write_issuer (
     end
   end
 
-  // round robin over the command queues; a write needs its GPU ready and a
-  // free head slot, a marker needs room among the waiting markers
-  assign slot_ok = !next_valid || issue_next;
+  // round robin over the command queues, once for writes and once for
+  // markers, so a marker never takes a write's turn; a write needs its GPU
+  // ready and a free prefetch slot, a marker room among the waiting markers
+  assign slot_ok = (held_count != 2'd2);
 
   always_comb begin
     for (int g = 0; g < 8; g++) begin
       is_marker[g] = cq_entry[g][63];
-      eligible[g] = cq_valid[g] && !link_stop && (is_marker[g] ? mark_space : (gpu_ready_q[g] && slot_ok));
-      above_last[g] = (3'(g) > last_gpu);
+      write_eligible[g] = cq_valid[g] && !link_stop && !is_marker[g] && gpu_ready_q[g] && slot_ok;
+      mark_eligible[g] = cq_valid[g] && !link_stop && is_marker[g] && mark_space;
+      write_above[g] = (3'(g) > write_last);
+      mark_above[g] = (3'(g) > mark_last);
     end
   end
 
-  assign upper = eligible & above_last;
-  assign grant = (upper != '0) ? (upper & (~upper + 8'd1)) : (eligible & (~eligible + 8'd1));
-  assign cq_pop = grant;
+  assign write_upper = write_eligible & write_above;
+  assign write_grant = (write_upper != '0) ? (write_upper & (~write_upper + 8'd1))
+                                           : (write_eligible & (~write_eligible + 8'd1));
+  assign mark_upper = mark_eligible & mark_above;
+  assign mark_grant = (mark_upper != '0) ? (mark_upper & (~mark_upper + 8'd1))
+                                         : (mark_eligible & (~mark_eligible + 8'd1));
+  assign cq_pop = write_grant | mark_grant;
+  assign pop_write = (write_grant != '0);
+  assign pop_marker = (mark_grant != '0);
 
   always_comb begin
-    grant_gpu = '0;
-    grant_entry = '0;
+    write_gpu = '0;
+    write_entry = '0;
+    mark_gpu = '0;
+    mark_entry = '0;
     for (int g = 0; g < 8; g++) begin
-      if (grant[g]) begin
-        grant_gpu = 3'(g);
+      if (write_grant[g]) begin
+        write_gpu = 3'(g);
       end
-      grant_entry = grant_entry | (cq_entry[g] & {64{grant[g]}});
-    end
-  end
-
-  assign pop_write = ((grant & ~is_marker) != '0);
-  assign pop_marker = ((grant & is_marker) != '0);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || link_clear) begin
-      last_gpu <= 3'd7;
-    end else if (grant != '0) begin
-      last_gpu <= grant_gpu;
+      if (mark_grant[g]) begin
+        mark_gpu = 3'(g);
+      end
+      write_entry = write_entry | (cq_entry[g][62:0] & {63{write_grant[g]}});
+      mark_entry = mark_entry | (cq_entry[g][5:0] & {6{mark_grant[g]}});
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n || link_clear) begin
-      next_valid <= 1'b0;
-    end else if (pop_write) begin
-      next_valid <= 1'b1;
-    end else if (issue_next) begin
-      next_valid <= 1'b0;
+      write_last <= 3'd7;
+      mark_last <= 3'd7;
+    end else begin
+      if (pop_write) begin
+        write_last <= write_gpu;
+      end
+      if (pop_marker) begin
+        mark_last <= mark_gpu;
+      end
     end
   end
 
-  rbs_clock_gate u_next_gate (
-    .clk         (clk),
-    .enable      (pop_write),
-    .test_enable (scan_en),
-    .gclk        (next_clk)
-  );
+  // lines and last byte of a write are worked out as it is chosen, at each
+  // queue head in parallel with the choice
+  always_comb begin
+    write_span = '0;
+    for (int g = 0; g < 8; g++) begin
+      queue_span[g] = 9'(cq_entry[g][5:0]) + 9'(cq_entry[g][55:48]);
+      write_span = write_span | (queue_span[g] & {9{write_grant[g]}});
+    end
+  end
 
-  always_ff @(posedge next_clk) begin
-    next_entry <= grant_entry[62:0];
-    next_gpu <= grant_gpu;
+  assign next_valid = (held_count != 2'd0);
+  assign next_entry = held_entry[held_rd];
+  assign next_gpu = held_gpu[held_rd];
+  assign next_lines = held_lines[held_rd];
+  assign next_end = held_end[held_rd];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || link_clear) begin
+      held_count <= '0;
+      held_rd <= 1'b0;
+      held_wr <= 1'b0;
+    end else begin
+      held_count <= held_count + 2'(pop_write) - 2'(issue_next);
+      held_rd <= held_rd ^ issue_next;
+      held_wr <= held_wr ^ pop_write;
+    end
+  end
+
+  for (genvar slot = 0; slot < 2; slot++) begin : g_held
+    logic        slot_clk;
+    logic [62:0] entry;
+    logic [2:0]  gpu;
+    logic [2:0]  lines;
+    logic [5:0]  last_byte;
+
+    rbs_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (pop_write && (held_wr == 1'(slot))),
+      .test_enable (scan_en),
+      .gclk        (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      entry <= write_entry;
+      gpu <= write_gpu;
+      lines <= write_span[8:6] + 3'd1;
+      last_byte <= write_span[5:0];
+    end
+
+    assign held_entry[slot] = entry;
+    assign held_gpu[slot] = gpu;
+    assign held_lines[slot] = lines;
+    assign held_end[slot] = last_byte;
   end
 
   // epoch markers
@@ -396,7 +488,7 @@ module rbs_write_issuer (
 
   always_ff @(posedge clk) begin
     if (pop_marker) begin
-      mark_store[mark_wr] <= {grant_gpu, grant_entry[5:0], writes_chosen};
+      mark_store[mark_wr] <= {mark_gpu, mark_entry, writes_chosen};
     end
   end
 
@@ -429,14 +521,15 @@ module rbs_write_issuer (
     end
   end
 
-  // link reset handshake
+  // link reset handshake; idle is only given while link_stop holds, since
+  // then no write starts in the cycle that it describes
   always_ff @(posedge clk) begin
     if (!rst_n || link_clear) begin
       idle <= 1'b1;
       between <= 1'b1;
     end else begin
-      idle <= (cur_left_next == 3'd0) && !beat_valid_next && (out_count_next == 2'd0);
-      between <= (cur_left_next == 3'd0);
+      idle <= link_stop && !cur_busy && !beat_valid && (out_count_now == 2'd0);
+      between <= !cur_busy;
     end
   end
 
@@ -444,6 +537,6 @@ module rbs_write_issuer (
     pw_valid && pw_sop |-> pw_hdr[56:48] != 9'd0);
 
   writes_in_flight : assert property (@(posedge clk) disable iff (!rst_n || link_clear)
-    4'(writes_chosen - writes_done) <= 4'd5);
+    4'(writes_chosen - writes_done) <= 4'd6);
 
 endmodule

@@ -179,7 +179,10 @@ module tb_pcie_path;
   int          want_timeouts = 0;
   logic        rx_run = 1'b0;
   logic        rx_quiet = 1'b1;
+  logic        rx_waiting = 1'b0;
   logic        whole_writes = 1'b0;
+  logic        single_writes = 1'b0;
+  int          epoch_most = 6;
   int          gpu_pick_mask = 8'hff;
   logic        random_pauses = 1'b1;
 
@@ -257,7 +260,7 @@ module tb_pcie_path;
   logic epoch_opens [$];
   int records_most = 4;
 
-  task automatic push_write(input int gpu, input logic whole);
+  task automatic push_write(input int gpu, input logic whole, input logic single);
     int id;
     int offset;
     int length;
@@ -268,6 +271,9 @@ module tb_pcie_path;
     // a write stays in one 256-byte block
     offset = whole ? 0 : $urandom_range(255);
     length = whole ? 256 : $urandom_range(256 - offset, 1);
+    if (single) begin
+      length = $urandom_range(64 - (offset % 64), 1);
+    end
     address = {$urandom(), $urandom()} & 48'hffff_ffff_ff00;
     address = address | 48'(offset);
     lines = ((offset % 64) + length + 63) / 64;
@@ -275,8 +281,10 @@ module tb_pcie_path;
     // room in the ring, room for the write and a marker, and an epoch entry
     while (stg_free_lines < 8'(lines) || cq_free[gpu] < 7'd2
            || (epoch_writes == 0 && epoch_count - epochs_released >= N)) begin
+      rx_waiting = 1'b1;
       rx_step();
     end
+    rx_waiting = 1'b0;
 
     id = write_count;
     write_count++;
@@ -344,8 +352,8 @@ module tb_pcie_path;
         do begin
           gpu = $urandom_range(7);
         end while (!gpu_pick_mask[gpu]);
-        push_write(gpu, whole_writes);
-        if (epoch_writes >= $urandom_range(6, 1)) begin
+        push_write(gpu, whole_writes, single_writes);
+        if (epoch_writes >= $urandom_range(epoch_most, 1)) begin
           close_epoch();
         end
       end else begin
@@ -439,8 +447,8 @@ module tb_pcie_path;
           end
           if (!pw_gpu_ready[gpu] && low_since[gpu] >= 0 && pcie_cycle - low_since[gpu] > 4) begin
             starts_while_low[gpu] <= starts_while_low[gpu] + 1;
-            if (starts_while_low[gpu] >= 4) begin
-              fail($sformatf("gpu %0d: a fifth write started while paused", gpu));
+            if (starts_while_low[gpu] >= 5) begin
+              fail($sformatf("gpu %0d: a sixth write started while paused", gpu));
             end
           end
           in_write = 1'b1;
@@ -707,6 +715,7 @@ module tb_pcie_path;
   endtask
 
   int beats_start;
+  int queued;
 
   // event counters against the answers given
   int seen_errors = 0;
@@ -798,6 +807,32 @@ module tb_pcie_path;
     end
     rx_run = 1'b0;
     whole_writes = 1'b0;
+    drain(20000);
+
+    // the same with writes of one line, one chosen every cycle beside the
+    // epoch markers
+    pause = '1;
+    single_writes = 1'b1;
+    epoch_most = 16;
+    rx_run = 1'b1;
+    pcie_wait(20);
+    while (stg_free_lines > 8'd4 && !rx_waiting) begin
+      pcie_wait(1);
+    end
+    queued = 128 - int'(stg_free_lines);
+    pause = '0;
+    while (!(pw_valid && pw_ready)) begin
+      pcie_wait(1);
+    end
+    beats_start = beats_done;
+    pcie_wait(100);
+    $display("one-line writes: %0d beats in 100 cycles, %0d lines queued", beats_done - beats_start, queued);
+    if ((beats_done - beats_start) * 100 < 97 * ((queued < 100) ? queued : 100)) begin
+      fail("one-line writes drain slower than one beat per cycle");
+    end
+    rx_run = 1'b0;
+    single_writes = 1'b0;
+    epoch_most = 6;
     records_most = 4;
     drain(20000);
     $display("PASS part full rate");
