@@ -10,7 +10,7 @@ cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
   tests=(basic random random128 small_buffers buffer_end full_16k starved paused
-         throughput throughput128 latency epoch_fast link_drop reset)
+         throughput throughput128 latency epoch_fast unasked link_drop reset)
 fi
 seeds="1 2 3"
 

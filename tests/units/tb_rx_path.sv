@@ -32,6 +32,7 @@ module tb_rx_path;
   int    start_at;
   int    round_trip;
   int    spacing;
+  int    unasked_percent;
 
   logic clk;
   logic rst_n;
@@ -271,6 +272,9 @@ module tb_rx_path;
   int          desc_gpu [MAX_DESCS];
   int          desc_id [MAX_DESCS];
   longint      desc_delivered [MAX_DESCS];
+  bit          desc_unasked [MAX_DESCS];
+  int          answered [128];
+  int          unasked_sent;
   int          buffers_made [128];
   int          pending_queue [$];
   longint      pending_due [$];
@@ -305,7 +309,27 @@ module tb_rx_path;
         desc_delivered[desc_count - 1] <= cycle;
         rx_desc_tvalid <= 1'b0;
       end
-      if ((!rx_desc_tvalid || rx_desc_tready) && pending_queue.size() != 0 && pending_due[0] <= cycle) begin
+      if ((!rx_desc_tvalid || rx_desc_tready) && unasked_percent != 0 && cycle > 1000 && send_packet < packets / 2 - 10
+          && (pending_queue.size() == 0 || pending_due[0] > cycle) && rng_below(100) < unasked_percent) begin
+        // a descriptor that no request asked for, on a queue that holds the
+        // four it asked for and has no traffic yet
+        int q;
+        q = 64 + rng_below(64);
+        if (answered[q] == 4 && requested[q] == 4) begin
+          desc_queue_of[desc_count] = q;
+          desc_address[desc_count] = 64'h7fff_0000_0000;
+          desc_length[desc_count] = 64;
+          desc_gpu[desc_count] = 0;
+          desc_id[desc_count] = 65535;
+          desc_delivered[desc_count] = -1;
+          desc_unasked[desc_count] = 1'b1;
+          desc_count++;
+          unasked_sent++;
+          rx_desc_tvalid <= 1'b1;
+          rx_desc_tqueue <= 7'(q);
+          rx_desc_tdata <= {46'd0, 16'hffff, 3'd0, 15'd64, 42'h1fff_c000_000, 6'd0};
+        end
+      end else if ((!rx_desc_tvalid || rx_desc_tready) && pending_queue.size() != 0 && pending_due[0] <= cycle) begin
         int q;
         int blocks;
         longint address;
@@ -321,7 +345,9 @@ module tb_rx_path;
         desc_gpu[desc_count] = gpu;
         desc_id[desc_count] = buffers_made[q] % 65536;
         desc_delivered[desc_count] = -1;
+        desc_unasked[desc_count] = 1'b0;
         desc_count++;
+        answered[q]++;
         buffers_made[q]++;
         rx_desc_tvalid <= 1'b1;
         rx_desc_tqueue <= 7'(q);
@@ -714,7 +740,7 @@ module tb_rx_path;
         if (!has[q]) begin
           d = -1;
           for (int k = current[q] + 1; k < desc_count; k++) begin
-            if (desc_queue_of[k] == q) begin
+            if (desc_queue_of[k] == q && !desc_unasked[k]) begin
               d = k;
               break;
             end
@@ -879,8 +905,8 @@ module tb_rx_path;
     if (6'(truncations) != truncated_gray_count() && unknown_below == 0) begin
       fail($sformatf("TRUNCATED counts %0d, records show %0d", truncated_gray_count(), truncations));
     end
-    $display("checked %0d packets, %0d bytes, %0d writes, %0d epochs, %0d truncated",
-             record_words.size(), expected_bytes, write_count, epoch_open.size(), truncations);
+    $display("checked %0d packets, %0d bytes, %0d writes, %0d epochs, %0d truncated, %0d descriptors sent unasked",
+             record_words.size(), expected_bytes, write_count, epoch_open.size(), truncations, unasked_sent);
   endtask
 
   function automatic logic [5:0] gray_to_count(logic [5:0] gray);
@@ -930,6 +956,7 @@ module tb_rx_path;
     start_at = 800;
     round_trip = 300;
     spacing = 0;
+    unasked_percent = 0;
     case (test_name)
       "basic": begin
         packets = 20;
@@ -1014,6 +1041,12 @@ module tb_rx_path;
         link_drop_at = 1500;
         gap_percent = 0;
       end
+      "unasked": begin
+        // traffic on queues 64 to 127 starts after descriptors that no
+        // request asked for were sent to them
+        packets = 200;
+        unasked_percent = 20;
+      end
       "reset": begin
         packets = 200;
         reset_at = 1500;
@@ -1039,7 +1072,7 @@ module tb_rx_path;
     dropped_expected = 0;
     for (int i = 0; i < packets; i++) begin
       packet_queue[i] = (queue_count == 1) ? 5 : rng_below(queue_count);
-      if (link_drop_at >= 0) begin
+      if (link_drop_at >= 0 || unasked_percent != 0) begin
         packet_queue[i] = (i < packets / 2) ? rng_below(64) : 64 + rng_below(64);
       end
       packet_length[i] = rng_range(min_length, max_length);
