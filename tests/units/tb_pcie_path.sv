@@ -397,6 +397,25 @@ module tb_pcie_path;
     end
   end
 
+  // no control output is unknown once the resets have acted
+  always @(posedge clk_pcie) begin
+    if (pcie_rst_n && pcie_cycle > 8) begin
+      if ($isunknown({pw_valid, pw_sop, pw_eop, fl_req_valid, cr_valid, idle, between,
+                      records_released_gray, epochs_released_gray, flush_errors_gray,
+                      flush_timeouts_gray, unexpected_gray, records_gray})) begin
+        fail("a clk_pcie control output is unknown");
+      end
+    end
+  end
+
+  always @(posedge clk_rx) begin
+    if (rx_rst_n && rx_cycle > 8 && !rx_link_clear) begin
+      if ($isunknown({stg_free_lines, cq_free, epoch_wr_ready, record_wr_ready})) begin
+        fail("a clk_rx control output is unknown");
+      end
+    end
+  end
+
   // posted write checker
   logic   in_write = 1'b0;
   int     write_gpu;
