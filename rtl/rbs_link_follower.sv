@@ -2,6 +2,7 @@ module rbs_link_follower (
   input  logic clk,
   input  logic rst_n,
   input  logic idle,
+  input  logic ready,
   input  logic leader_up_async,
   output logic follower_up,
   output logic link_stop,
@@ -62,7 +63,7 @@ module rbs_link_follower (
           end
         end
         default: begin
-          if (leader_was_low && leader_seen) begin
+          if (leader_was_low && leader_seen && ready) begin
             state <= FOLLOWER_UP;
             follower_up <= 1'b1;
             link_up <= 1'b1;

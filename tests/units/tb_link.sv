@@ -65,6 +65,7 @@ module tb_link;
     .clk             (clk_pcie),
     .rst_n           (pcie_rst_n),
     .idle            (pcie_idle),
+    .ready           (1'b1),
     .leader_up_async (leader_up),
     .follower_up     (follower_up),
     .link_stop       (pcie_stop),
