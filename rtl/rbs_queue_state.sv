@@ -28,7 +28,6 @@ module rbs_queue_state (
   logic        back_valid;
   logic [6:0]  back_queue;
   logic [83:0] back_word;
-  logic        older_valid;
   logic [83:0] older_word;
 
   logic        ram_wr_en;
@@ -84,7 +83,8 @@ module rbs_queue_state (
   assign ram_word = {ram_rd_low[41:15], ram_rd_high[41:0], ram_rd_low[14:0]};
 
   // a word reaches the macro two edges after its segment left the offset
-  // stage, so the two younger segments take it from the write-back registers
+  // stage, so the two younger segments take it from the write-back
+  // registers; the hit flags already hold whether those were written
   always_ff @(posedge clk) begin
     if (read_en) begin
       last_queue <= read_queue;
@@ -97,8 +97,8 @@ module rbs_queue_state (
       far_hit <= 1'b0;
       install_hit <= 1'b0;
     end else begin
-      near_hit <= read_en && (read_queue == last_queue);
-      far_hit <= read_en && (read_queue == back_queue);
+      near_hit <= read_en && (read_queue == last_queue) && write_en;
+      far_hit <= read_en && (read_queue == back_queue) && back_valid;
       install_hit <= read_en && install_pending && (read_queue == install_queue);
     end
   end
@@ -107,9 +107,9 @@ module rbs_queue_state (
   always_comb begin
     if (install_hit) begin
       word = {install_word, 1'b1, 14'd0};
-    end else if (near_hit && back_valid) begin
+    end else if (near_hit) begin
       word = back_word;
-    end else if (far_hit && older_valid) begin
+    end else if (far_hit) begin
       word = older_word;
     end else begin
       word = ram_word;
@@ -120,10 +120,8 @@ module rbs_queue_state (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       back_valid <= 1'b0;
-      older_valid <= 1'b0;
     end else begin
       back_valid <= write_en;
-      older_valid <= back_valid;
     end
   end
 
