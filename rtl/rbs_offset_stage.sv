@@ -207,7 +207,9 @@ module rbs_offset_stage (
   // queue write-back and slot consume
   assign write_en = commit && buffer_valid && !discard;
   assign write_queue = seg_queue;
-  assign write_word = {word[83:15], !end_reached, end_reached ? 14'd0 : offset_next};
+  // a used-up buffer is marked invalid and its offset is never read again,
+  // so the offset goes back without a select on the end compare
+  assign write_word = {word[83:15], !end_reached, offset_next};
   assign consume = write_en && end_reached;
   assign consume_queue = seg_queue;
 
