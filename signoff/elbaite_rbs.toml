@@ -1,0 +1,47 @@
+include = "signoff/elbaite_rbs.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/elbaite_rbs/synth.v"
+def = "build/elbaite_rbs/5_place.def"
+gds = "build/elbaite_rbs/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and the chains are stitched after the first global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["rx_seg_tlen"]
+reason = "the packet length comes with the MAC's segment bus, and the block counts the bytes it writes itself"
