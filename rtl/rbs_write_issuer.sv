@@ -360,8 +360,13 @@ module rbs_write_issuer (
 
   // round robin over the command queues, once for writes and once for
   // markers, so a marker never takes a write's turn; a write needs its GPU
-  // ready and a free prefetch slot, a marker room among the waiting markers
-  assign slot_ok = (held_count != 2'd2);
+  // ready and room among the waiting markers for a marker.
+  // A write is chosen only when it can be read from staging in the next
+  // cycle: nothing is held and the current write is on its last line, or
+  // the one held has a single line and nothing is being read. Its GPU's
+  // pw_gpu_ready is then sampled two cycles before its first beat shows.
+  assign slot_ok = ((held_count == 2'd0) && (cur_left <= 3'd1))
+                || ((held_count == 2'd1) && (cur_left == 3'd0) && (next_lines == 3'd1));
 
   always_comb begin
     for (int g = 0; g < 8; g++) begin

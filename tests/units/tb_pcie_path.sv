@@ -416,6 +416,26 @@ module tb_pcie_path;
     end
   end
 
+  // without back-pressure in the last eight cycles, a write's first beat
+  // shows at most four cycles after its GPU's bit was last seen high
+  int   ready_run = 0;
+  int   low_run [8];
+  logic shown_before = 1'b0;
+
+  always @(posedge clk_pcie) begin
+    if (pcie_rst_n) begin
+      for (int g = 0; g < 8; g++) begin
+        low_run[g] = pw_gpu_ready[g] ? 0 : low_run[g] + 1;
+      end
+      if (pw_valid && pw_sop && !shown_before && ready_run >= 8 && low_run[int'(pw_hdr[59:57])] >= 5) begin
+        fail($sformatf("write to gpu %0d shown after its bit was low for %0d cycles", pw_hdr[59:57],
+                       low_run[int'(pw_hdr[59:57])]));
+      end
+      shown_before = pw_valid && !pw_ready;
+      ready_run = pw_ready ? ready_run + 1 : 0;
+    end
+  end
+
   // posted write checker
   logic   in_write = 1'b0;
   int     write_gpu;
@@ -770,6 +790,7 @@ module tb_pcie_path;
       low_since[g] = -1;
       starts_while_low[g] = 0;
       pause_left[g] = 0;
+      low_run[g] = 0;
     end
     pcie_wait(6);
     rx_rst_n = 1'b1;
