@@ -213,7 +213,6 @@ package rbs_model_pkg;
     bit payload_pending = 0;
     bit payload_pending_value = 0;
     realtime payload_change_time = 0.0;
-    realtime payload_ambiguity_ns = 25.0;
     bit register_payload_128 = 0;
 
     // clk_pcie copy of FLUSH_TIMEOUT
@@ -276,14 +275,19 @@ package rbs_model_pkg;
       payload_change_time = now;
     endfunction
 
+    // the copy loads between packets, which back-to-back traffic may not offer for a while, so packets
+    // keep either value until STATUS shows that no update is in flight
     function bit [1:0] limits_at(realtime now);
-      if (payload_pending) begin
-        if (now - payload_change_time < payload_ambiguity_ns)
-          return 2'b11;
-        payload_128 = payload_pending_value;
-        payload_pending = 0;
-      end
+      if (payload_pending)
+        return 2'b11;
       return payload_128 ? 2'b10 : 2'b01;
+    endfunction
+
+    function void update_done(realtime now);
+      if (!payload_pending)
+        return;
+      payload_128 = payload_pending_value;
+      payload_pending = 0;
     endfunction
 
     // descriptor refill
@@ -347,8 +351,6 @@ package rbs_model_pkg;
         p.queue = queue_number;
         p.length = length;
         p.data = new[length];
-        p.sequence_number = sequence_next;
-        sequence_next = (sequence_next + 1) % 1024;
         p.sop_time = now;
         p.limits = limits_at(now);
         p.expect_flush_error = expectation;
@@ -383,6 +385,8 @@ package rbs_model_pkg;
           return;
         p.ended = 1;
         p.eop_time = now;
+        p.sequence_number = sequence_next;
+        sequence_next = (sequence_next + 1) % 1024;
         if (p.pieces.size() > 0)
           p.pieces[$].closed = 1;
         if (p.truncated)
@@ -502,8 +506,9 @@ package rbs_model_pkg;
           limit_text = "128 or 256";
         else if (p.limits[1])
           limit_text = "128";
-        fail($sformatf("write to GPU %0d at 0x%0h has %0d bytes; the cut rules give %0d (limit %s)",
-                       w.gpu, w.address, w.length, p.limits[1] ? length_128 : length_256, limit_text));
+        fail($sformatf("write to GPU %0d at 0x%0h has %0d bytes; the cut rules give %0d (limit %s, packet of queue %0d started at %0.3f ns, payload_128 last written at %0.3f ns)",
+                       w.gpu, w.address, w.length, p.limits[1] ? length_128 : length_256, limit_text, p.queue, p.sop_time,
+                       payload_change_time));
       end
       else if (p.limits == 2'b11 && fits_256 != fits_128)
         p.limits = fits_256 ? 2'b01 : 2'b10;

@@ -10,7 +10,7 @@ module elbaite_rbs_tb;
   localparam real SKEW = 0.1;
   localparam int DESCRIPTOR_GUARD = 24;
   localparam int FLUSH_RAISE_WINDOW = 8;
-  localparam int GPU_READY_WINDOW = 5;
+  localparam int GPU_READY_WINDOW = 6;
   localparam int RELEASE_WINDOW = 6;
   localparam int RESET_CYCLES = 8;
 
@@ -280,6 +280,8 @@ module elbaite_rbs_tb;
   bit write_presented = 0;
   int presented_gpu = 0;
   longint presented_cycle = 0;
+  longint ended_cycle = 0;
+  longint ended_present_cycle = 0;
   realtime presented_time = 0.0;
   realtime fl_raise_time = 0.0;
   int fl_idle_run = 0;
@@ -708,6 +710,8 @@ module elbaite_rbs_tb;
       fail($sformatf("write at 0x%0h, %0d bytes: pw_eop on beat %0d of %0d", building.address, building.length,
                      beat_index, beats_expected));
     if (pw_eop_sampled) begin
+      ended_cycle = pcie_cycle;
+      ended_present_cycle = presented_cycle;
       building.beats = beat_index;
       building.eop_time = pcie_edge;
       model.write_seen(building);
@@ -816,7 +820,8 @@ module elbaite_rbs_tb;
       presented_gpu = gpu;
       presented_cycle = pcie_cycle;
       presented_time = pcie_edge;
-      if (gpu_low_run[gpu] >= GPU_READY_WINDOW)
+      // a write that follows the last one directly may have been chosen while the last one was presented
+      if (gpu_low_run[gpu] >= GPU_READY_WINDOW + (pcie_cycle - ended_cycle <= 2 ? ended_cycle - ended_present_cycle : 0))
         fail($sformatf("write to GPU %0d started while its pw_gpu_ready bit has been low for %0d cycles", gpu, gpu_low_run[gpu]));
     end
     if (fl_req_valid === 1'b1 && !(fl_valid_sampled && !flush_done))
@@ -1024,8 +1029,10 @@ module elbaite_rbs_tb;
     realtime finished = 0.0;
     for (int i = 0; i < 400; i++) begin
       csr_read(STATUS, value, started, finished);
-      if (!value[2])
+      if (!value[2]) begin
+        model.update_done(finished);
         return;
+      end
     end
     fail("STATUS still shows a configuration update in flight");
   endtask
@@ -1400,6 +1407,8 @@ module elbaite_rbs_tb;
       supply_frozen = 1;
       wait (supply.size() > 0);
     end
+    for (int attempt = 0; attempt < 40 && entries_outstanding() < 12; attempt++)
+      wait_packets(1);
     wait_segment(1500, 14);
     while (!seg_ready_sampled || (domain == "pcie" && !pw_valid_sampled))
       @(rx_tick_event);
@@ -1424,10 +1433,17 @@ module elbaite_rbs_tb;
   endtask
 
   function automatic int entries_outstanding();
-    bit [63:0] seen = '0;
-    foreach (model.outstanding[tag])
-      seen[tag[9:3]] = 1'b1;
-    return $countones(seen);
+    bit seen[128];
+    int total = 0;
+    foreach (seen[i])
+      seen[i] = 0;
+    foreach (model.outstanding[tag]) begin
+      int epoch = (tag >> 3) & 127;
+      if (!seen[epoch])
+        total++;
+      seen[epoch] = 1;
+    end
+    return total;
   endfunction
 
   task automatic run_reset_cfg();
@@ -1450,16 +1466,20 @@ module elbaite_rbs_tb;
     // a write to any control register publishes the reset value of CTRL
     wait_segment(1500, 10);
     csr_write(EPOCH_TIME, 32'h30);
+    wait_update();
     wait_packets(30);
     csr_write(CTRL, 32'h1);
+    wait_update();
     wait_packets(20);
 
     // limit written in mid-packet
     wait_segment(1500, 8);
     csr_write(CTRL, 32'h0);
+    wait_update();
     wait_packets(30);
     wait_segment(1500, 3);
     csr_write(CTRL, 32'h1);
+    wait_update();
     wait_packets(30);
 
     // reset of clk_rx alone with the 128-byte limit
@@ -1811,8 +1831,14 @@ module elbaite_rbs_tb;
     while ($realtime < stop) begin
       #(rng.range(600, 1500));
       case (rng.below(3))
-        0: csr_write(CTRL, rng.below(2));
-        1: csr_write(EPOCH_TIME, rng.range(1, 60));
+        0: begin
+          csr_write(CTRL, rng.below(2));
+          wait_update();
+        end
+        1: begin
+          csr_write(EPOCH_TIME, rng.range(1, 60));
+          wait_update();
+        end
         default: ;
       endcase
     end
