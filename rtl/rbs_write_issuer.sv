@@ -166,9 +166,9 @@ module rbs_write_issuer (
   assign pw_ready_q = ready_copy[0];
 
   // output buffer: pw_ready reaches only a register, so a beat's transfer is
-  // known one cycle late and the port shows the older of two entries
-  // the select of each slice is one mux of registers: the head entry, or
-  // the other one (flip) when the beat shown last cycle was taken
+  // known one cycle late and the port shows the older of two entries. The
+  // select of each slice is one mux of registers, the head entry or the
+  // other one (flip) when the beat shown last cycle was taken.
   assign out_head = head_copy[0];
   assign out_flip = flip_copy[0];
   assign out_shown = out_head ^ out_flip;
@@ -247,7 +247,7 @@ module rbs_write_issuer (
 
   // staging read: a new line is read only when the macro output is free or
   // moves into the output buffer in this cycle, since the macro holds it
-  // read_ok equals !beat_valid || out_push, written on registers alone
+  // (read_ok is !beat_valid || out_push, taken from registers alone)
   assign read_ok = !beat_valid || !out_full || out_taken;
   assign cur_busy = (cur_left != 3'd0);
   assign issue_cur = read_ok && cur_busy;
