@@ -227,6 +227,7 @@ package rbs_model_pkg;
     realtime flush_error_events[$];
     realtime unexpected_events[$];
     realtime record_events[$];
+    realtime quarantine_failures[$];
     realtime counter_base_high = -1.0e9;
     realtime counter_base_low = -1.0e9;
 
@@ -745,6 +746,8 @@ package rbs_model_pkg;
       if (unflushed && !flush_error)
         fail($sformatf("record of queue %0d, sequence %0d, released before a flush read of every GPU it wrote returned after the writes",
                        p.queue, p.sequence_number));
+      if (flush_error && !failed_between(p.sop_time, now) && quarantined_between(p.sop_time, now))
+        quarantine_failures.push_back(now);
       if (flush_error && !failed_between(p.sop_time, now) && !quarantined_between(p.sop_time, now))
         fail($sformatf("record of queue %0d, sequence %0d, has flush_error, but no flush read since its packet started failed",
                        p.queue, p.sequence_number));
@@ -817,9 +820,10 @@ package rbs_model_pkg;
         "RECORDS": events = record_events;
         default: ;
       endcase
+      // a read that fails at once on a tag out of use may count as a time-out
       if (name == "FLUSH_TIMEOUTS") begin
         low = timeouts_by(read_start - window);
-        high = timeouts_by(read_end);
+        high = timeouts_by(read_end) + count_in(quarantine_failures, counter_base_high, read_end);
         return;
       end
       low = count_in(events, counter_base_low, read_start - window);

@@ -1653,6 +1653,21 @@ module elbaite_rbs_tb;
       send(21, 64, 180, 0);
     drain();
 
+    // enough epochs on that GPU for every entry to come round twice, so that the lost read's tag is wanted again
+    begin
+      int errors_before = model.flush_error_records;
+      generator_queue_low = 21;
+      generator_queue_high = 21;
+      generator_length = 64;
+      generator_gap_low = 54;
+      generator_gap_high = 54;
+      generator_needs_room = 1;
+      generator_on = 1;
+      wait_packets(110);
+      drain();
+      note($sformatf("%0d of 110 records after the lost read carry flush_error", model.flush_error_records - errors_before));
+    end
+
     // a failed flush read, on another GPU so that the lost read's tag plays no part
     wait_queue_full(25);
     plan_flush(7, 0, 1, -1.0, 0);
