@@ -5,6 +5,8 @@ module rbs_ingress (
   input  logic         accepting,
   input  logic         link_up,
   input  logic         desc_enable,
+  input  logic         payload_128,
+  output logic         between,
 
   input  logic         rx_seg_tvalid,
   output logic         rx_seg_tready,
@@ -21,6 +23,8 @@ module rbs_ingress (
   output logic [5:0]   issue_skip,
   output logic         issue_sop,
   output logic         issue_eop,
+  output logic         issue_payload_128,
+  output logic [9:0]   issue_sequence,
   input  logic         rewind,
   input  logic         rewind_to_issue,
   input  logic [1:0]   rewind_index,
@@ -63,6 +67,9 @@ module rbs_ingress (
   logic [3:0]   entry_sop;
   logic [3:0]   entry_eop;
   logic [5:0]   entry_skip [4];
+  logic [3:0]   entry_payload_128;
+  logic [9:0]   entry_sequence [4];
+  logic [9:0]   packet_number;
   logic [2:0]   write_ptr;
   logic [2:0]   issue_ptr;
   logic [2:0]   free_ptr;
@@ -149,6 +156,15 @@ module rbs_ingress (
       end
     end
 
+    // a packet keeps the payload limit in force when its first segment is
+    // accepted, and its last segment carries the packet's sequence number
+    always_ff @(posedge clk) begin
+      if (write_entry && write_ptr[1:0] == 2'(e)) begin
+        entry_payload_128[e] <= payload_128;
+        entry_sequence[e] <= packet_number;
+      end
+    end
+
     // an entry leaves with its skip cleared for the next segment
     always_ff @(posedge clk) begin
       if (!rst_n || !link_up || (release_entry && free_ptr[1:0] == 2'(e))) begin
@@ -159,9 +175,9 @@ module rbs_ingress (
     end
   end
 
-  // packets cut by a reset: the rest of a packet whose start was accepted
-  // before the link dropped, or segments without a start after a reset of
-  // this domain, are discarded up to their end and counted once
+  // a packet cut by a reset is counted once, while the reset is on or when
+  // the link drops; the rest of it, and segments without a start after a
+  // reset of this domain, are discarded up to their end
   always_comb begin
     seg_keep_it = 1'b0;
     in_packet_after = in_packet;
@@ -177,7 +193,6 @@ module rbs_ingress (
         in_packet_after = !entry_eop[write_ptr[1:0]];
         discarding_after = discarding && !entry_eop[write_ptr[1:0]];
       end else begin
-        dropped_event = !discarding;
         discarding_after = !entry_eop[write_ptr[1:0]];
       end
     end
@@ -185,7 +200,25 @@ module rbs_ingress (
       dropped_event = 1'b1;
       discarding_after = 1'b1;
     end
+    if (!rst_n) begin
+      dropped_event = in_packet && !discarding;
+    end
     seg_keep_it = seg_keep_it && link_up;
+  end
+
+  // the clk_rx copy of the control registers may change from the cycle in
+  // which a packet's last segment is seen, so the next packet takes the new
+  // value
+  assign between = !in_packet_after;
+
+  // sequence numbers count the packets that end on rx_seg, from a reset of
+  // this domain; a packet cut by a reset takes none
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      packet_number <= '0;
+    end else begin
+      packet_number <= packet_number + 10'(write_entry && entry_eop[write_ptr[1:0]]);
+    end
   end
 
   assign packet_event = seg_valid && entry_sop[write_ptr[1:0]];
@@ -213,6 +246,9 @@ module rbs_ingress (
   assign issue_skip = entry_skip[issue_ptr[1:0]];
   assign issue_sop = entry_sop[issue_ptr[1:0]];
   assign issue_eop = entry_eop[issue_ptr[1:0]];
+  // a segment issued as it arrives has not yet stored its packet's values
+  assign issue_payload_128 = (issue_ptr == write_ptr) ? payload_128 : entry_payload_128[issue_ptr[1:0]];
+  assign issue_sequence = (issue_ptr == write_ptr) ? packet_number : entry_sequence[issue_ptr[1:0]];
 
   always_ff @(posedge clk) begin
     if (!rst_n || !link_up) begin

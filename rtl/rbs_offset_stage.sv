@@ -2,7 +2,6 @@ module rbs_offset_stage (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        link_up,
-  input  logic        payload_128,
 
   input  logic        issue_valid,
   input  logic [1:0]  issue_index,
@@ -11,6 +10,8 @@ module rbs_offset_stage (
   input  logic [5:0]  issue_skip,
   input  logic        issue_sop,
   input  logic        issue_eop,
+  input  logic        issue_payload_128,
+  input  logic [9:0]  issue_sequence,
 
   output logic        rewind,
   output logic        rewind_to_issue,
@@ -37,8 +38,6 @@ module rbs_offset_stage (
   input  logic        end_ok,
   input  logic        marker_stall,
 
-  output logic        between,
-
   output logic        pass_valid,
   output logic [1:0]  pass_index,
   output logic        pass_final,
@@ -56,7 +55,8 @@ module rbs_offset_stage (
   output logic        pass_payload_128,
   output logic [13:0] pass_record_offset,
   output logic [15:0] pass_record_buffer,
-  output logic        pass_record_next
+  output logic        pass_record_next,
+  output logic [9:0]  pass_record_sequence
 );
 
   // segment in this stage
@@ -68,6 +68,8 @@ module rbs_offset_stage (
   logic [5:0]  seg_skip;
   logic        seg_first;
   logic        seg_eop;
+  logic        seg_payload_128;
+  logic [9:0]  seg_sequence;
 
   // queue word
   logic [13:0] base;
@@ -101,7 +103,6 @@ module rbs_offset_stage (
   logic        last;
 
   // packet context
-  logic        packet_open;
   logic        packet_truncated;
   logic        packet_moved;
   logic        packet_next;
@@ -124,6 +125,8 @@ module rbs_offset_stage (
     seg_skip <= issue_skip;
     seg_first <= issue_sop && (issue_skip == 6'd0);
     seg_eop <= issue_eop;
+    seg_payload_128 <= issue_payload_128;
+    seg_sequence <= issue_sequence;
   end
 
   // bytes still to place; the subtraction is done while the macro reads
@@ -216,12 +219,10 @@ module rbs_offset_stage (
   // packet context
   always_ff @(posedge clk) begin
     if (!rst_n || !link_up) begin
-      packet_open <= 1'b0;
       packet_truncated <= 1'b0;
       packet_moved <= 1'b0;
       packet_next <= 1'b0;
     end else if (commit) begin
-      packet_open <= !last;
       if (seg_first) begin
         packet_truncated <= truncate_now;
         packet_moved <= write_en && end_reached;
@@ -236,13 +237,11 @@ module rbs_offset_stage (
 
   always_ff @(posedge clk) begin
     if (commit && seg_first) begin
-      packet_payload_128 <= payload_128;
+      packet_payload_128 <= seg_payload_128;
       packet_offset <= buffer_valid ? base : 14'd0;
       packet_buffer <= buffer_valid ? buffer_id : 16'd0;
     end
   end
-
-  assign between = !packet_open;
 
   // pass to the cut stage
   always_ff @(posedge clk) begin
@@ -267,10 +266,11 @@ module rbs_offset_stage (
     pass_last <= last;
     pass_clip <= end_reached;
     pass_truncated <= truncate_now || discard;
-    pass_payload_128 <= seg_first ? payload_128 : packet_payload_128;
+    pass_payload_128 <= seg_first ? seg_payload_128 : packet_payload_128;
     pass_record_offset <= seg_first ? (buffer_valid ? base : 14'd0) : packet_offset;
     pass_record_buffer <= seg_first ? (buffer_valid ? buffer_id : 16'd0) : packet_buffer;
     pass_record_next <= !seg_first && (packet_next || (packet_moved && write_en));
+    pass_record_sequence <= seg_sequence;
   end
 
 endmodule

@@ -12,6 +12,7 @@ module rbs_record_builder (
   input  logic [15:0] pass_record_buffer,
   input  logic        pass_truncated,
   input  logic        pass_record_next,
+  input  logic [9:0]  pass_record_sequence,
 
   output logic        room,
   output logic        truncated_event,
@@ -23,7 +24,6 @@ module rbs_record_builder (
 
   logic [13:0] packet_bytes;
   logic [13:0] length;
-  logic [9:0]  record_number;
   logic        push;
   logic        pop;
   logic [63:0] record;
@@ -39,17 +39,8 @@ module rbs_record_builder (
     end
   end
 
-  // record numbers count records from a reset of this domain
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      record_number <= '0;
-    end else begin
-      record_number <= record_number + 10'(push);
-    end
-  end
-
   assign push = pass_valid && pass_last;
-  assign record = {record_number, pass_record_next, 1'b0, pass_truncated, pass_record_buffer, pass_record_offset, length, pass_queue};
+  assign record = {pass_record_sequence, pass_record_next, 1'b0, pass_truncated, pass_record_buffer, pass_record_offset, length, pass_queue};
   assign truncated_event = push && pass_truncated;
 
   // two records wait for the crossing FIFO; the first one drives the output

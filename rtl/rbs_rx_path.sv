@@ -69,6 +69,8 @@ module rbs_rx_path #(
   logic [5:0]   issue_skip;
   logic         issue_sop;
   logic         issue_eop;
+  logic         issue_payload_128;
+  logic [9:0]   issue_sequence;
   logic         rewind;
   logic         rewind_to_issue;
   logic [1:0]   rewind_index;
@@ -116,6 +118,8 @@ module rbs_rx_path #(
     .accepting         (accepting),
     .link_up           (link_up),
     .desc_enable       (sweep_done),
+    .payload_128       (cfg_payload_128),
+    .between           (cfg_between),
     .rx_seg_tvalid     (rx_seg_tvalid),
     .rx_seg_tready     (rx_seg_tready),
     .rx_seg_tdata      (rx_seg_tdata),
@@ -130,6 +134,8 @@ module rbs_rx_path #(
     .issue_skip        (issue_skip),
     .issue_sop         (issue_sop),
     .issue_eop         (issue_eop),
+    .issue_payload_128 (issue_payload_128),
+    .issue_sequence    (issue_sequence),
     .rewind            (rewind),
     .rewind_to_issue   (rewind_to_issue),
     .rewind_index      (rewind_index),
@@ -205,9 +211,7 @@ module rbs_rx_path #(
     .scan_en               (scan_en),
     .link_up               (link_up),
     .link_clear            (link_clear),
-    .payload_128           (cfg_payload_128),
     .epoch_time            (cfg_epoch_time),
-    .between               (cfg_between),
     .issue_valid           (issue_valid),
     .issue_index           (issue_index),
     .issue_queue           (issue_queue),
@@ -215,6 +219,8 @@ module rbs_rx_path #(
     .issue_skip            (issue_skip),
     .issue_sop             (issue_sop),
     .issue_eop             (issue_eop),
+    .issue_payload_128     (issue_payload_128),
+    .issue_sequence        (issue_sequence),
     .rewind                (rewind),
     .rewind_to_issue       (rewind_to_issue),
     .rewind_index          (rewind_index),

@@ -6,9 +6,7 @@ module rbs_splitter #(
   input  logic               scan_en,
   input  logic               link_up,
   input  logic               link_clear,
-  input  logic               payload_128,
   input  logic [7:0]         epoch_time,
-  output logic               between,
 
   input  logic               issue_valid,
   input  logic [1:0]         issue_index,
@@ -17,6 +15,8 @@ module rbs_splitter #(
   input  logic [5:0]         issue_skip,
   input  logic               issue_sop,
   input  logic               issue_eop,
+  input  logic               issue_payload_128,
+  input  logic [9:0]         issue_sequence,
   output logic               rewind,
   output logic               rewind_to_issue,
   output logic [1:0]         rewind_index,
@@ -100,6 +100,7 @@ module rbs_splitter #(
   logic [13:0] pass_record_offset;
   logic [15:0] pass_record_buffer;
   logic        pass_record_next;
+  logic [9:0]  pass_record_sequence;
 
   // cut stage
   logic        cut_has_data;
@@ -149,7 +150,6 @@ module rbs_splitter #(
     .clk                (clk),
     .rst_n              (rst_n),
     .link_up            (link_up),
-    .payload_128        (payload_128),
     .issue_valid        (issue_valid),
     .issue_index        (issue_index),
     .issue_queue        (issue_queue),
@@ -157,6 +157,8 @@ module rbs_splitter #(
     .issue_skip         (issue_skip),
     .issue_sop          (issue_sop),
     .issue_eop          (issue_eop),
+    .issue_payload_128  (issue_payload_128),
+    .issue_sequence     (issue_sequence),
     .rewind             (rewind),
     .rewind_to_issue    (rewind_to_issue),
     .rewind_index       (rewind_index),
@@ -178,7 +180,6 @@ module rbs_splitter #(
     .start_ok           (start_ok),
     .end_ok             (record_room && builder_room),
     .marker_stall       (marker_stall),
-    .between            (between),
     .pass_valid         (pass_valid),
     .pass_index         (pass_index),
     .pass_final         (pass_final),
@@ -196,7 +197,8 @@ module rbs_splitter #(
     .pass_payload_128   (pass_payload_128),
     .pass_record_offset (pass_record_offset),
     .pass_record_buffer (pass_record_buffer),
-    .pass_record_next   (pass_record_next)
+    .pass_record_next   (pass_record_next),
+    .pass_record_sequence (pass_record_sequence)
   );
 
   // cut stage: the segment buffer entry is read here and freed with its
@@ -248,6 +250,7 @@ module rbs_splitter #(
     .pass_record_buffer (pass_record_buffer),
     .pass_truncated     (pass_truncated),
     .pass_record_next   (pass_record_next),
+    .pass_record_sequence (pass_record_sequence),
     .room               (builder_room),
     .truncated_event    (truncated_event),
     .record_valid       (record_wr_valid),

@@ -36,6 +36,7 @@ module tb_rx_path;
 
   logic clk;
   logic rst_n;
+  logic cfg_rst_n;
   logic link_up;
   logic link_clear;
   logic cfg_loaded;
@@ -123,7 +124,7 @@ module tb_rx_path;
   rbs_rx_path #(.EPOCH_ENTRIES(EPOCH_ENTRIES)) u_dut (
     .clk                   (clk),
     .rst_n                 (rst_n),
-    .cfg_rst_n_async       (rst_n),
+    .cfg_rst_n_async       (cfg_rst_n),
     .scan_en               (1'b0),
     .link_up               (link_up),
     .link_clear            (link_clear),
@@ -215,20 +216,31 @@ module tb_rx_path;
   endtask
 
   // segment source; the valid stays up until its transfer
-  // packet starts since the last reset of the block, for PACKETS
+  // packet starts since the first reset, for PACKETS, whose count only a
+  // reset of clk_cfg clears
   int starts;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!cfg_rst_n) begin
       starts <= 0;
-    end else if (rx_seg_tvalid && rx_seg_tready && rx_seg_tsop) begin
+    end else if (rx_seg_tvalid && rx_seg_tready && rx_seg_tsop && rst_n) begin
       starts <= starts + 1;
     end
   end
 
-  // between packets only when none is open at the offset stage
-  between_means_no_packet : assert property (@(posedge clk) disable iff (!rst_n || !link_up)
-    !cfg_between |-> u_dut.u_splitter.u_offset.packet_open);
+  // the configuration copy may change only outside a packet
+  bit inside_packet;
+
+  always @(posedge clk) begin
+    if (rst_n && link_up && cycle > 100 && link_drop_at < 0 && reset_at == 0 && cfg_between == inside_packet) begin
+      fail("cfg_between does not follow the packets on rx_seg");
+    end
+    if (!rst_n) begin
+      inside_packet <= 1'b0;
+    end else if (rx_seg_tvalid && rx_seg_tready) begin
+      inside_packet <= !rx_seg_teop;
+    end
+  end
 
   always @(posedge clk) begin
     if (!rst_n && cycle < 100) begin
@@ -683,9 +695,6 @@ module tb_rx_path;
       fail($sformatf("%0d records for %0d packets", record_words.size(), packets - packet_cut));
     end
 
-    if (sequence_base < 0 && record_words.size() != 0) begin
-      sequence_base = int'(record_words[0][63:54]);
-    end
     epoch_index = 0;
     in_epoch = 0;
     expected_bytes = 0;
@@ -792,7 +801,7 @@ module tb_rx_path;
 
       if (int'(record[6:0]) != q || int'(record[20:7]) != position || record[51] != truncated
           || (position != 0 && (int'(record[34:21]) != record_offset || int'(record[50:35]) != record_id))
-          || record[53] != record_next || record[52] || int'(record[63:54]) != (r + sequence_base) % 1024) begin
+          || record[53] != record_next || record[52] || int'(record[63:54]) != (i - sequence_base) % 1024) begin
         fail($sformatf("record %0d is %h: queue %0d length %0d offset %0d buffer %0d truncated %0d next %0d expected",
                        r, record, q, position, record_offset, record_id, truncated, record_next));
       end
@@ -1079,11 +1088,13 @@ module tb_rx_path;
     end
 
     rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
     link_up = 1'b0;
     link_clear = 1'b0;
     cfg_loaded = 1'b0;
     repeat (6) @(posedge clk);
     rst_n <= 1'b1;
+    cfg_rst_n <= 1'b1;
     cfg_loaded <= 1'b1;
     link_cycle();
 
@@ -1123,7 +1134,10 @@ module tb_rx_path;
       repeat (2) @(posedge clk);
       packet_cut = (send_segment != 0) ? send_packet + 1 : send_packet;
       dropped_expected = (send_segment != 0) ? 1 : 0;
-      sequence_base = (reset_at > 0) ? 0 : -1;
+      // records number the packets that ended on rx_seg since a reset of
+      // clk_rx; a packet cut by the reset or the link drop has none
+      sequence_base = (reset_at > 0) ? packet_cut : dropped_expected;
+      $display("resumed at packet %0d, sequence base %0d, at cycle %0d", packet_cut, sequence_base, cycle);
       unknown_below = (link_drop_at >= 0) ? 64 : 0;
       link_up <= 1'b1;
     end
