@@ -69,9 +69,9 @@ module rbs_epoch_unit #(
   assign records_used = started - records_released;
   assign entry_free = (entries_used < 7'(EPOCH_ENTRIES));
 
-  // a packet start needs a record slot, and an entry for itself besides the
-  // one that the pass ahead of it may open
-  assign start_ok = (entries_used <= 7'(EPOCH_ENTRIES - 2)) && (records_used <= 10'd510);
+  // a packet start needs a record slot and, unless the pass ahead of it opens
+  // an epoch that it can join, a free entry
+  assign start_ok = entry_free && (records_used <= 10'd510);
   assign record_room = (epoch_records + 5'(pass_valid && pass_last)) < 5'd16;
 
   // open with the first write or record after a close
