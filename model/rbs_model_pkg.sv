@@ -403,7 +403,7 @@ package rbs_model_pkg;
       while (count > 0) begin
         if (p.truncated)
           return;
-        if (q.current == null ? 1'b1 : q.offset >= q.current.length) begin
+        if (q.current_full() || q.current == null) begin
           if (q.held.size() == 0) begin
             p.truncated = 1;
             if (p.pieces.size() > 0)

@@ -229,6 +229,7 @@ module elbaite_rbs_tb;
   rbs_buffer_plan buffer_plans[QUEUES][$];
   int queue_gpu[QUEUES];
   int supply_budget[QUEUES];
+  bit supply_in_packet[QUEUES];
   bit desc_ready_sampled = 0;
   bit rx_swept = 0;
   int desc_low_run = 0;
@@ -374,6 +375,8 @@ module elbaite_rbs_tb;
   function automatic bit supply_allowed(int queue);
     if (supply_budget[queue] == 0)
       return 0;
+    if (supply_in_packet[queue])
+      return 1;
     if (sending != null)
       if (sending.queue == queue)
         return 0;
@@ -460,6 +463,12 @@ module elbaite_rbs_tb;
     end
   endfunction
 
+  function automatic bit pause_in_packet();
+    if (sending == null)
+      return 1;
+    return sending.idle_percent > 0 && send_segment > 0 && rng.chance(sending.idle_percent);
+  endfunction
+
   function automatic void drive_segments(bit transferred);
     if (!rst_rx_n) begin
       rx_seg_tvalid = 1'b0;
@@ -478,7 +487,7 @@ module elbaite_rbs_tb;
         idle_cycles = 0;
       end
     end
-    if (sending == null ? 1'b1 : (sending.idle_percent > 0 && send_segment > 0 && rng.chance(sending.idle_percent))) begin
+    if (sending == null || pause_in_packet()) begin
       rx_seg_tvalid = 1'b0;
       rx_seg_tsop = 1'b0;
       rx_seg_teop = 1'b0;
@@ -570,6 +579,9 @@ module elbaite_rbs_tb;
     if (accepted && desc_injected)
       fail($sformatf("bench: injected descriptor for queue %0d met an outstanding request", rx_desc_tqueue));
     last_descriptor_cycle[rx_desc_tqueue] = rx_cycle;
+    if (supply_in_packet[rx_desc_tqueue])
+      note($sformatf("descriptor for queue %0d supplied at segment %0d of its packet", rx_desc_tqueue, send_segment));
+    supply_in_packet[rx_desc_tqueue] = 0;
     descriptors_supplied++;
   endfunction
 
@@ -1167,9 +1179,15 @@ module elbaite_rbs_tb;
       fail($sformatf("only %0d of %0d packets accepted", count - (goal - packets_sent), count));
   endtask
 
+  function automatic bit at_segment(int length, int segment);
+    if (sending == null)
+      return 0;
+    return sending.length == length && send_segment == segment;
+  endfunction
+
   task automatic wait_segment(int length, int segment);
     realtime limit = $realtime + 20000.0;
-    while (!(sending == null ? 1'b0 : (sending.length == length && send_segment == segment)) && $realtime < limit)
+    while (!at_segment(length, segment) && $realtime < limit)
       @(rx_tick_event);
     if ($realtime >= limit)
       fail($sformatf("bench: never reached segment %0d of a %0d-byte packet", segment, length));
@@ -1541,6 +1559,20 @@ module elbaite_rbs_tb;
     wait_packets(60);
     drain();
 
+    // descriptors that arrive in mid-packet, well before the buffer end and well after a truncation
+    for (int i = 0; i < 3; i++)
+      send(10, 1024);
+    drain();
+    send(10, 3000);
+    wait_segment(3000, 4);
+    release_descriptor(10);
+    wait_segment(3000, 44);
+    release_descriptor(10);
+    wait (sending == null);
+    send(10, 500);
+    drain();
+    supply_budget[10] = -1;
+
     // a descriptor that no request asked for is dropped
     wait_queue_full(100);
     inject_queue = 100;
@@ -1562,12 +1594,21 @@ module elbaite_rbs_tb;
     #(4000.0);
   endtask
 
+  // one more descriptor for a held queue, even while its packet is on rx_seg
+  function automatic void release_descriptor(int queue);
+    supply_budget[queue] = 1;
+    supply_in_packet[queue] = 1;
+  endfunction
+
   task automatic configure_starvation();
     for (int q = 0; q < 8; q++) begin
       supply_budget[q] = 4;
       for (int i = 0; i < 4; i++)
         plan_buffer(q, rng.below(GPUS), 1024);
     end
+    supply_budget[10] = 4;
+    for (int i = 0; i < 6; i++)
+      plan_buffer(10, i % GPUS, 1024);
     for (int q = 32; q < 64; q++)
       for (int i = 0; i < 4; i++)
         plan_buffer(q, rng.below(GPUS), 64 * rng.range(4, 32));
@@ -1896,6 +1937,7 @@ module elbaite_rbs_tb;
       last_descriptor_cycle[q] = -1000;
       busy_until[q] = 0;
       queue_blocked[q] = 0;
+      supply_in_packet[q] = 0;
     end
     foreach (next_address[g]) begin
       next_address[g] = (longint'(g) + 1) << 40 | longint'(rng.below(1 << 20)) << 6;
