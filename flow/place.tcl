@@ -81,3 +81,9 @@ report_cell_usage > $reports/5_place_cells.txt
 save_stage 5_place
 write_def $build/5_place.def
 write_verilog -remove_cells [list $tap_master] $build/5_place.v
+
+# congestion from a global route that is not kept
+with_output_to_variable routing { global_route -allow_congestion -verbose }
+set report [open $reports/5_place_congestion.txt w]
+puts $report $routing
+close $report

@@ -17,16 +17,13 @@ foreach inst [$block getInsts] {
   }
 }
 
-# chains for each domain, the longest shortened first with the spare ports
+# one chain for each domain, then each further port to the domain whose
+# chains are longest
 set chains {}
 dict for {root flops} $domains {
-  dict set chains $root [expr {int(ceil([llength $flops] / double($max_chain_length)))}]
+  dict set chains $root 1
 }
-set spare [expr {$chain_count - [tcl::mathop::+ {*}[dict values $chains]]}]
-if {$spare < 0} {
-  error "stitch: [tcl::mathop::+ {*}[dict values $chains]] chains of at most $max_chain_length are needed, and there are $chain_count scan ports"
-}
-for {} {$spare > 0} {incr spare -1} {
+for {set spare [expr {$chain_count - [dict size $chains]}]} {$spare > 0} {incr spare -1} {
   set longest ""
   dict for {root count} $chains {
     set length [expr {[llength [dict get $domains $root]] / double($count)}]
@@ -36,6 +33,12 @@ for {} {$spare > 0} {incr spare -1} {
     }
   }
   dict incr chains $longest
+}
+dict for {root count} $chains {
+  set length [expr {int(ceil([llength [dict get $domains $root]] / double($count)))}]
+  if {$length > $max_chain_length} {
+    error "stitch: $root needs chains of $length flops with $chain_count scan ports, over $max_chain_length"
+  }
 }
 
 proc center {inst} {
@@ -60,9 +63,8 @@ dict for {root flops} $domains {
       lappend keyed [list $flop $column [expr {$column % 2 ? -$y : $y}]]
     }
     set chain [lmap entry [lsort -integer -index 1 [lsort -real -index 2 $keyed]] { lindex $entry 0 }]
-    while {[first_stage [lindex $chain end] $root]} {
-      set chain [linsert [lrange $chain 0 end-1] end-1 [lindex $chain end]]
-    }
+    for {set last [expr {[llength $chain] - 1}]} {$last > 0 && [first_stage [lindex $chain $last] $root]} {incr last -1} {}
+    set chain [concat [lreplace $chain $last $last] [list [lindex $chain $last]]]
     set x_sum 0.0
     foreach flop $chain { set x_sum [expr {$x_sum + [lindex [center $flop] 0]}] }
     lappend ordered [list [expr {$x_sum / [llength $chain]}] $root $chain]

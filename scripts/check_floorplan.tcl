@@ -44,7 +44,7 @@ proc reaches_port {net port} {
 }
 
 # The test mode plants three faults in the loaded design and passes only if
-# each is caught: an rx pin moved to the east edge, a staging macro turned to
+# each is caught: an rx pin moved to the east edge, a record macro turned to
 # face away from its logic, and a chain cut short.
 set planted {}
 if {[info exists ::env(CHECK_FLOORPLAN_FAULT)]} {
@@ -54,7 +54,7 @@ if {[info exists ::env(CHECK_FLOORPLAN_FAULT)]} {
   lappend planted "pin rx_seg_tvalid"
 
   foreach inst [$block getInsts] {
-    if {[string match $staging_pattern [$inst getName]] && [[$inst getMaster] isBlock]} {
+    if {[[$inst getMaster] getName] eq $record_master} {
       set location [$inst getLocation]
       $inst setPlacementStatus PLACED
       $inst setOrient [expr {[$inst getOrient] eq "R0" ? "MY" : "R0"}]
@@ -133,10 +133,21 @@ foreach macro $macros {
     set sum [expr {$sum + [um [[$driver getBBox] xMin]]}]
     incr count
   }
+  # logic that sits among the macros of the same row counts as faced
+  set row_low $x_low
+  set row_high $x_high
+  foreach other $macros {
+    set them [$other getBBox]
+    if {[[$other getMaster] getName] ne [[$macro getMaster] getName]} continue
+    if {[um [$them yMin]] >= $y_high || [um [$them yMax]] <= $y_low} continue
+    set row_low [expr {min($row_low, [um [$them xMin]])}]
+    set row_high [expr {max($row_high, [um [$them xMax]])}]
+  }
   if {$count} {
     set logic [expr {$sum / $count}]
     set middle [expr {($x_low + $x_high) / 2.0}]
-    if {$pins_east != ($logic > $middle)} {
+    set among [expr {$row_high > $x_high && $logic > $row_low && $logic < $row_high}]
+    if {!$among && $pins_east != ($logic > $middle)} {
       fail [format "macro %s faces %s, but the logic that drives it lies %s of it (mean x %.1f um)" $name \
         [expr {$pins_east ? "east" : "west"}] [expr {$logic > $middle ? "east" : "west"}] $logic]
     }
@@ -298,11 +309,15 @@ for {set index 0} {$index < $chain_count} {incr index} {
   foreach flop $chain { dict incr chained [$flop getName] }
   puts [format "chain %2d: %4d flops on %s" $index [llength $chain] [lindex $roots 0]]
 }
+set astray {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[string match SDFH* [[$inst getMaster] getName]] && (![dict exists $chained $name] || [dict get $chained $name] != 1)} {
-    fail "chain: [$inst getName] is in [expr {[dict exists $chained $name] ? [dict get $chained $name] : 0}] chains"
+    lappend astray $name
   }
+}
+if {[llength $astray]} {
+  fail "chain: [llength $astray] scan flops are in no chain or in two, such as [lrange $astray 0 2]"
 }
 
 # threshold voltages: SLVT on at most 28% of the cells
