@@ -260,6 +260,7 @@ module elbaite_rbs_tb;
   int gpu_pause_percent = 0;
   int gpu_low_run[GPUS];
   real round_trip_ns = 400.0;
+  int flush_error_permille = 0;
   int round_trip_jitter_ns = 0;
   rbs_completion schedule[$];
   rbs_flush_plan flush_plans[$];
@@ -742,6 +743,7 @@ module elbaite_rbs_tb;
     completion = new;
     completion.tag = tag;
     completion.due = pcie_edge + round_trip_ns + rng.range(0, round_trip_jitter_ns);
+    completion.error = rng.below(1000) < flush_error_permille;
     foreach (flush_plans[i])
       if (flush_plans[i].gpu < 0 || flush_plans[i].gpu == gpu) begin
         rbs_flush_plan plan = flush_plans[i];
@@ -1771,6 +1773,23 @@ module elbaite_rbs_tb;
     #(1200.0);
     drain();
 
+    // every entry times out once, with completions that come after a short time-out
+    csr_write(FLUSH_TIMEOUT, 32'd200);
+    wait_update();
+    wait_queue_full(26);
+    for (int i = 0; i < 60; i++)
+      plan_flush(3, 0, 0, 320.0, 0);
+    generator_queue_low = 26;
+    generator_queue_high = 26;
+    generator_on = 1;
+    wait_packets(60);
+    drain();
+    if (flush_plans.size() > 0)
+      fail($sformatf("bench: only %0d of 60 late completions were used", 60 - flush_plans.size()));
+    flush_plans.delete();
+    csr_write(FLUSH_TIMEOUT, 32'd1000);
+    wait_update();
+
     // completions that nobody awaits
     begin
       rbs_completion stray = new;
@@ -1805,6 +1824,7 @@ module elbaite_rbs_tb;
     queue_gpu[22] = 1;
     queue_gpu[23] = 4;
     queue_gpu[25] = 7;
+    queue_gpu[26] = 3;
     buffer_length_low = 4096;
     buffer_length_high = 16384;
   endtask
@@ -1912,6 +1932,7 @@ module elbaite_rbs_tb;
     gpu_pause_percent = 2;
     round_trip_ns = rng.range(100, 400);
     round_trip_jitter_ns = 400;
+    flush_error_permille = 30;
     supply_latency_low = 20;
     supply_latency_high = 600;
   endtask
