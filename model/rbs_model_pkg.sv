@@ -644,7 +644,7 @@ package rbs_model_pkg;
       return 0;
     endfunction
 
-    // a read that timed out keeps its tag out of use; a later read that needs the same tag may fail at once
+    // a read that timed out keeps its tag out of use, and a later read that needs the tag may fail at once
     function bit quarantined_between(realtime after, realtime now);
       foreach (flushes[g])
         for (int i = flushes[g].size() - 1; i >= 0; i--) begin

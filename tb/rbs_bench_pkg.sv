@@ -2,7 +2,7 @@ package rbs_bench_pkg;
   timeunit 1ns;
   timeprecision 1ps;
 
-  // the bench draws from its own generator so that both simulators see the same traffic for a seed
+  // the bench draws from its own generator, which the reseeding of $urandom in gate-level runs leaves alone
   class rbs_random;
     longint unsigned state;
 
