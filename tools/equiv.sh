@@ -40,7 +40,7 @@ clock: [clk_rx, clk_pcie, clk_cfg, scan_clk]
 control_rule: off
 constants: {scan_en: 0}
 hints: ['in/stages']
-threads: 8
+threads: 4
 budget_wall_s: 1800
 report_json: 'report.json'
 log_file: 'eqcheck.log'
