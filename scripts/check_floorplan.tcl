@@ -323,7 +323,8 @@ if {[llength $astray]} {
 # threshold voltages: SLVT on at most 28% of the cells
 set flavors {}
 foreach inst [$block getInsts] {
-  if {[regexp {_ASAP7_75t_([A-Z]+)$} [[$inst getMaster] getName] -> flavor]} { dict incr flavors $flavor }
+  set master [[$inst getMaster] getName]
+  if {![string match TAPCELL* $master] && [regexp {_ASAP7_75t_([A-Z]+)$} $master -> flavor]} { dict incr flavors $flavor }
 }
 set slvt [expr {[dict exists $flavors SL] ? [dict get $flavors SL] : 0}]
 set share [expr {double($slvt) / [tcl::mathop::+ {*}[dict values $flavors]]}]
