@@ -1,0 +1,22 @@
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - :doc:`first_placement`
+     - placement, global route for congestion
+     - +31.9 ps (clk_rx, ideal clocks)
+     - 0
+     - not run
+     - 0
+     - not run
+     - 18,608 um2
