@@ -41,8 +41,6 @@ set core_llx [um [$core xMin]]
 set core_lly [um [$core yMin]]
 set core_urx [um [$core xMax]]
 set core_ury [um [$core yMax]]
-set core_width [expr {$core_urx - $core_llx}]
-set core_height [expr {$core_ury - $core_lly}]
 
 # macros by master, and by name where two uses share a master
 proc macros_of {master {pattern *}} {
@@ -52,7 +50,7 @@ proc macros_of {master {pattern *}} {
       lappend found $inst
     }
   }
-  return [lsort -dictionary -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
 }
 set descriptor_cache [macros_of $descriptor_cache_master]
 set queue_state [macros_of $queue_state_master $queue_state_pattern]
