@@ -3,7 +3,9 @@ include flow/config.mk
 -include tb/bench.mk
 -include formal/model.mk
 
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+ifndef RTL_FILES
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+endif
 
 SDC_FILES := $(sort $(wildcard constraints/*.sdc)) /opt/signoff/sdc.tcl
 FLOW_SDC := constraints/func.sdc
@@ -12,6 +14,7 @@ FLOW_COMMON := flow/config.mk flow/settings.tcl flow/load.tcl $(SDC_FILES)
 export DESIGN BUILD PLATFORM_DIR LIBS_SLOW LIBS_FAST TECH_LEF CELL_LEFS MACRO_LEFS DONT_USE
 export EPOCH_ENTRIES RESET_PORTS RTL_FILES SYNTH_THREADS FLOW_SDC
 
+.DEFAULT_GOAL := place
 .PHONY: synth floorplan place early check-floorplan check-floorplan-test equiv clean-flow FORCE
 
 synth: $(BUILD)/synth.v
@@ -35,7 +38,7 @@ $(BUILD)/synth.v: $(BUILD)/stamps/synth
 	  $(SYNTH) > $(BUILD)/logs/synth.log 2>&1 || { tail -20 $(BUILD)/logs/synth.log; exit 1; }
 
 $(BUILD)/stamps/floorplan: $(BUILD)/synth.v FORCE
-	$(call stamp,$(BUILD)/synth.v flow/floorplan.tcl $(FLOW_COMMON))
+	$(call stamp,$(BUILD)/synth.v flow/floorplan.tcl flow/pins.tcl $(FLOW_COMMON))
 
 $(BUILD)/1_floorplan.odb: $(BUILD)/stamps/floorplan
 	SYNTH_NETLIST=$(BUILD)/synth.v $(ROUTER) -log $(BUILD)/logs/1_floorplan.log flow/floorplan.tcl
@@ -47,13 +50,13 @@ $(BUILD)/2_grid.odb: $(BUILD)/stamps/grid
 	$(ROUTER) -log $(BUILD)/logs/2_grid.log flow/grid.tcl
 
 $(BUILD)/stamps/scan: $(BUILD)/2_grid.odb FORCE
-	$(call stamp,$(BUILD)/2_grid.odb flow/scan.tcl $(FLOW_COMMON))
+	$(call stamp,$(BUILD)/2_grid.odb flow/scan.tcl flow/registers.tcl $(FLOW_COMMON))
 
 $(BUILD)/3_scan.odb: $(BUILD)/stamps/scan
 	$(ROUTER) -log $(BUILD)/logs/3_scan.log flow/scan.tcl
 
 $(BUILD)/stamps/stitch: $(BUILD)/3_scan.odb FORCE
-	$(call stamp,$(BUILD)/3_scan.odb flow/stitch.tcl $(FLOW_COMMON))
+	$(call stamp,$(BUILD)/3_scan.odb flow/stitch.tcl flow/registers.tcl flow/pins.tcl $(FLOW_COMMON))
 
 $(BUILD)/4_stitch.odb: $(BUILD)/stamps/stitch
 	$(ROUTER) -log $(BUILD)/logs/4_stitch.log flow/stitch.tcl
