@@ -21,7 +21,7 @@ import re, sys
 text = open(sys.argv[1]).read()
 head, rest = text.split(");", 1)
 head = re.sub(r",\s*scan_out\b|\bscan_out\s*,", "", head)
-rest = re.sub(r"\boutput(\s*\[15:0\])?\s+scan_out;", r"wire\1 scan_out;", rest, count=1)
+rest = re.sub(r"\boutput(\s*\[\d+:0\])?\s+scan_out;", r"wire\1 scan_out;", rest, count=1)
 open(sys.argv[2], "w").write(head + ");" + rest)
 STRIP
 
