@@ -74,11 +74,11 @@ Clocks, resets and test
        gives one functional-rate pulse, high gives two.
    * - scan_in
      - in
-     - 16
+     - 20
      - Scan chain inputs, one per chain.
    * - scan_out
      - out
-     - 16
+     - 20
      - Scan chain outputs.
 
 Segment input (west, clk_rx)

@@ -37,4 +37,4 @@ DONT_USE := DFFHQx4_* DFFLQ* SDF* ICG* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*
 
 RESET_PORTS := rst_rx_n rst_pcie_n rst_cfg_n
 
-EPOCH_ENTRIES ?= 32
+EPOCH_ENTRIES ?= 16

@@ -36,8 +36,8 @@ set tap_distance 25
 set tap_master TAPCELL_ASAP7_75t_R
 
 # scan
-set max_chain_length 1000
-set chain_count 16
+set max_chain_length 800
+set chain_count 20
 set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set lockup_master DLLx1_ASAP7_75t_R
 

@@ -1,5 +1,5 @@
 module elbaite_rbs #(
-  parameter int EPOCH_ENTRIES = 32
+  parameter int EPOCH_ENTRIES = 16
 ) (
   input  logic           clk_rx,
   input  logic           clk_pcie,
@@ -12,8 +12,8 @@ module elbaite_rbs #(
   input  logic           test_mode,
   input  logic           scan_en,
   input  logic           test_two_pulses,
-  input  logic [15:0]    scan_in,
-  output logic [15:0]    scan_out,
+  input  logic [19:0]    scan_in,
+  output logic [19:0]    scan_out,
 
   input  logic           rx_seg_tvalid,
   output logic           rx_seg_tready,

@@ -1,4 +1,4 @@
-include = "signoff/elbaite_rbs.limits.toml"
+include = ["signoff/elbaite_rbs.limits.toml", "signoff/elbaite_rbs.constraints.toml"]
 design = "design.json"
 patience = 3
 

@@ -1,7 +1,7 @@
 BENCH_BUILD := build/bench
 BENCH_RUNS ?= test=workload test=latency test=reset_rx test=reset_pcie test=reset_cfg test=starvation \
   test=paused_gpu test=flush test=buffer_end test=random,seed=1 test=random,seed=2
-BENCH_EPOCH_ENTRIES ?= 16 48
+BENCH_EPOCH_ENTRIES ?= 32 48
 export BENCH_RUNS BENCH_EPOCH_ENTRIES
 
 BENCH_SOURCES = $(RTL_FILES) $(sort $(wildcard tb/macros/*.sv)) \

@@ -38,8 +38,8 @@ module elbaite_rbs_tb;
   logic test_mode = 1'b0;
   logic scan_en = 1'b0;
   logic test_two_pulses = 1'b0;
-  logic [15:0] scan_in = '0;
-  logic [15:0] scan_out;
+  logic [19:0] scan_in = '0;
+  logic [19:0] scan_out;
 
   logic rx_seg_tvalid = 1'b0;
   logic rx_seg_tready;
