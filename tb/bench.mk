@@ -11,14 +11,14 @@ BENCH_SOURCES = $(RTL_FILES) $(sort $(wildcard tb/macros/*.sv)) \
 .PHONY: bench bench-poppy bench-epochs bench-xcheck
 
 bench:
-	tb/bench_runs.sh verilator $(BENCH_BUILD) $(BENCH_SOURCES)
+	@tb/bench_runs.sh verilator $(BENCH_BUILD) $(BENCH_SOURCES)
 
 bench-poppy:
-	tb/bench_runs.sh event $(BENCH_BUILD)/event $(BENCH_SOURCES)
+	@tb/bench_runs.sh event $(BENCH_BUILD)/event $(BENCH_SOURCES)
 
 bench-epochs:
-	tb/bench_runs.sh epochs $(BENCH_BUILD)/epochs $(BENCH_SOURCES)
+	@tb/bench_runs.sh epochs $(BENCH_BUILD)/epochs $(BENCH_SOURCES)
 
 # short four-state run: no control output may be unknown once reset has acted
 bench-xcheck:
-	tb/bench_runs.sh xcheck $(BENCH_BUILD)/xcheck $(BENCH_SOURCES)
+	@tb/bench_runs.sh xcheck $(BENCH_BUILD)/xcheck $(BENCH_SOURCES)

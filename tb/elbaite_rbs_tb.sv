@@ -1790,6 +1790,16 @@ module elbaite_rbs_tb;
     csr_write(FLUSH_TIMEOUT, 32'd1000);
     wait_update();
 
+    // a time-out of 0 acts as 1, so every read times out
+    csr_write(FLUSH_TIMEOUT, 32'd0);
+    wait_update();
+    wait_queue_full(26);
+    for (int i = 0; i < 4; i++)
+      send(26, 64, 180, 1);
+    drain();
+    csr_write(FLUSH_TIMEOUT, 32'd1000);
+    wait_update();
+
     // completions that nobody awaits
     begin
       rbs_completion stray = new;
@@ -1868,7 +1878,7 @@ module elbaite_rbs_tb;
     wait_update();
 
     // epoch timer expiring on the cycle of a write
-    for (int time_value = 1; time_value <= 8; time_value++) begin
+    for (int time_value = 0; time_value <= 8; time_value++) begin
       csr_write(EPOCH_TIME, time_value);
       wait_update();
       wait_queue_full(33);
@@ -1912,7 +1922,7 @@ module elbaite_rbs_tb;
           wait_update();
         end
         1: begin
-          csr_write(EPOCH_TIME, rng.range(1, 60));
+          csr_write(EPOCH_TIME, rng.chance(10) ? 255 : rng.range(1, 60));
           wait_update();
         end
         default: ;
