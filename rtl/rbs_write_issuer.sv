@@ -96,8 +96,6 @@ module rbs_write_issuer (
   logic [1:0][2:0]  held_gpu;
   logic [1:0][2:0]  held_lines;
   logic [1:0][5:0]  held_end;
-  logic [1:0][7:0]  held_info;
-  logic [7:0]       next_info;
   logic [7:0][8:0] queue_span;
   logic [8:0]  write_span;
   logic [2:0]  next_lines;
@@ -255,11 +253,13 @@ module rbs_write_issuer (
 
   assign stg_rd_en = issue_cur || issue_next;
   assign stg_rd_line = cur_busy ? cur_line : next_entry[62:56];
-  // queue and last bit are read from staging as the write is chosen
-  assign stg_info_line = write_entry[62:56];
+  // queue and last bit are read from staging as the write starts, to keep
+  // the read out of the choice. The first line stays in staging until the
+  // write ends.
+  assign stg_info_line = next_entry[62:56];
 
   // head command decode
-  assign next_hdr = {next_info, next_gpu, 9'(next_entry[55:48]) + 9'd1, next_entry[47:0]};
+  assign next_hdr = {stg_info_data, next_gpu, 9'(next_entry[55:48]) + 9'd1, next_entry[47:0]};
 
   always_comb begin
     if (issue_next) begin
@@ -437,7 +437,6 @@ module rbs_write_issuer (
   assign next_gpu = held_gpu[held_rd];
   assign next_lines = held_lines[held_rd];
   assign next_end = held_end[held_rd];
-  assign next_info = held_info[held_rd];
 
   always_ff @(posedge clk) begin
     if (!rst_n || link_clear) begin
@@ -457,7 +456,6 @@ module rbs_write_issuer (
     logic [2:0]  gpu;
     logic [2:0]  lines;
     logic [5:0]  last_byte;
-    logic [7:0]  info;
 
     rbs_clock_gate u_gate (
       .clk         (clk),
@@ -471,14 +469,12 @@ module rbs_write_issuer (
       gpu <= write_gpu;
       lines <= write_span[8:6] + 3'd1;
       last_byte <= write_span[5:0];
-      info <= stg_info_data;
     end
 
     assign held_entry[slot] = entry;
     assign held_gpu[slot] = gpu;
     assign held_lines[slot] = lines;
     assign held_end[slot] = last_byte;
-    assign held_info[slot] = info;
   end
 
   // epoch markers
