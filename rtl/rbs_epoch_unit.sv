@@ -41,6 +41,7 @@ module rbs_epoch_unit #(
   logic [6:0] entries_used;
   logic [9:0] records_used;
   logic       entry_free;
+  logic       record_free;
 
   // credits from clk_pcie
   rbs_sync_cell #(.WIDTH(7)) u_epochs_sync (
@@ -67,11 +68,23 @@ module rbs_epoch_unit #(
   // the open epoch holds an entry too
   assign entries_used = opened - epochs_released;
   assign records_used = started - records_released;
-  assign entry_free = (entries_used < 7'(EPOCH_ENTRIES));
+
+  // Room for an epoch and a record is registered and counts this cycle's
+  // opens and starts, so the credit decode stays off the offset stage. The
+  // credits are then seen one cycle later, which only makes the room smaller.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_free <= 1'b0;
+      record_free <= 1'b0;
+    end else begin
+      entry_free <= open_now ? (entries_used < 7'(EPOCH_ENTRIES - 1)) : (entries_used < 7'(EPOCH_ENTRIES));
+      record_free <= (pass_valid && pass_first) ? (records_used < 10'd510) : (records_used < 10'd511);
+    end
+  end
 
   // a packet start needs a record slot and, unless the pass ahead of it opens
   // an epoch that it can join, a free entry
-  assign start_ok = entry_free && (records_used <= 10'd510);
+  assign start_ok = entry_free && record_free;
   assign record_room = (epoch_records + 5'(pass_valid && pass_last)) < 5'd16;
 
   // open with the first write or record after a close
@@ -125,8 +138,12 @@ module rbs_epoch_unit #(
       opened <= '0;
       started <= '0;
     end else begin
-      opened <= opened + 7'(open_now);
-      started <= started + 10'(pass_valid && pass_first);
+      if (open_now) begin
+        opened <= opened + 7'd1;
+      end
+      if (pass_valid && pass_first) begin
+        started <= started + 10'd1;
+      end
     end
   end
 
