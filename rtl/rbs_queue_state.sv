@@ -21,9 +21,14 @@ module rbs_queue_state (
   // (address [56:15], last block [64:57], GPU [67:65], buffer_id [83:68])
   logic [7:0]  sweep_count;
   logic [6:0]  last_queue;
+  logic        install_hit;
   logic        near_hit;
   logic        far_hit;
-  logic        install_hit;
+  logic [3:0]  take_install;
+  logic [3:0]  take_near;
+  logic [3:0]  take_far;
+  logic [3:0]  take_macro;
+  logic [83:0] install_full;
 
   logic        back_valid;
   logic [6:0]  back_queue;
@@ -84,36 +89,42 @@ module rbs_queue_state (
 
   // a word reaches the macro two edges after its segment left the offset
   // stage, so the two younger segments take it from the write-back
-  // registers; the hit flags already hold whether those were written
+  // registers
   always_ff @(posedge clk) begin
     if (read_en) begin
       last_queue <= read_queue;
     end
   end
 
+  assign install_hit = read_en && install_pending && (read_queue == install_queue);
+  assign near_hit = read_en && (read_queue == last_queue) && write_en;
+  assign far_hit = read_en && (read_queue == back_queue) && back_valid;
+
+  // The source of the word is chosen as it is read, in four one-hot copies
+  // that each drive a quarter of the word, to keep the select short on the
+  // offset loop. A descriptor being installed is newer than any write-back
+  // of its queue.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      near_hit <= 1'b0;
-      far_hit <= 1'b0;
-      install_hit <= 1'b0;
+      take_install <= '0;
+      take_near <= '0;
+      take_far <= '0;
+      take_macro <= '1;
     end else begin
-      near_hit <= read_en && (read_queue == last_queue) && write_en;
-      far_hit <= read_en && (read_queue == back_queue) && back_valid;
-      install_hit <= read_en && install_pending && (read_queue == install_queue);
+      take_install <= {4{install_hit}};
+      take_near <= {4{!install_hit && near_hit}};
+      take_far <= {4{!install_hit && !near_hit && far_hit}};
+      take_macro <= {4{!install_hit && !near_hit && !far_hit}};
     end
   end
 
-  // a descriptor being installed is newer than any write-back of its queue
-  always_comb begin
-    if (install_hit) begin
-      word = {install_word, 1'b1, 14'd0};
-    end else if (near_hit) begin
-      word = back_word;
-    end else if (far_hit) begin
-      word = older_word;
-    end else begin
-      word = ram_word;
-    end
+  assign install_full = {install_word, 1'b1, 14'd0};
+
+  for (genvar part = 0; part < 4; part++) begin : g_word
+    assign word[21*part +: 21] = ({21{take_install[part]}} & install_full[21*part +: 21])
+                               | ({21{take_near[part]}} & back_word[21*part +: 21])
+                               | ({21{take_far[part]}} & older_word[21*part +: 21])
+                               | ({21{take_macro[part]}} & ram_word[21*part +: 21]);
   end
 
   // write-back
