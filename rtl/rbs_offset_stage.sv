@@ -46,6 +46,7 @@ module rbs_offset_stage (
   output logic [5:0]  pass_rotate,
   output logic [41:0] pass_address,
   output logic [7:0]  pass_line,
+  output logic [8:0]  pass_line_up,
   output logic [2:0]  pass_gpu,
   output logic [6:0]  pass_queue,
   output logic        pass_first,
@@ -260,6 +261,7 @@ module rbs_offset_stage (
     pass_rotate <= base[5:0] - seg_skip;
     pass_address <= buffer_address;
     pass_line <= base[13:6];
+    pass_line_up <= 9'(base[13:6]) + 9'd1;
     pass_gpu <= buffer_gpu;
     pass_queue <= seg_queue;
     pass_first <= seg_first;

@@ -90,6 +90,7 @@ module rbs_splitter #(
   logic [5:0]  pass_rotate;
   logic [41:0] pass_address;
   logic [7:0]  pass_line;
+  logic [8:0]  pass_line_up;
   logic [2:0]  pass_gpu;
   logic [6:0]  pass_queue;
   logic        pass_first;
@@ -107,7 +108,11 @@ module rbs_splitter #(
   logic [6:0]  cut_end;
   logic        cut_full;
   logic        cut_spill;
+  logic [8:0]  cut_low;
+  logic [8:0]  cut_next_low;
+  logic [33:0] cut_high_up;
   logic [41:0] cut_line;
+  logic [41:0] cut_next_line;
   logic        cut_payload;
   logic        cut_write_end;
   logic        close;
@@ -127,6 +132,7 @@ module rbs_splitter #(
   logic         line_last_here;
   logic         line_last_later;
   logic [41:0]  line_address;
+  logic [41:0]  line_next_address;
   logic [2:0]   line_gpu;
   logic [6:0]   line_queue;
   logic         line_token;
@@ -188,6 +194,7 @@ module rbs_splitter #(
     .pass_rotate          (pass_rotate),
     .pass_address         (pass_address),
     .pass_line            (pass_line),
+    .pass_line_up         (pass_line_up),
     .pass_gpu             (pass_gpu),
     .pass_queue           (pass_queue),
     .pass_first           (pass_first),
@@ -210,7 +217,14 @@ module rbs_splitter #(
   assign cut_end = 7'(pass_offset) + pass_bytes;
   assign cut_full = (cut_end >= 7'd64);
   assign cut_spill = (cut_end > 7'd64);
-  assign cut_line = pass_address + 42'(pass_line);
+
+  // line address of this pass and of the line after it, as an add of the low
+  // byte and a carry select of the upper bits
+  assign cut_low = {1'b0, pass_address[7:0]} + {1'b0, pass_line};
+  assign cut_next_low = {1'b0, pass_address[7:0]} + pass_line_up;
+  assign cut_high_up = pass_address[41:8] + 34'd1;
+  assign cut_line = {cut_low[8] ? cut_high_up : pass_address[41:8], cut_low[7:0]};
+  assign cut_next_line = {cut_next_low[8] ? cut_high_up : pass_address[41:8], cut_next_low[7:0]};
 
   // a write ends at every address multiple of the maximum payload, which
   // takes in the 4 KB pages, at a buffer end and at the packet end
@@ -289,6 +303,7 @@ module rbs_splitter #(
     line_last_here <= pass_last && !pass_truncated && !cut_spill;
     line_last_later <= pass_last && !pass_truncated;
     line_address <= cut_line;
+    line_next_address <= cut_next_line;
     line_gpu <= pass_gpu;
     line_queue <= pass_queue;
     line_token_records <= close_records;
@@ -313,6 +328,7 @@ module rbs_splitter #(
     .pass_last_here     (line_last_here),
     .pass_last_later    (line_last_later),
     .pass_line          (line_address),
+    .pass_next_line     (line_next_address),
     .pass_gpu           (line_gpu),
     .pass_queue         (line_queue),
     .pass_token         (line_token),

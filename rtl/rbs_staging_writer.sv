@@ -19,6 +19,7 @@ module rbs_staging_writer #(
   input  logic         pass_last_here,
   input  logic         pass_last_later,
   input  logic [41:0]  pass_line,
+  input  logic [41:0]  pass_next_line,
   input  logic [2:0]   pass_gpu,
   input  logic [6:0]   pass_queue,
   input  logic         pass_token,
@@ -208,7 +209,7 @@ module rbs_staging_writer #(
       write_gpu <= pass_gpu;
       write_queue <= pass_queue;
       if (pass_write_end) begin
-        write_address <= {pass_line + 42'd1, 6'd0};
+        write_address <= {pass_next_line, 6'd0};
         write_first_known <= 1'b0;
       end else begin
         write_address <= current_address;
