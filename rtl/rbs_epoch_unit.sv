@@ -56,12 +56,16 @@ module rbs_epoch_unit #(
     .q   (records_released_seen)
   );
 
-  always_comb begin
+  // The released counts are decoded into registers, and the room for an
+  // epoch and a record is registered from them and this cycle's opens and
+  // starts, to keep the credit decode off the offset stage. The credits are
+  // seen two cycles later, which only makes the room smaller.
+  always_ff @(posedge clk) begin
     for (int i = 0; i < 7; i++) begin
-      epochs_released[i] = ^(epochs_released_seen >> i);
+      epochs_released[i] <= ^(epochs_released_seen >> i);
     end
     for (int i = 0; i < 10; i++) begin
-      records_released[i] = ^(records_released_seen >> i);
+      records_released[i] <= ^(records_released_seen >> i);
     end
   end
 
@@ -69,9 +73,6 @@ module rbs_epoch_unit #(
   assign entries_used = opened - epochs_released;
   assign records_used = started - records_released;
 
-  // Room for an epoch and a record is registered and counts this cycle's
-  // opens and starts, so the credit decode stays off the offset stage. The
-  // credits are then seen one cycle later, which only makes the room smaller.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_free <= 1'b0;
