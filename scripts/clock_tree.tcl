@@ -77,13 +77,13 @@ proc clock_root {net} {
   return none
 }
 
-# rising-edge arrival at a pin in ps: {midway between early and late, late}
+# rising-edge arrival at a pin in ps, {early late}
 proc arrival {pin clock} {
   with_output_to_variable text { report_arrival -digits 3 $pin }
   if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
     return ""
   }
-  return [list [expr {($early + $late) / 2.0}] $late]
+  return [list $early $late]
 }
 
 # sinks by the controller that roots them: flop and latch clock pins, and
@@ -170,9 +170,9 @@ dict for {root iterms} $domains {
   }
   set clock [dict get $clocks $root]
 
-  set arrivals {}
   set registers {}
   set missing 0
+  set earliest 1e9
   set latest -1e9
   foreach iterm $iterms {
     set pin [sta::db_to_sta_pin $iterm]
@@ -181,31 +181,29 @@ dict for {root iterms} $domains {
       incr missing
       continue
     }
-    lassign $found middle late
-    dict set arrivals $pin $middle
+    lassign $found early late
     if {![[[$iterm getInst] getMaster] isBlock]} {
-      dict set registers $pin $middle
+      dict set registers $pin [expr {($early + $late) / 2.0}]
     }
+    set earliest [expr {min($earliest, $early)}]
     if {$late > $latest} {
       set latest $late
       set latest_pin [get_full_name $pin]
     }
   }
   if {$missing} {
-    lappend failures "$clock: $missing sinks see no rising $clock edge"
+    lappend failures "$missing sinks of $clock see no rising edge"
   }
   if {![dict size $registers]} {
-    lappend failures "$clock: no register is clocked"
+    lappend failures "no register is clocked by $clock"
     continue
   }
 
-  set values [dict values $arrivals]
-  set earliest [tcl::mathfunc::min {*}$values]
-  set skew [expr {[tcl::mathfunc::max {*}$values] - $earliest}]
+  # skew from the earliest early arrival to the latest late one, and port
+  # offsets from the midpoints, as the port budgets take them
+  set skew [expr {$latest - $earliest}]
   set mean [expr {[tcl::mathop::+ {*}[dict values $registers]] / [dict size $registers]}]
 
-  # Port budgets count from the mean arrival at the registers, so a port
-  # register is held to that mean and not to its neighbours.
   set port_count 0
   set port_offset 0.0
   set port_pin ""
@@ -218,7 +216,7 @@ dict for {root iterms} $domains {
     }
   }
 
-  puts [format "%-10s %-22s %6d %9.1f %9.1f %7.1f %7d %9.1f" $clock $root [dict size $arrivals] $earliest $latest $skew $port_count $port_offset]
+  puts [format "%-10s %-22s %6d %9.1f %9.1f %7.1f %7d %9.1f" $clock $root [expr {[llength $iterms] - $missing}] $earliest $latest $skew $port_count $port_offset]
   dict set figures $clock [list $latest $skew $port_offset]
   if {$latest > $max_insertion} {
     lappend failures [format "%s insertion %.0f ps at %s, over %.0f" $clock $latest $latest_pin $max_insertion]
