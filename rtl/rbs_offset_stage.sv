@@ -66,6 +66,7 @@ module rbs_offset_stage (
   logic [6:0]  seg_queue;
   logic [6:0]  seg_bytes;
   logic [6:0]  seg_left;
+  logic [6:0]  seg_fill;
   logic [5:0]  seg_skip;
   logic        seg_first;
   logic        seg_eop;
@@ -81,7 +82,9 @@ module rbs_offset_stage (
   logic [15:0] buffer_id;
 
   // offset update
-  logic [6:0]  low_sum;
+  logic [5:0]  low_sum;
+  logic        low_carry;
+  logic        low_over;
   logic        in_last_block;
   logic [7:0]  block_up;
   logic [13:0] offset_next;
@@ -124,6 +127,7 @@ module rbs_offset_stage (
     seg_queue <= issue_queue;
     seg_bytes <= issue_bytes;
     seg_skip <= issue_skip;
+    seg_fill <= 7'd64 - (issue_bytes - 7'(issue_skip));
     seg_first <= issue_sop && (issue_skip == 6'd0);
     seg_eop <= issue_eop;
     seg_payload_128 <= issue_payload_128;
@@ -145,12 +149,17 @@ module rbs_offset_stage (
   // carry out of the low six bits in the last 64-byte block, because the
   // offset is always below the end, which is a multiple of 64; a 16 KB
   // buffer has last block 255 and so is seen to its end.
-  assign low_sum = {1'b0, base[5:0]} + seg_left;
+  assign low_sum = base[5:0] + seg_left[5:0];
   assign in_last_block = (base[13:6] == buffer_last);
-  assign end_reached = low_sum[6] && in_last_block;
-  assign beyond_end = end_reached && (low_sum[5:0] != 6'd0);
+
+  // the carry is taken as a compare with the bytes that fill the block,
+  // which are known before the word arrives
+  assign low_carry = ({1'b0, base[5:0]} >= seg_fill);
+  assign low_over = ({1'b0, base[5:0]} > seg_fill);
+  assign end_reached = low_carry && in_last_block;
+  assign beyond_end = low_over && in_last_block;
   assign block_up = base[13:6] + 8'd1;
-  assign offset_next = {low_sum[6] ? block_up : base[13:6], low_sum[5:0]};
+  assign offset_next = {low_carry ? block_up : base[13:6], low_sum[5:0]};
 
   // buffers end on a 64-byte boundary, so the bytes up to the end are known
   // from the low offset bits alone
