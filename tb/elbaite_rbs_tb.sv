@@ -265,6 +265,8 @@ module elbaite_rbs_tb;
   rbs_completion schedule[$];
   rbs_flush_plan flush_plans[$];
   bit strict_flush_check = 0;
+  bit flush_quiet = 0;
+  realtime flush_quiet_from = 0.0;
   bit pw_valid_sampled = 0;
   bit pw_sop_sampled = 0;
   bit pw_eop_sampled = 0;
@@ -642,8 +644,10 @@ module elbaite_rbs_tb;
     end
     if (rx_reset_edges >= reset_grace && (seg_ready_sampled || desc_ready_sampled || dreq_valid_sampled))
       fail("a clk_rx port offers a transfer while rst_rx_n is asserted");
-    if (seg_ready_sampled)
+    if (seg_ready_sampled) begin
       rx_swept = 1;
+      flush_quiet = 0;
+    end
     if (!rst_rx_n)
       rx_swept = 0;
     desc_low_run = (rx_swept && !desc_ready_sampled) ? desc_low_run + 1 : 0;
@@ -772,6 +776,8 @@ module elbaite_rbs_tb;
         && pcie_cycle - presented_cycle >= FLUSH_RAISE_WINDOW)
       fail($sformatf("flush read for GPU %0d raised while the write to it presented at %0.3f ns has not ended",
                      gpu, presented_time));
+    if (flush_quiet && $realtime > flush_quiet_from)
+      fail($sformatf("flush read for GPU %0d raised after rst_rx_n, before the clk_rx side came back", gpu));
     if (strict_flush_check && model.write_due(gpu))
       fail($sformatf("flush read for GPU %0d raised before every write of the data received for it", gpu));
   endfunction
@@ -1082,6 +1088,8 @@ module elbaite_rbs_tb;
     send_queue.delete();
     supply.delete();
     model.rx_reset(rx_edge, rx_edge + 20.0);
+    flush_quiet = 1;
+    flush_quiet_from = rx_edge + 20.0;
     foreach (last_descriptor_cycle[q])
       last_descriptor_cycle[q] = -1000;
     note("rst_rx_n asserted");
