@@ -19,13 +19,13 @@ module rbs_offset_stage (
   output logic        rewind_skip,
   output logic [5:0]  rewind_skip_value,
 
-  input  logic [83:0] word,
+  input  logic [91:0] word,
   input  logic [1:0]  slot_head,
   input  logic [2:0]  slot_filled,
 
   output logic        write_en,
   output logic [6:0]  write_queue,
-  output logic [83:0] write_word,
+  output logic [91:0] write_word,
   output logic        install,
   output logic [6:0]  install_queue,
   output logic [1:0]  install_slot,
@@ -79,6 +79,7 @@ module rbs_offset_stage (
   logic [41:0] buffer_address;
   logic [7:0]  buffer_last;
   logic [2:0]  buffer_gpu;
+  logic [7:0]  buffer_gpu_mask;
   logic [15:0] buffer_id;
 
   // offset update
@@ -127,15 +128,16 @@ module rbs_offset_stage (
     seg_queue <= issue_queue;
     seg_bytes <= issue_bytes;
     seg_skip <= issue_skip;
-    seg_fill <= 7'd64 - (issue_bytes - 7'(issue_skip));
     seg_first <= issue_sop && (issue_skip == 6'd0);
     seg_eop <= issue_eop;
     seg_payload_128 <= issue_payload_128;
     seg_sequence <= issue_sequence;
   end
 
-  // bytes still to place; the subtraction is done while the macro reads
+  // bytes still to place and bytes that fill the block; the subtractions
+  // are done while the macro reads
   assign seg_left = seg_bytes - 7'(seg_skip);
+  assign seg_fill = 7'd64 - seg_left;
 
   assign base = word[13:0];
   assign buffer_valid = word[14];
@@ -143,6 +145,7 @@ module rbs_offset_stage (
   assign buffer_last = word[64:57];
   assign buffer_gpu = word[67:65];
   assign buffer_id = word[83:68];
+  assign buffer_gpu_mask = word[91:84];
 
   // the loop that must close in one cycle: the offset from the bypass or the
   // macro and the add. The 15-bit compare with the buffer end reduces to the
@@ -153,7 +156,7 @@ module rbs_offset_stage (
   assign in_last_block = (base[13:6] == buffer_last);
 
   // the carry is taken as a compare with the bytes that fill the block,
-  // which are known before the word arrives
+  // which are ready before the word arrives
   assign low_carry = ({1'b0, base[5:0]} >= seg_fill);
   assign low_over = ({1'b0, base[5:0]} > seg_fill);
   assign end_reached = low_carry && in_last_block;
@@ -181,7 +184,7 @@ module rbs_offset_stage (
   assign stall = (seg_first && !start_ok)
               || (seg_eop && !end_ok)
               || marker_stall
-              || (!discard && buffer_valid && (!cq_ok[buffer_gpu] || !staging_ok));
+              || (!discard && buffer_valid && (((cq_ok & buffer_gpu_mask) == 8'd0) || !staging_ok));
 
   assign commit = seg_valid && !stall && !need_install;
 
@@ -222,7 +225,7 @@ module rbs_offset_stage (
   assign write_queue = seg_queue;
   // a used-up buffer is marked invalid and its offset is never read again,
   // so the offset goes back without a select on the end compare
-  assign write_word = {word[83:15], !end_reached, offset_next};
+  assign write_word = {word[91:15], !end_reached, offset_next};
   assign consume = write_en && end_reached;
   assign consume_queue = seg_queue;
 

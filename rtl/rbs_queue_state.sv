@@ -10,15 +10,16 @@ module rbs_queue_state (
   input  logic [6:0]  install_queue,
   input  logic [68:0] install_word,
 
-  output logic [83:0] word,
+  output logic [91:0] word,
 
   input  logic        write_en,
   input  logic [6:0]  write_queue,
-  input  logic [83:0] write_word
+  input  logic [91:0] write_word
 );
 
   // word: [13:0] offset, [14] buffer valid, [83:15] descriptor as in the cache
-  // (address [56:15], last block [64:57], GPU [67:65], buffer_id [83:68])
+  // (address [56:15], last block [64:57], GPU [67:65], buffer_id [83:68]),
+  // [91:84] the GPU as a mask
   logic [7:0]  sweep_count;
   logic [6:0]  last_queue;
   logic        install_hit;
@@ -28,12 +29,12 @@ module rbs_queue_state (
   logic [3:0]  take_near;
   logic [3:0]  take_far;
   logic [3:0]  take_macro;
-  logic [83:0] install_full;
+  logic [91:0] install_full;
 
   logic        back_valid;
   logic [6:0]  back_queue;
-  logic [83:0] back_word;
-  logic [83:0] older_word;
+  logic [91:0] back_word;
+  logic [91:0] older_word;
 
   logic        ram_wr_en;
   logic [6:0]  ram_wr_addr;
@@ -41,7 +42,7 @@ module rbs_queue_state (
   logic [63:0] ram_wr_high;
   logic [63:0] ram_rd_low;
   logic [63:0] ram_rd_high;
-  logic [83:0] ram_word;
+  logic [91:0] ram_word;
 
   // clearing sweep after reset
   always_ff @(posedge clk) begin
@@ -58,7 +59,7 @@ module rbs_queue_state (
   // GPU and buffer_id in the low one, the address in the high one
   assign ram_wr_en = !sweep_done || back_valid;
   assign ram_wr_addr = sweep_done ? back_queue : sweep_count[6:0];
-  assign ram_wr_low = sweep_done ? {22'd0, back_word[83:57], back_word[14:0]} : '0;
+  assign ram_wr_low = sweep_done ? {14'd0, back_word[91:57], back_word[14:0]} : '0;
   assign ram_wr_high = sweep_done ? {22'd0, back_word[56:15]} : '0;
 
   rbs_ram_regfile_128x64 u_low (
@@ -85,7 +86,7 @@ module rbs_queue_state (
     .rd_data (ram_rd_high)
   );
 
-  assign ram_word = {ram_rd_low[41:15], ram_rd_high[41:0], ram_rd_low[14:0]};
+  assign ram_word = {ram_rd_low[49:15], ram_rd_high[41:0], ram_rd_low[14:0]};
 
   // a word reaches the macro two edges after its segment left the offset
   // stage, so the two younger segments take it from the write-back
@@ -118,13 +119,13 @@ module rbs_queue_state (
     end
   end
 
-  assign install_full = {install_word, 1'b1, 14'd0};
+  assign install_full = {8'd1 << install_word[52:50], install_word, 1'b1, 14'd0};
 
   for (genvar part = 0; part < 4; part++) begin : g_word
-    assign word[21*part +: 21] = ({21{take_install[part]}} & install_full[21*part +: 21])
-                               | ({21{take_near[part]}} & back_word[21*part +: 21])
-                               | ({21{take_far[part]}} & older_word[21*part +: 21])
-                               | ({21{take_macro[part]}} & ram_word[21*part +: 21]);
+    assign word[23*part +: 23] = ({23{take_install[part]}} & install_full[23*part +: 23])
+                               | ({23{take_near[part]}} & back_word[23*part +: 23])
+                               | ({23{take_far[part]}} & older_word[23*part +: 23])
+                               | ({23{take_macro[part]}} & ram_word[23*part +: 23]);
   end
 
   // write-back

@@ -89,10 +89,10 @@ module rbs_rx_path #(
   logic [2:0]   request_count;
   logic         request_take;
 
-  logic [83:0]  word;
+  logic [91:0]  word;
   logic         write_en;
   logic [6:0]   write_queue;
-  logic [83:0]  write_word;
+  logic [91:0]  write_word;
   logic [1:0]   slot_head;
   logic [2:0]   slot_filled;
   logic         install;
