@@ -1,4 +1,4 @@
-include = ["signoff/elbaite_rbs.limits.toml", "signoff/elbaite_rbs.constraints.toml"]
+include = ["signoff/elbaite_rbs.limits.toml", "signoff/elbaite_rbs.constraints.toml", "signoff/elbaite_rbs.logic.toml"]
 design = "design.json"
 patience = 3
 
@@ -40,8 +40,3 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and the chains are stitched after the first global placement"
-
-[[allow]]
-what = "unread_input"
-names = ["rx_seg_tlen"]
-reason = "the packet length comes with the MAC's segment bus, and the block counts the bytes it writes itself"
