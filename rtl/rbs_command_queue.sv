@@ -1,4 +1,6 @@
 module rbs_command_queue (
+  input  logic        scan_en,
+
   input  logic        wr_clk,
   input  logic        wr_rst_n,
   input  logic        wr_clear,
@@ -25,7 +27,10 @@ module rbs_command_queue (
   logic [6:0] rd_bin_next;
   logic [6:0] rd_gray;
   logic [6:0] wr_gray_at_rd;
-  logic       fetch;
+  logic       available;
+  logic       take;
+  logic       head_clk;
+  logic [63:0] read_data;
 
   // write side
   assign wr_bin_next = wr_bin + 7'(push);
@@ -72,10 +77,15 @@ module rbs_command_queue (
     .q   (wr_gray_at_rd)
   );
 
-  // rd_bin points at the next word to fetch; the macro output holds the
-  // fetched head until it is popped, so its word is free once fetched
-  assign fetch = !rd_hold && (!valid || pop) && (rd_gray != wr_gray_at_rd);
-  assign rd_bin_next = rd_bin + 7'(fetch);
+  // The head is kept in a register, which keeps the macro's access time
+  // out of the issuer's choice. To add no cycle, the macro reads the word at
+  // rd_bin in every cycle until that word is taken, and the word counts as
+  // there once its write pointer has passed both synchronizer stages. It was
+  // then written at least one clk_pcie period before the read that shows it.
+  // A word is free once taken.
+  assign available = (rd_gray != wr_gray_at_rd);
+  assign take = !rd_hold && available && (!valid || pop);
+  assign rd_bin_next = rd_bin + 7'(take);
 
   always_ff @(posedge rd_clk) begin
     if (!rd_rst_n || rd_clear) begin
@@ -90,7 +100,7 @@ module rbs_command_queue (
   always_ff @(posedge rd_clk) begin
     if (!rd_rst_n || rd_clear) begin
       valid <= 1'b0;
-    end else if (fetch) begin
+    end else if (take) begin
       valid <= 1'b1;
     end else if (pop) begin
       valid <= 1'b0;
@@ -103,10 +113,21 @@ module rbs_command_queue (
     .wr_addr (wr_bin[5:0]),
     .wr_data (push_entry),
     .rd_clk  (rd_clk),
-    .rd_en   (fetch),
-    .rd_addr (rd_bin[5:0]),
-    .rd_data (entry)
+    .rd_en   (take || !available),
+    .rd_addr (rd_bin_next[5:0]),
+    .rd_data (read_data)
   );
+
+  rbs_clock_gate u_head_gate (
+    .clk         (rd_clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gclk        (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    entry <= read_data;
+  end
 
   push_only_with_room : assert property (@(posedge wr_clk) disable iff (!wr_rst_n || wr_clear)
     push |-> free != 0);

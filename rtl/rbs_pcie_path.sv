@@ -121,6 +121,7 @@ module rbs_pcie_path #(
 
   for (genvar g = 0; g < 8; g++) begin : g_queue
     rbs_command_queue u_queue (
+      .scan_en    (scan_en),
       .wr_clk     (clk_rx),
       .wr_rst_n   (rx_rst_n),
       .wr_clear   (rx_link_clear),
