@@ -18,8 +18,9 @@ module rbs_command_queue (
 );
 
   logic [6:0] wr_bin;
-  logic [6:0] wr_bin_next;
+  logic [6:0] wr_bin_up;
   logic [6:0] wr_gray;
+  logic [6:0] used;
   logic [6:0] rd_gray_at_wr;
   logic [6:0] rd_bin_at_wr;
 
@@ -32,8 +33,9 @@ module rbs_command_queue (
   logic       head_clk;
   logic [63:0] read_data;
 
-  // write side
-  assign wr_bin_next = wr_bin + 7'(push);
+  // write side; push comes from afar, so it only selects among values
+  // formed from registers
+  assign wr_bin_up = wr_bin + 7'd1;
 
   // the write pointer is cleared by the link clear only, so a reset of the
   // write side alone leaves it in place while the read side drains
@@ -41,9 +43,9 @@ module rbs_command_queue (
     if (wr_clear) begin
       wr_bin <= '0;
       wr_gray <= '0;
-    end else begin
-      wr_bin <= wr_bin_next;
-      wr_gray <= wr_bin_next ^ (wr_bin_next >> 1);
+    end else if (push) begin
+      wr_bin <= wr_bin_up;
+      wr_gray <= wr_bin_up ^ (wr_bin_up >> 1);
     end
   end
 
@@ -62,11 +64,13 @@ module rbs_command_queue (
   end
 
   // free entries after this cycle's push, so the count is never optimistic
+  assign used = wr_bin - rd_bin_at_wr;
+
   always_ff @(posedge wr_clk) begin
     if (!wr_rst_n || wr_clear) begin
       free <= '0;
     end else begin
-      free <= 7'd64 - (wr_bin_next - rd_bin_at_wr);
+      free <= push ? 7'd63 - used : 7'd64 - used;
     end
   end
 
