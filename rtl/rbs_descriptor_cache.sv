@@ -12,6 +12,7 @@ module rbs_descriptor_cache (
   input  logic [6:0]  lookup_queue,
   output logic [1:0]  slot_head,
   output logic [2:0]  slot_filled,
+  output logic        slot_consumed,
 
   input  logic        install,
   input  logic [6:0]  install_queue_in,
@@ -166,17 +167,14 @@ module rbs_descriptor_cache (
     end
   end
 
-  // slot state for the offset stage, including a consume not yet applied;
-  // a stored arrival is seen by later lookups only
+  // slot state for the offset stage, with a flag for a consume not yet
+  // applied, which the offset stage takes off; a stored arrival is seen by
+  // later lookups only
   always_ff @(posedge clk) begin
     if (lookup_en) begin
-      if (consume_q && consume_queue == lookup_queue) begin
-        slot_head <= head[lookup_queue] + 2'd1;
-        slot_filled <= filled[lookup_queue] - 3'd1;
-      end else begin
-        slot_head <= head[lookup_queue];
-        slot_filled <= filled[lookup_queue];
-      end
+      slot_head <= head[lookup_queue];
+      slot_filled <= filled[lookup_queue];
+      slot_consumed <= consume_q && consume_queue == lookup_queue;
     end
   end
 

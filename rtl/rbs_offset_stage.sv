@@ -22,6 +22,7 @@ module rbs_offset_stage (
   input  logic [91:0] word,
   input  logic [1:0]  slot_head,
   input  logic [2:0]  slot_filled,
+  input  logic        slot_consumed,
 
   output logic        write_en,
   output logic [6:0]  write_queue,
@@ -93,6 +94,7 @@ module rbs_offset_stage (
   logic        beyond_end;
   logic [6:0]  to_end;
   logic [6:0]  bytes;
+  logic [1:0]  head_slot;
   logic        next_held;
   logic        any_held;
   logic        younger_same;
@@ -169,8 +171,9 @@ module rbs_offset_stage (
   assign to_end = 7'd64 - 7'(base[5:0]);
   assign bytes = end_reached ? to_end : seg_left;
 
-  assign next_held = (slot_filled >= 3'd2);
-  assign any_held = (slot_filled != 3'd0);
+  assign head_slot = slot_head + 2'(slot_consumed);
+  assign next_held = slot_consumed ? (slot_filled >= 3'd3) : (slot_filled >= 3'd2);
+  assign any_held = slot_consumed ? (slot_filled >= 3'd2) : (slot_filled != 3'd0);
   // a segment may or may not wait at the issue point; replaying it from
   // there costs nothing when there is none, which keeps the issue logic off
   // this path
@@ -201,11 +204,11 @@ module rbs_offset_stage (
     rewind_skip = 1'b0;
     rewind_skip_value = seg_skip + to_end[5:0];
     install = 1'b0;
-    install_slot = slot_head + 2'd1;
+    install_slot = head_slot + 2'd1;
     if (seg_valid && (stall || need_install)) begin
       rewind = 1'b1;
       install = need_install;
-      install_slot = slot_head;
+      install_slot = head_slot;
     end else if (carry_on) begin
       rewind = 1'b1;
       rewind_skip = 1'b1;

@@ -95,6 +95,7 @@ module rbs_rx_path #(
   logic [91:0]  write_word;
   logic [1:0]   slot_head;
   logic [2:0]   slot_filled;
+  logic         slot_consumed;
   logic         install;
   logic [6:0]   install_queue_in;
   logic [1:0]   install_slot;
@@ -191,6 +192,7 @@ module rbs_rx_path #(
     .lookup_queue     (issue_queue),
     .slot_head        (slot_head),
     .slot_filled      (slot_filled),
+    .slot_consumed    (slot_consumed),
     .install          (install),
     .install_queue_in (install_queue_in),
     .install_slot     (install_slot),
@@ -235,6 +237,7 @@ module rbs_rx_path #(
     .write_word            (write_word),
     .slot_head             (slot_head),
     .slot_filled           (slot_filled),
+    .slot_consumed         (slot_consumed),
     .install               (install),
     .install_queue         (install_queue_in),
     .install_slot          (install_slot),

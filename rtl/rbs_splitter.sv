@@ -33,6 +33,7 @@ module rbs_splitter #(
 
   input  logic [1:0]         slot_head,
   input  logic [2:0]         slot_filled,
+  input  logic               slot_consumed,
   output logic               install,
   output logic [6:0]         install_queue,
   output logic [1:0]         install_slot,
@@ -173,6 +174,7 @@ module rbs_splitter #(
     .word                 (word),
     .slot_head            (slot_head),
     .slot_filled          (slot_filled),
+    .slot_consumed        (slot_consumed),
     .write_en             (write_en),
     .write_queue          (write_queue),
     .write_word           (write_word),
