@@ -2,13 +2,16 @@ module rbs_byte_rotator (
   input  logic         clk,
   input  logic         scan_en,
   input  logic         in_valid,
-  input  logic [5:0]   amount,
+  input  logic [7:0][2:0] lane_amount,
+  input  logic [2:0]   byte_amount,
   input  logic [511:0] in_data,
   output logic [511:0] out_data
 );
 
-  // byte k of the input leaves at byte (k + amount) mod 64, in two steps:
-  // whole lanes of eight bytes before the register, then bytes within a lane
+  // byte k of the input leaves at byte (k + 8 * lane_amount + byte_amount)
+  // mod 64, in two steps: whole lanes of eight bytes before the register,
+  // then bytes within a lane. lane_amount comes in one copy for each output
+  // lane.
   logic         coarse_clk;
   logic [511:0] coarse_in;
   logic [511:0] coarse_data;
@@ -18,7 +21,7 @@ module rbs_byte_rotator (
 
   always_comb begin
     for (int j = 0; j < 64; j++) begin
-      coarse_from[j] = 6'(j) - {amount[5:3], 3'd0};
+      coarse_from[j] = 6'(j) - {lane_amount[j / 8], 3'd0};
       coarse_in[8*j +: 8] = in_data[8*coarse_from[j] +: 8];
     end
   end
@@ -32,7 +35,7 @@ module rbs_byte_rotator (
 
   always_ff @(posedge coarse_clk) begin
     coarse_data <= coarse_in;
-    fine_amount <= amount[2:0];
+    fine_amount <= byte_amount;
   end
 
   always_comb begin

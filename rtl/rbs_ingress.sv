@@ -31,7 +31,7 @@ module rbs_ingress (
   input  logic         rewind_skip,
   input  logic [5:0]   rewind_skip_value,
   input  logic         release_entry,
-  input  logic [1:0]   data_index,
+  input  logic [7:0][1:0] data_index,
   output logic [511:0] data,
 
   output logic         packet_event,
@@ -270,7 +270,9 @@ module rbs_ingress (
     end
   end
 
-  assign data = entry_data[data_index];
+  for (genvar lane = 0; lane < 8; lane++) begin : g_data
+    assign data[64*lane +: 64] = entry_data[data_index[lane]][64*lane +: 64];
+  end
 
   // tready allows for the segment that may arrive while it is still high
   assign held = write_ptr - free_ptr;

@@ -40,11 +40,12 @@ module rbs_offset_stage (
   input  logic        marker_stall,
 
   output logic        pass_valid,
-  output logic [1:0]  pass_index,
+  output logic [7:0][1:0] pass_index,
   output logic        pass_final,
   output logic [6:0]  pass_bytes,
   output logic [5:0]  pass_offset,
-  output logic [5:0]  pass_rotate,
+  output logic [7:0][2:0] pass_lane_rotate,
+  output logic [2:0]  pass_byte_rotate,
   output logic [41:0] pass_address,
   output logic [7:0]  pass_line,
   output logic [8:0]  pass_line_up,
@@ -89,6 +90,7 @@ module rbs_offset_stage (
   logic        low_over;
   logic        in_last_block;
   logic [7:0]  block_up;
+  logic [5:0]  rotate;
   logic [13:0] offset_next;
   logic        end_reached;
   logic        beyond_end;
@@ -268,12 +270,17 @@ module rbs_offset_stage (
     end
   end
 
+  // the entry index and the lane rotation leave in one copy for each lane
+  // of eight bytes, to keep the select fan-out of the 512-bit data low
+  assign rotate = base[5:0] - seg_skip;
+
   always_ff @(posedge clk) begin
-    pass_index <= seg_index;
+    pass_index <= {8{seg_index}};
+    pass_lane_rotate <= {8{rotate[5:3]}};
+    pass_byte_rotate <= rotate[2:0];
     pass_final <= !carry_on;
     pass_bytes <= write_en ? bytes : 7'd0;
     pass_offset <= base[5:0];
-    pass_rotate <= base[5:0] - seg_skip;
     pass_address <= buffer_address;
     pass_line <= base[13:6];
     pass_line_up <= 9'(base[13:6]) + 9'd1;

@@ -77,7 +77,7 @@ module rbs_rx_path #(
   logic         rewind_skip;
   logic [5:0]   rewind_skip_value;
   logic         release_entry;
-  logic [1:0]   data_index;
+  logic [7:0][1:0] data_index;
   logic [511:0] data;
 
   logic         desc_valid;

@@ -23,7 +23,7 @@ module rbs_splitter #(
   output logic               rewind_skip,
   output logic [5:0]         rewind_skip_value,
   output logic               release_entry,
-  output logic [1:0]         data_index,
+  output logic [7:0][1:0]    data_index,
   input  logic [511:0]       data,
 
   input  logic [91:0]        word,
@@ -84,11 +84,12 @@ module rbs_splitter #(
 
   // offset stage to cut stage
   logic        pass_valid;
-  logic [1:0]  pass_index;
+  logic [7:0][1:0] pass_index;
   logic        pass_final;
   logic [6:0]  pass_bytes;
   logic [5:0]  pass_offset;
-  logic [5:0]  pass_rotate;
+  logic [7:0][2:0] pass_lane_rotate;
+  logic [2:0]  pass_byte_rotate;
   logic [41:0] pass_address;
   logic [7:0]  pass_line;
   logic [8:0]  pass_line_up;
@@ -193,7 +194,8 @@ module rbs_splitter #(
     .pass_final           (pass_final),
     .pass_bytes           (pass_bytes),
     .pass_offset          (pass_offset),
-    .pass_rotate          (pass_rotate),
+    .pass_lane_rotate     (pass_lane_rotate),
+    .pass_byte_rotate     (pass_byte_rotate),
     .pass_address         (pass_address),
     .pass_line            (pass_line),
     .pass_line_up         (pass_line_up),
@@ -275,12 +277,13 @@ module rbs_splitter #(
   );
 
   rbs_byte_rotator u_rotator (
-    .clk      (clk),
-    .scan_en  (scan_en),
-    .in_valid (cut_has_data),
-    .amount   (pass_rotate),
-    .in_data  (data),
-    .out_data (line_data)
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .in_valid    (cut_has_data),
+    .lane_amount (pass_lane_rotate),
+    .byte_amount (pass_byte_rotate),
+    .in_data     (data),
+    .out_data    (line_data)
   );
 
   // write stage
