@@ -86,7 +86,7 @@ module rbs_epoch_unit #(
   // a packet start needs a record slot and, unless the pass ahead of it opens
   // an epoch that it can join, a free entry
   assign start_ok = entry_free && record_free;
-  assign record_room = (epoch_records + 5'(pass_valid && pass_last)) < 5'd16;
+  assign record_room = (pass_valid && pass_last) ? (epoch_records < 5'd15) : (epoch_records < 5'd16);
 
   // open with the first write or record after a close
   assign open_now = pass_valid && (pass_data || pass_last) && !epoch_open;
