@@ -20,7 +20,8 @@ module rbs_command_queue (
   logic [6:0] wr_bin;
   logic [6:0] wr_bin_up;
   logic [6:0] wr_gray;
-  logic [6:0] used;
+  logic [6:0] room;
+  logic [6:0] room_after;
   logic [6:0] rd_gray_at_wr;
   logic [6:0] rd_bin_at_wr;
 
@@ -63,14 +64,18 @@ module rbs_command_queue (
     end
   end
 
-  // free entries after this cycle's push, so the count is never optimistic
-  assign used = wr_bin - rd_bin_at_wr;
+  // free entries after this cycle's push, so the count is never optimistic;
+  // adding 64 to a count modulo 128 only inverts its top bit
+  assign room = rd_bin_at_wr - wr_bin;
+  assign room_after = rd_bin_at_wr - wr_bin_up;
 
   always_ff @(posedge wr_clk) begin
     if (!wr_rst_n || wr_clear) begin
       free <= '0;
+    end else if (push) begin
+      free <= {!room_after[6], room_after[5:0]};
     end else begin
-      free <= push ? 7'd63 - used : 7'd64 - used;
+      free <= {!room[6], room[5:0]};
     end
   end
 
