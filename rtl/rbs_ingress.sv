@@ -58,6 +58,8 @@ module rbs_ingress (
 
   // segment buffer, four entries written straight from the port
   logic         seg_valid_pin;
+  logic         seg_sop_pin;
+  logic         seg_eop_pin;
   logic         seg_ready_seen;
   logic         seg_valid;
   logic [3:0]   entry_clk;
@@ -109,9 +111,13 @@ module rbs_ingress (
     end
   end
 
+  // the packet marks are also kept beside the valid bit, so the port's
+  // packet tracking does not read them back through the entry select
   always_ff @(posedge clk) begin
     if (rx_seg_tready) begin
       seg_valid_pin <= rx_seg_tvalid;
+      seg_sop_pin <= rx_seg_tsop;
+      seg_eop_pin <= rx_seg_teop;
     end
   end
 
@@ -184,16 +190,16 @@ module rbs_ingress (
     discarding_after = discarding;
     dropped_event = 1'b0;
     if (seg_valid) begin
-      if (entry_sop[write_ptr[1:0]]) begin
+      if (seg_sop_pin) begin
         seg_keep_it = 1'b1;
-        in_packet_after = !entry_eop[write_ptr[1:0]];
+        in_packet_after = !seg_eop_pin;
         discarding_after = 1'b0;
       end else if (in_packet) begin
         seg_keep_it = !discarding;
-        in_packet_after = !entry_eop[write_ptr[1:0]];
-        discarding_after = discarding && !entry_eop[write_ptr[1:0]];
+        in_packet_after = !seg_eop_pin;
+        discarding_after = discarding && !seg_eop_pin;
       end else begin
-        discarding_after = !entry_eop[write_ptr[1:0]];
+        discarding_after = !seg_eop_pin;
       end
     end
     if (!link_up && in_packet_after && !discarding_after) begin
@@ -217,11 +223,11 @@ module rbs_ingress (
     if (!rst_n) begin
       packet_number <= '0;
     end else begin
-      packet_number <= packet_number + 10'(write_entry && entry_eop[write_ptr[1:0]]);
+      packet_number <= packet_number + 10'(write_entry && seg_eop_pin);
     end
   end
 
-  assign packet_event = seg_valid && entry_sop[write_ptr[1:0]];
+  assign packet_event = seg_valid && seg_sop_pin;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -239,7 +245,9 @@ module rbs_ingress (
   assign write_ptr_next = write_ptr + 3'(write_entry);
   assign rewind_ptr = free_ptr + 3'((rewind_index - free_ptr[1:0]) & 2'd3);
 
-  assign issue_valid = link_up && !eop_gap && (issue_ptr != write_ptr_next);
+  // the issue point never passes the write point, so it has a segment
+  // wherever the two differ or a segment is written now
+  assign issue_valid = link_up && !eop_gap && ((issue_ptr != write_ptr) || write_entry);
   assign issue_index = issue_ptr[1:0];
   assign issue_bytes = entry_bytes[issue_ptr[1:0]];
   assign issue_queue = entry_queue[issue_ptr[1:0]];
