@@ -10,12 +10,12 @@ module rbs_byte_rotator (
 
   // byte k of the input leaves at byte (k + 8 * lane_amount + byte_amount)
   // mod 64, in two steps: whole lanes of eight bytes before the register,
-  // then bytes within a lane. lane_amount comes in one copy for each output
-  // lane.
+  // then bytes within a lane. Both amounts are used in one copy for each
+  // output lane.
   logic         coarse_clk;
   logic [511:0] coarse_in;
   logic [511:0] coarse_data;
-  logic [2:0]   fine_amount;
+  logic [7:0][2:0] fine_amount;
   logic [5:0]   coarse_from [64];
   logic [5:0]   fine_from [64];
 
@@ -35,12 +35,12 @@ module rbs_byte_rotator (
 
   always_ff @(posedge coarse_clk) begin
     coarse_data <= coarse_in;
-    fine_amount <= byte_amount;
+    fine_amount <= {8{byte_amount}};
   end
 
   always_comb begin
     for (int j = 0; j < 64; j++) begin
-      fine_from[j] = 6'(j) - {3'd0, fine_amount};
+      fine_from[j] = 6'(j) - {3'd0, fine_amount[j / 8]};
       out_data[8*j +: 8] = coarse_data[8*fine_from[j] +: 8];
     end
   end
