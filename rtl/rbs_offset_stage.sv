@@ -44,6 +44,9 @@ module rbs_offset_stage (
   output logic        pass_final,
   output logic [6:0]  pass_bytes,
   output logic [5:0]  pass_offset,
+  output logic [6:0]  pass_end,
+  output logic        pass_full,
+  output logic        pass_spill,
   output logic [7:0][2:0] pass_lane_rotate,
   output logic [2:0]  pass_byte_rotate,
   output logic [41:0] pass_address,
@@ -281,6 +284,9 @@ module rbs_offset_stage (
     pass_final <= !carry_on;
     pass_bytes <= write_en ? bytes : 7'd0;
     pass_offset <= base[5:0];
+    pass_end <= !write_en ? 7'(base[5:0]) : end_reached ? 7'd64 : {low_carry, low_sum};
+    pass_full <= write_en && low_carry;
+    pass_spill <= write_en && !end_reached && low_over;
     pass_address <= buffer_address;
     pass_line <= base[13:6];
     pass_line_up <= 9'(base[13:6]) + 9'd1;

@@ -88,6 +88,9 @@ module rbs_splitter #(
   logic        pass_final;
   logic [6:0]  pass_bytes;
   logic [5:0]  pass_offset;
+  logic [6:0]  pass_end;
+  logic        pass_full;
+  logic        pass_spill;
   logic [7:0][2:0] pass_lane_rotate;
   logic [2:0]  pass_byte_rotate;
   logic [41:0] pass_address;
@@ -107,9 +110,6 @@ module rbs_splitter #(
 
   // cut stage
   logic        cut_has_data;
-  logic [6:0]  cut_end;
-  logic        cut_full;
-  logic        cut_spill;
   logic [8:0]  cut_low;
   logic [8:0]  cut_next_low;
   logic [33:0] cut_high_up;
@@ -194,6 +194,9 @@ module rbs_splitter #(
     .pass_final           (pass_final),
     .pass_bytes           (pass_bytes),
     .pass_offset          (pass_offset),
+    .pass_end             (pass_end),
+    .pass_full            (pass_full),
+    .pass_spill           (pass_spill),
     .pass_lane_rotate     (pass_lane_rotate),
     .pass_byte_rotate     (pass_byte_rotate),
     .pass_address         (pass_address),
@@ -218,9 +221,6 @@ module rbs_splitter #(
   assign data_index = pass_index;
 
   assign cut_has_data = pass_valid && (pass_bytes != 7'd0);
-  assign cut_end = 7'(pass_offset) + pass_bytes;
-  assign cut_full = (cut_end >= 7'd64);
-  assign cut_spill = (cut_end > 7'd64);
 
   // line address of this pass and of the line after it, as an add of the low
   // byte and a carry select of the upper bits
@@ -233,7 +233,7 @@ module rbs_splitter #(
   // a write ends at every address multiple of the maximum payload, which
   // takes in the 4 KB pages, at a buffer end and at the packet end
   assign cut_payload = pass_payload_128 ? cut_line[0] : (cut_line[1:0] == 2'b11);
-  assign cut_write_end = cut_full ? (cut_payload || pass_clip || (pass_last && !cut_spill)) : pass_last;
+  assign cut_write_end = pass_full ? (cut_payload || pass_clip || (pass_last && !pass_spill)) : pass_last;
 
   rbs_epoch_unit #(.EPOCH_ENTRIES(EPOCH_ENTRIES)) u_epoch (
     .clk                   (clk),
@@ -299,13 +299,13 @@ module rbs_splitter #(
 
   always_ff @(posedge clk) begin
     line_offset <= pass_offset;
-    line_end <= cut_end;
+    line_end <= pass_end;
     line_has_data <= cut_has_data;
-    line_full <= cut_full;
-    line_spill <= cut_spill;
+    line_full <= pass_full;
+    line_spill <= pass_spill;
     line_write_end <= cut_write_end;
     line_last <= pass_last;
-    line_last_here <= pass_last && !pass_truncated && !cut_spill;
+    line_last_here <= pass_last && !pass_truncated && !pass_spill;
     line_last_later <= pass_last && !pass_truncated;
     line_address <= cut_line;
     line_next_address <= cut_next_line;
