@@ -9,6 +9,7 @@ module rbs_write_issuer (
 
   input  logic [7:0]      cq_valid,
   input  logic [7:0][63:0] cq_entry,
+  input  logic [7:0][8:0] cq_span,
   output logic [7:0]      cq_pop,
 
   output logic            stg_rd_en,
@@ -96,7 +97,6 @@ module rbs_write_issuer (
   logic [1:0][2:0]  held_gpu;
   logic [1:0][2:0]  held_lines;
   logic [1:0][5:0]  held_end;
-  logic [7:0][8:0] queue_span;
   logic [8:0]  write_span;
   logic [2:0]  next_lines;
   logic [5:0]  next_end;
@@ -133,8 +133,9 @@ module rbs_write_issuer (
   logic [1:0]  mark_wr;
   logic [1:0]  mark_rd;
   logic [2:0]  mark_count;
-  logic [12:0] mark_head;
-  logic [3:0]  mark_wait;
+  logic [8:0]  mark_head;
+  logic [3:0]  mark_wait [4];
+  logic [3:0]  mark_ready;
   logic        mark_due;
   logic        mark_take;
   logic        mark_space;
@@ -422,13 +423,12 @@ module rbs_write_issuer (
     end
   end
 
-  // lines and last byte of a write are worked out as it is chosen, at each
-  // queue head in parallel with the choice
+  // lines and last byte of a write come from its span, which each queue
+  // head carries
   always_comb begin
     write_span = '0;
     for (int g = 0; g < 8; g++) begin
-      queue_span[g] = 9'(cq_entry[g][5:0]) + 9'(cq_entry[g][55:48]);
-      write_span = write_span | (queue_span[g] & {9{write_grant[g]}});
+      write_span = write_span | (cq_span[g] & {9{write_grant[g]}});
     end
   end
 
@@ -488,10 +488,18 @@ module rbs_write_issuer (
     end
   end
 
+  // every stored marker is checked against the writes done, and the head's
+  // result is selected afterwards
+  always_comb begin
+    for (int m = 0; m < 4; m++) begin
+      mark_wait[m] = mark_store[m][3:0] - writes_done;
+      mark_ready[m] = (mark_wait[m] == 4'd0) || mark_wait[m][3];
+    end
+  end
+
   assign mark_space = (mark_count != 3'd4);
-  assign mark_head = mark_store[mark_rd];
-  assign mark_wait = mark_head[3:0] - writes_done;
-  assign mark_due = (mark_count != 3'd0) && ((mark_wait == 4'd0) || mark_wait[3]);
+  assign mark_head = mark_store[mark_rd][12:4];
+  assign mark_due = (mark_count != 3'd0) && mark_ready[mark_rd];
   assign mark_take = mark_due && (!mk_valid || mk_ready);
 
   always_ff @(posedge clk) begin
@@ -508,7 +516,11 @@ module rbs_write_issuer (
     end else begin
       mark_wr <= mark_wr + 2'(pop_marker);
       mark_rd <= mark_rd + 2'(mark_take);
-      mark_count <= mark_count + 3'(pop_marker) - 3'(mark_take);
+      if (pop_marker && !mark_take) begin
+        mark_count <= mark_count + 3'd1;
+      end else if (mark_take && !pop_marker) begin
+        mark_count <= mark_count - 3'd1;
+      end
     end
   end
 
@@ -524,8 +536,8 @@ module rbs_write_issuer (
 
   always_ff @(posedge clk) begin
     if (mark_take) begin
-      mk_gpu <= mark_head[12:10];
-      mk_entry <= mark_head[9:4];
+      mk_gpu <= mark_head[8:6];
+      mk_entry <= mark_head[5:0];
     end
   end
 
