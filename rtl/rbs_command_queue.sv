@@ -14,6 +14,7 @@ module rbs_command_queue (
   input  logic        rd_hold,
   output logic        valid,
   output logic [63:0] entry,
+  output logic [8:0]  span,
   input  logic        pop
 );
 
@@ -134,8 +135,11 @@ module rbs_command_queue (
     .gclk        (head_clk)
   );
 
+  // a write's last byte counted from the start of its first line, formed
+  // on the way into the head register
   always_ff @(posedge head_clk) begin
     entry <= read_data;
+    span <= 9'(read_data[5:0]) + 9'(read_data[55:48]);
   end
 
   push_only_with_room : assert property (@(posedge wr_clk) disable iff (!wr_rst_n || wr_clear)

@@ -65,6 +65,7 @@ module rbs_pcie_path #(
 
   logic [7:0]       cq_valid;
   logic [7:0][63:0] cq_entry;
+  logic [7:0][8:0]  cq_span;
   logic [7:0]       cq_pop;
 
   logic         stg_rd_en;
@@ -134,6 +135,7 @@ module rbs_pcie_path #(
       .rd_hold    (link_stop),
       .valid      (cq_valid[g]),
       .entry      (cq_entry[g]),
+      .span       (cq_span[g]),
       .pop        (cq_pop[g])
     );
   end
@@ -148,6 +150,7 @@ module rbs_pcie_path #(
     .between           (between),
     .cq_valid          (cq_valid),
     .cq_entry          (cq_entry),
+    .cq_span           (cq_span),
     .cq_pop            (cq_pop),
     .stg_rd_en         (stg_rd_en),
     .stg_rd_line       (stg_rd_line),
