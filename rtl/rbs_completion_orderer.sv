@@ -116,6 +116,7 @@ module rbs_completion_orderer #(
   logic       cpl_live;
 
   // events
+  logic [3:0] timeouts_counted;
   logic [8:0] timeouts_pending;
   logic [3:0] timeouts_now;
   logic [7:0] timed_any;
@@ -399,11 +400,14 @@ module rbs_completion_orderer #(
     end
   end
 
+  // the count of this cycle's time-outs is registered before it is added
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      timeouts_counted <= '0;
       timeouts_pending <= '0;
     end else begin
-      timeouts_pending <= timeouts_pending + 9'(timeouts_now) - 9'(timeouts_pending != 9'd0);
+      timeouts_counted <= timeouts_now;
+      timeouts_pending <= timeouts_pending + 9'(timeouts_counted) - 9'(timeouts_pending != 9'd0);
     end
   end
 
