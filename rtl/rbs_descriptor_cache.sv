@@ -19,7 +19,7 @@ module rbs_descriptor_cache (
   input  logic [1:0]  install_slot,
   output logic        install_pending,
   output logic [6:0]  install_queue,
-  output logic [68:0] install_word,
+  output logic [69:0] install_word,
 
   input  logic        consume,
   input  logic [6:0]  consume_queue_in,
@@ -46,7 +46,7 @@ module rbs_descriptor_cache (
   // next
   logic         store_valid;
   logic [6:0]   store_queue;
-  logic [68:0]  store_word;
+  logic [69:0]  store_word;
   logic [1:0]   store_head;
   logic [2:0]   store_filled_read;
   logic [2:0]   store_unasked;
@@ -94,7 +94,7 @@ module rbs_descriptor_cache (
     end
   end
 
-  assign install_word = bank_rd[read_bank][68:0];
+  assign install_word = bank_rd[read_bank][69:0];
 
   // a read of the same bank goes first
   assign store_done = !(install_pending && install_queue[0] == store_queue[0]);
@@ -112,11 +112,12 @@ module rbs_descriptor_cache (
 
   // the cache keeps the index of the last 64-byte block instead of the
   // length, which spares the offset stage a subtraction; length bit 14
-  // only marks 16 KB, whose low bits of zero give 255 all the same
+  // only marks 16 KB, whose low bits of zero give 255 all the same. Bit 69
+  // marks a buffer of one block, whose offset 0 is in its last block.
   always_ff @(posedge clk) begin
     if (desc_ready) begin
       store_queue <= desc_queue;
-      store_word <= {desc_word[68:50], desc_word[49:42] - 8'd1, desc_word[41:0]};
+      store_word <= {desc_word[49:42] == 8'd1, desc_word[68:50], desc_word[49:42] - 8'd1, desc_word[41:0]};
       store_head <= head[desc_queue];
       store_filled_read <= filled[desc_queue];
       store_unasked <= unasked[desc_queue];
@@ -142,7 +143,7 @@ module rbs_descriptor_cache (
       .en      (bank_en[b]),
       .wr      (bank_wr[b]),
       .addr    (bank_addr[b]),
-      .wr_data ({59'd0, store_word}),
+      .wr_data ({58'd0, store_word}),
       .rd_data (bank_rd[b])
     );
   end

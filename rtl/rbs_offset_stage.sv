@@ -19,14 +19,14 @@ module rbs_offset_stage (
   output logic        rewind_skip,
   output logic [5:0]  rewind_skip_value,
 
-  input  logic [91:0] word,
+  input  logic [92:0] word,
   input  logic [1:0]  slot_head,
   input  logic [2:0]  slot_filled,
   input  logic        slot_consumed,
 
   output logic        write_en,
   output logic [6:0]  write_queue,
-  output logic [91:0] write_word,
+  output logic [92:0] write_word,
   output logic        install,
   output logic [6:0]  install_queue,
   output logic [1:0]  install_slot,
@@ -92,6 +92,7 @@ module rbs_offset_stage (
   logic        low_carry;
   logic        low_over;
   logic        in_last_block;
+  logic        last_block_next;
   logic [7:0]  block_up;
   logic [5:0]  rotate;
   logic [13:0] offset_next;
@@ -158,9 +159,11 @@ module rbs_offset_stage (
   // macro and the add. The 15-bit compare with the buffer end reduces to the
   // carry out of the low six bits in the last 64-byte block, because the
   // offset is always below the end, which is a multiple of 64; a 16 KB
-  // buffer has last block 255 and so is seen to its end.
+  // buffer has last block 255 and so is seen to its end. Whether the offset
+  // is in the last block comes with the word and is formed again at each
+  // write-back, which keeps the block compare off the loop.
   assign low_sum = base[5:0] + seg_left[5:0];
-  assign in_last_block = (base[13:6] == buffer_last);
+  assign in_last_block = word[92];
 
   // the carry is taken as a compare with the bytes that fill the block,
   // which are ready before the word arrives
@@ -233,7 +236,8 @@ module rbs_offset_stage (
   assign write_queue = seg_queue;
   // a used-up buffer is marked invalid and its offset is never read again,
   // so the offset goes back without a select on the end compare
-  assign write_word = {word[91:15], !end_reached, offset_next};
+  assign last_block_next = low_carry ? (block_up == buffer_last) : in_last_block;
+  assign write_word = {last_block_next, word[91:15], !end_reached, offset_next};
   assign consume = write_en && end_reached;
   assign consume_queue = seg_queue;
 

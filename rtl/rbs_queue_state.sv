@@ -8,18 +8,18 @@ module rbs_queue_state (
 
   input  logic        install_pending,
   input  logic [6:0]  install_queue,
-  input  logic [68:0] install_word,
+  input  logic [69:0] install_word,
 
-  output logic [91:0] word,
+  output logic [92:0] word,
 
   input  logic        write_en,
   input  logic [6:0]  write_queue,
-  input  logic [91:0] write_word
+  input  logic [92:0] write_word
 );
 
   // word: [13:0] offset, [14] buffer valid, [83:15] descriptor as in the cache
   // (address [56:15], last block [64:57], GPU [67:65], buffer_id [83:68]),
-  // [91:84] the GPU as a mask
+  // [91:84] the GPU as a mask, [92] the offset is in the last block
   logic [7:0]  sweep_count;
   logic [6:0]  last_queue;
   logic        install_hit;
@@ -29,12 +29,12 @@ module rbs_queue_state (
   logic [3:0]  take_near;
   logic [3:0]  take_far;
   logic [3:0]  take_macro;
-  logic [91:0] install_full;
+  logic [92:0] install_full;
 
   logic        back_valid;
   logic [6:0]  back_queue;
-  logic [91:0] back_word;
-  logic [91:0] older_word;
+  logic [92:0] back_word;
+  logic [92:0] older_word;
 
   logic        ram_wr_en;
   logic [6:0]  ram_wr_addr;
@@ -42,7 +42,7 @@ module rbs_queue_state (
   logic [63:0] ram_wr_high;
   logic [63:0] ram_rd_low;
   logic [63:0] ram_rd_high;
-  logic [91:0] ram_word;
+  logic [92:0] ram_word;
 
   // clearing sweep after reset
   always_ff @(posedge clk) begin
@@ -59,7 +59,7 @@ module rbs_queue_state (
   // GPU and buffer_id in the low one, the address in the high one
   assign ram_wr_en = !sweep_done || back_valid;
   assign ram_wr_addr = sweep_done ? back_queue : sweep_count[6:0];
-  assign ram_wr_low = sweep_done ? {14'd0, back_word[91:57], back_word[14:0]} : '0;
+  assign ram_wr_low = sweep_done ? {13'd0, back_word[92:57], back_word[14:0]} : '0;
   assign ram_wr_high = sweep_done ? {22'd0, back_word[56:15]} : '0;
 
   rbs_ram_regfile_128x64 u_low (
@@ -86,7 +86,7 @@ module rbs_queue_state (
     .rd_data (ram_rd_high)
   );
 
-  assign ram_word = {ram_rd_low[49:15], ram_rd_high[41:0], ram_rd_low[14:0]};
+  assign ram_word = {ram_rd_low[50:15], ram_rd_high[41:0], ram_rd_low[14:0]};
 
   // a word reaches the macro two edges after its segment left the offset
   // stage, so the two younger segments take it from the write-back
@@ -119,13 +119,13 @@ module rbs_queue_state (
     end
   end
 
-  assign install_full = {8'd1 << install_word[52:50], install_word, 1'b1, 14'd0};
+  assign install_full = {install_word[69], 8'd1 << install_word[52:50], install_word[68:0], 1'b1, 14'd0};
 
-  for (genvar part = 0; part < 4; part++) begin : g_word
-    assign word[23*part +: 23] = ({23{take_install[part]}} & install_full[23*part +: 23])
-                               | ({23{take_near[part]}} & back_word[23*part +: 23])
-                               | ({23{take_far[part]}} & older_word[23*part +: 23])
-                               | ({23{take_macro[part]}} & ram_word[23*part +: 23]);
+  for (genvar i = 0; i < 93; i++) begin : g_word
+    assign word[i] = (take_install[i / 24] && install_full[i])
+                  || (take_near[i / 24] && back_word[i])
+                  || (take_far[i / 24] && older_word[i])
+                  || (take_macro[i / 24] && ram_word[i]);
   end
 
   // write-back

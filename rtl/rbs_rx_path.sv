@@ -89,10 +89,10 @@ module rbs_rx_path #(
   logic [2:0]   request_count;
   logic         request_take;
 
-  logic [91:0]  word;
+  logic [92:0]  word;
   logic         write_en;
   logic [6:0]   write_queue;
-  logic [91:0]  write_word;
+  logic [92:0]  write_word;
   logic [1:0]   slot_head;
   logic [2:0]   slot_filled;
   logic         slot_consumed;
@@ -101,7 +101,7 @@ module rbs_rx_path #(
   logic [1:0]   install_slot;
   logic         install_pending;
   logic [6:0]   install_queue;
-  logic [68:0]  install_word;
+  logic [69:0]  install_word;
   logic         consume;
   logic [6:0]   consume_queue;
 

@@ -26,10 +26,10 @@ module rbs_splitter #(
   output logic [7:0][1:0]    data_index,
   input  logic [511:0]       data,
 
-  input  logic [91:0]        word,
+  input  logic [92:0]        word,
   output logic               write_en,
   output logic [6:0]         write_queue,
-  output logic [91:0]        write_word,
+  output logic [92:0]        write_word,
 
   input  logic [1:0]         slot_head,
   input  logic [2:0]         slot_filled,
