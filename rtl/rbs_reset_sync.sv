@@ -6,6 +6,7 @@ module rbs_reset_sync (
 );
 
   logic [1:0] stage;
+  logic       functional;
 
   // asynchronous assertion, release on the second edge
   always_ff @(posedge clk or negedge rst_n) begin
@@ -16,7 +17,18 @@ module rbs_reset_sync (
     end
   end
 
-  // scan drives the reset straight from the pin
-  assign rst_n_sync = test_mode ? rst_n : stage[1];
+  // Scan drives the reset straight from the pin. The select is a kit cell
+  // because synthesis otherwise may add the redundant term rst_n & stage[1],
+  // through which the raw pin reaches every register of the domain in the
+  // functional mode.
+  assign functional = !test_mode;
+
+  AO22x1_ASAP7_75t_R u_select (
+    .A1 (test_mode),
+    .A2 (rst_n),
+    .B1 (functional),
+    .B2 (stage[1]),
+    .Y  (rst_n_sync)
+  );
 
 endmodule

@@ -28,6 +28,8 @@ for bench in "${benches[@]}"; do
   for module in ${!modules_var}; do
     echo "$root/rtl/$module.sv"
   done > "$work/files.f"
+  # the reset synchronizer selects with a kit cell
+  echo "$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v" >> "$work/files.f"
   echo "$root/tests/units/tb_$bench.sv" >> "$work/files.f"
 
   for simulator in event verilator; do
@@ -36,7 +38,7 @@ for bench in "${benches[@]}"; do
     if [ $simulator = event ]; then
       "$root/tools/simulate.sh" "tb_$bench" "$work/files.f" > "$log" 2>&1 || status=$?
     else
-      { verilator --binary --timing --assert -Wall -Wno-ZERODLY --timescale 1ns/1ps -j 4 \
+      { verilator --binary --timing --assert -Wall -Wno-ZERODLY -Wno-SPECIFYIGN --timescale 1ns/1ps -j 4 \
           "$root/scripts/lint_waivers.vlt" -f "$work/files.f" --top-module "tb_$bench" \
           -Mdir "$work/obj" && "$work/obj/Vtb_$bench" +verilator+seed+1; } > "$log" 2>&1 || status=$?
     fi
