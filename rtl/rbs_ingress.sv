@@ -20,6 +20,7 @@ module rbs_ingress (
   output logic [1:0]   issue_index,
   output logic [6:0]   issue_queue,
   output logic [6:0]   issue_bytes,
+  output logic [6:0]   issue_unused,
   output logic [5:0]   issue_skip,
   output logic         issue_sop,
   output logic         issue_eop,
@@ -65,6 +66,7 @@ module rbs_ingress (
   logic [3:0]   entry_clk;
   logic [511:0] entry_data [4];
   logic [6:0]   entry_bytes [4];
+  logic [6:0]   entry_unused [4];
   logic [6:0]   entry_queue [4];
   logic [3:0]   entry_sop;
   logic [3:0]   entry_eop;
@@ -100,6 +102,29 @@ module rbs_ingress (
   logic [6:0]   hold_queue;
   logic [68:0]  hold_word;
   logic         hold_valid_next;
+
+  // bit k of the length of a run of ones from bit 0 is set where the run
+  // ends inside an odd multiple of 2^k
+  function automatic logic [6:0] run_length(input logic [63:0] run);
+    logic [6:0] length;
+    length = '0;
+    length[6] = run[63];
+    for (int k = 0; k < 6; k++) begin
+      for (int j = 1; j * (1 << k) < 64; j += 2) begin
+        length[k] = length[k] || (run[j * (1 << k) - 1] && !run[(j + 1) * (1 << k) - 1]);
+      end
+    end
+    return length;
+  endfunction
+
+  // the unused bytes of a beat as a run from bit 0
+  function automatic logic [63:0] unused_run(input logic [63:0] keep);
+    logic [63:0] run;
+    for (int i = 0; i < 64; i++) begin
+      run[i] = !keep[63 - i];
+    end
+    return run;
+  endfunction
 
   // a segment lands in the entry that follows the last one kept and counts
   // once its valid bit is seen a cycle later; tready keeps that entry free
@@ -150,17 +175,10 @@ module rbs_ingress (
     assign entry_sop[e] = stored_sop;
     assign entry_eop[e] = stored_eop;
 
-    // valid bytes are contiguous from byte 0, so bit k of the count is set
-    // where the keep bits step down inside an odd multiple of 2^k
-    always_comb begin
-      entry_bytes[e] = '0;
-      entry_bytes[e][6] = stored_keep[63];
-      for (int k = 0; k < 6; k++) begin
-        for (int j = 1; j * (1 << k) < 64; j += 2) begin
-          entry_bytes[e][k] = entry_bytes[e][k] || (stored_keep[j * (1 << k) - 1] && !stored_keep[(j + 1) * (1 << k) - 1]);
-        end
-      end
-    end
+    // valid bytes are contiguous from byte 0 and the unused ones from byte
+    // 63 down, and both are counted with run_length
+    assign entry_bytes[e] = run_length(stored_keep);
+    assign entry_unused[e] = run_length(unused_run(stored_keep));
 
     // a packet keeps the payload limit in force when its first segment is
     // accepted, and its last segment carries the packet's sequence number
@@ -250,6 +268,7 @@ module rbs_ingress (
   assign issue_valid = link_up && !eop_gap && ((issue_ptr != write_ptr) || write_entry);
   assign issue_index = issue_ptr[1:0];
   assign issue_bytes = entry_bytes[issue_ptr[1:0]];
+  assign issue_unused = entry_unused[issue_ptr[1:0]];
   assign issue_queue = entry_queue[issue_ptr[1:0]];
   assign issue_skip = entry_skip[issue_ptr[1:0]];
   assign issue_sop = entry_sop[issue_ptr[1:0]];

@@ -7,6 +7,7 @@ module rbs_offset_stage (
   input  logic [1:0]  issue_index,
   input  logic [6:0]  issue_queue,
   input  logic [6:0]  issue_bytes,
+  input  logic [6:0]  issue_unused,
   input  logic [5:0]  issue_skip,
   input  logic        issue_sop,
   input  logic        issue_eop,
@@ -71,6 +72,7 @@ module rbs_offset_stage (
   logic [6:0]  seg_queue;
   logic [6:0]  seg_bytes;
   logic [6:0]  seg_left;
+  logic [6:0]  seg_unused;
   logic [6:0]  seg_fill;
   logic [5:0]  seg_skip;
   logic        seg_first;
@@ -135,6 +137,7 @@ module rbs_offset_stage (
     seg_index <= issue_index;
     seg_queue <= issue_queue;
     seg_bytes <= issue_bytes;
+    seg_unused <= issue_unused;
     seg_skip <= issue_skip;
     seg_first <= issue_sop && (issue_skip == 6'd0);
     seg_eop <= issue_eop;
@@ -142,10 +145,10 @@ module rbs_offset_stage (
     seg_sequence <= issue_sequence;
   end
 
-  // bytes still to place and bytes that fill the block; the subtractions
-  // are done while the macro reads
+  // bytes still to place and bytes that fill the block (64 - seg_left);
+  // both are formed while the macro reads
   assign seg_left = seg_bytes - 7'(seg_skip);
-  assign seg_fill = 7'd64 - seg_left;
+  assign seg_fill = seg_unused + 7'(seg_skip);
 
   assign base = word[13:0];
   assign buffer_valid = word[14];

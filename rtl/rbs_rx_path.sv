@@ -66,6 +66,7 @@ module rbs_rx_path #(
   logic [1:0]   issue_index;
   logic [6:0]   issue_queue;
   logic [6:0]   issue_bytes;
+  logic [6:0]   issue_unused;
   logic [5:0]   issue_skip;
   logic         issue_sop;
   logic         issue_eop;
@@ -132,6 +133,7 @@ module rbs_rx_path #(
     .issue_index       (issue_index),
     .issue_queue       (issue_queue),
     .issue_bytes       (issue_bytes),
+    .issue_unused      (issue_unused),
     .issue_skip        (issue_skip),
     .issue_sop         (issue_sop),
     .issue_eop         (issue_eop),
@@ -218,6 +220,7 @@ module rbs_rx_path #(
     .issue_index           (issue_index),
     .issue_queue           (issue_queue),
     .issue_bytes           (issue_bytes),
+    .issue_unused          (issue_unused),
     .issue_skip            (issue_skip),
     .issue_sop             (issue_sop),
     .issue_eop             (issue_eop),
