@@ -30,7 +30,7 @@ module rbs_staging_buffer (
   logic [127:0] released;
   logic         advance;
   logic [7:0]   tail;
-  logic [7:0]   tail_next;
+  logic [7:0]   tail_up;
   logic [7:0]   tail_gray;
   logic [7:0]   tail_gray_at_wr;
   logic [7:0]   tail_bin_at_wr;
@@ -93,9 +93,9 @@ module rbs_staging_buffer (
   end
 
   // the tail moves one line per cycle at most, so its Gray code changes one
-  // bit per clk_pcie cycle
+  // bit per clk_pcie cycle; the release lookup only selects the next value
   assign advance = released[tail[6:0]];
-  assign tail_next = tail + 8'(advance);
+  assign tail_up = tail + 8'd1;
 
   always_ff @(posedge rd_clk) begin
     if (!rd_rst_n || rd_clear) begin
@@ -115,9 +115,9 @@ module rbs_staging_buffer (
     if (!rd_rst_n || rd_clear) begin
       tail <= '0;
       tail_gray <= '0;
-    end else begin
-      tail <= tail_next;
-      tail_gray <= tail_next ^ (tail_next >> 1);
+    end else if (advance) begin
+      tail <= tail_up;
+      tail_gray <= tail_up ^ (tail_up >> 1);
     end
   end
 
