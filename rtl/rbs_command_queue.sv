@@ -22,7 +22,6 @@ module rbs_command_queue (
   logic [6:0] wr_bin_up;
   logic [6:0] wr_gray;
   logic [6:0] room;
-  logic [6:0] room_after;
   logic [6:0] rd_gray_at_wr;
   logic [6:0] rd_bin_at_wr;
 
@@ -65,16 +64,15 @@ module rbs_command_queue (
     end
   end
 
-  // free entries after this cycle's push, so the count is never optimistic;
-  // adding 64 to a count modulo 128 only inverts its top bit
+  // Free entries are counted from the registered pointers only, since push
+  // comes from afar, so this cycle's push is missing from the count for one
+  // cycle and the staging writer's reserve allows for it. Adding 64 to a
+  // count modulo 128 only inverts its top bit.
   assign room = rd_bin_at_wr - wr_bin;
-  assign room_after = rd_bin_at_wr - wr_bin_up;
 
   always_ff @(posedge wr_clk) begin
     if (!wr_rst_n || wr_clear) begin
       free <= '0;
-    end else if (push) begin
-      free <= {!room_after[6], room_after[5:0]};
     end else begin
       free <= {!room[6], room[5:0]};
     end
@@ -143,7 +141,7 @@ module rbs_command_queue (
   end
 
   push_only_with_room : assert property (@(posedge wr_clk) disable iff (!wr_rst_n || wr_clear)
-    push |-> free != 0);
+    push |-> 7'(wr_bin - rd_bin_at_wr) != 7'd64);
 
   pop_only_when_valid : assert property (@(posedge rd_clk) disable iff (!rd_rst_n)
     pop |-> valid);

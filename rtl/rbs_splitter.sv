@@ -67,11 +67,11 @@ module rbs_splitter #(
   output logic               truncated_event
 );
 
-  // room is judged from counts that lag: an entry pushed in any of the six
-  // cycles from two before a pass's check to its last line is not yet in
-  // cq_free, and a line written in any of five such cycles not yet in
-  // stg_free_lines
-  localparam logic [6:0] QUEUE_RESERVE = 7'd6;
+  // room is judged from counts that lag: an entry pushed in any of the
+  // seven cycles from three before a pass's check to its last line is not
+  // yet in cq_free, and a line written in any of five cycles from two before
+  // not yet in stg_free_lines
+  localparam logic [6:0] QUEUE_RESERVE = 7'd7;
   localparam logic [7:0] LINE_RESERVE = 8'd5;
 
   logic [7:0]  cq_ok;
