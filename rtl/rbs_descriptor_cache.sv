@@ -8,7 +8,6 @@ module rbs_descriptor_cache (
   input  logic [68:0] desc_word,
   output logic        desc_ready,
 
-  input  logic        lookup_en,
   input  logic [6:0]  lookup_queue,
   output logic [1:0]  slot_head,
   output logic [2:0]  slot_filled,
@@ -168,15 +167,13 @@ module rbs_descriptor_cache (
     end
   end
 
-  // slot state for the offset stage, with a flag for a consume not yet
-  // applied, which the offset stage takes off; a stored arrival is seen by
-  // later lookups only
+  // slot state for the offset stage, looked up in every cycle like the
+  // queue word, with a flag for a consume not yet applied, which the offset
+  // stage takes off; a stored arrival is seen by later lookups only
   always_ff @(posedge clk) begin
-    if (lookup_en) begin
-      slot_head <= head[lookup_queue];
-      slot_filled <= filled[lookup_queue];
-      slot_consumed <= consume_q && consume_queue == lookup_queue;
-    end
+    slot_head <= head[lookup_queue];
+    slot_filled <= filled[lookup_queue];
+    slot_consumed <= consume_q && consume_queue == lookup_queue;
   end
 
   // refill requests: a scan over groups of eight queues, in queue order

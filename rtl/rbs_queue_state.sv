@@ -3,7 +3,6 @@ module rbs_queue_state (
   input  logic        rst_n,
   output logic        sweep_done,
 
-  input  logic        read_en,
   input  logic [6:0]  read_queue,
 
   input  logic        install_pending,
@@ -69,7 +68,7 @@ module rbs_queue_state (
     .wr_data (ram_wr_low),
     .wr_mask ({64{1'b1}}),
     .rd_clk  (clk),
-    .rd_en   (read_en),
+    .rd_en   (1'b1),
     .rd_addr (read_queue),
     .rd_data (ram_rd_low)
   );
@@ -81,25 +80,25 @@ module rbs_queue_state (
     .wr_data (ram_wr_high),
     .wr_mask ({64{1'b1}}),
     .rd_clk  (clk),
-    .rd_en   (read_en),
+    .rd_en   (1'b1),
     .rd_addr (read_queue),
     .rd_data (ram_rd_high)
   );
 
   assign ram_word = {ram_rd_low[50:15], ram_rd_high[41:0], ram_rd_low[14:0]};
 
-  // a word reaches the macro two edges after its segment left the offset
+  // The word of the queue at the issue point is read in every cycle, with
+  // or without a segment there, which keeps the issue decision off the read.
+  // A word reaches the macro two edges after its segment left the offset
   // stage, so the two younger segments take it from the write-back
-  // registers
+  // registers.
   always_ff @(posedge clk) begin
-    if (read_en) begin
-      last_queue <= read_queue;
-    end
+    last_queue <= read_queue;
   end
 
-  assign install_hit = read_en && install_pending && (read_queue == install_queue);
-  assign near_hit = read_en && (read_queue == last_queue) && write_en;
-  assign far_hit = read_en && (read_queue == back_queue) && back_valid;
+  assign install_hit = install_pending && (read_queue == install_queue);
+  assign near_hit = (read_queue == last_queue) && write_en;
+  assign far_hit = (read_queue == back_queue) && back_valid;
 
   // The source of the word is chosen as it is read, in four one-hot copies
   // that each drive a quarter of the word, to keep the select short on the
