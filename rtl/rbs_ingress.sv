@@ -20,7 +20,7 @@ module rbs_ingress (
   output logic [1:0]   issue_index,
   output logic [6:0]   issue_queue,
   output logic [6:0]   issue_bytes,
-  output logic [6:0]   issue_unused,
+  output logic [6:0]   issue_fill,
   output logic [5:0]   issue_skip,
   output logic         issue_sop,
   output logic         issue_eop,
@@ -31,6 +31,7 @@ module rbs_ingress (
   input  logic [1:0]   rewind_index,
   input  logic         rewind_skip,
   input  logic [5:0]   rewind_skip_value,
+  input  logic [6:0]   rewind_fill_value,
   input  logic         release_entry,
   input  logic [7:0][1:0] data_index,
   output logic [511:0] data,
@@ -71,6 +72,7 @@ module rbs_ingress (
   logic [3:0]   entry_sop;
   logic [3:0]   entry_eop;
   logic [5:0]   entry_skip [4];
+  logic [6:0]   entry_fill [4];
   logic [3:0]   entry_payload_128;
   logic [9:0]   entry_sequence [4];
   logic [9:0]   packet_number;
@@ -197,6 +199,15 @@ module rbs_ingress (
         entry_skip[e] <= rewind_skip_value;
       end
     end
+
+    // the bytes that fill the segment's block at its offset, 64 less the
+    // bytes still to place: the unused bytes while nothing is skipped, else
+    // the count that comes back with the skip
+    always_ff @(posedge clk) begin
+      if (rewind && rewind_skip && rewind_index == 2'(e)) begin
+        entry_fill[e] <= rewind_fill_value;
+      end
+    end
   end
 
   // a packet cut by a reset is counted once, while the reset is on or when
@@ -268,7 +279,7 @@ module rbs_ingress (
   assign issue_valid = link_up && !eop_gap && ((issue_ptr != write_ptr) || write_entry);
   assign issue_index = issue_ptr[1:0];
   assign issue_bytes = entry_bytes[issue_ptr[1:0]];
-  assign issue_unused = entry_unused[issue_ptr[1:0]];
+  assign issue_fill = (entry_skip[issue_ptr[1:0]] != 6'd0) ? entry_fill[issue_ptr[1:0]] : entry_unused[issue_ptr[1:0]];
   assign issue_queue = entry_queue[issue_ptr[1:0]];
   assign issue_skip = entry_skip[issue_ptr[1:0]];
   assign issue_sop = entry_sop[issue_ptr[1:0]];

@@ -7,7 +7,7 @@ module rbs_offset_stage (
   input  logic [1:0]  issue_index,
   input  logic [6:0]  issue_queue,
   input  logic [6:0]  issue_bytes,
-  input  logic [6:0]  issue_unused,
+  input  logic [6:0]  issue_fill,
   input  logic [5:0]  issue_skip,
   input  logic        issue_sop,
   input  logic        issue_eop,
@@ -19,6 +19,7 @@ module rbs_offset_stage (
   output logic [1:0]  rewind_index,
   output logic        rewind_skip,
   output logic [5:0]  rewind_skip_value,
+  output logic [6:0]  rewind_fill_value,
 
   input  logic [92:0] word,
   input  logic [1:0]  slot_head,
@@ -72,7 +73,6 @@ module rbs_offset_stage (
   logic [6:0]  seg_queue;
   logic [6:0]  seg_bytes;
   logic [6:0]  seg_left;
-  logic [6:0]  seg_unused;
   logic [6:0]  seg_fill;
   logic [5:0]  seg_skip;
   logic        seg_first;
@@ -137,7 +137,7 @@ module rbs_offset_stage (
     seg_index <= issue_index;
     seg_queue <= issue_queue;
     seg_bytes <= issue_bytes;
-    seg_unused <= issue_unused;
+    seg_fill <= issue_fill;
     seg_skip <= issue_skip;
     seg_first <= issue_sop && (issue_skip == 6'd0);
     seg_eop <= issue_eop;
@@ -145,10 +145,9 @@ module rbs_offset_stage (
     seg_sequence <= issue_sequence;
   end
 
-  // bytes still to place and bytes that fill the block (64 - seg_left);
-  // both are formed while the macro reads
+  // bytes still to place; the subtraction is done while the macro reads.
+  // The bytes that fill the block, 64 - seg_left, come with the segment.
   assign seg_left = seg_bytes - 7'(seg_skip);
-  assign seg_fill = seg_unused + 7'(seg_skip);
 
   assign base = word[13:0];
   assign buffer_valid = word[14];
@@ -214,6 +213,7 @@ module rbs_offset_stage (
     rewind_index = seg_index;
     rewind_skip = 1'b0;
     rewind_skip_value = seg_skip + to_end[5:0];
+    rewind_fill_value = seg_fill + to_end;
     install = 1'b0;
     install_slot = head_slot + 2'd1;
     if (seg_valid && (stall || need_install)) begin

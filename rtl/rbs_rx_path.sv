@@ -66,7 +66,7 @@ module rbs_rx_path #(
   logic [1:0]   issue_index;
   logic [6:0]   issue_queue;
   logic [6:0]   issue_bytes;
-  logic [6:0]   issue_unused;
+  logic [6:0]   issue_fill;
   logic [5:0]   issue_skip;
   logic         issue_sop;
   logic         issue_eop;
@@ -77,6 +77,7 @@ module rbs_rx_path #(
   logic [1:0]   rewind_index;
   logic         rewind_skip;
   logic [5:0]   rewind_skip_value;
+  logic [6:0]   rewind_fill_value;
   logic         release_entry;
   logic [7:0][1:0] data_index;
   logic [511:0] data;
@@ -133,7 +134,7 @@ module rbs_rx_path #(
     .issue_index       (issue_index),
     .issue_queue       (issue_queue),
     .issue_bytes       (issue_bytes),
-    .issue_unused      (issue_unused),
+    .issue_fill        (issue_fill),
     .issue_skip        (issue_skip),
     .issue_sop         (issue_sop),
     .issue_eop         (issue_eop),
@@ -144,6 +145,7 @@ module rbs_rx_path #(
     .rewind_index      (rewind_index),
     .rewind_skip       (rewind_skip),
     .rewind_skip_value (rewind_skip_value),
+    .rewind_fill_value (rewind_fill_value),
     .release_entry     (release_entry),
     .data_index        (data_index),
     .data              (data),
@@ -218,7 +220,7 @@ module rbs_rx_path #(
     .issue_index           (issue_index),
     .issue_queue           (issue_queue),
     .issue_bytes           (issue_bytes),
-    .issue_unused          (issue_unused),
+    .issue_fill            (issue_fill),
     .issue_skip            (issue_skip),
     .issue_sop             (issue_sop),
     .issue_eop             (issue_eop),
@@ -229,6 +231,7 @@ module rbs_rx_path #(
     .rewind_index          (rewind_index),
     .rewind_skip           (rewind_skip),
     .rewind_skip_value     (rewind_skip_value),
+    .rewind_fill_value     (rewind_fill_value),
     .release_entry         (release_entry),
     .data_index            (data_index),
     .data                  (data),
