@@ -40,6 +40,9 @@ module rbs_epoch_unit #(
   logic [9:0] records_released;
   logic [6:0] entries_used;
   logic [9:0] records_used;
+  logic [9:0] records_counted;
+  logic       started_last;
+  logic       start_now;
   logic       entry_free;
   logic       record_free;
 
@@ -56,10 +59,11 @@ module rbs_epoch_unit #(
     .q   (records_released_seen)
   );
 
-  // The released counts are decoded into registers, and the room for an
-  // epoch and a record is registered from them and this cycle's opens and
-  // starts, to keep the credit decode off the offset stage. The credits are
-  // seen two cycles later, which only makes the room smaller.
+  // The released counts are decoded into registers, the records in use are
+  // registered before their compare, and the room for an epoch and a record
+  // is registered from these and the opens and starts not yet in them, to
+  // keep the credit arithmetic off the offset stage. The credits are seen up
+  // to three cycles later, which only makes the room smaller.
   always_ff @(posedge clk) begin
     for (int i = 0; i < 7; i++) begin
       epochs_released[i] <= ^(epochs_released_seen >> i);
@@ -72,14 +76,27 @@ module rbs_epoch_unit #(
   // the open epoch holds an entry too
   assign entries_used = opened - epochs_released;
   assign records_used = started - records_released;
+  assign start_now = pass_valid && pass_first;
+
+  always_ff @(posedge clk) begin
+    records_counted <= records_used;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      started_last <= 1'b0;
       entry_free <= 1'b0;
       record_free <= 1'b0;
     end else begin
+      started_last <= start_now;
       entry_free <= open_now ? (entries_used < 7'(EPOCH_ENTRIES - 1)) : (entries_used < 7'(EPOCH_ENTRIES));
-      record_free <= (pass_valid && pass_first) ? (records_used < 10'd510) : (records_used < 10'd511);
+      if (started_last && start_now) begin
+        record_free <= (records_counted < 10'd509);
+      end else if (started_last || start_now) begin
+        record_free <= (records_counted < 10'd510);
+      end else begin
+        record_free <= (records_counted < 10'd511);
+      end
     end
   end
 
@@ -142,7 +159,7 @@ module rbs_epoch_unit #(
       if (open_now) begin
         opened <= opened + 7'd1;
       end
-      if (pass_valid && pass_first) begin
+      if (start_now) begin
         started <= started + 10'd1;
       end
     end
