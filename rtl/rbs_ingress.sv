@@ -24,8 +24,6 @@ module rbs_ingress (
   output logic [5:0]   issue_skip,
   output logic         issue_sop,
   output logic         issue_eop,
-  output logic         issue_payload_128,
-  output logic [9:0]   issue_sequence,
   input  logic         rewind,
   input  logic         rewind_to_issue,
   input  logic [1:0]   rewind_index,
@@ -35,6 +33,8 @@ module rbs_ingress (
   input  logic         release_entry,
   input  logic [7:0][1:0] data_index,
   output logic [511:0] data,
+  output logic         data_payload_128,
+  output logic [9:0]   data_sequence,
 
   output logic         packet_event,
   output logic         dropped_event,
@@ -284,9 +284,6 @@ module rbs_ingress (
   assign issue_skip = entry_skip[issue_ptr[1:0]];
   assign issue_sop = entry_sop[issue_ptr[1:0]];
   assign issue_eop = entry_eop[issue_ptr[1:0]];
-  // a segment issued as it arrives has not yet stored its packet's values
-  assign issue_payload_128 = (issue_ptr == write_ptr) ? payload_128 : entry_payload_128[issue_ptr[1:0]];
-  assign issue_sequence = (issue_ptr == write_ptr) ? packet_number : entry_sequence[issue_ptr[1:0]];
 
   always_ff @(posedge clk) begin
     if (!rst_n || !link_up) begin
@@ -311,6 +308,11 @@ module rbs_ingress (
   for (genvar lane = 0; lane < 8; lane++) begin : g_data
     assign data[64*lane +: 64] = entry_data[data_index[lane]][64*lane +: 64];
   end
+
+  // the payload limit and sequence number are read with the data, by which
+  // time a segment issued as it arrived has stored them
+  assign data_payload_128 = entry_payload_128[data_index[0]];
+  assign data_sequence = entry_sequence[data_index[0]];
 
   // tready allows for the segment that may arrive while it is still high
   assign held = write_ptr - free_ptr;

@@ -11,8 +11,6 @@ module rbs_offset_stage (
   input  logic [5:0]  issue_skip,
   input  logic        issue_sop,
   input  logic        issue_eop,
-  input  logic        issue_payload_128,
-  input  logic [9:0]  issue_sequence,
 
   output logic        rewind,
   output logic        rewind_to_issue,
@@ -60,11 +58,9 @@ module rbs_offset_stage (
   output logic        pass_last,
   output logic        pass_clip,
   output logic        pass_truncated,
-  output logic        pass_payload_128,
   output logic [13:0] pass_record_offset,
   output logic [15:0] pass_record_buffer,
-  output logic        pass_record_next,
-  output logic [9:0]  pass_record_sequence
+  output logic        pass_record_next
 );
 
   // segment in this stage
@@ -77,8 +73,6 @@ module rbs_offset_stage (
   logic [5:0]  seg_skip;
   logic        seg_first;
   logic        seg_eop;
-  logic        seg_payload_128;
-  logic [9:0]  seg_sequence;
 
   // queue word
   logic [13:0] base;
@@ -121,7 +115,6 @@ module rbs_offset_stage (
   logic        packet_truncated;
   logic        packet_moved;
   logic        packet_next;
-  logic        packet_payload_128;
   logic [13:0] packet_offset;
   logic [15:0] packet_buffer;
 
@@ -141,8 +134,6 @@ module rbs_offset_stage (
     seg_skip <= issue_skip;
     seg_first <= issue_sop && (issue_skip == 6'd0);
     seg_eop <= issue_eop;
-    seg_payload_128 <= issue_payload_128;
-    seg_sequence <= issue_sequence;
   end
 
   // bytes still to place; the subtraction is done while the macro reads.
@@ -265,7 +256,6 @@ module rbs_offset_stage (
 
   always_ff @(posedge clk) begin
     if (commit && seg_first) begin
-      packet_payload_128 <= seg_payload_128;
       packet_offset <= buffer_valid ? base : 14'd0;
       packet_buffer <= buffer_valid ? buffer_id : 16'd0;
     end
@@ -303,11 +293,9 @@ module rbs_offset_stage (
     pass_last <= last;
     pass_clip <= end_reached;
     pass_truncated <= truncate_now || discard;
-    pass_payload_128 <= seg_first ? seg_payload_128 : packet_payload_128;
     pass_record_offset <= seg_first ? (buffer_valid ? base : 14'd0) : packet_offset;
     pass_record_buffer <= seg_first ? (buffer_valid ? buffer_id : 16'd0) : packet_buffer;
     pass_record_next <= !seg_first && (packet_next || (packet_moved && write_en));
-    pass_record_sequence <= seg_sequence;
   end
 
 endmodule

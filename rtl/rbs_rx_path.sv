@@ -70,8 +70,8 @@ module rbs_rx_path #(
   logic [5:0]   issue_skip;
   logic         issue_sop;
   logic         issue_eop;
-  logic         issue_payload_128;
-  logic [9:0]   issue_sequence;
+  logic         data_payload_128;
+  logic [9:0]   data_sequence;
   logic         rewind;
   logic         rewind_to_issue;
   logic [1:0]   rewind_index;
@@ -138,8 +138,6 @@ module rbs_rx_path #(
     .issue_skip        (issue_skip),
     .issue_sop         (issue_sop),
     .issue_eop         (issue_eop),
-    .issue_payload_128 (issue_payload_128),
-    .issue_sequence    (issue_sequence),
     .rewind            (rewind),
     .rewind_to_issue   (rewind_to_issue),
     .rewind_index      (rewind_index),
@@ -149,6 +147,8 @@ module rbs_rx_path #(
     .release_entry     (release_entry),
     .data_index        (data_index),
     .data              (data),
+    .data_payload_128  (data_payload_128),
+    .data_sequence     (data_sequence),
     .packet_event      (packet_event),
     .dropped_event     (dropped_event),
     .rx_desc_tvalid    (rx_desc_tvalid),
@@ -224,8 +224,6 @@ module rbs_rx_path #(
     .issue_skip            (issue_skip),
     .issue_sop             (issue_sop),
     .issue_eop             (issue_eop),
-    .issue_payload_128     (issue_payload_128),
-    .issue_sequence        (issue_sequence),
     .rewind                (rewind),
     .rewind_to_issue       (rewind_to_issue),
     .rewind_index          (rewind_index),
@@ -235,6 +233,8 @@ module rbs_rx_path #(
     .release_entry         (release_entry),
     .data_index            (data_index),
     .data                  (data),
+    .data_payload_128      (data_payload_128),
+    .data_sequence         (data_sequence),
     .word                  (word),
     .write_en              (write_en),
     .write_queue           (write_queue),

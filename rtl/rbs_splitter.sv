@@ -16,8 +16,6 @@ module rbs_splitter #(
   input  logic [5:0]         issue_skip,
   input  logic               issue_sop,
   input  logic               issue_eop,
-  input  logic               issue_payload_128,
-  input  logic [9:0]         issue_sequence,
   output logic               rewind,
   output logic               rewind_to_issue,
   output logic [1:0]         rewind_index,
@@ -27,6 +25,8 @@ module rbs_splitter #(
   output logic               release_entry,
   output logic [7:0][1:0]    data_index,
   input  logic [511:0]       data,
+  input  logic               data_payload_128,
+  input  logic [9:0]         data_sequence,
 
   input  logic [92:0]        word,
   output logic               write_en,
@@ -105,10 +105,10 @@ module rbs_splitter #(
   logic        pass_clip;
   logic        pass_truncated;
   logic        pass_payload_128;
+  logic        packet_payload_128;
   logic [13:0] pass_record_offset;
   logic [15:0] pass_record_buffer;
   logic        pass_record_next;
-  logic [9:0]  pass_record_sequence;
 
   // cut stage
   logic        cut_has_data;
@@ -168,8 +168,6 @@ module rbs_splitter #(
     .issue_skip           (issue_skip),
     .issue_sop            (issue_sop),
     .issue_eop            (issue_eop),
-    .issue_payload_128    (issue_payload_128),
-    .issue_sequence       (issue_sequence),
     .rewind               (rewind),
     .rewind_to_issue      (rewind_to_issue),
     .rewind_index         (rewind_index),
@@ -212,11 +210,9 @@ module rbs_splitter #(
     .pass_last            (pass_last),
     .pass_clip            (pass_clip),
     .pass_truncated       (pass_truncated),
-    .pass_payload_128     (pass_payload_128),
     .pass_record_offset   (pass_record_offset),
     .pass_record_buffer   (pass_record_buffer),
-    .pass_record_next     (pass_record_next),
-    .pass_record_sequence (pass_record_sequence)
+    .pass_record_next     (pass_record_next)
   );
 
   // cut stage: the segment buffer entry is read here and freed with its
@@ -233,6 +229,15 @@ module rbs_splitter #(
   assign cut_high_up = pass_address[41:8] + 34'd1;
   assign cut_line = {cut_low[8] ? cut_high_up : pass_address[41:8], cut_low[7:0]};
   assign cut_next_line = {cut_next_low[8] ? cut_high_up : pass_address[41:8], cut_next_low[7:0]};
+
+  // a packet keeps the payload limit of its first segment
+  assign pass_payload_128 = pass_first ? data_payload_128 : packet_payload_128;
+
+  always_ff @(posedge clk) begin
+    if (pass_valid && pass_first) begin
+      packet_payload_128 <= data_payload_128;
+    end
+  end
 
   // a write ends at every address multiple of the maximum payload, which
   // takes in the 4 KB pages, at a buffer end and at the packet end
@@ -272,7 +277,7 @@ module rbs_splitter #(
     .pass_record_buffer   (pass_record_buffer),
     .pass_truncated       (pass_truncated),
     .pass_record_next     (pass_record_next),
-    .pass_record_sequence (pass_record_sequence),
+    .pass_record_sequence (data_sequence),
     .room                 (builder_room),
     .truncated_event      (truncated_event),
     .record_valid         (record_wr_valid),
