@@ -20,3 +20,11 @@ Runs
      - 0
      - not run
      - 18,608 um2
+   * - :doc:`logic_signoff`
+     - placement, with structure, crossings and gate-level simulation
+     - +36.8 ps (clk_rx, ideal clocks)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 18,346 um2
