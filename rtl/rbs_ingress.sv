@@ -73,6 +73,7 @@ module rbs_ingress (
   logic [3:0]   entry_eop;
   logic [5:0]   entry_skip [4];
   logic [6:0]   entry_fill [4];
+  logic [6:0]   entry_fill_now [4];
   logic [3:0]   entry_payload_128;
   logic [9:0]   entry_sequence [4];
   logic [9:0]   packet_number;
@@ -208,6 +209,8 @@ module rbs_ingress (
         entry_fill[e] <= rewind_fill_value;
       end
     end
+
+    assign entry_fill_now[e] = (entry_skip[e] != 6'd0) ? entry_fill[e] : entry_unused[e];
   end
 
   // a packet cut by a reset is counted once, while the reset is on or when
@@ -279,7 +282,7 @@ module rbs_ingress (
   assign issue_valid = link_up && !eop_gap && ((issue_ptr != write_ptr) || write_entry);
   assign issue_index = issue_ptr[1:0];
   assign issue_bytes = entry_bytes[issue_ptr[1:0]];
-  assign issue_fill = (entry_skip[issue_ptr[1:0]] != 6'd0) ? entry_fill[issue_ptr[1:0]] : entry_unused[issue_ptr[1:0]];
+  assign issue_fill = entry_fill_now[issue_ptr[1:0]];
   assign issue_queue = entry_queue[issue_ptr[1:0]];
   assign issue_skip = entry_skip[issue_ptr[1:0]];
   assign issue_sop = entry_sop[issue_ptr[1:0]];
