@@ -117,7 +117,8 @@ module rbs_completion_orderer #(
 
   // events
   logic [3:0] timeouts_counted;
-  logic [8:0] timeouts_pending;
+  logic [8:0] timeouts_arrived;
+  logic [8:0] timeouts_sent;
   logic [3:0] timeouts_now;
   logic [7:0] timed_any;
   logic [7:0] timed_seen;
@@ -400,18 +401,24 @@ module rbs_completion_orderer #(
     end
   end
 
-  // the count of this cycle's time-outs is registered before it is added
+  // time-outs go out as one event per cycle; the count of a cycle's
+  // time-outs is registered before it is added, and the time-outs still to
+  // send are the difference of two counts, which only needs a compare
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       timeouts_counted <= '0;
-      timeouts_pending <= '0;
+      timeouts_arrived <= '0;
+      timeouts_sent <= '0;
     end else begin
       timeouts_counted <= timeouts_now;
-      timeouts_pending <= timeouts_pending + 9'(timeouts_counted) - 9'(timeouts_pending != 9'd0);
+      timeouts_arrived <= timeouts_arrived + 9'(timeouts_counted);
+      if (ev_timeout) begin
+        timeouts_sent <= timeouts_sent + 9'd1;
+      end
     end
   end
 
-  assign ev_timeout = (timeouts_pending != 9'd0);
+  assign ev_timeout = (timeouts_arrived != timeouts_sent);
   assign ev_record = cr_popped;
 
   always_ff @(posedge clk) begin
