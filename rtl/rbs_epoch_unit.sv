@@ -26,6 +26,7 @@ module rbs_epoch_unit #(
   logic       epoch_open;
   logic [7:0] epoch_age;
   logic [7:0] epoch_limit;
+  logic       epoch_due;
   logic [4:0] epoch_records;
   logic [4:0] records_after;
   logic       packet_open;
@@ -113,7 +114,7 @@ module rbs_epoch_unit #(
   // an epoch closes only when its markers can go out, and while a packet is
   // open only when its next pass can open another epoch
   assign close = epoch_open
-              && ((epoch_age >= epoch_limit) || (records_after == 5'd16))
+              && (epoch_due || (records_after == 5'd16))
               && !closing_busy
               && (!packet_open_after || entry_free);
   assign close_records = records_after;
@@ -148,6 +149,17 @@ module rbs_epoch_unit #(
       epoch_limit <= 8'd1;
     end else if (open_now) begin
       epoch_limit <= (epoch_time == 8'd0) ? 8'd1 : epoch_time;
+    end
+  end
+
+  // epoch_age >= epoch_limit, registered as the two move
+  always_ff @(posedge clk) begin
+    if (!rst_n || !link_up || close) begin
+      epoch_due <= 1'b0;
+    end else if (open_now) begin
+      epoch_due <= (epoch_time <= 8'd1);
+    end else if (epoch_open) begin
+      epoch_due <= epoch_due || (epoch_age + 8'd1 == epoch_limit);
     end
   end
 
