@@ -19,6 +19,7 @@ module rbs_ingress (
   output logic         issue_valid,
   output logic [1:0]   issue_index,
   output logic [6:0]   issue_queue,
+  output logic         issue_same_queue,
   output logic [6:0]   issue_bytes,
   output logic [6:0]   issue_fill,
   output logic [5:0]   issue_skip,
@@ -69,6 +70,8 @@ module rbs_ingress (
   logic [6:0]   entry_bytes [4];
   logic [6:0]   entry_unused [4];
   logic [6:0]   entry_queue [4];
+  logic [6:0]   issued_queue;
+  logic [3:0]   entry_same_queue;
   logic [3:0]   entry_sop;
   logic [3:0]   entry_eop;
   logic [5:0]   entry_skip [4];
@@ -284,6 +287,20 @@ module rbs_ingress (
   assign issue_bytes = entry_bytes[issue_ptr[1:0]];
   assign issue_fill = entry_fill_now[issue_ptr[1:0]];
   assign issue_queue = entry_queue[issue_ptr[1:0]];
+
+  // whether the issue point holds the queue issued in the last cycle, which
+  // is in the offset stage now; every entry is compared before the select
+  always_ff @(posedge clk) begin
+    issued_queue <= issue_queue;
+  end
+
+  always_comb begin
+    for (int e = 0; e < 4; e++) begin
+      entry_same_queue[e] = (entry_queue[e] == issued_queue);
+    end
+  end
+
+  assign issue_same_queue = entry_same_queue[issue_ptr[1:0]];
   assign issue_skip = entry_skip[issue_ptr[1:0]];
   assign issue_sop = entry_sop[issue_ptr[1:0]];
   assign issue_eop = entry_eop[issue_ptr[1:0]];

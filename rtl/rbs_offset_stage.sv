@@ -6,6 +6,7 @@ module rbs_offset_stage (
   input  logic        issue_valid,
   input  logic [1:0]  issue_index,
   input  logic [6:0]  issue_queue,
+  input  logic        issue_same_queue,
   input  logic [6:0]  issue_bytes,
   input  logic [6:0]  issue_fill,
   input  logic [5:0]  issue_skip,
@@ -178,7 +179,7 @@ module rbs_offset_stage (
   // a segment may or may not wait at the issue point; replaying it from
   // there costs nothing when there is none, which keeps the issue logic off
   // this path
-  assign younger_same = (issue_queue == seg_queue);
+  assign younger_same = issue_same_queue;
 
   // segments after a truncation are dropped up to the end of their packet
   assign discard = packet_truncated && !seg_first;

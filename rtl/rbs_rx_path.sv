@@ -65,6 +65,7 @@ module rbs_rx_path #(
   logic         issue_valid;
   logic [1:0]   issue_index;
   logic [6:0]   issue_queue;
+  logic         issue_same_queue;
   logic [6:0]   issue_bytes;
   logic [6:0]   issue_fill;
   logic [5:0]   issue_skip;
@@ -133,6 +134,7 @@ module rbs_rx_path #(
     .issue_valid       (issue_valid),
     .issue_index       (issue_index),
     .issue_queue       (issue_queue),
+    .issue_same_queue  (issue_same_queue),
     .issue_bytes       (issue_bytes),
     .issue_fill        (issue_fill),
     .issue_skip        (issue_skip),
@@ -219,6 +221,7 @@ module rbs_rx_path #(
     .issue_valid           (issue_valid),
     .issue_index           (issue_index),
     .issue_queue           (issue_queue),
+    .issue_same_queue      (issue_same_queue),
     .issue_bytes           (issue_bytes),
     .issue_fill            (issue_fill),
     .issue_skip            (issue_skip),
