@@ -129,16 +129,23 @@ module rbs_write_issuer (
   // markers wait until every write chosen before them has sent pw_eop
   logic [3:0]  writes_chosen;
   logic [3:0]  writes_done;
+  logic [3:0]  writes_done_next;
   logic [12:0] mark_store [4];
   logic [1:0]  mark_wr;
   logic [1:0]  mark_rd;
   logic [2:0]  mark_count;
   logic [8:0]  mark_head;
-  logic [3:0]  mark_wait [4];
   logic [3:0]  mark_ready;
   logic        mark_due;
   logic        mark_take;
   logic        mark_space;
+
+  // every write chosen before a marker has sent pw_eop
+  function automatic logic writes_before_done(input logic [3:0] chosen, input logic [3:0] done);
+    logic [3:0] left;
+    left = chosen - done;
+    return (left == 4'd0) || left[3];
+  endfunction
 
   // byte enables from the first and last byte offsets
   function automatic logic [63:0] from_byte(input logic [5:0] first);
@@ -484,16 +491,21 @@ module rbs_write_issuer (
       writes_done <= '0;
     end else begin
       writes_chosen <= writes_chosen + 4'(pop_write);
-      writes_done <= writes_done + 4'(pw_ready_q && out_shown_eop);
+      writes_done <= writes_done_next;
     end
   end
 
-  // every stored marker is checked against the writes done, and the head's
-  // result is selected afterwards
-  always_comb begin
+  assign writes_done_next = writes_done + 4'(pw_ready_q && out_shown_eop);
+
+  // every stored marker is checked against the writes done of the next
+  // cycle into a register of its own, and the head's result is selected
+  always_ff @(posedge clk) begin
     for (int m = 0; m < 4; m++) begin
-      mark_wait[m] = mark_store[m][3:0] - writes_done;
-      mark_ready[m] = (mark_wait[m] == 4'd0) || mark_wait[m][3];
+      if (pop_marker && mark_wr == 2'(m)) begin
+        mark_ready[m] <= writes_before_done(writes_chosen, writes_done_next);
+      end else begin
+        mark_ready[m] <= writes_before_done(mark_store[m][3:0], writes_done_next);
+      end
     end
   end
 
