@@ -20,6 +20,7 @@ module rbs_ingress (
   output logic [1:0]   issue_index,
   output logic [6:0]   issue_queue,
   output logic         issue_same_queue,
+  output logic [6:0]   lookup_queue,
   output logic [6:0]   issue_bytes,
   output logic [6:0]   issue_fill,
   output logic [5:0]   issue_skip,
@@ -82,6 +83,7 @@ module rbs_ingress (
   logic [9:0]   packet_number;
   logic [2:0]   write_ptr;
   logic [2:0]   issue_ptr;
+  logic [1:0]   lookup_index;
   logic [2:0]   free_ptr;
   logic [2:0]   write_ptr_next;
   logic [2:0]   held;
@@ -288,6 +290,11 @@ module rbs_ingress (
   assign issue_fill = entry_fill_now[issue_ptr[1:0]];
   assign issue_queue = entry_queue[issue_ptr[1:0]];
 
+  // a copy of the issue point's entry index selects the queue that the
+  // queue word and the slot state are read for, which keeps the wide
+  // lookups off the issue pointer's own load
+  assign lookup_queue = entry_queue[lookup_index];
+
   // whether the issue point holds the queue issued in the last cycle, which
   // is in the offset stage now; every entry is compared before the select
   always_ff @(posedge clk) begin
@@ -309,6 +316,7 @@ module rbs_ingress (
     if (!rst_n || !link_up) begin
       write_ptr <= '0;
       issue_ptr <= '0;
+      lookup_index <= '0;
       free_ptr <= '0;
       eop_gap <= 1'b0;
     end else begin
@@ -316,8 +324,10 @@ module rbs_ingress (
       free_ptr <= free_ptr + 3'(release_entry);
       if (rewind && !rewind_to_issue) begin
         issue_ptr <= rewind_ptr;
+        lookup_index <= rewind_ptr[1:0];
       end else if (issue_valid && !rewind) begin
         issue_ptr <= issue_ptr + 3'd1;
+        lookup_index <= issue_ptr[1:0] + 2'd1;
       end
       // a cycle without issue follows every packet end, which leaves the
       // staging writer a slot for the last line

@@ -66,6 +66,7 @@ module rbs_rx_path #(
   logic [1:0]   issue_index;
   logic [6:0]   issue_queue;
   logic         issue_same_queue;
+  logic [6:0]   lookup_queue;
   logic [6:0]   issue_bytes;
   logic [6:0]   issue_fill;
   logic [5:0]   issue_skip;
@@ -135,6 +136,7 @@ module rbs_rx_path #(
     .issue_index       (issue_index),
     .issue_queue       (issue_queue),
     .issue_same_queue  (issue_same_queue),
+    .lookup_queue      (lookup_queue),
     .issue_bytes       (issue_bytes),
     .issue_fill        (issue_fill),
     .issue_skip        (issue_skip),
@@ -175,7 +177,7 @@ module rbs_rx_path #(
     .clk             (clk),
     .rst_n           (rst_n),
     .sweep_done      (sweep_done),
-    .read_queue      (issue_queue),
+    .read_queue      (lookup_queue),
     .install_pending (install_pending),
     .install_queue   (install_queue),
     .install_word    (install_word),
@@ -193,7 +195,7 @@ module rbs_rx_path #(
     .desc_queue       (desc_queue),
     .desc_word        (desc_word),
     .desc_ready       (desc_ready),
-    .lookup_queue     (issue_queue),
+    .lookup_queue     (lookup_queue),
     .slot_head        (slot_head),
     .slot_filled      (slot_filled),
     .slot_consumed    (slot_consumed),
