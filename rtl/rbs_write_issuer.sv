@@ -140,6 +140,17 @@ module rbs_write_issuer (
   logic        mark_take;
   logic        mark_space;
 
+  // the lowest request, found with a chain of ors, since an increment would
+  // carry through all eight bits
+  function automatic logic [7:0] lowest(input logic [7:0] request);
+    logic [7:0] below;
+    below[0] = 1'b0;
+    for (int g = 1; g < 8; g++) begin
+      below[g] = below[g - 1] || request[g - 1];
+    end
+    return request & ~below;
+  endfunction
+
   // every write chosen before a marker has sent pw_eop
   function automatic logic writes_before_done(input logic [3:0] chosen, input logic [3:0] done);
     logic [3:0] left;
@@ -390,11 +401,9 @@ module rbs_write_issuer (
   end
 
   assign write_upper = write_eligible & write_above;
-  assign write_grant = (write_upper != '0) ? (write_upper & (~write_upper + 8'd1))
-                                           : (write_eligible & (~write_eligible + 8'd1));
+  assign write_grant = (write_upper != '0) ? lowest(write_upper) : lowest(write_eligible);
   assign mark_upper = mark_eligible & mark_above;
-  assign mark_grant = (mark_upper != '0) ? (mark_upper & (~mark_upper + 8'd1))
-                                         : (mark_eligible & (~mark_eligible + 8'd1));
+  assign mark_grant = (mark_upper != '0) ? lowest(mark_upper) : lowest(mark_eligible);
   assign cq_pop = write_grant | mark_grant;
   assign pop_write = (write_grant != '0);
   assign pop_marker = (mark_grant != '0);
@@ -547,7 +556,9 @@ module rbs_write_issuer (
   end
 
   always_ff @(posedge clk) begin
-    if (mark_take) begin
+    // the head is loaded whenever the output is free, which keeps the
+    // marker's due check off the load; it counts only with mk_valid
+    if (!mk_valid || mk_ready) begin
       mk_gpu <= mark_head[8:6];
       mk_entry <= mark_head[5:0];
     end
