@@ -26,7 +26,8 @@ module rbs_command_queue (
   logic [6:0] rd_bin_at_wr;
 
   logic [6:0] rd_bin;
-  logic [6:0] rd_bin_next;
+  logic [6:0] rd_bin_up;
+  logic [5:0] rd_addr;
   logic [6:0] rd_gray;
   logic [6:0] wr_gray_at_rd;
   logic       available;
@@ -93,15 +94,16 @@ module rbs_command_queue (
   // A word is free once taken.
   assign available = (rd_gray != wr_gray_at_rd);
   assign take = !rd_hold && available && (!valid || pop);
-  assign rd_bin_next = rd_bin + 7'(take);
+  assign rd_bin_up = rd_bin + 7'd1;
+  assign rd_addr = take ? rd_bin_up[5:0] : rd_bin[5:0];
 
   always_ff @(posedge rd_clk) begin
     if (!rd_rst_n || rd_clear) begin
       rd_bin <= '0;
       rd_gray <= '0;
-    end else begin
-      rd_bin <= rd_bin_next;
-      rd_gray <= rd_bin_next ^ (rd_bin_next >> 1);
+    end else if (take) begin
+      rd_bin <= rd_bin_up;
+      rd_gray <= rd_bin_up ^ (rd_bin_up >> 1);
     end
   end
 
@@ -122,7 +124,7 @@ module rbs_command_queue (
     .wr_data (push_entry),
     .rd_clk  (rd_clk),
     .rd_en   (take || !available),
-    .rd_addr (rd_bin_next[5:0]),
+    .rd_addr (rd_addr),
     .rd_data (read_data)
   );
 
