@@ -27,7 +27,7 @@ module rbs_offset_stage (
 
   output logic        write_en,
   output logic [6:0]  write_queue,
-  output logic [92:0] write_word,
+  output logic [91:0] write_word,
   output logic        install,
   output logic [6:0]  install_queue,
   output logic [1:0]  install_slot,
@@ -79,7 +79,6 @@ module rbs_offset_stage (
   logic [13:0] base;
   logic        buffer_valid;
   logic [41:0] buffer_address;
-  logic [7:0]  buffer_last;
   logic [2:0]  buffer_gpu;
   logic [7:0]  buffer_gpu_mask;
   logic [15:0] buffer_id;
@@ -89,7 +88,6 @@ module rbs_offset_stage (
   logic        low_carry;
   logic        low_over;
   logic        in_last_block;
-  logic        last_block_next;
   logic [7:0]  block_up;
   logic [5:0]  rotate;
   logic [13:0] offset_next;
@@ -144,7 +142,6 @@ module rbs_offset_stage (
   assign base = word[13:0];
   assign buffer_valid = word[14];
   assign buffer_address = word[56:15];
-  assign buffer_last = word[64:57];
   assign buffer_gpu = word[67:65];
   assign buffer_id = word[83:68];
   assign buffer_gpu_mask = word[91:84];
@@ -154,8 +151,8 @@ module rbs_offset_stage (
   // carry out of the low six bits in the last 64-byte block, because the
   // offset is always below the end, which is a multiple of 64; a 16 KB
   // buffer has last block 255 and so is seen to its end. Whether the offset
-  // is in the last block comes with the word and is formed again at each
-  // write-back, which keeps the block compare off the loop.
+  // is in the last block comes with the word, formed from the write-back
+  // registers, which keeps the block compare off the loop.
   assign low_sum = base[5:0] + seg_left[5:0];
   assign in_last_block = word[92];
 
@@ -231,8 +228,7 @@ module rbs_offset_stage (
   assign write_queue = seg_queue;
   // a used-up buffer is marked invalid and its offset is never read again,
   // so the offset goes back without a select on the end compare
-  assign last_block_next = low_carry ? (block_up == buffer_last) : in_last_block;
-  assign write_word = {last_block_next, word[91:15], !end_reached, offset_next};
+  assign write_word = {word[91:15], !end_reached, offset_next};
   assign consume = write_en && end_reached;
   assign consume_queue = seg_queue;
 

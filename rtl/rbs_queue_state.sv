@@ -13,7 +13,7 @@ module rbs_queue_state (
 
   input  logic        write_en,
   input  logic [6:0]  write_queue,
-  input  logic [92:0] write_word
+  input  logic [91:0] write_word
 );
 
   // word: [13:0] offset, [14] buffer valid, [83:15] descriptor as in the cache
@@ -32,8 +32,10 @@ module rbs_queue_state (
 
   logic        back_valid;
   logic [6:0]  back_queue;
-  logic [92:0] back_word;
-  logic [92:0] older_word;
+  logic [91:0] back_word;
+  logic [91:0] older_word;
+  logic [92:0] back_full;
+  logic [92:0] older_full;
 
   logic        ram_wr_en;
   logic [6:0]  ram_wr_addr;
@@ -58,7 +60,7 @@ module rbs_queue_state (
   // GPU and buffer_id in the low one, the address in the high one
   assign ram_wr_en = !sweep_done || back_valid;
   assign ram_wr_addr = sweep_done ? back_queue : sweep_count[6:0];
-  assign ram_wr_low = sweep_done ? {13'd0, back_word[92:57], back_word[14:0]} : '0;
+  assign ram_wr_low = sweep_done ? {13'd0, back_full[92:57], back_word[14:0]} : '0;
   assign ram_wr_high = sweep_done ? {22'd0, back_word[56:15]} : '0;
 
   rbs_ram_regfile_128x64 u_low (
@@ -122,8 +124,8 @@ module rbs_queue_state (
 
   for (genvar i = 0; i < 93; i++) begin : g_word
     assign word[i] = (take_install[i / 24] && install_full[i])
-                  || (take_near[i / 24] && back_word[i])
-                  || (take_far[i / 24] && older_word[i])
+                  || (take_near[i / 24] && back_full[i])
+                  || (take_far[i / 24] && older_full[i])
                   || (take_macro[i / 24] && ram_word[i]);
   end
 
@@ -141,5 +143,10 @@ module rbs_queue_state (
     back_word <= write_word;
     older_word <= back_word;
   end
+
+  // whether the offset is in the last block is formed from the write-back
+  // registers, where it stays off the offset loop
+  assign back_full = {back_word[13:6] == back_word[64:57], back_word};
+  assign older_full = {older_word[13:6] == older_word[64:57], older_word};
 
 endmodule

@@ -96,7 +96,7 @@ module rbs_rx_path #(
   logic [92:0]  word;
   logic         write_en;
   logic [6:0]   write_queue;
-  logic [92:0]  write_word;
+  logic [91:0]  write_word;
   logic [1:0]   slot_head;
   logic [2:0]   slot_filled;
   logic         slot_consumed;

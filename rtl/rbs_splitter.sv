@@ -32,7 +32,7 @@ module rbs_splitter #(
   input  logic [92:0]        word,
   output logic               write_en,
   output logic [6:0]         write_queue,
-  output logic [92:0]        write_word,
+  output logic [91:0]        write_word,
 
   input  logic [1:0]         slot_head,
   input  logic [2:0]         slot_filled,
