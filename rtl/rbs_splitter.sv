@@ -128,6 +128,7 @@ module rbs_splitter #(
   logic         line_valid;
   logic [511:0] line_data;
   logic [5:0]   line_offset;
+  logic [63:0]  line_below;
   logic [6:0]   line_end;
   logic         line_has_data;
   logic         line_full;
@@ -310,6 +311,9 @@ module rbs_splitter #(
 
   always_ff @(posedge clk) begin
     line_offset <= pass_offset;
+    for (int k = 0; k < 64; k++) begin
+      line_below[k] <= (6'(k) < pass_offset);
+    end
     line_end <= pass_end;
     line_has_data <= cut_has_data;
     line_full <= pass_full;
@@ -335,6 +339,7 @@ module rbs_splitter #(
     .pass_valid         (line_valid),
     .pass_data          (line_data),
     .pass_offset        (line_offset),
+    .pass_below         (line_below),
     .pass_end           (line_end),
     .pass_has_data      (line_has_data),
     .pass_full          (line_full),

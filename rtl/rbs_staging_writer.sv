@@ -10,6 +10,7 @@ module rbs_staging_writer #(
   input  logic         pass_valid,
   input  logic [511:0] pass_data,
   input  logic [5:0]   pass_offset,
+  input  logic [63:0]  pass_below,
   input  logic [6:0]   pass_end,
   input  logic         pass_has_data,
   input  logic         pass_full,
@@ -120,7 +121,7 @@ module rbs_staging_writer #(
   // bytes below this pass's offset come from the partial line so far
   always_comb begin
     for (int k = 0; k < 64; k++) begin
-      take_residue[k] = flush_now || (residue_valid && 6'(k) < pass_offset);
+      take_residue[k] = flush_now || (residue_valid && pass_below[k]);
       merged[8*k +: 8] = take_residue[k] ? residue_data[8*k +: 8] : pass_data[8*k +: 8];
     end
   end
