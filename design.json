@@ -101,7 +101,7 @@
    "+test=random +seed=2"
   ]
  },
- "spec": "doc/specification.rst",
+ "spec": "doc/interface.rst",
  "model": "model/rbs_model_pkg.sv",
  "macros": [
   "fakeregfile_128x64",
