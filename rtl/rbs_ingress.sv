@@ -82,6 +82,7 @@ module rbs_ingress (
   logic [9:0]   entry_sequence [4];
   logic [9:0]   packet_number;
   logic [2:0]   write_ptr;
+  logic [2:0]   arrived_ptr;
   logic [2:0]   issue_ptr;
   logic [1:0]   lookup_index;
   logic [2:0]   free_ptr;
@@ -283,8 +284,10 @@ module rbs_ingress (
   assign rewind_ptr = free_ptr + 3'((rewind_index - free_ptr[1:0]) & 2'd3);
 
   // the issue point never passes the write point, so it has a segment
-  // wherever the two differ or a segment is written now
-  assign issue_valid = link_up && !eop_gap && ((issue_ptr != write_ptr) || write_entry);
+  // wherever the two differ or a segment is written now; the write pointer
+  // is compared in a copy (arrived_ptr) kept beside the issue logic, since
+  // its own register sits with the entries' clock gates
+  assign issue_valid = link_up && !eop_gap && ((issue_ptr != arrived_ptr) || write_entry);
   assign issue_index = issue_ptr[1:0];
   assign issue_bytes = entry_bytes[issue_ptr[1:0]];
   assign issue_fill = entry_fill_now[issue_ptr[1:0]];
@@ -315,12 +318,14 @@ module rbs_ingress (
   always_ff @(posedge clk) begin
     if (!rst_n || !link_up) begin
       write_ptr <= '0;
+      arrived_ptr <= '0;
       issue_ptr <= '0;
       lookup_index <= '0;
       free_ptr <= '0;
       eop_gap <= 1'b0;
     end else begin
       write_ptr <= write_ptr_next;
+      arrived_ptr <= write_ptr_next;
       free_ptr <= free_ptr + 3'(release_entry);
       if (rewind && !rewind_to_issue) begin
         issue_ptr <= rewind_ptr;
