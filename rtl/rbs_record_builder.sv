@@ -45,7 +45,7 @@ module rbs_record_builder (
 
   // two records wait for the crossing FIFO; the first one drives the output
   assign pop = record_valid && record_ready;
-  assign room = (count + 2'(push)) <= 2'd1;
+  assign room = push ? (count == 2'd0) : (count != 2'd2);
   assign record_valid = (count != 2'd0);
   assign record_data = first;
 
