@@ -61,6 +61,15 @@ module rbs_descriptor_cache (
   logic [7:0]   bank_addr [2];
   logic [127:0] bank_rd [2];
 
+  // queues of the consume and the refill request, as a mask of a group of
+  // eight queues and of the queue within it, decoded as they are registered
+  logic [15:0]  consume_group_mask;
+  logic [7:0]   consume_member_mask;
+  logic [15:0]  request_group_mask;
+  logic [7:0]   request_member_mask;
+  logic [127:0] consume_hit;
+  logic [127:0] request_hit;
+
   // refill requests
   logic [127:0] needs;
   logic [3:0]   scan_group;
@@ -85,6 +94,8 @@ module rbs_descriptor_cache (
     install_queue <= install_queue_in;
     install_slot_q <= install_slot;
     consume_queue <= consume_queue_in;
+    consume_group_mask <= 16'd1 << consume_queue_in[6:3];
+    consume_member_mask <= 8'd1 << consume_queue_in[2:0];
   end
 
   always_ff @(posedge clk) begin
@@ -153,6 +164,13 @@ module rbs_descriptor_cache (
     state_rst_n <= rst_n;
   end
 
+  always_comb begin
+    for (int q = 0; q < 128; q++) begin
+      consume_hit[q] = consume_q && consume_group_mask[q / 8] && consume_member_mask[q % 8];
+      request_hit[q] = request_take && request_group_mask[q / 8] && request_member_mask[q % 8];
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int q = 0; q < 128; q++) begin
       if (!state_rst_n) begin
@@ -160,9 +178,9 @@ module rbs_descriptor_cache (
         filled[q] <= '0;
         unasked[q] <= 3'd4;
       end else begin
-        head[q] <= head[q] + 2'(consume_q && consume_queue == 7'(q));
-        filled[q] <= filled[q] + 3'(store_now && store_queue == 7'(q)) - 3'(consume_q && consume_queue == 7'(q));
-        unasked[q] <= ((request_take && request_queue == 7'(q)) ? 3'd0 : unasked[q]) + 3'(consume_q && consume_queue == 7'(q));
+        head[q] <= head[q] + 2'(consume_hit[q]);
+        filled[q] <= filled[q] + 3'(store_now && store_queue == 7'(q)) - 3'(consume_hit[q]);
+        unasked[q] <= (request_hit[q] ? 3'd0 : unasked[q]) + 3'(consume_hit[q]);
       end
     end
   end
@@ -224,6 +242,8 @@ module rbs_descriptor_cache (
   always_ff @(posedge clk) begin
     if (!request_valid && pick_any) begin
       request_queue <= {scan_group, pick};
+      request_group_mask <= 16'd1 << scan_group;
+      request_member_mask <= 8'd1 << pick;
     end
   end
 
