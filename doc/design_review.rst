@@ -1,0 +1,172 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+statement of work and the plan. They worked concrete cases through it and
+reported the faults below, each with its failing case. A second reading of the
+plan added cases R1 to R5. The table gives the fix that the design took and
+the test or flow run that covers it. Bench runs are named by their plusarg
+(``+test=NAME``); ``make`` targets and flow stages by name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Writes cut by byte count share staging lines between writes, so a
+       released line can be reused while the other write's GPU is paused, and
+       a 1,500-byte packet needs 29 to 35 beats.
+     - serious
+     - Writes end at address multiples of the maximum payload, at buffer
+       ends and at the packet end. A packet starts a new staging line, so
+       every line belongs to one write; at most 25 beats per packet.
+     - ``workload`` (both payload settings, random offsets, 24.45 beats per
+       packet), ``paused_gpu`` (bytes around every write boundary)
+   * - 2
+     - The flush read can overtake the epoch's last write while that write's
+       beats are still in the issuer.
+     - serious
+     - Epoch markers pass through the beat pipeline; no flush request for a
+       GPU before pw_eop of every earlier write to it has been transferred.
+     - The bench's PCIe model checks the rule at every fl_* request in every
+       run; ``flush``, ``latency``
+   * - 3
+     - A buffer end gives the younger segments of the same queue a new
+       offset with the old descriptor.
+     - serious
+     - Younger segments of the queue are cancelled and replayed after the
+       next descriptor is installed.
+     - ``buffer_end`` (back-to-back segments across a buffer end into
+       another GPU, every byte's address checked); queue-state model of
+       ``make model``
+   * - 4
+     - At 16 entries with 25 ns epochs the round trip is not covered; at 48
+       entries the records overflow 512 slots; a Gray count over 48 entries
+       changes three bits at the wrap.
+     - serious
+     - Epochs of 36 clk_rx cycles; packet starts gated by record credits;
+       crossing counters are power-of-two Gray codes; ``rbs_gray_fifo``
+       fails elaboration on another depth.
+     - ``workload`` at 16 entries (default) and ``make bench-epochs`` at 32
+       and 48; the link unit bench (``scripts/units_sim.sh``)
+   * - 5
+     - The latency budget undercounts unaligned starts and a buffer end
+       (about 19.8 ns against 18).
+     - serious
+     - Writes aligned to the payload; the issuer prefetches the head command
+       and its first line.
+     - ``latency``: ``FIGURE first_beat_ns`` 16.53
+   * - 6
+     - A flush that never returns stops the port for good.
+     - serious
+     - A flush timer per entry and an error bit; a failed or timed-out flush
+       releases its records with flush_error and is counted.
+     - ``flush`` (one read lost, one failed), ``paused_gpu`` (GPU paused
+       for 2 us)
+   * - 7
+     - A reset of clk_pcie alone releases records early and sends stale
+       data.
+     - serious
+     - A reset of either fast domain clears the whole crossing path on both
+       sides through the link reset; the packet in progress is dropped and
+       counted; the PCIe controller is reset with clk_pcie.
+     - ``reset_pcie``, ``reset_rx`` (every later byte and record checked,
+       an access in the first cycle after the reset)
+   * - 8
+     - A reset of clk_cfg, or a payload write during traffic, produces
+       writes over the limit.
+     - serious
+     - Each fast domain keeps its own copy of the control registers, cleared
+       by its own reset only and loaded between packets or writes.
+     - ``reset_cfg``
+   * - 9
+     - Pin capacity: 810 pins on the east edge and 746 on the north edge do
+       not fit at the plan's first pitches.
+     - serious
+     - West and east pins on M4 and M6, north and south on M5 and M7 at one
+       pin per three tracks; the pass-through pins in a window at the same x
+       on both edges.
+     - ``make check-floorplan`` (pins per edge and layer against capacity)
+   * - 10
+     - The cell estimate leaves out hold repair at macro inputs, port inputs
+       and shift paths.
+     - serious
+     - Estimate corrected; EPOCH_ENTRIES chosen nearest 50,000 placed cells.
+     - Cell counts at the first synthesis and placement (run record
+       ``epoch_entries``); after hold repair in the first routed run
+   * - 11
+     - Static IR drop of about 6.8% with supply points 50 um apart.
+     - serious
+     - Supply points on M9 at 40 um or less, an M8 and M9 mesh, M7 over the
+       macro rows.
+     - The sign-off ``ir`` check on the first routed database (not yet run)
+   * - 12
+     - M4 is blocked over every macro, and four staging macros in one column
+       exceed the free height.
+     - minor
+     - Staging and command queues in two rows of four; buses over macros on
+       M6.
+     - Global route after placement: 0 overflow (run record
+       ``first_placement``)
+   * - 13
+     - An epoch marker and a write to the same GPU in one cycle need two
+       writes to a single-port command queue.
+     - minor
+     - The marker is pushed in a cycle with no write push, at least one
+       cycle after the epoch's last write.
+     - ``buffer_end`` (epoch times of 0 to 8 cycles under short packets, so
+       that closes meet writes; whether a close fell on the very cycle of a
+       write is not seen at the ports)
+   * - 14
+     - The end of a 16 KB buffer does not fit a 14-bit compare.
+     - minor
+     - The queue word carries whether the offset is in the buffer's last
+       64-byte block.
+     - ``buffer_end`` (a 16 KB buffer filled to its end)
+   * - 15
+     - In shift, cross-domain D-pin hold is timed between separately built
+       trees.
+     - minor
+     - Repaired, or a false path in shift with its written reason.
+     - Shift-mode hold in the first whole sign-off run (not yet run)
+   * - R1
+     - A late flush completion can release a newer epoch that reuses its
+       entry and tag.
+     - serious
+     - Tags carry the entry's generation; a timed-out tag stays out of use
+       until its completion returns or clk_pcie is reset.
+     - ``flush`` (late completion after the entry is reused); ordering model
+       of ``make model``
+   * - R2
+     - A packet that spans two epochs loses the flush error of the first.
+     - serious
+     - Each epoch close carries a packet-open bit, and the orderer carries a
+       failed epoch's error into the next record.
+     - ``flush`` (a spanning packet whose first epoch's flush fails)
+   * - R3
+     - A reset of clk_rx alone can issue stale writes, or cut a posted write
+       short.
+     - serious
+     - Link reset: the clk_pcie side finishes its write, stops and clears,
+       and only then does the clk_rx side clear its pointers.
+     - ``reset_rx``; the link unit bench (46 reset sessions)
+   * - R4
+     - After a reset of clk_rx alone, writes can exceed the configured
+       maximum payload.
+     - serious
+     - After its own reset, each fast domain loads the current register
+       values before it accepts a transfer; a reset of clk_cfg alone loads
+       nothing.
+     - ``reset_cfg`` (payload 128, rst_rx_n alone, every write held to 128)
+   * - R5
+     - Short packets to a paused GPU fill its command queue before the
+       staging buffer.
+     - serious
+     - The segment path stalls while the target command queue has too few
+       free entries for two writes and a marker.
+     - ``paused_gpu`` (aligned 64-byte packets to one paused GPU)
