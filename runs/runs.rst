@@ -28,3 +28,11 @@ Runs
      - not run
      - not run
      - 18,346 um2
+   * - :doc:`placement_timing`
+     - placement
+     - +64.9 ps (clk_rx, ideal clocks)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 18,430 um2
