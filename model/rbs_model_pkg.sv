@@ -205,7 +205,7 @@ package rbs_model_pkg;
     rbs_memory memory[GPUS];
     int sequence_next = 0;
     int packet_ids = 0;
-    bit first_request_due = 0;
+    int sweep_next = 0;
     int phase = 0;
 
     // clk_rx copy of payload_128 and the register behind it
@@ -250,7 +250,6 @@ package rbs_model_pkg;
       end
       foreach (memory[g])
         memory[g] = new;
-      first_request_due = 1;
     endfunction
 
     // configuration seen by the block
@@ -297,10 +296,11 @@ package rbs_model_pkg;
       rbs_queue q = queues[queue_number];
       if (count < 1 || count > SLOTS)
         fail($sformatf("refill request for queue %0d asks for %0d descriptors", queue_number, count));
-      if (first_request_due) begin
-        if (queue_number != 0)
-          fail($sformatf("first refill request after reset is for queue %0d, not queue 0", queue_number));
-        first_request_due = 0;
+      // after a reset of clk_rx the queues ask in order, 0 to 127, before any asks again
+      if (sweep_next < QUEUES) begin
+        if (queue_number != sweep_next)
+          fail($sformatf("refill request %0d after reset is for queue %0d, not queue %0d", sweep_next, queue_number, sweep_next));
+        sweep_next++;
       end
       if (!q.requested) begin
         if (count != SLOTS)
@@ -774,7 +774,7 @@ package rbs_model_pkg;
       foreach (queues[i])
         queues[i].clear();
       sequence_next = 0;
-      first_request_due = 1;
+      sweep_next = 0;
       payload_128 = register_payload_128;
       payload_pending = 0;
     endfunction

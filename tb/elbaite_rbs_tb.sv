@@ -247,6 +247,7 @@ module elbaite_rbs_tb;
   longint next_address[GPUS];
   int buffer_id_next = 0;
   int dreq_ready_percent = 100;
+  int dreq_hold_queue = -1;
   bit dreq_valid_sampled = 0;
   logic [6:0] dreq_queue_sampled = '0;
   logic [2:0] dreq_count_sampled = '0;
@@ -664,6 +665,8 @@ module elbaite_rbs_tb;
     drive_segments(seg_transferred);
     drive_descriptors(desc_transferred);
     rx_dreq_ready = rst_rx_n && rng.chance(dreq_ready_percent);
+    if (dreq_hold_queue >= 0 && rx_dreq_valid === 1'b1 && rx_dreq_queue === 7'(dreq_hold_queue))
+      rx_dreq_ready = 1'b0;
   endfunction
 
   // clk_pcie side
@@ -1547,6 +1550,12 @@ module elbaite_rbs_tb;
   endtask
 
   task automatic run_starvation();
+    // queue 20 needs a refill while the first sweep waits at queue 25, and must wait for the sweep to wrap
+    wait_queue_full(20);
+    send(20, 1500);
+    drain();
+    dreq_hold_queue = -1;
+
     // queues 0 to 7 hold only their first four buffers of 1 KB
     generator_queue_low = 0;
     generator_queue_high = 15;
@@ -1611,6 +1620,9 @@ module elbaite_rbs_tb;
   endfunction
 
   task automatic configure_starvation();
+    dreq_hold_queue = 25;
+    for (int i = 0; i < 4; i++)
+      plan_buffer(20, i, 1024);
     for (int q = 0; q < 8; q++) begin
       supply_budget[q] = 4;
       for (int i = 0; i < 4; i++)
