@@ -219,6 +219,7 @@ package rbs_model_pkg;
     int flush_timeout_cycles = 'h1000;
     bit [15:0] register_flush_timeout = 'h1000;
     real pcie_period_ns = 1.0;
+    realtime last_deadline = -1.0e9;
 
     // counter events since the start of the run
     realtime packet_events[$];
@@ -596,7 +597,11 @@ package rbs_model_pkg;
       f.gpu = gpu;
       f.raise_time = raised;
       f.request_time = now;
+      // reads time out in the order they were sent, so a lowered FLUSH_TIMEOUT waits for the older deadlines
       f.timeout_ns = flush_timeout_cycles * pcie_period_ns;
+      if (now + f.timeout_ns < last_deadline + pcie_period_ns)
+        f.timeout_ns = last_deadline + pcie_period_ns - now;
+      last_deadline = now + f.timeout_ns;
       flushes[gpu].push_back(f);
       outstanding[tag] = f;
       if (flushes[gpu].size() > 4000)
@@ -775,6 +780,7 @@ package rbs_model_pkg;
         queues[i].clear();
       sequence_next = 0;
       sweep_next = 0;
+      last_deadline = -1.0e9;
       payload_128 = register_payload_128;
       payload_pending = 0;
     endfunction
@@ -798,6 +804,7 @@ package rbs_model_pkg;
         outstanding[tag].cancel_time = now;
       end
       outstanding.delete();
+      last_deadline = -1.0e9;
       flush_timeout_cycles = (register_flush_timeout == 0) ? 1 : register_flush_timeout;
     endfunction
 

@@ -1846,6 +1846,22 @@ module elbaite_rbs_tb;
       fail($sformatf("bench: %0d unexpected completions delivered, 2 planned", model.unexpected_events.size()));
     if (model.flush_error_events.size() != 2)
       fail($sformatf("bench: %0d failed completions delivered, 2 planned", model.flush_error_events.size()));
+
+    // a read sent after FLUSH_TIMEOUT is lowered does not time out before the lost read ahead of it
+    csr_write(FLUSH_TIMEOUT, 32'd1500);
+    wait_update();
+    wait_queue_full(22);
+    wait_queue_full(25);
+    plan_flush(1, 1, 0, -1.0, 0);
+    send(22, 64, 20, 1);
+    @(flush_request_event);
+    csr_write(FLUSH_TIMEOUT, 32'd100);
+    wait_update();
+    plan_flush(7, 0, 0, 500.0, 0);
+    send(25, 64, 20, 0);
+    drain();
+    csr_write(FLUSH_TIMEOUT, 32'h1000);
+    wait_update();
   endtask
 
   task automatic configure_flush();
