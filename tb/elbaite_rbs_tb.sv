@@ -294,6 +294,8 @@ module elbaite_rbs_tb;
   logic [575:0] rdc_previous = '0;
   logic [575:0] rdc_older = '0;
   longint beats_seen = 0;
+  int cr_clear_changes = 0;
+  int pw_clear_changes = 0;
   longint flush_requests = 0;
   int last_flush_tag = 0;
   realtime last_flush_time = 0.0;
@@ -648,6 +650,8 @@ module elbaite_rbs_tb;
     if (seg_ready_sampled) begin
       rx_swept = 1;
       flush_quiet = 0;
+      cr_clear_changes = 0;
+      pw_clear_changes = 0;
     end
     if (!rst_rx_n)
       rx_swept = 0;
@@ -852,6 +856,23 @@ module elbaite_rbs_tb;
     fl_idle_run = (fl_req_valid === 1'b1) ? 0 : fl_idle_run + 1;
     if (cr_valid === 1'b1 && !(cr_valid_sampled && !record_done))
       cr_present_time = pcie_edge;
+
+    // payloads hold while valid is low, except where a reset moves an output buffer back to its first slot
+    if (pcie_reset_acted && !cr_valid_sampled && cr_valid !== 1'b1 && cr_data !== cr_data_sampled
+        && pcie_reset_edges != 1) begin
+      if (cr_clear_changes > 0)
+        cr_clear_changes--;
+      else
+        fail("cr_data changed while cr_valid was low");
+    end
+    if (pcie_reset_acted && !pw_valid_sampled && pw_valid !== 1'b1 && pcie_reset_edges != 1
+        && (pw_data !== pw_data_sampled || pw_be !== pw_be_sampled || pw_hdr !== pw_hdr_sampled
+            || (pw_sop === 1'b1) != pw_sop_sampled || (pw_eop === 1'b1) != pw_eop_sampled)) begin
+      if (pw_clear_changes > 0)
+        pw_clear_changes--;
+      else
+        fail("pw_data, pw_be, pw_hdr, pw_sop or pw_eop changed while pw_valid was low");
+    end
     pw_valid_sampled = pw_valid === 1'b1;
     pw_sop_sampled = pw_sop === 1'b1;
     pw_eop_sampled = pw_eop === 1'b1;
@@ -1093,6 +1114,8 @@ module elbaite_rbs_tb;
     model.rx_reset(rx_edge, rx_edge + 20.0);
     flush_quiet = 1;
     flush_quiet_from = rx_edge + 20.0;
+    cr_clear_changes = 1;
+    pw_clear_changes = 1;
     foreach (last_descriptor_cycle[q])
       last_descriptor_cycle[q] = -1000;
     note("rst_rx_n asserted");
@@ -1460,7 +1483,36 @@ module elbaite_rbs_tb;
       supply_wait_pcie = 0;
     end
     wait_packets(120);
+    check_counters();
+    if (domain == "pcie")
+      reset_pcie_records_held();
     drain();
+  endtask
+
+  task automatic reset_pcie_records_held();
+    // records back up behind a low cr_ready, one waiting beyond the two on the port
+    cr_ready_percent = 0;
+    #(3000.0);
+    if (cr_valid_sampled != 1)
+      fail("bench: no completion record waits on cr_* before the reset");
+    supply_wait_pcie = 1;
+    reset_pcie();
+    cr_ready_percent = 100;
+    #(100.0);
+    supply_wait_pcie = 0;
+    wait_packets(60);
+    check_counters();
+
+    // clk_pcie and clk_cfg reset together, the counters start again from 0
+    supply_wait_pcie = 1;
+    fork
+      reset_pcie();
+      reset_cfg();
+    join
+    #(100.0);
+    supply_wait_pcie = 0;
+    wait_packets(60);
+    check_counters();
   endtask
 
   function automatic int entries_outstanding();
