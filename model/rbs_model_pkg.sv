@@ -570,6 +570,14 @@ package rbs_model_pkg;
       return total;
     endfunction
 
+    // writes that the clk_pcie side started before it saw a reset of clk_rx wait for pw_ready like any other
+    function void extend_old(realtime deadline);
+      foreach (pending[g])
+        for (int i = 0; i < pending[g].size(); i++)
+          if (pending[g][i].old)
+            pending[g][i].old_deadline = deadline;
+    endfunction
+
     function void purge_old();
       foreach (pending[g]) begin
         rbs_piece kept[$];

@@ -1484,9 +1484,34 @@ module elbaite_rbs_tb;
     end
     wait_packets(120);
     check_counters();
-    if (domain == "pcie")
+    if (domain == "rx")
+      reset_rx_mid_write();
+    else
       reset_pcie_records_held();
     drain();
+  endtask
+
+  // the write on pw_* stalls across the reset and still completes
+  task automatic reset_rx_mid_write();
+    wait_packets(20);
+    wait_segment(1500, 8);
+    while (!(pw_valid_sampled && building != null && beats_expected - beat_index >= 2))
+      @(pcie_tick_event);
+    pw_ready_percent = 0;
+    @(rx_tick_event);
+    generator_on = 0;
+    fork
+      begin
+        #(30.0);
+        pw_ready_percent = 100;
+        model.extend_old($realtime + 20.0);
+      end
+    join_none
+    reset_rx(0);
+    #(100.0);
+    generator_on = 1;
+    wait_packets(60);
+    check_counters();
   endtask
 
   task automatic reset_pcie_records_held();
