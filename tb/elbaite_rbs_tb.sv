@@ -1990,6 +1990,25 @@ module elbaite_rbs_tb;
     csr_write(CTRL, 32'h0);
     wait_update();
 
+    // tails of one and two bytes that end in the last bytes of a 64-byte block. A pad of four
+    // segments before each moves the tail to the next of the four ingress entries.
+    wait_queue_full(35);
+    begin
+      int offset = 0;
+      for (int tail = 1; tail <= 2; tail++)
+        for (int place = 60; place < 64; place++)
+          for (int round = 0; round < 4; round++) begin
+            int pad = 192 + ((place - offset) % 64 + 64) % 64;
+            if (pad == 192)
+              pad = 256;
+            send(35, pad);
+            send(35, tail);
+            offset += pad + tail;
+          end
+      send(35, 100);
+      drain();
+    end
+
     // epoch timer expiring on the cycle of a write
     for (int time_value = 0; time_value <= 8; time_value++) begin
       csr_write(EPOCH_TIME, time_value);
@@ -2015,6 +2034,8 @@ module elbaite_rbs_tb;
       plan_buffer(32, rng.below(GPUS), 8192, 4096 - 64 * rng.range(1, 6));
     queue_gpu[33] = 0;
     queue_gpu[34] = 1;
+    for (int i = 0; i < 4; i++)
+      plan_buffer(35, 5, 16384, 0);
     buffer_length_low = 2048;
     buffer_length_high = 16384;
   endtask
