@@ -98,7 +98,8 @@
    "+test=flush",
    "+test=buffer_end",
    "+test=random +seed=1",
-   "+test=random +seed=2"
+   "+test=random +seed=2",
+   "+test=capture"
   ]
  },
  "spec": "doc/interface.rst",

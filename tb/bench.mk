@@ -1,6 +1,6 @@
 BENCH_BUILD := build/bench
 BENCH_RUNS ?= test=workload test=latency test=reset_rx test=reset_pcie test=reset_cfg test=starvation \
-  test=paused_gpu test=flush test=buffer_end test=random,seed=1 test=random,seed=2
+  test=paused_gpu test=flush test=buffer_end test=random,seed=1 test=random,seed=2 test=capture
 BENCH_EPOCH_ENTRIES ?= 32 48
 export BENCH_RUNS BENCH_EPOCH_ENTRIES
 

@@ -304,6 +304,10 @@ module elbaite_rbs_tb;
   // configuration side
   bit csr_busy = 0;
 
+  // capture mode
+  bit scan_clk_held = 0;
+  bit rdc_held = 0;
+
   // clocks
   initial begin
     real high;
@@ -334,7 +338,8 @@ module elbaite_rbs_tb;
   initial
     forever begin
       #(SCAN_PERIOD / 2.0);
-      scan_clk = ~scan_clk;
+      if (!scan_clk_held || scan_clk)
+        scan_clk = ~scan_clk;
     end
 
   // clock ticks: every port is driven and sampled SKEW after the rising edge
@@ -645,7 +650,7 @@ module elbaite_rbs_tb;
       if (rx_dreq_valid === 1'b1 && $isunknown({rx_dreq_queue, rx_dreq_count}))
         fail("refill request unknown while rx_dreq_valid is high");
     end
-    if (rx_reset_edges >= reset_grace && (seg_ready_sampled || desc_ready_sampled || dreq_valid_sampled))
+    if (!test_mode && rx_reset_edges >= reset_grace && (seg_ready_sampled || desc_ready_sampled || dreq_valid_sampled))
       fail("a clk_rx port offers a transfer while rst_rx_n is asserted");
     if (seg_ready_sampled) begin
       rx_swept = 1;
@@ -890,7 +895,8 @@ module elbaite_rbs_tb;
       fail("a clk_pcie port offers a transfer while rst_pcie_n is asserted");
 
     // pass-through: rdc_n_data is rdc_s_data of two edges earlier, zero in reset
-    if (pcie_reset_edges >= reset_grace || (pcie_reset_acted && pcie_release_edges <= 2)) begin
+    if (test_mode) begin
+    end else if (pcie_reset_edges >= reset_grace || (pcie_reset_acted && pcie_release_edges <= 2)) begin
       if (rdc_n_data !== '0)
         fail("rdc_n_data is not zero while clk_pcie is in reset or just after it");
     end else if (pcie_reset_acted && pcie_release_edges <= RELEASE_WINDOW) begin
@@ -902,8 +908,10 @@ module elbaite_rbs_tb;
 
     // inputs for the next edge
     rdc_older = rdc_previous;
-    rdc_previous = {rng.wide(), 64'(rng.next())};
-    rdc_s_data = rdc_previous;
+    if (!rdc_held) begin
+      rdc_previous = {rng.wide(), 64'(rng.next())};
+      rdc_s_data = rdc_previous;
+    end
     fl_cpl_valid = 1'b0;
     if (!rst_pcie_n) begin
       pw_ready = 1'b0;
@@ -2081,6 +2089,139 @@ module elbaite_rbs_tb;
     supply_latency_high = 600;
   endtask
 
+  // AXI4-Lite on scan_clk, which clocks the clk_cfg domain in the test modes
+  task automatic scan_tick();
+    @(posedge scan_clk);
+    #(SKEW);
+  endtask
+
+  task automatic scan_csr_write(input logic [11:0] address, input logic [31:0] data);
+    bit address_pending = 1;
+    bit data_pending = 1;
+    int waited = 0;
+    csr_awvalid = 1'b1;
+    csr_awaddr = address;
+    csr_wvalid = 1'b1;
+    csr_wdata = data;
+    csr_wstrb = 4'hf;
+    csr_bready = 1'b1;
+    while (address_pending || data_pending) begin
+      bit address_ready = csr_awready === 1'b1;
+      bit data_ready = csr_wready === 1'b1;
+      scan_tick();
+      if (address_pending && address_ready) begin
+        address_pending = 0;
+        csr_awvalid = 1'b0;
+      end
+      if (data_pending && data_ready) begin
+        data_pending = 0;
+        csr_wvalid = 1'b0;
+      end
+      if (++waited > 20) begin
+        fail($sformatf("AXI4-Lite write to 0x%03h not accepted on scan_clk", address));
+        break;
+      end
+    end
+    waited = 0;
+    forever begin
+      bit response = csr_bvalid === 1'b1;
+      scan_tick();
+      if (response)
+        break;
+      if (++waited > 20) begin
+        fail($sformatf("AXI4-Lite write to 0x%03h got no response on scan_clk", address));
+        break;
+      end
+    end
+    csr_bready = 1'b0;
+  endtask
+
+  task automatic scan_csr_expect(input logic [11:0] address, input logic [31:0] expected);
+    int waited = 0;
+    csr_arvalid = 1'b1;
+    csr_araddr = address;
+    forever begin
+      bit ready = csr_arready === 1'b1;
+      scan_tick();
+      if (ready)
+        break;
+      if (++waited > 20) begin
+        fail($sformatf("AXI4-Lite read of 0x%03h not accepted on scan_clk", address));
+        break;
+      end
+    end
+    csr_arvalid = 1'b0;
+    csr_rready = 1'b1;
+    waited = 0;
+    forever begin
+      bit response = csr_rvalid === 1'b1;
+      logic [31:0] value = csr_rdata;
+      scan_tick();
+      if (response) begin
+        if (value !== expected)
+          fail($sformatf("register 0x%03h reads 0x%08h on scan_clk, expected 0x%08h", address, value, expected));
+        break;
+      end
+      if (++waited > 20) begin
+        fail($sformatf("AXI4-Lite read of 0x%03h got no response on scan_clk", address));
+        break;
+      end
+    end
+    csr_rready = 1'b0;
+  endtask
+
+  // one capture of two pulses after traffic, with scan_en low throughout so that a netlist's scan
+  // flip-flops stay on their functional inputs
+  task automatic run_capture();
+    logic [575:0] bus = '0;
+    logic held_arready = 1'b0;
+    logic held_rvalid = 1'b0;
+    logic [31:0] held_rdata = '0;
+    generator_length_mode = 2;
+    generator_on = 1;
+    wait_packets(20);
+    drain();
+    if (rx_desc_tready !== 1'b1)
+      fail("bench: rx_desc_tready is low before the capture");
+
+    // the fast domains stop, rst_rx_n reaches the clk_rx domain straight from its pin
+    test_two_pulses = 1'b1;
+    @(rx_tick_event);
+    rdc_held = 1;
+    bus = {rng.wide(), 64'(rng.next())};
+    rdc_s_data = bus;
+    test_mode = 1'b1;
+    rst_rx_n = 1'b0;
+    @(posedge scan_clk);
+    #(20.0);
+    if (rx_desc_tready !== 1'b0)
+      fail("rx_desc_tready still high after a capture with rst_rx_n asserted");
+    if (rdc_n_data !== bus)
+      fail("rdc_n_data is not rdc_s_data after a capture of two pulses");
+
+    // the clk_cfg domain runs on scan_clk and ignores clk_cfg
+    scan_csr_write(EPOCH_TIME, 32'h5a);
+    scan_csr_expect(EPOCH_TIME, 32'h5a);
+    scan_clk_held = 1;
+    #(SCAN_PERIOD);
+    csr_arvalid = 1'b1;
+    csr_araddr = CTRL;
+    csr_rready = 1'b1;
+    held_arready = csr_arready;
+    held_rvalid = csr_rvalid;
+    held_rdata = csr_rdata;
+    repeat (40) begin
+      @(cfg_tick_event);
+      if (csr_arready !== held_arready || csr_rvalid !== held_rvalid || csr_rdata !== held_rdata) begin
+        fail("the AXI4-Lite port moved with clk_cfg while scan_clk was stopped in the capture mode");
+        break;
+      end
+    end
+    scan_clk_held = 0;
+    scan_csr_expect(CTRL, 32'h0);
+    finish_bench();
+  endtask
+
   task automatic run_short();
     generator_length_mode = 2;
     generator_on = 1;
@@ -2133,6 +2274,7 @@ module elbaite_rbs_tb;
       "flush": run_flush();
       "buffer_end": run_buffer_end();
       "random": run_random();
+      "capture": run_capture();
       "xcheck": run_short();
       default: fail($sformatf("no run named %s", test));
     endcase
