@@ -35,6 +35,12 @@ model = ["tb/macros/fakeram_256x128.sv"]
 name = "fakeram_256x64"
 model = ["tb/macros/fakeram_256x64.sv"]
 
+[[extra_bench]]
+top = "tb_test_mode"
+files = ["tests/test_mode/tb_test_mode.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+seed=1"]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

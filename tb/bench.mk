@@ -8,7 +8,9 @@ BENCH_SOURCES = $(RTL_FILES) $(sort $(wildcard tb/macros/*.sv)) \
   $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)) \
   model/rbs_model_pkg.sv tb/rbs_bench_pkg.sv tb/elbaite_rbs_tb.sv
 
-.PHONY: bench bench-poppy bench-epochs bench-xcheck
+TEST_MODE_SOURCES = $(filter-out model/% tb/rbs_bench_pkg.sv tb/elbaite_rbs_tb.sv,$(BENCH_SOURCES)) tests/test_mode/tb_test_mode.sv
+
+.PHONY: bench bench-poppy bench-epochs bench-xcheck bench-test-mode
 
 bench:
 	@tb/bench_runs.sh verilator $(BENCH_BUILD) $(BENCH_SOURCES)
@@ -22,3 +24,7 @@ bench-epochs:
 # short four-state run: no control output may be unknown once reset has acted
 bench-xcheck:
 	@tb/bench_runs.sh xcheck $(BENCH_BUILD)/xcheck $(BENCH_SOURCES)
+
+# shift and capture with the fast clocks running and the AXI4-Lite port on scan_clk
+bench-test-mode:
+	@tb/bench_runs.sh test_mode $(BENCH_BUILD)/test_mode $(TEST_MODE_SOURCES)

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# usage: tb/bench_runs.sh verilator|event|epochs|xcheck FOLDER SOURCE...
+# usage: tb/bench_runs.sh verilator|event|epochs|xcheck|test_mode FOLDER SOURCE...
 # BENCH_RUNS holds the runs as words such as test=random,seed=2
 set -uo pipefail
 
@@ -67,8 +67,14 @@ case $mode in
     # shellcheck disable=SC2046
     one test=xcheck "$out/run.log" tools/simulate.sh $top "$out/files.f" 1 $(plusargs test=xcheck)
     ;;
+  test_mode)
+    verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -DFUNCTIONAL \
+      --x-initial unique --x-assign unique -j 4 --top-module tb_test_mode -Mdir "$out/obj" "${sources[@]}" \
+      > "$out/build.log" 2>&1 || { grep -m5 '%Error' "$out/build.log"; exit 1; }
+    one seed=1 "$out/run.log" "$out/obj/Vtb_test_mode" +verilator+seed+1 +seed=1 $period
+    ;;
   *)
-    echo "usage: $0 verilator|event|epochs|xcheck FOLDER SOURCE..."
+    echo "usage: $0 verilator|event|epochs|xcheck|test_mode FOLDER SOURCE..."
     exit 2
     ;;
 esac
