@@ -11,16 +11,22 @@ endif
 SDC_FILES := $(sort $(wildcard constraints/*.sdc)) /opt/signoff/sdc.tcl
 FLOW_SDC := constraints/func.sdc
 FLOW_COMMON := flow/config.mk flow/settings.tcl flow/load.tcl $(SDC_FILES)
+# the settings of the clock tree and later stages leave placement as it is
+LATE_COMMON := $(FLOW_COMMON) flow/settings_after_place.tcl
 
 export DESIGN BUILD PLATFORM_DIR LIBS_SLOW LIBS_FAST TECH_LEF CELL_LEFS MACRO_LEFS DONT_USE
 export EPOCH_ENTRIES RESET_PORTS RTL_FILES SYNTH_THREADS FLOW_SDC
 
 .DEFAULT_GOAL := place
-.PHONY: synth floorplan place early check-floorplan check-floorplan-test equiv clean-flow FORCE
+.PHONY: synth floorplan place cts route final gds picture power-sources signoff early check-floorplan check-floorplan-test equiv clean-flow FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/3_scan.odb
 place: $(BUILD)/5_place.def
+cts: $(BUILD)/6_2_repair.odb
+route: $(BUILD)/6_4_route.odb
+final: $(BUILD)/6_final.def
+gds: $(BUILD)/6_final.gds
 
 # A stage is redone when the content of its inputs changes: each stamp lists
 # the hashes of its inputs and settings, and is rewritten only when that list
@@ -68,6 +74,52 @@ $(BUILD)/stamps/place: $(BUILD)/4_stitch.odb FORCE
 $(BUILD)/5_place.odb $(BUILD)/5_place.def $(BUILD)/5_place.v &: $(BUILD)/stamps/place
 	$(ROUTER) -log $(BUILD)/logs/5_place.log flow/place.tcl
 
+$(BUILD)/stamps/cts: $(BUILD)/5_place.odb FORCE
+	$(call stamp,$(BUILD)/5_place.odb flow/cts.tcl $(LATE_COMMON))
+
+$(BUILD)/6_1_cts.odb: $(BUILD)/stamps/cts
+	$(ROUTER) -log $(BUILD)/logs/6_1_cts.log flow/cts.tcl
+
+$(BUILD)/stamps/repair: $(BUILD)/6_1_cts.odb FORCE
+	$(call stamp,$(BUILD)/6_1_cts.odb flow/repair.tcl $(LATE_COMMON))
+
+$(BUILD)/6_2_repair.odb: $(BUILD)/stamps/repair
+	$(ROUTER) -log $(BUILD)/logs/6_2_repair.log flow/repair.tcl
+
+$(BUILD)/stamps/groute: $(BUILD)/6_2_repair.odb FORCE
+	$(call stamp,$(BUILD)/6_2_repair.odb flow/groute.tcl $(LATE_COMMON))
+
+$(BUILD)/6_3_groute.odb: $(BUILD)/stamps/groute
+	$(ROUTER) -log $(BUILD)/logs/6_3_groute.log flow/groute.tcl
+
+$(BUILD)/stamps/route: $(BUILD)/6_3_groute.odb FORCE
+	$(call stamp,$(BUILD)/6_3_groute.odb flow/route.tcl $(LATE_COMMON))
+
+$(BUILD)/6_4_route.odb: $(BUILD)/stamps/route
+	$(ROUTER) -log $(BUILD)/logs/6_4_route.log flow/route.tcl
+
+$(BUILD)/stamps/final: $(BUILD)/6_4_route.odb FORCE
+	$(call stamp,$(BUILD)/6_4_route.odb flow/final.tcl $(LATE_COMMON))
+
+$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v &: $(BUILD)/stamps/final
+	$(ROUTER) -log $(BUILD)/logs/6_final.log flow/final.tcl
+
+$(BUILD)/6_final.gds: $(BUILD)/6_final.def flow/gds.py
+	$(PYTHON_EXE) flow/gds.py $(BUILD)/6_final.def $@ > $(BUILD)/logs/6_gds.log 2>&1 || { tail -20 $(BUILD)/logs/6_gds.log; exit 1; }
+
+picture: doc/layout.png
+
+power-sources: $(BUILD)/6_final.odb flow/power_sources.tcl
+	POWER_SOURCES=signoff/$(DESIGN).power.toml $(ROUTER) -log $(BUILD)/logs/power_sources.log flow/power_sources.tcl
+
+# the picture of the latest layout: the routed one once it exists
+PICTURE_DEF ?= $(firstword $(wildcard $(BUILD)/6_final.def) $(BUILD)/5_place.def)
+
+doc/layout.png: $(PICTURE_DEF) scripts/layout_picture.py
+	PICTURE_WIDTH=1000 $(PYTHON_EXE) scripts/layout_picture.py $(PICTURE_DEF) $@ > $(BUILD)/logs/picture.log 2>&1 \
+	  || { tail -5 $(BUILD)/logs/picture.log; exit 1; }
+	tail -1 $(BUILD)/logs/picture.log
+
 check-floorplan: $(BUILD)/5_place.odb
 	$(ROUTER) -log $(BUILD)/logs/check_floorplan.log scripts/check_floorplan.tcl
 
@@ -76,6 +128,12 @@ check-floorplan-test: $(BUILD)/5_place.odb
 
 equiv: $(BUILD)/5_place.v
 	$(EQUIV) $(BUILD)/5_place.v
+
+# The whole sign-off and the project's own checks, on a layout rebuilt from
+# the sources. Both always run, and either failing fails the target.
+signoff: $(BUILD)/6_final.gds $(BUILD)/6_final.def power-sources
+	status=0; signoff run signoff/$(DESIGN).toml -j 4 || status=1; \
+	  $(MAKE) --no-print-directory checks || status=1; exit $$status
 
 early: $(BUILD)/5_place.def
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/5_place.def

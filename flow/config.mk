@@ -38,3 +38,6 @@ DONT_USE := DFFHQx4_* DFFLQ* SDF* ICG* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*
 RESET_PORTS := rst_rx_n rst_pcie_n rst_cfg_n
 
 EPOCH_ENTRIES ?= 16
+
+# a Python with the klayout module, for the GDS merge and the picture
+PYTHON_EXE ?= python3

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] settings_after_place.tcl]
 
 set build $::env(BUILD)
 set reports $build/reports
@@ -20,16 +21,58 @@ proc load_design {from} {
     read_verilog $from
     link_design $::env(DESIGN)
   }
-  # a constraint that matches nothing stops the flow
-  with_output_to_variable said { read_sdc $::env(FLOW_SDC) }
+  read_constraints $::env(FLOW_SDC)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_dont_use $::env(DONT_USE)
+}
+
+# a constraint that matches nothing stops the flow
+proc read_constraints {file args} {
+  with_output_to_variable said { read_sdc {*}$args $file }
   puts -nonewline $said
   foreach line [split $said \n] {
     if {[regexp {not found|does nothing} $line]} {
       error "constraints: $line"
     }
   }
+}
+
+# Stages behind the clock tree time every mode at the slow and the fast
+# corner. The macros have one view, which both corners share.
+proc load_scenes {from} {
+  foreach lib $::env(LIBS_FAST) {
+    if {$lib ni $::env(LIBS_SLOW)} { read_liberty $lib }
+  }
+  read_db $from
+  set ::clock_tree_built 1
+  foreach mode $::modes {
+    read_constraints [file join [file dirname $::env(FLOW_SDC)] $mode.sdc] -mode $mode
+  }
+  foreach mode $::modes {
+    define_scene ${mode}_slow -mode $mode -liberty $::env(LIBS_SLOW)
+    define_scene ${mode}_fast -mode $mode -liberty $::env(LIBS_FAST)
+  }
+  set_mode [lindex $::modes 0]
   source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_rc -clock -layer $::clock_wire_layer
   set_dont_use $::env(DONT_USE)
+}
+
+# worst slack of each path group in every scene, then the worst paths
+proc report_scenes {file} {
+  set report [open $file w]
+  foreach scene [lsort [lmap scene [sta::scenes] { $scene name }]] {
+    with_output_to_variable slacks { report_checks -scenes $scene -path_delay min_max -format slack_only -digits 1 }
+    puts $report "$scene\n$slacks"
+  }
+  close $report
+  report_tns -digits 1 >> $file
+  report_tns -min -digits 1 >> $file
+  report_worst_slack -max -digits 1 >> $file
+  report_worst_slack -min -digits 1 >> $file
+  report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 >> $file
+  report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} -digits 1 >> $file
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
 }
 
 proc save_stage {name} {

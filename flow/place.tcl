@@ -7,6 +7,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # timing-driven placement
 global_placement -timing_driven -density $place_density
+
+# every data port meets a buffer of its own
+buffer_ports -buffer_cell $port_buffer
 estimate_parasitics -placement
 
 # scan_en is held by case analysis in the functional mode, and would keep

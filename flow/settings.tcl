@@ -16,8 +16,8 @@ set command_queue_master fakeregfile_64x64
 set record_master fakeram_256x64
 
 # widths in um of the logic kept beside the macros, west to east
-set ingress_width 14.0
-set west_channel 8.0
+set ingress_width 18.0
+set west_channel 11.0
 set splitter_width 12.0
 set lane_channel 5.0
 set block_gap 8.0
@@ -47,6 +47,7 @@ set clock_layers M4-M7
 
 # placement
 set place_density 0.62
+set port_buffer BUFx3_ASAP7_75t_R
 
 # power grid straps: layer width spacing pitch offset, in um
 set rail_width 0.018

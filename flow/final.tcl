@@ -1,0 +1,24 @@
+source [file join [file dirname [info script]] load.tcl]
+load_scenes $build/6_4_route.odb
+
+set block [ord::get_db_block]
+
+# Fill every gap in the rows. Decap cells are left out, since laid in after
+# routing they can break the spacing to wires already there.
+filler_placement $filler_masters
+global_connect
+check_placement
+
+# markers of the router's own checker
+drt::check_drc -output_file $reports/6_final_drc.rpt
+
+save_stage 6_final
+write_def $build/6_final.def
+write_verilog -remove_cells [concat [list $tap_master] $filler_masters] $build/6_final.v
+
+# Extraction drops the router's patches, so it comes after the database and
+# the DEF are written.
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+report_scenes $reports/6_final_timing.txt
+report_design_area
+report_cell_usage > $reports/6_final_cells.txt
