@@ -66,7 +66,9 @@ Clocks, resets and test
    * - scan_en
      - in
      - 1
-     - High in shift, low in capture. Ignored while test_mode is low.
+     - High in shift, low in capture and in the func mode. While it is high,
+       every clock gate of the logic is open and the scan flip-flops take
+       their scan input, whatever test_mode is.
    * - test_two_pulses
      - in
      - 1
@@ -446,7 +448,9 @@ Registers
      - RW
      - 0x0000_1000
      - Bits 15:0: clk_pcie cycles from a flush request's transfer to its
-       time-out. 0 acts as 1.
+       time-out, or one cycle after the time-out of the read sent before it
+       if that is later. The reads of one epoch entry time out together, at
+       the deadline of the last of them. 0 acts as 1.
    * - 0x010
      - STATUS
      - RO
@@ -539,8 +543,10 @@ Writes to different GPUs are ordered only by the flush rule.
 
 Between GPUs, the write issuer chooses round robin among the GPUs whose next
 write is complete in the staging buffer and whose pw_gpu_ready bit is high.
-The order among GPUs is otherwise free. pw_gpu_ready is sampled at a write's
-first beat only.
+The order among GPUs is otherwise free. pw_gpu_ready is sampled when the
+issuer chooses a write, three or more clk_pcie cycles before its first beat is
+shown. A write chosen while its bit was high is issued even if the bit falls
+before its first beat.
 
 Epochs and completion records
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -575,19 +581,21 @@ rx_seg_tready is low:
 
 * while the clk_rx or clk_pcie domain is in reset or recovering from one, and
   during the 128-cycle sweep after a reset of clk_rx;
-* when the staging buffer (128 lines of 64 bytes) has no free line for the
-  segment;
-* when the command queue of the segment's GPU has fewer than three free
-  entries (a segment can add two writes and an epoch marker);
+* when the staging buffer (128 lines of 64 bytes) has fewer than five free
+  lines, as counted on the clk_rx side;
+* when the command queue of the segment's GPU has fewer than seven free
+  entries, as counted on the clk_rx side (a segment can add two writes and an
+  epoch marker, and the counts trail the pushes of the last few cycles);
 * at the start of a packet when no completion record slot is free, or no
   epoch entry is free;
 * for up to three cycles when a packet crosses into a new buffer, while the
   next descriptor is read.
 
 A GPU that stays paused (pw_gpu_ready low) therefore stops the whole port once
-its writes fill its command queue (64 entries) or, with the writes of every
-GPU, all 128 staging lines. Other GPUs' writes that are already complete keep
-issuing. When the GPU resumes, the port recovers without loss.
+its writes leave fewer than seven of the 64 entries of its command queue free
+or, with the writes of every GPU, fewer than five of the 128 staging lines.
+Other GPUs' writes that are already complete keep issuing. When the GPU
+resumes, the port recovers without loss.
 
 Resets
 ~~~~~~

@@ -1,0 +1,1102 @@
+Design specification
+====================
+
+``elbaite_rbs`` is the receive buffer selector of one 400 GbE port of a
+dual-port SmartNIC, hardened in ASAP7. The chip holds one instance per port.
+Received packets arrive as 512-bit segments on the clk_rx side (1.2 GHz). The
+block finds the buffer that software posted for each byte in the memory of
+one of eight GPUs, collects the bytes into writes, and issues them as posted
+PCIe writes on the clk_pcie side (1.0 GHz). Writes are grouped into epochs,
+and a packet's completion record is released only after a zero-length flush
+read has returned from every GPU that its epoch wrote to. The block also
+carries the TX builder's 576-bit read-completion bus from its south edge to
+its north edge through two register stages.
+
+The block is one hardened level with 22 SRAM macros and, at the default
+``EPOCH_ENTRIES`` of 16, about 55,000 placed cells before the clock tree. Every
+port, register and outcome that can be seen at the pins is specified in
+:doc:`interface`, which this document does not repeat. The findings of the
+plan's review and the test that covers each are in :doc:`design_review`.
+
+Figures measured on the design name the run record in ``runs/`` that holds
+them. Every timing figure rests on the macros' typical-only Liberty, derated
+by 10%, and is an estimate to that extent.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 24 14 44
+
+   * - Unit
+     - Module
+     - Clock
+     - Contents
+   * - Ingress
+     - ``rbs_ingress``
+     - clk_rx
+     - Four-entry segment buffer written straight from the rx_seg pins,
+       issue point, descriptor capture with a holding register, refill
+       request output
+   * - Queue state
+     - ``rbs_queue_state``
+     - clk_rx
+     - Two fakeregfile_128x64 that form one word per queue, bypass from two
+       write-back registers and from a descriptor install, clearing sweep
+   * - Descriptor cache
+     - ``rbs_descriptor_cache``
+     - clk_rx
+     - Two fakeram_256x128 banks (queue LSB selects the bank), slot head,
+       fill and request counts of 128 queues in flip-flops, refill scan
+   * - Splitter
+     - ``rbs_splitter``, ``rbs_offset_stage``, ``rbs_byte_rotator``,
+       ``rbs_staging_writer``, ``rbs_epoch_unit``, ``rbs_record_builder``
+     - clk_rx
+     - Offset loop, buffer-end replay, write cuts, byte rotation, staging
+       line writes with residue, command and marker pushes, epoch open and
+       close, record build, credits
+   * - Staging buffer
+     - ``rbs_staging_buffer``
+     - clk_rx write, clk_pcie read
+     - Eight fakeregfile_128x64, one 8-byte lane each, as a ring of 128 lines
+       of 64 bytes with release marks and a Gray tail
+   * - Command queues
+     - ``rbs_command_queue`` (8)
+     - clk_rx write, clk_pcie read
+     - One fakeregfile_64x64 per GPU with Gray pointers and a head register
+   * - Write issuer
+     - ``rbs_write_issuer``
+     - clk_pcie
+     - Round robin over GPUs, two prefetched commands, staging read, header
+       build, two-beat output buffer, epoch marker store
+   * - Completion orderer
+     - ``rbs_completion_orderer``
+     - clk_pcie
+     - Epoch table of ``EPOCH_ENTRIES`` entries, flush tags and timer, two
+       fakeram_256x64 record banks, in-order release, credits
+   * - Crossing FIFOs
+     - ``rbs_gray_fifo`` (2)
+     - clk_rx to clk_pcie
+     - Epoch FIFO (64 x 14 bits) and record FIFO (8 x 64 bits) in flip-flops
+   * - Link reset
+     - ``rbs_link_leader``, ``rbs_link_follower``
+     - clk_rx, clk_pcie
+     - Handshake that stops, drains and clears the crossing path after a
+       reset of either fast domain
+   * - Configuration
+     - ``rbs_config``, ``rbs_config_copy`` (2), ``rbs_event_count``,
+       ``rbs_event_total``
+     - clk_cfg, copies in clk_rx and clk_pcie
+     - AXI4-Lite slave, control and status registers, domain copies,
+       event counters
+   * - Pass-through
+     - ``rbs_passthrough``, ``rbs_pipe_stage`` (2)
+     - clk_pcie
+     - Two 576-bit register stages, one at each edge
+   * - Clocking
+     - ``rbs_clock_controller`` (2), ``rbs_clock_mux``, ``rbs_reset_sync``
+       (3)
+     - per domain
+     - On-chip clock controllers of clk_rx and clk_pcie, scan mux of clk_cfg,
+       reset synchronizers
+
+Macros, clock gates and synchronizers are instantiated only through their
+wrappers: ``rbs_ram_256x128``, ``rbs_ram_256x64``, ``rbs_ram_regfile_128x64``,
+``rbs_ram_regfile_64x64``, ``rbs_clock_gate`` (ICGx2 with a test enable) and
+``rbs_sync_cell`` (two flip-flops). The two kit cells that are instantiated
+directly are the OR2 that merges the branches of each clock controller and mux,
+and the AO22 of each reset synchronizer's mode select.
+
+Segment path
+------------
+
+The clk_rx side accepts one segment per cycle. A segment is one beat of up to
+64 bytes of one packet, valid bytes contiguous from byte 0. The path has four
+register stages, each named below by the work done in the cycle after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Stage
+     - Work
+   * - Ingress
+     - The beat is written into one of four entries, each with its own clock
+       gate, at the edge that accepts it. The entry keeps the data, the byte
+       count and unused-byte count formed from rx_seg_tkeep, the queue, the
+       packet marks, the payload limit in force and the packet's sequence
+       number. The oldest entry not yet issued is the issue point. The queue
+       word and the descriptor slot state are read for the queue of the issue
+       point in every cycle, with or without a segment there, so the macro
+       address comes from registers only.
+   * - Offset
+     - The queue word arrives from the macro (218 ps after the edge) or from
+       a bypass. The new 14-bit offset, the buffer-end decision and the stall
+       decision are formed, the word is written back and a used-up
+       descriptor is consumed.
+   * - Cut
+     - The segment's data is read from its entry, which is freed with its last
+       pass. The line address, the end of the write and the whole-lane part
+       of the rotation are formed. The epoch unit and the record builder see
+       the pass here.
+   * - Write
+     - The rotation within each 8-byte lane finishes, bytes below the pass's
+       offset are merged from the residue of the open write, and one staging
+       line is written with a byte mask. A write that ends here is pushed to
+       its GPU's command queue one cycle later.
+
+A cycle without issue follows every packet end, which gives the staging
+writer a slot for a packet's last line.
+
+Queue word and offset loop
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each queue has one 93-bit word: the 14-bit offset in the current buffer, a
+valid bit, the current descriptor (address bits 47:6, index of the last
+64-byte block, GPU, buffer_id), the GPU as an 8-bit mask, and whether the
+offset lies in the last block. The low macro holds the offset, valid bit and
+the short fields, the high macro the address.
+
+A word reaches the macro two edges after its segment leaves the offset stage,
+so the two younger segments take it from the write-back registers. The source
+(install, newer write-back, older write-back or macro) is chosen in the cycle
+of the read and registered in four one-hot copies, each driving a quarter of
+the word. A descriptor being installed is newer than any write-back of its
+queue.
+
+The offset update is the loop that must close in one clk_rx cycle. The carry
+out of the low six offset bits is found as a compare of the offset with the
+bytes that fill the segment's block, which the ingress entry already holds.
+Since buffers end on a 64-byte boundary and the offset is always below the
+end, a buffer end is reached exactly when that carry occurs in the last block.
+The last-block flag is formed from the write-back registers, off the loop, and
+a 16 KB buffer has last block 255, so its end is seen. No separate page
+compare exists because every write ends at a multiple of the payload limit,
+which divides 4 KB.
+
+Descriptors
+~~~~~~~~~~~
+
+A descriptor is kept in the cache as 70 of the macro's 128 bits: address bits
+47:6, the index of the last 64-byte block, GPU, buffer_id and a flag for a
+buffer of one block. The bank is the queue's LSB and the address is the rest of
+the queue with the slot number. A descriptor is installed into the queue word
+when the offset stage finds the current buffer used up or invalid while a
+further descriptor is held. An arrival is stored one cycle after its slot
+state is read, and an install read of the same bank goes first.
+
+Refill requests come from a scan over groups of eight queues in queue order,
+from queue 0 after a reset, one request per queue for every slot that is
+neither filled nor asked for. The slot counts of all 128 queues are
+flip-flops, and the updates of a consume and a request are decoded as a mask
+of the group and a mask of the queue within it.
+
+Stalls and replays
+~~~~~~~~~~~~~~~~~~
+
+The offset stage never holds a segment. A segment that cannot go on is sent
+back to the issue point (a rewind) and issued again, and the segments behind
+it follow in order. A segment is rewound when:
+
+* it starts a packet and no epoch entry or no record slot is free;
+* it ends a packet and the open epoch already holds 16 records or the record
+  builder is full;
+* an epoch marker has waited two cycles for a cycle without a write push;
+* the command queue of its buffer's GPU has fewer than seven free entries, or
+  the staging ring fewer than five free lines, as counted on the clk_rx side;
+* its queue's buffer is used up and a further descriptor is held, which is
+  then installed.
+
+A segment can add two writes and an epoch marker. The reserves of seven
+entries and five lines also cover the pushes and line writes of the cycles
+that the registered counts do not show yet.
+
+A segment that runs past a buffer end is placed up to the end, and the rest is
+replayed against the next descriptor with the count of bytes already placed.
+When the segment that fills a buffer exactly is followed at the issue point by
+one of the same queue, that one is cancelled and replayed, because its word
+was read with the used-up descriptor. Without a further descriptor the packet
+is truncated there. A segment's ingress entry is freed only with its last
+pass, so a replay reads the segment again from there.
+
+Writes and staging
+~~~~~~~~~~~~~~~~~~
+
+A write ends at the next address that is a multiple of the payload limit (128
+or 256 bytes, from CTRL), at a buffer end, or at the packet end. A packet
+always starts a new staging line, so every line belongs to exactly one write,
+and a 1,500-byte packet needs at most 25 lines. Bytes of the open write that
+belong to the next line stay in the residue register. The last line of a
+packet goes out in the free cycle after its last pass.
+
+.. list-table:: Command entry (64 bits)
+   :header-rows: 1
+
+   * - Bits
+     - Write
+     - Epoch marker
+   * - 47:0
+     - Byte address of the first byte
+     - Bits 5:0 hold the epoch entry, the rest zero
+   * - 55:48
+     - Byte count less one
+     - Zero
+   * - 62:56
+     - First staging line
+     - Zero
+   * - 63
+     - 0
+     - 1
+
+The queue and last-packet bit of each write are kept in eight flip-flops per
+staging line, at the write's first line, and read by the issuer when the write
+starts.
+
+Epochs on the clk_rx side
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An epoch opens with the first pass that writes data or ends a packet after a
+close. It closes when it reaches EPOCH_TIME or holds 16 records, and only when
+no close is still sending markers and, while a packet is open, an entry is
+free for the next epoch. On a close, one marker is pushed into the command
+queue of every GPU that the epoch wrote, in a cycle without a write push, and
+the epoch's GPU mask, record count and packet-open bit are written to the
+epoch FIFO. The record of each packet goes to the record FIFO through a
+two-entry buffer in the record builder.
+
+Packet starts are gated by credits that return from the orderer as Gray
+counts of released epochs (7 bits) and released record slots (10 bits). They
+are decoded into registers and seen up to three cycles late, which only makes
+the room smaller. The 512 record slots therefore cannot overflow at any
+``EPOCH_ENTRIES``.
+
+Write path
+----------
+
+Each command queue keeps its head in a register. Its macro is read at the
+next word in every cycle until that word is taken, and a word counts as there
+once the write pointer that passed it has come through both synchronizer
+stages, so it was written at least one clk_pcie period before the read that
+shows it. The head also carries the write's span, from which the issuer takes
+its line count.
+
+The write issuer chooses among the command queue heads round robin, once for
+writes and once for markers, so a marker never takes a write's turn. A write is
+eligible when its GPU's pw_gpu_ready bit (registered) is high and it can be
+read from staging in the next cycle. Two chosen commands are held, so a write
+can start in the cycle after the last line of the one before. Note that
+pw_gpu_ready is sampled at the choice, three or more clk_pcie cycles before the
+write's first beat is shown.
+
+A line read from staging waits in the macro output until it can move into the
+two-beat output buffer. pw_ready reaches only registers (sixteen copies), so a
+beat's transfer is known one cycle late and the pins show the older of the two
+entries, selected by a register. The staging lines of a write go back to the
+ring once its last line has been read, and the ring's tail advances over
+released lines only, one per cycle, so its Gray code changes one bit at a time.
+
+Markers wait in a store of four. A marker becomes due once every write chosen
+before it has sent pw_eop, which makes the flush ordering rule of the interface
+specification hold. The due check of every stored marker is registered from
+the count of writes done in the next cycle.
+
+Completion orderer
+------------------
+
+The orderer keeps one entry per open epoch, up to ``EPOCH_ENTRIES``. Each entry
+holds a generation bit, a failed bit, a deadline, and per GPU whether a flush
+read was sent, whether it is done and, for each generation, whether its tag is
+busy. A due marker becomes one flush request with the tag
+{generation, entry, GPU}. Flush requests and completion records leave through
+two-entry output buffers like the one of the posted writes, and every port
+input is registered before use.
+
+A tag is busy from the transfer of its read to its completion, across a
+time-out and a link clear, and only a reset of clk_pcie frees it. An entry
+takes the other generation when it is released, and also when a link clear cuts
+off its reads. A marker whose tag is still busy fails the epoch at once and
+sends nothing, which counts as a flush time-out. This is how a lost completion
+is kept from releasing a newer epoch while no request ever waits for a tag.
+
+The flush timer is one free-running count with one deadline per entry. A new
+deadline is FLUSH_TIMEOUT after the read's transfer is seen, or one cycle after
+the latest deadline given so far if that is later, so deadlines never go
+backwards, at most one entry expires in a cycle, and reads time out in the
+order they were sent even after FLUSH_TIMEOUT is lowered. A second read of the
+same entry moves the entry's deadline, and every read of the entry still
+awaited times out at that deadline.
+
+The oldest epoch is complete once every GPU of its mask is done. Its records
+are read from the two banks, which take records alternately, and leave on cr_*
+in arrival order. A write to a bank wins over a read of the same bank, which
+then waits a cycle. A failed epoch sets flush_error in all its records. When a
+failed epoch closed with a packet open, the error is carried into the first
+record of the next epoch, and on through empty epochs, so the record of a
+packet that spans epochs carries it. Released record slots and epochs go back
+to clk_rx as Gray counts.
+
+Configuration
+-------------
+
+The AXI4-Lite slave, the registers and the counters run on clk_cfg. The
+clk_rx side uses payload_128 and EPOCH_TIME (9 bits) and the clk_pcie side
+FLUSH_TIMEOUT (16 bits), each from a copy of its own. A copy loads through a
+four-phase handshake. clk_cfg holds the values and raises a request, and the
+copy loads on the synchronized request at the next point between packets
+(clk_rx) or between writes (clk_pcie) and then answers. After its own reset
+a copy holds the reset values and asks clk_cfg for a load, and the domain
+accepts no transfer until that load is done. A reset of clk_cfg leaves both
+copies as they are.
+
+Events are counted in 6-bit Gray counts in their own domain and added into
+32-bit totals on clk_cfg. A count restarts only while clk_cfg is in reset too,
+and the totals start eight cycles after a reset of clk_cfg.
+
+Crossings
+---------
+
+Domains meet only at the structures below. Every synchronizer is
+``rbs_sync_cell``, two flip-flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Structure
+     - Direction
+     - Scheme
+   * - Command queue pointers
+     - clk_rx and clk_pcie
+     - 7-bit Gray write and read pointers, 64 entries in the macro
+   * - Staging ring tail
+     - clk_pcie to clk_rx
+     - 8-bit Gray, one line per cycle. Line data in the macros and the
+       queue and last bit in flip-flops are read only behind a synchronized
+       command pointer.
+   * - Epoch and record FIFOs
+     - clk_rx to clk_pcie
+     - ``rbs_gray_fifo``, power-of-two depth or elaboration fails
+   * - Credits
+     - clk_pcie to clk_rx
+     - Gray counts of released epochs (7 bits) and record slots (10 bits)
+   * - Event counts
+     - clk_rx, clk_pcie to clk_cfg
+     - 6-bit Gray counts
+   * - Configuration copies
+     - clk_cfg to clk_rx, clk_pcie
+     - Held values with a four-phase request and acknowledge
+   * - Link reset
+     - clk_rx and clk_pcie
+     - Levels leader_up and follower_up, each held until answered
+   * - Status
+     - clk_rx, clk_pcie to clk_cfg
+     - Levels straight from a flip-flop
+   * - Capture trigger
+     - scan_clk to clk_rx, clk_pcie
+     - Level, synchronized in each clock controller
+
+Each crossing is listed with its scheme and reason in
+``signoff/elbaite_rbs.logic.toml``.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 7 15 22 20
+
+   * - Use
+     - Macro
+     - Count
+     - Ports
+     - Organisation
+     - Size (um)
+   * - Queue state
+     - fakeregfile_128x64
+     - 2
+     - write and read on clk_rx
+     - 128 queues, 51 + 42 bits used
+     - 8.36 x 33.6
+   * - Descriptor cache
+     - fakeram_256x128
+     - 2
+     - one port on clk_rx
+     - 64 queues x 4 slots per bank, 70 bits used
+     - 16.72 x 84.0
+   * - Staging buffer
+     - fakeregfile_128x64
+     - 8
+     - write on clk_rx with bit mask, read on clk_pcie
+     - 128 lines, 8 bytes of each line per macro
+     - 8.36 x 33.6
+   * - Command queues
+     - fakeregfile_64x64
+     - 8
+     - write on clk_rx (mask tied high), read on clk_pcie
+     - 64 entries of 64 bits per GPU
+     - 8.36 x 28.0
+   * - Completion records
+     - fakeram_256x64
+     - 2
+     - one port on clk_pcie
+     - 512 records, alternating between the banks
+     - 16.72 x 42.0
+
+The macros cover 8,895 um2. Every macro pin is on the macro's west edge on M4,
+and the macros block M1 to M4 over their whole area. Their Liberty is a typical
+view only, with 218 ps from clock to output and 50 ps setup and hold, and it
+stands in at the slow and the fast corner with a derate of 10% (twice that of
+the cells). The kit's simulation models of these macros do not match their
+ports, so the testbench uses the project's own models in ``tb/macros/``. None
+of the macros has a layout, and they remain black boxes in the GDS.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Setup uncertainty
+     - Hold uncertainty
+     - Relation
+   * - clk_rx
+     - 833 ps
+     - 25 ps
+     - 10 ps
+     - Reference of clk_cfg
+   * - clk_pcie
+     - 1000 ps
+     - 30 ps
+     - 10 ps
+     - Asynchronous to all others
+   * - clk_cfg
+     - 1666 ps
+     - 50 ps
+     - 10 ps
+     - Rising on every second rising edge of clk_rx
+   * - scan_clk
+     - 10 ns
+     - 100 ps
+     - 10 ps
+     - Asynchronous to the functional clocks
+
+clk_rx is 833 ps rather than 833.3 ps so that it is never slower than 1.2
+GHz. The constraints time clk_cfg and clk_rx together as related clocks.
+Between asynchronous clocks every path is bounded by the shorter period
+(833 ps between clk_rx and clk_pcie, 1000 ps between clk_cfg and clk_pcie)
+without clock latency, and hold is not checked. Cells and nets are derated by
+5% early and late, the macros by 10%.
+
+Each domain's clock tree starts at the output of its controller or mux, so the
+controllers' own registers stay on the port clocks and are not balanced with
+the tree. The tree uses SLVT buffers (BUFx16f at the root, BUFx12f to BUFx4f
+below) on M4 to M7. After the tree is built, the roots of clk_cfg and clk_pcie
+get delay buffers until their mean arrival at the slow corner matches that of
+clk_rx, which keeps clk_cfg edge-aligned with clk_rx at the registers. In shift
+the scan branches of the three controllers get delay buffers until they match
+the latest of them, to limit hold repair on the paths between domains. Port
+registers must stay within 30 ps of their domain's mean arrival, and the
+limits of insertion delay and skew are in Budgets below.
+
+Test modes and clock controllers
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - test_mode
+     - scan_en
+     - clk_rx and clk_pcie domains
+     - clk_cfg domain
+   * - func
+     - 0
+     - 0
+     - Their port clocks
+     - clk_cfg
+   * - shift
+     - 1
+     - 1
+     - scan_clk
+     - scan_clk
+   * - capture
+     - 1
+     - 0
+     - One or two pulses of their port clock
+     - scan_clk
+
+Each fast controller has two clock gates whose outputs are merged in an OR2.
+The functional gate is held open by test_mode low. The scan gate passes
+scan_clk while test_mode and scan_en are both high. In the test modes a flip-
+flop on scan_clk samples test_mode with scan_en low, and the first scan_clk
+edge that sees scan_en low is the one that the scan gate blocks. That level
+crosses into the functional clock through a synchronizer, and a register then
+enables the functional gate for one cycle, or two when test_two_pulses is
+high, so the first pulse comes three or four functional cycles after that
+scan_clk edge, depending on phase. No pulse or low phase may be shorter than
+half a period of either clock, which the controller simulation checks. A
+controller gives one burst per capture and is armed again after scan_en
+rises. The six registers of each controller are the only registers of the
+block that are not scan flip-flops.
+
+The clk_cfg domain runs on scan_clk in both test modes through
+``rbs_clock_mux``, which gates each clock with the static test_mode. Every
+functional clock gate in the logic has scan_en as its test enable.
+
+In the test modes each reset synchronizer passes its pin straight to its
+domain, so the tester controls the resets directly. The mode select is an
+instantiated AO22, because synthesis had otherwise added a redundant product
+through which the raw pin reached every register of the domain in the
+functional mode (run record ``logic_signoff``).
+
+Resets
+------
+
+Each domain has its own active-low reset, asserted asynchronously into a
+two-stage ``rbs_reset_sync`` and released on the second edge of the domain's
+clock. Registers take a synchronous reset from the synchronizer output,
+because ASAP7's scan flip-flops have no reset pin. Registers that only hold
+data, such as entry data and macro outputs, have no reset. The descriptor
+cache's per-queue state takes its reset through one more register, to give
+the fan-out to 128 queues a whole cycle.
+
+A reset of clk_rx or clk_pcie clears the whole crossing path on both sides
+through the link handshake. The clk_pcie side (follower) is told through a
+synchronizer. It finishes the posted write it has started, issues nothing
+more, drains its flush and record output buffers, then clears its side of
+the staging ring, command queues, FIFOs and epoch table for eight cycles and
+lowers follower_up. The clk_rx side (leader) holds its crossing pointers until
+it sees follower_up low, clears for eight cycles and raises leader_up. The
+follower comes up on a rising leader_up that follows a low one, once its
+configuration copy is loaded, and the leader then raises link_up. The write
+pointers on the clk_rx side are cleared only by the link clear, so a reset of
+clk_rx alone never moves a pointer that the clk_pcie side is still reading. A
+leader that waits 64 cycles without an answer lowers leader_up and starts
+over, so a follower reset during the handshake still gets a fresh rising
+edge.
+
+.. list-table:: A reset of one domain alone, by unit
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Reset
+     - Does
+     - Loses
+   * - rst_rx_n
+     - Clears the ingress, splitter and epoch unit, sweeps the queue-state
+       macros over 128 cycles, empties the descriptor slots, reloads the
+       clk_rx copy, and drives the link handshake, which lets the clk_pcie
+       side finish its current write and clear. Every queue then asks for
+       four descriptors from queue 0.
+     - The packet in progress (counted in DROPPED, with no record), the open
+       write and residue, every command and line not yet issued, every
+       epoch and record not yet released, and every descriptor held
+   * - rst_pcie_n
+     - Clears the issuer, the orderer with its epoch table and tag state,
+       the clk_pcie copy and the pass-through stages, and drives the link
+       handshake, in which the clk_rx side drops its packet in progress and
+       clears its crossing state.
+     - The packet in progress on rx_seg (counted in DROPPED), every write
+       not yet issued and every record not yet released. Queue state,
+       offsets and held descriptors are kept.
+   * - rst_cfg_n
+     - Returns the registers to their reset values and clears the counters.
+     - Nothing in flight. Both fast domains keep their last loaded copies.
+
+No port accepts a transfer while the logic behind it is in reset. The ready
+and valid outputs of each interface are reset registers of the domain that
+drives them, and rx_seg_tready rises only when the clk_rx sweep and copy load
+are done and the link is up. The exact port behaviour of each reset, and the
+rule that the PCIe controller is reset with clk_pcie, are in the interface
+specification (Resets).
+
+Event counts keep running through a reset of their own domain, so that a
+packet cut by the reset can still be counted, and restart only in a reset of
+clk_cfg. A packet whose first segment is accepted at the edge just before a
+reset of clk_rx or clk_pcie takes effect has counted in PACKETS, so the
+ingress counts it in DROPPED as well.
+
+Budgets
+-------
+
+Throughput
+~~~~~~~~~~
+
+At 400 GbE a 1,500-byte packet and its 20 bytes of preamble and gap take
+30.4 ns, which is 36.5 clk_rx cycles and 30.4 clk_pcie cycles. On clk_rx the
+packet needs 24 segments and one free cycle after its end, plus a few cycles
+for the rewind and install at a buffer end. On clk_pcie it needs at most 25
+beats, and markers and flush requests take no beat.
+
+An epoch entry is busy from its opening to its release, about its 30 ns open
+time plus 40 ns of crossings and issue plus the flush round trip. With epochs
+of 30 ns, N entries keep the port at full rate up to a round trip of
+(N - 1) x 30 - 40 ns, which is 410 ns at 16 entries, 890 ns at 32 and 1,370 ns
+at 48. The testbench's flush round trip is 400 ns. A chip with a longer round
+trip needs a build with more entries.
+
+Latency
+~~~~~~~
+
+From a segment's acceptance to the first beat of its write, on an idle
+block, the budget is 6 clk_rx cycles of pipeline (5.0 ns), 3 more segments to
+fill a 256-byte write (2.5 ns), one descriptor change (2.5 ns), 4 clk_pcie
+cycles for the pointer crossing and 3 in the issuer, 17.0 ns in all against
+the 18 ns target.
+
+Targets and results
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 18 30 28
+
+   * - Budget
+     - Target
+     - Result
+     - Source of the target and run of the result
+   * - Receive rate, 1,500-byte packets over 8 GPUs, 400 ns round trip
+     - at least 400 Gb/s
+     - 431.1 Gb/s at 16 entries, 497.5 and 497.9 Gb/s at 32 and 48
+     - Statement of work (Function), run ``placement_timing`` and
+       ``epoch_entries``
+   * - Segment accepted to first write beat
+     - at most 18 ns
+     - 16.53 ns
+     - Statement of work (Targets), run ``placement_timing``
+   * - Placed cells
+     - about 50,000
+     - 54,735 before the clock tree and hold repair
+     - Statement of work (introduction), run ``placement_timing``
+   * - Starting utilization
+     - 52%
+     - 51.9% of the synthesized netlist, 57.2% placed (at 32 entries)
+     - Statement of work (Targets), run ``first_placement``
+   * - Outline
+     - 1.6:1, long side east-west
+     - 1.6:1, core 229.2 x 141.8 um (at 32 entries)
+     - Statement of work (Targets), run ``first_placement``
+   * - SLVT share of cells
+     - at most 28%
+     - 7.4% placed (at 32 entries)
+     - Statement of work (Targets), run ``first_placement``
+   * - Setup slack at placement, ideal clocks
+     - 5% of the period kept for tree and routing (42 ps, 50 ps)
+     - +64.9 ps clk_rx, +93.3 ps clk_pcie
+     - This document, run ``placement_timing``
+   * - Setup and hold, all modes, SS and FF, routed
+     - no negative slack
+     - not yet measured
+     - Statement of work (Targets)
+   * - Insertion delay and skew per domain
+     - at most 420 ps and 80 ps
+     - not yet measured
+     - Statement of work (Targets)
+   * - Static IR drop per rail
+     - at most 2.5%
+     - not yet measured
+     - Statement of work (Targets)
+   * - Beats per 1,500-byte packet
+     - at most 25
+     - checked in every workload run
+     - This document
+
+The limits that sign-off applies stand in ``signoff/elbaite_rbs.limits.toml``,
+and the two bench figures are goals in ``signoff/elbaite_rbs.toml``. The
+first placement at the plan's 32 entries held 57,463 cells, which is why the
+default is 16 (run record ``epoch_entries``). The clock tree and hold repair are
+expected to add several thousand cells more.
+
+Floorplan
+---------
+
+The floorplan follows the data flow from west to east: the segment and
+descriptor ports and the clk_rx logic in the west, the staging buffer and
+command queues in the middle, the issuer, orderer and record banks in the
+east. It is written in ``flow/floorplan.tcl`` with the sizes of
+``flow/settings.tcl``, and finds every macro by master and name.
+
+Outline
+~~~~~~~
+
+The core is sized so that the synthesized cells and macros fill 52% of it,
+and the die, not the core, takes the ratio of 1.6:1, with a core margin of
+2 um on every side. With h the die height and m the margin, (1.6 h - 2 m)
+(h - 2 m) is the core area. The first synthesis gave a core of 229.2 by
+141.8 um and a die of 233.2 by 145.8 um (run record ``first_placement``).
+Rows use the asap7sc7p5t site (0.054 x 0.270 um). The outline follows each
+synthesis, so it moves slightly with every netlist.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+Every macro is placed R0 with its pins to the west, where the logic that
+drives it lies, and with a channel in front of its pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Group
+     - Placement
+   * - West columns
+     - 18 um of ingress logic from the core's west edge, then two columns
+       11 um apart. Descriptor cache bank 0 stands against the south band with
+       queue state ``u_high`` above it against the north band, and queue
+       state ``u_low`` against the south band with descriptor cache bank 1
+       above it. A
+       column (84.0 + 2 + 33.6 um) must fit between the edge bands.
+   * - Staging buffer
+     - Two rows of four, lanes 0 to 3 south of the middle and 4 to 7 north
+       of it, rows 12 um apart, 5 um before each column.
+   * - Command queues
+     - Two rows of four as the staging buffer, queues 0 to 3 south and 4 to
+       7 north, 8 um east of the staging block.
+   * - Staging and command queues together
+     - Centred between the west columns and the record banks. The space left
+       on each side, for the splitter to the west and the orderer to the east,
+       must be at least 12 um, and is about 14.6 um for the core width of
+       the first placement.
+   * - Record banks
+     - Stacked 2 um apart about the middle of the core, 16 um from its east
+       edge, facing the orderer.
+
+The floorplan stops with an error when a column does not fit between the bands
+or the splitter and orderer spaces fall under 12 um.
+
+Bands and keep-outs
+~~~~~~~~~~~~~~~~~~~
+
+* Edge bands of 8 um along the south and north edges hold no macro. In the
+  90 um of the pass-through window, each band is a region that holds the 576
+  registers of one pass-through stage, under its pins.
+* Every macro has a halo of 2 um, free of cells and cut out of the rows and
+  the core grid.
+* After the clock tree, M5 is kept out of a strip 0.08 um around each macro's
+  pin edge, so the router reaches the pins on M4 alone. Vias onto the pins had
+  needed M4 beyond them, next to the macros' own supply shapes.
+* Signals route on M2 to M7, with pin access on M1, and clocks on M4 to M7.
+  Over the macros, which block M1 to M4, buses cross on M6 east to west and on
+  M5 or M7 north to south.
+
+Pins
+~~~~
+
+Pins stand at least three tracks apart, and 8 um from every corner. The
+pass-through pins sit in a window of 90 um centred over the staging and
+command-queue blocks, bit for bit at the same x on the south and north edges,
+even bits on M5 and odd bits on M7. The other north pins keep out of the
+window. Scan ports go beside the window on the side where their chain lies.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 12 10 28
+
+   * - Edge
+     - Ports
+     - Layers
+     - Pins
+     - Capacity at one pin per three tracks
+   * - West
+     - rx_seg_*, rx_dreq_*, rx_desc_*
+     - M4, M6
+     - 750
+     - 901 on M4, 676 on M6
+   * - East
+     - pw_*, fl_*, cr_*
+     - M4, M6
+     - 809
+     - 901 on M4, 676 on M6
+   * - South
+     - rdc_s_data
+     - M5, M7
+     - 576
+     - window of 90 um, 288 a layer
+   * - North, window
+     - rdc_n_data
+     - M5, M7
+     - 576
+     - window of 90 um, 288 a layer
+   * - North, west of window
+     - csr_*, clk_cfg, rst_cfg_n, clk_rx, rst_rx_n, western scan ports
+     - M5, M7
+     - 156 with the east part
+     - 869 on M5, 652 on M7 for both parts
+   * - North, east of window
+     - clk_pcie, rst_pcie_n, scan_clk, scan_en, test_mode, test_two_pulses,
+       eastern scan ports
+     - M5, M7
+     -
+     -
+
+The capacities are for the die of the first placement (233.2 x 145.8 um)
+less the corner spacing and, on the north edge, the window. In the window a
+layer holds one pin every 0.31 um, which is 6.5 tracks of M5 and 4.9 of M7.
+The pass-through wires run straight north on M5 and M7 and cross the three
+512-bit buses (ingress to splitter, splitter to staging, staging to issuer),
+which run east to west on M4 and M6.
+
+Power grid
+----------
+
+The grid is built by ``flow/grid.tcl`` from the strap table of
+``flow/settings.tcl``. Tap cells stand every 25 um in rows cut around the
+macro halos.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width
+     - Spacing
+     - Pitch
+     - Offset
+   * - M1, M2
+     - Rails along the rows
+     - 0.018 um
+     -
+     - row
+     -
+   * - M5
+     - Straps over the core
+     - 0.12 um
+     - 0.072 um
+     - 5.4 um
+     - 0.3 um
+   * - M6
+     - Straps over the core
+     - 0.288 um
+     - 0.096 um
+     - 5.4 um
+     - 0.513 um
+   * - M7
+     - Straps over each macro and its halo
+     - 0.544 um
+     - 0.4 um
+     - 4.0 um
+     - 0.5 um
+   * - M8
+     - Mesh
+     - 1.6 um
+     - 0.4 um
+     - 20 um
+     - 5 um
+   * - M9
+     - Mesh and block supply pins
+     - 1.6 um
+     - 0.4 um
+     - 20 um
+     - 5 um
+
+The core grid connects M1 to M2, M2 to M5, M5 to M6 and M8 to M9. The macro
+grid connects the macros' M4 supply pins to M5 and M6, and M6 through M7 to M8,
+with cut pitches widened on V6 to V8 to keep the via spacing rules. The M5 and
+M6 straps of the core therefore reach the mesh only through the M7 straps over
+the macros. VDD and VSS leave the block as its M9 straps.
+
+The M8 and M9 straps of the two nets are 0.4 um apart, which is less than the
+1.0 um that the kit asks between wires as long as these straps. This is open
+until the first DRC run of a routed layout.
+
+The macros draw 84 mW for the drop analysis (3 mW for each single-port macro,
+4 mW for each two-clock one, from ``signoff/elbaite_rbs.toml``) and the logic
+about 40 mW by the plan's estimate, about 3.6 W/mm2 over the die. Sixteen of
+the two-clock macros stand together in the middle, as the data flow asks, so
+64 mW is drawn over about 105 by 80 um. The supply model of the drop check
+puts one point per net on the M9 straps every 40 um, with VDD and VSS half a
+pitch apart (``flow/power_sources.tcl``). On the core of the first placement
+that is 24 points for VDD and 15 for VSS, or about 5 and 8 mW a point. The
+static drop has not been measured yet.
+
+Scan
+----
+
+Synthesis maps to plain flip-flops. After the power grid, ``flow/scan.tcl``
+replaces every DFFHQN behind a clock controller by the SDFH of the same drive
+and threshold voltage, under the same name so that equivalence still pairs
+them, and ties its scan enable to scan_en. The controllers' own registers are
+clocked from the ports and stay plain.
+
+After a first global placement, ``flow/stitch.tcl`` builds 20 chains. Each
+domain gets one chain, and every further scan port goes to the domain whose
+chains are then longest. A domain is cut from west to east into slices of
+equal count, and each slice is walked up and down in columns 5 um wide. No
+chain ends on a synchronizer's first stage. Chains are numbered by their mean
+x from west to east, and each chain's scan ports are placed on the north edge
+on its side of the window. The stitch stops when a chain would exceed 800
+flip-flops. Each build writes its chains, domains and lengths to
+``build/elbaite_rbs/reports/chains.txt``. At the commit of run record
+``epoch_entries`` the longest chain held 719 flip-flops.
+
+Every chain lies within one clock tree, so no chain needs a lockup latch, and
+the flow inserts none. A link runs from the inverted output (QN) of one
+flip-flop to the scan input of the next, so a bit is inverted at every
+flip-flop it passes.
+
+Model check
+-----------
+
+The ordering of writes, flush reads and record release is model-checked in
+Murphi, with one model of the messages and one of the queue-state pipeline.
+What the models cover, what they leave out and what they found are in the
+section Ordering model check of :doc:`model_check`. ``make model`` runs them
+outside CI, and each counterexample is a case of the testbench.
+
+Verification
+------------
+
+The testbench ``tb/elbaite_rbs_tb.sv`` is self-checking at the top level and
+written from the interface specification. A transaction model
+(``model/rbs_model_pkg.sv``) predicts every byte, write and record, and a
+PCIe model checks the flush ordering rule at every flush request. The runs
+below make up the sign-off bench (``make bench``), which takes about 15 s
+(run record ``mutant_survivors``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Case
+   * - workload
+     - 1,500-byte packets back to back at random offsets over 128 queues and
+       8 GPUs at both payload limits, 400 ns flush round trip. Prints
+       ``FIGURE rx_gbps`` (line rate, the lower of the two settings, at
+       least 400) and fails on more than 25 beats per packet.
+   * - latency
+     - Aligned and unaligned starts and a buffer end into another GPU on an
+       idle block. Prints ``FIGURE first_beat_ns`` (at most 18).
+   * - reset_rx, reset_pcie
+     - Each fast reset alone in mid-traffic with epochs outstanding and a
+       write stalled on pw_ready, every later byte and record checked, an
+       access in the first cycle after the reset.
+   * - reset_cfg
+     - rst_cfg_n alone in mid-packet at the 128-byte limit, a limit written
+       in mid-packet, rst_rx_n alone with the limit, register map.
+   * - starvation
+     - Descriptor starvation and truncation, refill order after a reset,
+       descriptors that no request asked for.
+   * - paused_gpu
+     - One GPU paused for 2 us under full traffic, and short packets to a
+       paused GPU, with the bytes around every write boundary checked.
+   * - flush
+     - Returns in random order, lost and failed reads, a late completion after
+       its entry is reused, a tag wanted again while still busy, a spanning
+       packet whose first epoch fails, FLUSH_TIMEOUT lowered behind a lost
+       read, unexpected completions.
+   * - buffer_end
+     - A 16 KB buffer filled to its end, back-to-back segments across buffer
+       ends into other GPUs, pages at both limits, short tails in each
+       ingress entry, epoch times of 0 to 8 cycles.
+   * - random (seeds 1, 2)
+     - Random traffic, round trips and stalls.
+   * - capture
+     - The capture mode after traffic with scan_en low, in which one
+       two-pulse capture resets the clk_rx side and moves the pass-through
+       bus, and the AXI4-Lite port works on scan_clk.
+
+Further benches run outside the sign-off bench:
+
+* ``make bench-epochs`` runs the workload at 32 and 48 entries, and ``make
+  bench-xcheck`` a short four-state run in which no control output may be
+  unknown once reset has acted.
+* ``make bench-test-mode`` shifts and captures with the fast clocks running and
+  counts every pulse. Sign-off takes it for coverage and mutants.
+* ``scripts/controller_sim.sh`` simulates the clock controller through one- and
+  two-pulse captures and fails on a planted fault with ``--mutant``.
+* ``scripts/units_sim.sh`` (link reset, configuration),
+  ``scripts/rx_units_sim.sh`` (clk_rx units) and ``scripts/pcie_units.sh``
+  (clk_pcie units, the orderer at 16 and 48 entries) run the unit benches in
+  ``tests/units/``.
+
+The project's own checks cover the targets that sign-off does not measure.
+Each is seen to fail on a planted fault (``make checks-test``,
+``make check-floorplan-test``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Check
+     - What it holds
+   * - ``make check-floorplan``
+     - On the placed design, outline 1.6:1 within 1%, synthesized utilization
+       52% within 0.5 points and placed utilization under 75%, macros fixed,
+       out of the bands, facing their logic with free channels and halos,
+       the pass-through registers in their bands, every pin on its edge and
+       layer within capacity, the pass-through pins paired, chains whole,
+       within one tree and within 800 flip-flops, SLVT at most 28%, signals
+       no higher than M7.
+   * - ``make check-scan``
+     - Shifts a pattern through every chain of the netlist in the
+       four-state simulator.
+   * - ``make check-clocks``
+     - Insertion delay, skew and port-register offset per domain at the slow,
+       typical and fast corners.
+   * - ``make check-layout``
+     - Outline, starting utilization and SLVT share on the final layout.
+   * - ``make equiv``
+     - The placed netlist equal to the RTL with scan_en low.
+
+Sign-off is the ``signoff`` command on ``signoff/elbaite_rbs.toml``, in the
+three modes at the slow and fast corners. CI runs the lock, design, bench and
+mutant checks, the controller and unit benches, the flow through placement
+with the floorplan check and equivalence, and the early sign-off on the placed
+DEF. ``make signoff`` rebuilds the layout to GDS and runs the whole sign-off
+and the project's checks, outside CI.
+
+So far the flow has been run and recorded through placement only. The clock
+tree, routing, the GDS, hold, the fast corner, insertion delay and skew, and
+the static drop have not been measured, and ``signoff/pending`` lists the
+clock tree as open.
+
+Departures from the plan
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Architecture plan
+     - As built
+   * - EPOCH_ENTRIES default
+     - 32
+     - 16, nearest 50,000 placed cells (run record ``epoch_entries``)
+   * - Buffer end and page cut
+     - 15-bit end compare and a page-end compare
+     - Carry of the low offset bits in the last block, no page compare since
+       writes end at payload multiples
+   * - Offset stage stall
+     - Stall of the segment path
+     - Rewind to the issue point and replay, with reserves of seven command
+       entries and five staging lines
+   * - rx_seg_tlen
+     - Length of the packet with its start
+     - Not read. The block counts the bytes it writes.
+   * - Line release
+     - When the write ends
+     - When the write's last line has been read from staging
+   * - Flush timer
+     - One timer per entry
+     - One count with a monotone deadline per entry
+   * - Busy flush tags
+     - Not planned
+     - Generation bit, busy tags until completion, and a marker that fails
+       at once on a busy tag
+   * - Two-clock macros
+     - Spread across the width
+     - Sixteen together in the middle, as the data flow places them
+   * - Macro clocks
+     - Clocked slightly early to save hold buffers
+     - Balanced with the registers
+   * - Scan chains
+     - About 800 flip-flops, lockup latches on links between domains
+     - 20 chains of at most 800, none crossing a domain, no lockup latch
+   * - Hand-off views
+     - GDS, LEF, Liberty, netlist, SPEF, SDC
+     - GDS, DEF, netlist and SDC only; no LEF, Liberty or SPEF is written yet
