@@ -1,0 +1,316 @@
+Ordering model check
+====================
+
+The block releases a completion record only after the flush reads of every GPU
+that its packet wrote have returned, and it places each byte of a queue in the
+buffer and at the offset that software expects. Both rules depend on the order
+of messages across two clock domains and on a pipeline that reads the queue
+state and writes it back two cycles later. They are checked in two Murphi
+models in ``formal/``, which the model checker Rumur turns into a verifier in
+C. The behaviour that they check is the one given in the interface
+specification, sections Flush reads and completions, Epochs and completion
+records, and Buffers and writes.
+
+Message model
+-------------
+
+``formal/ordering.m`` covers the messages between the clk_rx side, the
+command queues, the write issuer, the completion orderer and the PCIe
+controller with its GPUs. Each rule is one step that a unit can take on its
+own, so the checker tries every interleaving:
+
+* A packet starts when a record slot is free, and pushes writes to either
+  GPU, each with room for a later marker. Its last write pushes the record.
+* The open epoch closes on its timer at any time, or when it holds two
+  records, and pushes one marker into the command queue of every GPU it
+  wrote.
+* The issuer takes the head of any GPU's command queue. A write enters that
+  GPU's link with its last beat. A marker sends the flush read with tag
+  {generation, entry, GPU}, or fails at once when that tag is still out of
+  use.
+* The GPU takes the messages of its link in order. A read that is awaited
+  completes at once, and one that has timed out leaves a late completion,
+  which arrives later or is lost.
+* An awaited read times out, which marks its epoch failed and holds its tag
+  out of use until the late completion arrives.
+* The oldest epoch whose reads are all done releases its records in order,
+  with flush_error when it failed, or for the first record when the epoch
+  before it failed with a packet open. The entry then takes the other
+  generation.
+
+.. list-table:: Sizes of the message model
+   :header-rows: 1
+
+   * - Item
+     - Model
+     - Design
+   * - GPUs (symmetric)
+     - 2
+     - 8
+   * - Epoch entries
+     - 3
+     - EPOCH_ENTRIES, 16 to 48
+   * - Records per epoch
+     - 2
+     - 16
+   * - Record slots
+     - 2
+     - 512
+   * - Command queue entries per GPU
+     - 2
+     - 64
+   * - Messages in a GPU's link
+     - 2
+     - not bounded
+   * - Completions lost
+     - at most 1
+     - any
+
+Queue-state pipeline model
+--------------------------
+
+``formal/queue_state.m`` covers the clk_rx segment path cycle by cycle, from
+the four ingress entries and the issue point through the offset stage to the
+write-back. One rule is one clk_rx cycle, in which a segment arrives or not
+and the offset stage stalls or not. The model holds every table that the
+pipeline reads and writes:
+
+* The queue-state macro, written one edge after the write-back register.
+* The descriptor slots of each queue and their head, which the issue point
+  looks up with the queue word, together with a flag for a consume that has
+  not reached the slot table yet.
+* The install read, the offset-stage result and the write-back register,
+  chosen in that order ahead of the macro.
+
+The offset stage places a segment from its word, up to the buffer end. A
+segment that runs past the end is placed up to it, and its rest is replayed
+against the next descriptor. A segment that fills its buffer exactly cancels
+the younger segment of its queue at the issue point, which is then replayed.
+A segment without a buffer, or one that stalls, is rewound to the issue point
+with the segments behind it. A reference model gets every segment in arrival
+order and every buffer as software posted it.
+
+.. list-table:: Sizes of the pipeline model
+   :header-rows: 1
+
+   * - Item
+     - Model
+     - Design
+   * - Queues (symmetric)
+     - 2
+     - 128
+   * - Ingress entries
+     - 4
+     - 4
+   * - Descriptor slots per queue
+     - 2
+     - 4
+   * - Segment length
+     - 32 or 64 bytes
+     - 1 to 64 bytes
+   * - Buffer length
+     - 64 or 96 bytes
+     - 64 bytes to 16 KB
+   * - Segments accepted and not yet placed
+     - at most 6
+     - not bounded
+
+Properties
+----------
+
+Each property is an assertion or an invariant, and its message is the one that
+the verifier prints when it fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Model
+     - Message
+   * - Ownership
+     - message
+     - "flush tag reused while its earlier read can still complete", "two
+       completions with one tag", "marker for a GPU that its epoch did not
+       write", "second marker for one GPU", "epoch closed into a busy entry"
+   * - Ownership
+     - pipeline
+     - "younger segment issued past a buffer end of its queue", "slot head
+       seen without the consume on its way", "tables agree with the reference
+       when the pipeline is empty"
+   * - Data
+     - message
+     - "record released before its data reached the GPU"
+   * - Data
+     - pipeline
+     - "segment placed in the wrong buffer", "segment placed at the wrong
+       offset", "segment cut at the wrong place", "segment cut without a
+       buffer end", "rest of a segment placed wrongly"
+   * - Order
+     - message
+     - "flush read sent before the last beat of an earlier write to its
+       GPU", "record released with another epoch"
+   * - Order
+     - pipeline
+     - "segments placed out of order", "segment released out of order",
+       "segment placed before the rest of the one ahead of it"
+   * - Unexpected message
+     - message
+     - "flush completion that no read awaits"
+   * - Deadlock
+     - message
+     - the verifier's own check, a state from which no rule changes anything
+   * - Deadlock
+     - pipeline
+     - "the pipeline drains within DRAIN_CYCLES quiet cycles" (14 cycles
+       without an arrival or a stall)
+
+The pipeline model always has a cycle without a segment to take, so the
+verifier's own deadlock check cannot fail there, and the drain invariant
+takes its place. Both models also assert that no queue, link or ingress entry
+overflows.
+
+Decisions of the models
+-----------------------
+
+The models decide these points, which the documents leave open or which a
+model of this size must simplify:
+
+* A write is one message that enters its GPU's link with its last beat, and a
+  flush read enters the link when its marker is taken. The two-entry flush
+  request buffer of the orderer is folded into the link.
+* The epoch's GPU mask, record count and packet-open bit, and the records,
+  reach the clk_pcie side at the close and at the packet end. A later arrival
+  would only delay a release, which waits for it.
+* A write that opens an epoch in mid-packet waits for a free entry. The
+  design instead holds back the close of an epoch with a packet open until
+  an entry is free, so the model allows more orders than the design.
+* A read times out at any time, where the design's time-outs follow the
+  order of their deadlines. To bound the state space, a read whose
+  completion can still arrive times out only while no other tag is out of
+  use.
+* A completion with fl_cpl_err is left out. For the orderer it is a time-out
+  whose late completion has already arrived, which the model covers.
+* Packets have no segments in the message model and no marks in the pipeline
+  model. The cycle without issue that follows each packet end only delays a
+  segment at the issue point, the same as a later arrival.
+* Lengths are counted in units of 32 bytes. A buffer of 96 bytes is not a
+  legal descriptor. It stands for a buffer whose end falls inside a segment,
+  and the 15-bit end compare with the last-block flag is not modeled.
+* A consumed descriptor slot is refilled at the edge that applies the
+  consume, so a queue never runs out of descriptors.
+* Where the issue point holds no segment, the design compares the stale queue
+  of its entry with the queue whose buffer ends. The model lets that compare
+  match or not, so the next descriptor may be installed with no segment to
+  take it.
+* A segment that stalls without a buffer still starts its install, as the
+  design does.
+* The word written back at a buffer end has its offset set to 0. The design
+  writes an offset that is never read.
+
+Left out
+--------
+
+Resets and the link reset of either fast domain are not modeled, nor
+descriptor starvation with its truncated packets, the staging ring, the
+record banks and the crossing FIFOs. The testbench covers them (runs
+``reset_rx``, ``reset_pcie``, ``starvation`` and ``paused_gpu``). Neither
+model was cut down to meet the five-minute limit.
+
+Results
+-------
+
+Neither model finds a counterexample against the design. Each model also
+has planted faults, selected by its ``FAULT`` constant, and each fault is
+found with its own message. The traces and the testbench case that covers
+each of them are listed in ``formal/COUNTEREXAMPLES.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Message
+   * - Message model 1: tags without generation and out-of-use hold
+     - "flush tag reused while its earlier read can still complete"
+   * - Message model 2: no carry of a failed epoch into the open packet's
+       record
+     - "record released before its data reached the GPU"
+   * - Message model 3: marker taken ahead of the write before it
+     - "flush read sent before the last beat of an earlier write to its
+       GPU"
+   * - Message model 4: a read waits for its out-of-use tag
+     - "deadlock"
+   * - Pipeline model 1: no bypass from the write-back register
+     - "segment placed in the wrong buffer"
+   * - Pipeline model 2: a stall or a missing buffer does not stop the
+       segment at the issue point
+     - "segment placed at the wrong offset"
+   * - Pipeline model 3: a used-up buffer stays valid in the written word
+     - "tables agree with the reference when the pipeline is empty"
+   * - Pipeline model 4: no replay of the younger segment at a buffer end
+     - "younger segment issued past a buffer end of its queue"
+   * - Pipeline model 5: the slot lookup misses a consume not yet applied
+     - "slot head seen without the consume on its way"
+
+The buffer-end replay (design review, finding 3) is needed because of the
+slot table's timing rather than the queue word's. The younger segment at the
+issue point would see the used-up word through the bypass and install a
+descriptor anyway, but its slot head is looked up in the cycle in which the
+older segment consumes, before the consume reaches the slot table, so that
+install would read the used-up slot. A pipeline model that applies a consume
+to the slot head at once passes without the replay. The model therefore keeps
+the slot lookup and the pending-consume flag with the queue word.
+
+The message model checks the fixes of design review findings 2, R1 and R2:
+the marker behind the last beat of the write ahead of it, the generation bit
+with the out-of-use hold of a timed-out tag, and the carry of a failed epoch
+into the record of a packet that was open at its close.
+
+Running
+-------
+
+``make model`` installs Rumur (Debian package ``rumur``) when it is missing,
+then generates, compiles (``-O2 -mcx16``) and runs both verifiers on four
+threads. ``make model-faults`` runs every planted fault on one thread, so that
+the first violation found, and so the trace, is the same in every run. Both
+run outside CI. ``MODEL_BUILD`` sets the output folder (``build/model`` by
+default). A verifier that runs longer than ``MODEL_LIMIT`` seconds (300) fails,
+as does a missing tool, a crash, or a fault found with another message than
+the expected one. Each run prints one line:
+
+.. code-block:: text
+
+   MODEL PASS ordering: 30766446 states in 129 s
+   MODEL PASS queue_state_fault4: fails as planted (younger segment issued past a buffer end of its queue) after 567 states in 0 s
+
+.. list-table:: Figures on an AMD EPYC host
+   :header-rows: 1
+
+   * - Run
+     - Threads
+     - States
+     - Rules fired
+     - Time
+   * - ``ordering``
+     - 4
+     - 30,766,446
+     - 141,499,320
+     - 129 s
+   * - ``queue_state``
+     - 4
+     - 10,271,385
+     - 63,584,403
+     - 62 s
+   * - ``ordering`` fault 4
+     - 1
+     - 11,428,683
+     - 49,744,603
+     - 173 s
+   * - other faults
+     - 1
+     - 19 to 126,724
+     - up to 412,963
+     - 1 s or less
+
+A state takes 193 bits in the message model and 192 bits in the pipeline
+model. The longest fault run, message model fault 4, needs every entry to come
+round twice before the port stops.

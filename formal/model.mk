@@ -1,0 +1,27 @@
+# ordering model check, run outside CI
+MODEL_BUILD ?= build/model
+MODEL_THREADS ?= 4
+export MODEL_BUILD MODEL_THREADS
+
+.PHONY: model model-faults model-tools
+
+model-tools:
+	@command -v rumur > /dev/null || (apt-get update -qq && apt-get install -y -qq rumur)
+
+model: model-tools
+	formal/run.sh ordering
+	formal/run.sh queue_state
+
+# Each planted fault must be caught with its own message. One thread keeps
+# the search order, and so the first violation found, the same in every run.
+model-faults: export MODEL_THREADS = 1
+model-faults: model-tools
+	formal/run.sh ordering 1 "flush tag reused while its earlier read can still complete"
+	formal/run.sh ordering 2 "record released before its data reached the GPU"
+	formal/run.sh ordering 3 "flush read sent before the last beat of an earlier write to its GPU"
+	formal/run.sh ordering 4 "deadlock"
+	formal/run.sh queue_state 1 "segment placed in the wrong buffer"
+	formal/run.sh queue_state 2 "segment placed at the wrong offset"
+	formal/run.sh queue_state 3 "tables agree with the reference when the pipeline is empty"
+	formal/run.sh queue_state 4 "younger segment issued past a buffer end of its queue"
+	formal/run.sh queue_state 5 "slot head seen without the consume on its way"
