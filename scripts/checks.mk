@@ -5,19 +5,22 @@ CLOCK_CORNERS := slow typical fast
 LIBS_TYPICAL := $(call cell_libs,TT) $(MACRO_LIBS)
 export CHECK_DEF LIBS_TYPICAL
 
-.PHONY: checks checks-test check-scan check-clocks check-layout
+.PHONY: checks checks-test check-scan check-xcheck check-clocks check-layout
 
 # four threads for the checks, whatever the flow's stages take
 checks check-scan check-clocks check-layout checks-test: ROUTER_THREADS := 4
 
 # every check runs, whichever misses
 checks:
-	@status=0; for check in check-scan check-clocks check-layout; do \
+	@status=0; for check in check-scan check-xcheck check-clocks check-layout; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; exit $$status
 
 check-scan:
 	@scripts/scan_shift.sh $(CHECK_NETLIST)
+
+check-xcheck:
+	@scripts/reset_xcheck.sh $(CHECK_NETLIST)
 
 # one session a corner, so that no corner's latencies leak into another's
 check-clocks:
@@ -44,6 +47,7 @@ endef
 checks-test:
 	@mkdir -p $(CHECKS)
 	$(call expect_failure,scan_shift,scripts/scan_shift.sh --fault $(CHECK_NETLIST))
+	$(call expect_failure,reset_xcheck,scripts/reset_xcheck.sh $(CHECK_NETLIST) --fault)
 	$(call expect_failure,clock_tree,CHECK_FAULT=1 CLOCK_CORNER=typical $(ROUTER) scripts/clock_tree.tcl)
 	$(call expect_failure,layout_targets,CHECK_FAULT=1 $(ROUTER) scripts/layout_targets.tcl)
 	@echo "checks-test: PASS, each check failed on its planted fault"
