@@ -622,8 +622,8 @@ csr_rvalid are low while clk_cfg is in reset.
        queues after the clk_pcie side has finished its current write.
      - Records already released. The write in progress on pw_*, which
        completes. Configuration registers and counters.
-     - The packet in progress (counted in DROPPED, no record), every write
-       that had not started on pw_*, every record and epoch not yet
+     - The packet that the reset cuts (counted in DROPPED, no record), every
+       write that had not started on pw_*, every record and epoch not yet
        released, and every descriptor held.
    * - rst_pcie_n
      - Write issuer, completion orderer with its epochs and record banks,
@@ -631,8 +631,9 @@ csr_rvalid are low while clk_cfg is in reset.
        registers, the pass-through stages.
      - Queue state and descriptors on the clk_rx side, and the buffer offset
        of every queue.
-     - The packet in progress on rx_seg (counted in DROPPED), every write not
-       yet issued, and every record not yet released.
+     - The packet on rx_seg that the reset cuts (counted in DROPPED, no
+       record), every write not yet issued, and every record not yet
+       released.
    * - rst_cfg_n
      - Configuration registers (back to reset values) and counters.
      - Traffic, which runs on the last loaded copies.
@@ -652,6 +653,21 @@ rx_seg_tready rises. A reset of clk_pcie alone is handled the same way, with
 the clk_rx side dropping its packet in progress and clearing its crossing
 state once it sees the reset. Records released before a reset stay released;
 no record is released twice.
+
+A packet is cut by a reset when it has a segment accepted on rx_seg and the
+reset reaches it before its last segment has been taken in. This is the case
+when its last segment is accepted at one of the edges below, or not before the
+reset:
+
+* for rst_rx_n, the last clk_rx edge before rst_rx_n is asserted;
+* for rst_pcie_n, the last two clk_rx edges at which rx_seg_tready is high
+  before it falls.
+
+A packet of one segment accepted at one of these edges is cut as well. Every
+cut packet is counted once in DROPPED and gets no record. Once the block has
+drained, PACKETS therefore equals RECORDS plus DROPPED, except for packets
+that ended before these edges and whose records the reset lost. Those are
+counted in neither.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~

@@ -208,6 +208,10 @@ package rbs_model_pkg;
     int sweep_next = 0;
     int phase = 0;
 
+    // packets open when rst_pcie_n falls or started after it, before the clk_rx side has seen the link drop
+    bit link_dropping = 0;
+    rbs_packet after_link_reset[$];
+
     // clk_rx copy of payload_128 and the register behind it
     bit payload_128 = 0;
     bit payload_pending = 0;
@@ -360,6 +364,8 @@ package rbs_model_pkg;
         packet_events.push_back(now);
         if (queues[queue_number].uncertain)
           fail($sformatf("bench: packet sent to queue %0d whose state a reset left unknown", queue_number));
+        if (link_dropping)
+          after_link_reset.push_back(p);
         open = p;
       end
       if (open == null) begin
@@ -771,11 +777,40 @@ package rbs_model_pkg;
 
     // resets of one domain
 
+    function void forget(rbs_packet p);
+      foreach (records[i])
+        if (records[i] == p) begin
+          records.delete(i);
+          break;
+        end
+      foreach (pending[g]) begin
+        rbs_piece kept[$];
+        for (int i = 0; i < pending[g].size(); i++)
+          if (pending[g][i].packet != p)
+            kept.push_back(pending[g][i]);
+        pending[g] = kept;
+      end
+    endfunction
+
+    // now is the clk_rx edge just before rst_rx_n falls. A segment taken at that edge is still in
+    // the ingress when the reset acts, so a packet that ended there is cut as well.
     function void rx_reset(realtime now, realtime deadline);
       if (open != null)
-        if (!open.dropped)
+        if (!open.dropped) begin
           dropped_events.push_back(now);
+          if (open.sop_time == now)
+            forget(open);
+        end
       open = null;
+      if (records.size() > 0 && records[$].eop_time == now) begin
+        rbs_packet p = records[$];
+        p.dropped = 1;
+        dropped_events.push_back(now);
+        if (p.sop_time == now)
+          forget(p);
+        else
+          void'(records.pop_back());
+      end
       foreach (pending[g])
         for (int i = 0; i < pending[g].size(); i++) begin
           pending[g][i].old = 1;
@@ -794,12 +829,13 @@ package rbs_model_pkg;
     endfunction
 
     function void pcie_reset(realtime now, realtime window);
+      after_link_reset.delete();
       if (open != null)
         if (!open.dropped) begin
-          open.dropped = 1;
-          dropped_events.push_back(now);
+          after_link_reset.push_back(open);
           queues[open.queue].uncertain = 1;
         end
+      link_dropping = 1;
       foreach (queues[i])
         if (queues[i].last_segment_time > now - window)
           queues[i].uncertain = 1;
@@ -814,6 +850,26 @@ package rbs_model_pkg;
       outstanding.delete();
       last_deadline = -1.0e9;
       flush_timeout_cycles = (register_flush_timeout == 0) ? 1 : register_flush_timeout;
+    endfunction
+
+    // last_edge is the last clk_rx edge with rx_seg_tready high after rst_pcie_n fell. Segments of
+    // that edge and the one before reach the ingress with the link already down, so a packet still
+    // open or ending there is cut and counted. One that ended earlier, even if it was open at the
+    // fall of rst_pcie_n, only loses its record, and its sequence number stays used.
+    function void link_dropped(realtime last_edge, real period);
+      foreach (after_link_reset[i]) begin
+        rbs_packet p = after_link_reset[i];
+        if (!p.ended || p.eop_time > last_edge - 1.5 * period) begin
+          dropped_events.push_back(last_edge);
+          if (p.ended)
+            sequence_next = (sequence_next + 1023) % 1024;
+        end
+        p.dropped = 1;
+        queues[p.queue].uncertain = 1;
+        forget(p);
+      end
+      after_link_reset.delete();
+      link_dropping = 0;
     endfunction
 
     function void cfg_reset(realtime asserted, realtime released, realtime margin);

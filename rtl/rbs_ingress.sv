@@ -95,6 +95,7 @@ module rbs_ingress (
 
   // port-level packet tracking
   logic         in_packet;
+  logic         packet_open;
   logic         discarding;
   logic         seg_keep_it;
   logic         in_packet_after;
@@ -219,9 +220,13 @@ module rbs_ingress (
     assign entry_fill_now[e] = (entry_skip[e] != 6'd0) ? entry_fill[e] : entry_unused[e];
   end
 
-  // a packet cut by a reset is counted once, while the reset is on or when
-  // the link drops; the rest of it, and segments without a start after a
-  // reset of this domain, are discarded up to their end
+  // A packet cut by a reset is counted once, while the reset is on or when
+  // the link drops. The rest of it, and segments without a start after a
+  // reset of this domain, are discarded up to their end. A segment accepted
+  // at the edge before the reset or the link drop is seen a cycle later, so
+  // a packet that starts or ends there is cut too.
+  assign packet_open = (in_packet && !discarding) || (seg_valid && seg_sop_pin);
+
   always_comb begin
     seg_keep_it = 1'b0;
     in_packet_after = in_packet;
@@ -240,12 +245,12 @@ module rbs_ingress (
         discarding_after = !seg_eop_pin;
       end
     end
-    if (!link_up && in_packet_after && !discarding_after) begin
+    if (!link_up && packet_open) begin
       dropped_event = 1'b1;
       discarding_after = 1'b1;
     end
     if (!rst_n) begin
-      dropped_event = in_packet && !discarding;
+      dropped_event = packet_open;
     end
     seg_keep_it = seg_keep_it && link_up;
   end

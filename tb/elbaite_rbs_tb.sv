@@ -211,6 +211,8 @@ module elbaite_rbs_tb;
   longint segments_sent = 0;
   longint bytes_sent = 0;
   realtime sop_times[$];
+  realtime eop_edge = 0.0;
+  realtime ready_fell_edge = 0.0;
   int stall_run = 0;
   int stall_longest = 0;
 
@@ -468,6 +470,7 @@ module elbaite_rbs_tb;
       sop_times.push_back(rx_edge);
     send_segment++;
     if (rx_seg_teop) begin
+      eop_edge = rx_edge;
       busy_until[sending.queue] = rx_cycle + DESCRIPTOR_GUARD;
       sending = null;
       packets_sent++;
@@ -639,6 +642,8 @@ module elbaite_rbs_tb;
     end
 
     // outputs after this edge
+    if (seg_ready_sampled && rx_seg_tready !== 1'b1)
+      ready_fell_edge = rx_edge;
     seg_ready_sampled = rx_seg_tready === 1'b1;
     desc_ready_sampled = rx_desc_tready === 1'b1;
     dreq_valid_sampled = rx_dreq_valid === 1'b1;
@@ -1166,6 +1171,9 @@ module elbaite_rbs_tb;
     pcie_release_cycle = pcie_cycle + RESET_CYCLES;
     wait (pcie_release_cycle < 0);
     note("rst_pcie_n released");
+    if (seg_ready_sampled)
+      fail("rx_seg_tready still high when rst_pcie_n is released");
+    model.link_dropped(ready_fell_edge, rx_period);
     fork
       begin
         logic [31:0] value = '0;
@@ -1492,10 +1500,13 @@ module elbaite_rbs_tb;
     end
     wait_packets(120);
     check_counters();
-    if (domain == "rx")
+    if (domain == "rx") begin
       reset_rx_mid_write();
-    else
+      reset_rx_cuts();
+    end else begin
       reset_pcie_records_held();
+      reset_pcie_cuts();
+    end
     drain();
   endtask
 
@@ -1546,6 +1557,175 @@ module elbaite_rbs_tb;
     supply_wait_pcie = 0;
     wait_packets(60);
     check_counters();
+  endtask
+
+  // packet accounting across a reset
+
+  typedef struct {
+    logic [31:0] packets;
+    logic [31:0] records;
+    logic [31:0] dropped;
+    logic [31:0] truncated;
+    int released;
+  } accounting_t;
+
+  task automatic read_accounting(output accounting_t counts);
+    logic [31:0] value = '0;
+    realtime started = 0.0;
+    realtime finished = 0.0;
+    csr_read(PACKETS, value, started, finished);
+    counts.packets = value;
+    csr_read(RECORDS, value, started, finished);
+    counts.records = value;
+    csr_read(DROPPED, value, started, finished);
+    counts.dropped = value;
+    csr_read(TRUNCATED, value, started, finished);
+    counts.truncated = value;
+    counts.released = model.record_events.size();
+  endtask
+
+  // a truncated packet keeps its record, so TRUNCATED is a part of RECORDS and not a third outcome
+  task automatic check_accounting(string name, accounting_t baseline, int cut);
+    accounting_t after;
+    int packets = 0;
+    int records = 0;
+    int dropped = 0;
+    int truncated = 0;
+    int released = 0;
+    read_accounting(after);
+    packets = int'(after.packets - baseline.packets);
+    records = int'(after.records - baseline.records);
+    dropped = int'(after.dropped - baseline.dropped);
+    truncated = int'(after.truncated - baseline.truncated);
+    released = after.released - baseline.released;
+    if (records != released)
+      fail($sformatf("%s: RECORDS went up by %0d while %0d records were released", name, records, released));
+    if (packets != records + dropped || dropped != cut || truncated > records)
+      fail($sformatf("%s: PACKETS went up by %0d, RECORDS by %0d, DROPPED by %0d and TRUNCATED by %0d; expected PACKETS = RECORDS + DROPPED with %0d cut",
+                     name, packets, records, dropped, truncated, cut));
+    else
+      note($sformatf("%s: %0d packets, %0d records, %0d dropped", name, packets, records, dropped));
+  endtask
+
+  function automatic int settled_queue(int queue);
+    while (model.queues[queue % QUEUES].uncertain)
+      queue++;
+    return queue % QUEUES;
+  endfunction
+
+  // the packet's segment number taken is accepted at the clk_rx edge just before rst_rx_n falls
+  task automatic cut_at_rx_reset(string name, int queue, int length, int taken = 1);
+    accounting_t baseline;
+    longint started = 0;
+    drain();
+    wait_queue_full(queue);
+    read_accounting(baseline);
+    started = segments_sent;
+    send(queue, length);
+    while (segments_sent < started + taken)
+      @(rx_tick_event);
+    if (int'((rx_edge - sop_times[$]) / rx_period) != taken - 1
+        || (taken == (length + 63) / 64 && eop_edge != rx_edge))
+      fail($sformatf("bench: %s: segment %0d not taken at the edge before rst_rx_n", name, taken));
+    reset_rx(0);
+
+    // one whole packet after the reset
+    wait_queue_full(queue);
+    send(queue, 300);
+    drain();
+    check_accounting(name, baseline, 1);
+  endtask
+
+  task automatic reset_rx_cuts();
+    cut_at_rx_reset("first segment at the edge before rst_rx_n", 40, 1500);
+    cut_at_rx_reset("one-segment packet at the edge before rst_rx_n", 41, 60);
+    cut_at_rx_reset("last segment at the edge before rst_rx_n", 42, 100, 2);
+  endtask
+
+  // from a moment to the next clk_rx edge
+  function automatic real rx_lead(realtime moment);
+    real periods = $ceil((moment - rx_edge) / rx_period);
+    return rx_edge + periods * rx_period - moment;
+  endfunction
+
+  // rst_pcie_n falls at the next clk_pcie tick and acts at the edge after it. That edge is kept
+  // 0.2 to 0.6 ns ahead of a clk_rx edge, so that the link drop reaches rx_seg_tready after the same
+  // number of clk_rx edges every time. The clk_rx edges are numbered from 1 after it, the packet's
+  // first segment is taken at edge number take, and fall returns the number of the first edge after
+  // which rx_seg_tready is low.
+  task automatic reset_pcie_timed(input int take, input int queue, input int length, output int fall);
+    realtime acted = 0.0;
+    realtime first = 0.0;
+    int fell = 0;
+    do
+      @(pcie_tick_event);
+    while (rx_lead(pcie_edge + 2.0 * PCIE_PERIOD) < 0.2 || rx_lead(pcie_edge + 2.0 * PCIE_PERIOD) > 0.6);
+    acted = pcie_edge + 2.0 * PCIE_PERIOD;
+    first = acted + rx_lead(acted);
+    fork
+      reset_pcie();
+      begin
+        while (fell == 0) begin
+          int number = 0;
+          @(rx_tick_event);
+          number = 1 + int'((rx_edge - first) / rx_period);
+          if (number >= 1 && !seg_ready_sampled)
+            fell = number;
+          else if (number == 40)
+            fell = -1;
+          else if (number == take - 2 && length > 0)
+            send(queue, length);
+        end
+      end
+    join
+    fall = fell;
+  endtask
+
+  // last is the number of the last edge with rx_seg_tready high after rst_pcie_n falls, and the
+  // packet's first segment is taken at edge number take
+  task automatic cut_at_link_drop(string name, int take, int last, int queue, int length);
+    accounting_t baseline;
+    int started = 0;
+    int fall = 0;
+    int next_queue = 0;
+    int ends = take + (length + 63) / 64 - 1;
+    drain();
+    wait_queue_full(queue);
+    read_accounting(baseline);
+    started = sop_times.size();
+    supply_wait_pcie = 1;
+    reset_pcie_timed(take, queue, length, fall);
+    if (fall != last || sop_times.size() != started + 1
+        || int'((ready_fell_edge - sop_times[$]) / rx_period) != last - take
+        || (ends <= last && int'((ready_fell_edge - eop_edge) / rx_period) != last - ends))
+      fail($sformatf("bench: %s: segments not taken from edge %0d with rx_seg_tready high up to edge %0d (seen up to %0d)",
+                     name, take, last, fall));
+    #(100.0);
+    supply_wait_pcie = 0;
+
+    // one whole packet after the reset
+    next_queue = settled_queue(queue + 1);
+    wait_queue_full(next_queue);
+    send(next_queue, 300);
+    drain();
+    check_accounting(name, baseline, 1);
+  endtask
+
+  task automatic reset_pcie_cuts();
+    int fall = 0;
+    drain();
+    supply_wait_pcie = 1;
+    reset_pcie_timed(0, 0, 0, fall);
+    #(100.0);
+    supply_wait_pcie = 0;
+    note($sformatf("rx_seg_tready low from clk_rx edge %0d after rst_pcie_n acts", fall));
+    if (fall < 3) begin
+      fail("bench: rx_seg_tready falls too soon after rst_pcie_n to place a first segment before it");
+      return;
+    end
+    cut_at_link_drop("first segment in the last ready cycle before the link drop", fall, fall, settled_queue(40), 1500);
+    cut_at_link_drop("one-segment packet in the last ready cycle before the link drop", fall, fall, settled_queue(44), 60);
+    cut_at_link_drop("two-segment packet in the two cycles before the last ready one", fall - 2, fall, settled_queue(48), 100);
   endtask
 
   function automatic int entries_outstanding();
