@@ -11,7 +11,7 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# core grid: rails on M1 and M2, M5 and M6 straps, M8 and M9 mesh
+# core grid: rails on M1 and M2, M5 and M6 straps, M7 straps up to the M8 and M9 mesh
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
@@ -21,7 +21,9 @@ foreach {layer width spacing pitch offset} $core_straps {
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# denser cuts break the V8 spacing rule
+# denser cuts break the V6, V7 and V8 spacing rules
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # M7 over the macros joins M6 to the mesh there; their own pins are on M4

@@ -39,7 +39,6 @@ set tap_master TAPCELL_ASAP7_75t_R
 set max_chain_length 800
 set chain_count 20
 set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
-set lockup_master DLLx1_ASAP7_75t_R
 
 # routing
 set signal_layers M2-M7
@@ -54,8 +53,9 @@ set rail_width 0.018
 set core_straps {
   M5 0.12 0.072 5.4 0.3
   M6 0.288 0.096 5.4 0.513
-  M8 1.6 0.4 20.0 5.0
-  M9 1.6 0.4 20.0 5.0
+  M7 0.544 0.4 20.0 15.0
+  M8 1.6 1.0 20.0 5.0
+  M9 1.6 1.0 20.0 5.0
 }
 set macro_straps {
   M7 0.544 0.4 4.0 0.5
