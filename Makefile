@@ -18,13 +18,14 @@ export DESIGN BUILD PLATFORM_DIR LIBS_SLOW LIBS_FAST TECH_LEF CELL_LEFS MACRO_LE
 export EPOCH_ENTRIES RESET_PORTS RTL_FILES SYNTH_THREADS FLOW_SDC
 
 .DEFAULT_GOAL := place
-.PHONY: synth floorplan place cts route final gds picture power-sources signoff early check-floorplan check-floorplan-test equiv clean-flow FORCE
+.PHONY: synth floorplan place cts route eco final gds picture power-sources signoff early check-floorplan check-floorplan-test equiv clean-flow FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/3_scan.odb
 place: $(BUILD)/5_place.def
 cts: $(BUILD)/6_2_repair.odb
 route: $(BUILD)/6_4_route.odb
+eco: $(BUILD)/6_5_eco.odb
 final: $(BUILD)/6_final.def
 gds: $(BUILD)/6_final.gds
 
@@ -98,8 +99,14 @@ $(BUILD)/stamps/route: $(BUILD)/6_3_groute.odb FORCE
 $(BUILD)/6_4_route.odb: $(BUILD)/stamps/route
 	$(ROUTER) -log $(BUILD)/logs/6_4_route.log flow/route.tcl
 
-$(BUILD)/stamps/final: $(BUILD)/6_4_route.odb FORCE
-	$(call stamp,$(BUILD)/6_4_route.odb flow/final.tcl $(LATE_COMMON))
+$(BUILD)/stamps/eco: $(BUILD)/6_4_route.odb FORCE
+	$(call stamp,$(BUILD)/6_4_route.odb flow/eco.tcl $(LATE_COMMON))
+
+$(BUILD)/6_5_eco.odb: $(BUILD)/stamps/eco
+	$(ROUTER) -log $(BUILD)/logs/6_5_eco.log flow/eco.tcl
+
+$(BUILD)/stamps/final: $(BUILD)/6_5_eco.odb FORCE
+	$(call stamp,$(BUILD)/6_5_eco.odb flow/final.tcl $(LATE_COMMON))
 
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v &: $(BUILD)/stamps/final
 	$(ROUTER) -log $(BUILD)/logs/6_final.log flow/final.tcl
@@ -109,7 +116,7 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.def flow/gds.py
 
 picture: doc/layout.png
 
-power-sources: $(BUILD)/6_final.odb flow/power_sources.tcl
+power-sources: $(BUILD)/2_grid.odb flow/power_sources.tcl
 	POWER_SOURCES=signoff/$(DESIGN).power.toml $(ROUTER) -log $(BUILD)/logs/power_sources.log flow/power_sources.tcl
 
 # the picture of the latest layout: the routed one once it exists
@@ -131,7 +138,7 @@ equiv: $(BUILD)/5_place.v
 
 # The whole sign-off and the project's own checks, on a layout rebuilt from
 # the sources. Both always run, and either failing fails the target.
-signoff: $(BUILD)/6_final.gds $(BUILD)/6_final.def power-sources
+signoff: $(BUILD)/6_final.gds $(BUILD)/6_final.def
 	status=0; signoff run signoff/$(DESIGN).toml -j 4 || status=1; \
 	  $(MAKE) --no-print-directory checks || status=1; exit $$status
 

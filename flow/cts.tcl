@@ -16,9 +16,8 @@ foreach merge [get_cells *_clock.u_merge] {
 set port_nets [lmap port {clk_rx clk_pcie clk_cfg scan_clk} { [$block findBTerm $port] getNet }]
 set_cts_config -skip_nets [get_nets [lmap net $port_nets { $net getName }]]
 
-# Unbounded, the tree spends skew on setup, and the registers behind the
-# ingress clock gates came 60 ps after their domain's mean, which the port
-# hold budget cannot take.
+# Unbounded, the tree spends skew on setup, which the port registers' hold
+# budget and the 80 ps skew limit cannot take.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -no_gate_clones \
   -max_skew $clock_max_skew
 estimate_parasitics -placement

@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] load.tcl]
-load_scenes $build/6_4_route.odb
+load_scenes $build/6_5_eco.odb
 
 set block [ord::get_db_block]
 

@@ -30,9 +30,10 @@ for library in libraries:
     for cell in sources[-1].each_cell():
         drawn.setdefault(cell.name, sources[-1].cell(cell.cell_index()))
 
+# Via cells keep the geometry that the DEF gave them.
 missing = set()
 for cell in list(layout.each_cell()):
-    if cell.cell_index() == top.cell_index():
+    if cell.cell_index() == top.cell_index() or cell.name.startswith("VIA_"):
         continue
     if cell.name in drawn:
         cell.clear()

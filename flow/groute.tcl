@@ -37,7 +37,7 @@ if {[llength $antenna_layers]} {
 
 # repair on the global routes
 global_route -start_incremental
-repair_design
+repair_design -case_ports -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -12,6 +12,10 @@ set modes {func shift capture}
 set setup_margin 10
 set hold_margin 15
 
+# Percent of each slew limit kept in hand, since sign-off's extraction gave
+# the scan enable tree up to 145 ps more slew than the router's.
+set slew_margin 20
+
 # routing, signals on the layers above with pin access on M1
 set route_bottom_layer M2
 set route_top_layer M7
@@ -19,8 +23,12 @@ set pin_keepout_layer M5
 set pin_keepout_margin 0.08
 
 # finishing
-set filler_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set filler_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # supply points of sign-off's drop analysis
 set supply_layer M9
 set supply_pitch 40.0
+
+# ECO on the routed database, in ps on extracted wires
+set eco_hold_margin 8
+set eco_setup_margin 0

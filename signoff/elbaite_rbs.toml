@@ -1,10 +1,10 @@
-include = ["signoff/elbaite_rbs.limits.toml", "signoff/elbaite_rbs.constraints.toml", "signoff/elbaite_rbs.logic.toml"]
+include = ["signoff/elbaite_rbs.limits.toml", "signoff/elbaite_rbs.constraints.toml", "signoff/elbaite_rbs.logic.toml", "signoff/elbaite_rbs.power.toml"]
 design = "design.json"
 patience = 3
 
 [files]
 synth = "build/elbaite_rbs/synth.v"
-def = "build/elbaite_rbs/5_place.def"
+def = "build/elbaite_rbs/6_final.def"
 gds = "build/elbaite_rbs/6_final.gds"
 
 [[mode]]
