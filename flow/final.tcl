@@ -3,6 +3,15 @@ load_scenes $build/6_5_eco.odb
 
 set block [ord::get_db_block]
 
+# The keep-outs over the macro pin edges only steered the router. They are
+# taken out now, since the M5 supply straps that cross them would read as
+# shorts against them.
+foreach obstruction [$block getObstructions] {
+  if {[[[$obstruction getBBox] getTechLayer] getName] eq $pin_keepout_layer} {
+    odb::dbObstruction_destroy $obstruction
+  }
+}
+
 # Fill every gap in the rows. Decap cells are left out, since laid in after
 # routing they can break the spacing to wires already there.
 filler_placement $filler_masters

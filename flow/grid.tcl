@@ -26,7 +26,8 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# M7 over the macros joins M6 to the mesh there; their own pins are on M4
+# The core's M5 and M6 straps run on over the macros and meet their M4
+# supply pins; M7 there joins them to the mesh.
 define_pdn_grid -name macros -macro -default -voltage_domains CORE -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 foreach {layer width spacing pitch offset} $macro_straps {
   add_pdn_stripe -grid macros -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset

@@ -51,11 +51,11 @@ set port_buffer BUFx3_ASAP7_75t_R
 # power grid straps: layer width spacing pitch offset, in um
 set rail_width 0.018
 set core_straps {
-  M5 0.12 0.072 5.4 0.3
+  M5 0.12 0.072 2.7 0.3
   M6 0.288 0.096 5.4 0.513
-  M7 0.544 0.4 20.0 15.0
-  M8 1.6 1.0 20.0 5.0
-  M9 1.6 1.0 20.0 5.0
+  M7 0.544 0.4 10.0 5.0
+  M8 2.0 1.0 6.0 2.0
+  M9 2.0 1.0 6.0 2.0
 }
 set macro_straps {
   M7 0.544 0.4 4.0 0.5

@@ -25,9 +25,11 @@ set pin_keepout_margin 0.08
 # finishing
 set filler_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
-# supply points of sign-off's drop analysis
+# bumps of sign-off's drop analysis, in um
 set supply_layer M9
 set supply_pitch 40.0
+set supply_pad 16.0
+set supply_step 2.0
 
 # ECO on the routed database, in ps on extracted wires
 set eco_hold_margin 8
