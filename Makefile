@@ -3,6 +3,7 @@ include flow/config.mk
 -include tb/bench.mk
 -include formal/model.mk
 -include scripts/checks.mk
+-include flow/views.mk
 
 ifndef RTL_FILES
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
