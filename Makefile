@@ -139,8 +139,12 @@ equiv: $(BUILD)/5_place.v
 
 # The whole sign-off and the project's own checks, on a layout rebuilt from
 # the sources. Both always run, and either failing fails the target.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv, which the record check
+# holds later runs to
+SIGNOFF_FLAGS ?=
+
 signoff: $(BUILD)/6_final.gds $(BUILD)/6_final.def
-	status=0; signoff run signoff/$(DESIGN).toml -j 4 || status=1; \
+	status=0; signoff run signoff/$(DESIGN).toml -j 4 $(SIGNOFF_FLAGS) || status=1; \
 	  $(MAKE) --no-print-directory checks || status=1; exit $$status
 
 early: $(BUILD)/5_place.def
