@@ -64,6 +64,9 @@ with open(def_file) as text:
             if not match or match.group(2) not in sizes:
                 continue
             master, x, y, orient = match.group(2), int(match.group(3)), int(match.group(4)), match.group(5)
+            # fill and taps would cover the wires
+            if master.startswith(("FILLER", "TAPCELL")):
+                continue
             w, h = sizes[master]
             if orient in ("E", "W", "FE", "FW"):
                 w, h = h, w
@@ -72,7 +75,15 @@ with open(def_file) as text:
             placed += 1
 if placed == 0:
     sys.exit(f"picture: no placed cells read from {def_file}")
-view.add_missing_layers()
+# Cells and macros go first in the layer list, so that wires and pins are
+# drawn over them.
+for info, fill in ((db.LayerInfo(101, 0, "MACROS"), 0x404060), (db.LayerInfo(100, 0, "CELLS"), 0xc8c8c8)):
+    properties = lay.LayerProperties()
+    properties.source = f"{info.layer}/{info.datatype}@1"
+    properties.fill_color = fill
+    properties.frame_color = fill
+    properties.dither_pattern = 0
+    view.insert_layer(view.begin_layers(), properties)
 
 entry = view.begin_layers()
 while not entry.at_end():
@@ -81,21 +92,15 @@ while not entry.at_end():
     name = layout.get_info(index).name if index >= 0 else properties.source_name
     if name.endswith((".SUPPLY", ".VIA", ".LABEL")) or name == "REGIONS":
         properties.visible = False
-    elif name == "CELLS":
-        properties.fill_color = 0xc8c8c8
-        properties.frame_color = 0xc8c8c8
-        properties.dither_pattern = 0
-    elif name == "MACROS":
-        properties.fill_color = 0x404060
-        properties.frame_color = 0x000000
-        properties.dither_pattern = 0
+        view.set_layer_properties(entry, properties)
     elif name == "OUTLINE":
         properties.fill_color = 0xffffff
         properties.frame_color = 0x000000
-        properties.dither_pattern = 0
-    view.set_layer_properties(entry, properties)
+        properties.dither_pattern = 1
+        view.set_layer_properties(entry, properties)
     entry.next()
 
+view.set_config("background-color", "#ffffff")
 view.max_hier()
 view.zoom_fit()
 box = top.dbbox()
