@@ -10,7 +10,7 @@ BENCH_SOURCES = $(RTL_FILES) $(sort $(wildcard tb/macros/*.sv)) \
 
 TEST_MODE_SOURCES = $(filter-out model/% tb/rbs_bench_pkg.sv tb/elbaite_rbs_tb.sv,$(BENCH_SOURCES)) tests/test_mode/tb_test_mode.sv
 
-.PHONY: bench bench-poppy bench-epochs bench-xcheck bench-test-mode
+.PHONY: bench bench-poppy bench-epochs bench-xcheck bench-test-mode bench-known-misses
 
 bench:
 	@tb/bench_runs.sh verilator $(BENCH_BUILD) $(BENCH_SOURCES)
@@ -28,3 +28,10 @@ bench-xcheck:
 # shift and capture with the fast clocks running and the AXI4-Lite port on scan_clk
 bench-test-mode:
 	@tb/bench_runs.sh test_mode $(BENCH_BUILD)/test_mode $(TEST_MODE_SOURCES)
+
+# Listed misses, which fail on the RTL as it stands: after a reset of clk_rx
+# with EPOCH_TIME at 3, a record carries flush_error and FLUSH_TIMEOUTS counts
+# one although no flush read failed (signoff/pending)
+bench-known-misses: BENCH_RUNS = test=reset_rx,seed=1,epoch=3
+bench-known-misses:
+	@tb/bench_runs.sh event $(BENCH_BUILD)/known_misses $(BENCH_SOURCES)

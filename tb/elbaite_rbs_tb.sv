@@ -1470,6 +1470,13 @@ module elbaite_rbs_tb;
   endtask
 
   task automatic run_reset_domain(string domain);
+    int epoch_time;
+    // a shorter epoch time on request, for the listed miss after a reset of
+    // clk_rx
+    if ($value$plusargs("epoch=%d", epoch_time)) begin
+      csr_write(EPOCH_TIME, epoch_time);
+      wait_update();
+    end
     generator_length_mode = 2;
     generator_on = 1;
     wait_packets(60);
