@@ -98,13 +98,17 @@ the test or flow run that covers it. Bench runs are named by their plusarg
      - serious
      - Estimate corrected; EPOCH_ENTRIES chosen nearest 50,000 placed cells.
      - Cell counts at the first synthesis and placement (run record
-       ``epoch_entries``); after hold repair in the first routed run
+       ``epoch_entries``); after hold repair in the routed runs about 70,500
+       cells besides fill and taps, with 16,891 repair buffers (run record
+       ``signoff_grid``)
    * - 11
      - Static IR drop of about 6.8% with supply points 50 um apart.
      - serious
      - Supply points on M9 at 40 um or less, an M8 and M9 mesh, M7 over the
        macro rows.
-     - The sign-off ``ir`` check on the first routed database (not yet run)
+     - The sign-off ``ir`` check: 14.9% on the first grid (run record
+       ``first_signoff``), and the present grid in run record
+       ``signoff_grid``
    * - 12
      - M4 is blocked over every macro, and four staging macros in one column
        exceed the free height.
@@ -133,7 +137,9 @@ the test or flow run that covers it. Bench runs are named by their plusarg
        trees.
      - minor
      - Repaired, or a false path in shift with its written reason.
-     - Shift-mode hold in the first whole sign-off run (not yet run)
+     - Shift-mode hold repaired by the flow over all three modes, and met
+       in every mode and corner of the sign-off runs (run records
+       ``first_signoff`` and ``signoff_grid``)
    * - R1
      - A late flush completion can release a newer epoch that reuses its
        entry and tag.

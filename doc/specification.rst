@@ -689,16 +689,16 @@ Targets and results
      - This document, run ``placement_timing``
    * - Setup and hold, all modes, SS and FF, routed
      - no negative slack
-     - not yet measured
-     - Statement of work (Targets)
+     - +25.4 ps setup (func, SS), +10.4 ps hold (shift, FF)
+     - Statement of work (Targets), run ``signoff_grid``
    * - Insertion delay and skew per domain
      - at most 420 ps and 80 ps
-     - not yet measured
-     - Statement of work (Targets)
+     - 321 ps and 51 ps on clk_rx at SS, the largest of the three domains
+     - Statement of work (Targets), run ``signoff_grid``
    * - Static IR drop per rail
      - at most 2.5%
-     - not yet measured
-     - Statement of work (Targets)
+     - 1.87% VDD, 1.72% VSS
+     - Statement of work (Targets), run ``signoff_grid``
    * - Beats per 1,500-byte packet
      - at most 25
      - checked in every workload run
@@ -862,17 +862,23 @@ macro halos.
      - row
      -
    * - M5
-     - Straps over the core
+     - Straps over the core and the macros
      - 0.12 um
      - 0.072 um
-     - 5.4 um
+     - 2.7 um
      - 0.3 um
    * - M6
-     - Straps over the core
+     - Straps over the core and the macros
      - 0.288 um
      - 0.096 um
      - 5.4 um
      - 0.513 um
+   * - M7
+     - Straps over the core
+     - 0.544 um
+     - 0.4 um
+     - 10 um
+     - 5 um
    * - M7
      - Straps over each macro and its halo
      - 0.544 um
@@ -881,36 +887,40 @@ macro halos.
      - 0.5 um
    * - M8
      - Mesh
-     - 1.6 um
-     - 0.4 um
-     - 20 um
-     - 5 um
+     - 2.0 um
+     - 1.0 um
+     - 6 um
+     - 2 um
    * - M9
      - Mesh and block supply pins
-     - 1.6 um
-     - 0.4 um
-     - 20 um
-     - 5 um
+     - 2.0 um
+     - 1.0 um
+     - 6 um
+     - 2 um
 
-The core grid connects M1 to M2, M2 to M5, M5 to M6 and M8 to M9. The macro
-grid connects the macros' M4 supply pins to M5 and M6, and M6 through M7 to M8,
-with cut pitches widened on V6 to V8 to keep the via spacing rules. The M5 and
-M6 straps of the core therefore reach the mesh only through the M7 straps over
-the macros. VDD and VSS leave the block as its M9 straps.
+The core grid connects M1 to M2, M2 to M5, M5 to M6, M6 to M7, M7 to M8 and
+M8 to M9. Its M5 and M6 straps run on over the macros and meet their M4
+supply pins. The macro grid adds M7 straps over each macro, joined to M6 and
+M8. Cut pitches are widened on V6 to V8 to keep the via spacing rules. 2.0 um
+is the widest wire that the kit allows on M8 and M9, and 1.0 um the spacing
+that it asks between wires of the die's length. VDD and VSS leave the block
+as its M9 straps.
 
-The M8 and M9 straps of the two nets are 0.4 um apart, which is less than the
-1.0 um that the kit asks between wires as long as these straps. This is open
-until the first DRC run of a routed layout.
+The macros draw 82 mW for the drop analysis (3 mW for each single-port macro,
+4 mW for each two-clock one, from the limits of the specification), and the
+workload of the testbench brings the block to 245 mW at the typical corner
+(sign-off run 1 of run record ``first_signoff``), about 7 W/mm2 over the die.
+Sixteen of the two-clock macros stand together in the middle, as the data
+flow asks, so 64 mW is drawn over about 105 by 80 um.
 
-The macros draw 84 mW for the drop analysis (3 mW for each single-port macro,
-4 mW for each two-clock one, from ``signoff/elbaite_rbs.toml``) and the logic
-about 40 mW by the plan's estimate, about 3.6 W/mm2 over the die. Sixteen of
-the two-clock macros stand together in the middle, as the data flow asks, so
-64 mW is drawn over about 105 by 80 um. The supply model of the drop check
-puts one point per net on the M9 straps every 40 um, with VDD and VSS half a
-pitch apart (``flow/power_sources.tcl``). On the core of the first placement
-that is 24 points for VDD and 15 for VSS, or about 5 and 8 mW a point. The
-static drop has not been measured yet.
+The supply model of the drop check is a bump array above the block: one bump
+of each net every 40 um in both directions, VSS half a pitch off VDD, each
+bump a 16 um pad that feeds the M9 straps of its net under it at points 2 um
+apart (``flow/power_sources.tcl``, ``signoff/elbaite_rbs.power.toml``). On this
+die that is 24 bumps for VDD and 15 for VSS. The first grid, with 1.6 um M8
+and M9 straps 20 um apart, no M7 in the core and one point per bump, dropped
+14.9% on VDD (run record ``first_signoff``). The figures of the present grid
+are in run record ``signoff_grid``.
 
 Scan
 ----
@@ -945,6 +955,15 @@ Murphi, with one model of the messages and one of the queue-state pipeline.
 What the models cover, what they leave out and what they found are in the
 section Ordering model check of :doc:`model_check`. ``make model`` runs them
 outside CI, and each counterexample is a case of the testbench.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit d9cf19d, the commit of the last change that a
+run called for (a packet cut at the edge before a reset was missing from
+DROPPED). The layouts of run records ``first_signoff`` and ``signoff_grid``
+are built from it. From this commit on, an RTL change needs a reason from a
+report, a review or a failing test, and is recorded with that reason.
 
 Verification
 ------------
@@ -1099,4 +1118,5 @@ Departures from the plan
      - 20 chains of at most 800, none crossing a domain, no lockup latch
    * - Hand-off views
      - GDS, LEF, Liberty, netlist, SPEF, SDC
-     - GDS, DEF, netlist and SDC only; no LEF, Liberty or SPEF is written yet
+     - All six, from ``make views``; the Liberty models and SPEF are of the
+       slow and fast corners

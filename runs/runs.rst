@@ -36,3 +36,27 @@ Runs
      - not run
      - not run
      - 18,430 um2
+   * - :doc:`first_signoff` run 1
+     - GDS and sign-off, no ECO stage
+     - +13.7 ps (router's extraction)
+     - 0
+     - met in sign-off; -25.3 ps on the router's extraction
+     - 0
+     - 0 (sign-off drc and routing)
+     - 19,867 um2
+   * - :doc:`first_signoff` run 2
+     - GDS and sign-off
+     - +55.2 ps (sign-off)
+     - 0
+     - +11.2 ps (sign-off)
+     - 0
+     - 0 (sign-off drc and routing)
+     - 19,831 um2
+   * - :doc:`signoff_grid`
+     - GDS and sign-off from a clean checkout
+     - +25.4 ps (sign-off, func SS)
+     - 0
+     - +10.4 ps (sign-off, shift FF)
+     - 0
+     - 0 (sign-off drc and routing)
+     - 19,879 um2
