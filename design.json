@@ -90,7 +90,7 @@
   "plusargs": [
    "+test=workload",
    "+test=latency",
-   "+test=reset_rx",
+   "+test=reset_rx +epoch=3",
    "+test=reset_pcie",
    "+test=reset_cfg",
    "+test=starvation",

@@ -68,6 +68,7 @@ module rbs_completion_orderer #(
   logic [N-1:0][7:0]   done;
   logic [N-1:0][7:0]   busy0;
   logic [N-1:0][7:0]   busy1;
+  logic [N-1:0]        other_busy;
   logic [N-1:0]        expire;
   logic [N-1:0][7:0]   timed;
   logic [N-1:0]        entry_live;
@@ -364,12 +365,16 @@ module rbs_completion_orderer #(
       end
     end
 
-    // a reused entry takes the other generation; so does an entry whose
-    // reads were cut off by a link clear
+    // A reused entry takes the other generation, and so does an entry whose
+    // reads were cut off by a link clear, unless a tag of the other
+    // generation is still out. A link clear followed by the release of the
+    // entry would else bring back the generation of a read still out.
+    assign other_busy[e] = gen[e] ? (busy0[e] != '0) : (busy1[e] != '0);
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         gen[e] <= 1'b0;
-      end else if (rel_hit[e] || (link_clear && entry_live[e])) begin
+      end else if ((rel_hit[e] || (link_clear && entry_live[e])) && !other_busy[e]) begin
         gen[e] <= !gen[e];
       end
     end

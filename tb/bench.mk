@@ -1,5 +1,5 @@
 BENCH_BUILD := build/bench
-BENCH_RUNS ?= test=workload test=latency test=reset_rx test=reset_pcie test=reset_cfg test=starvation \
+BENCH_RUNS ?= test=workload test=latency test=reset_rx,epoch=3 test=reset_pcie test=reset_cfg test=starvation \
   test=paused_gpu test=flush test=buffer_end test=random,seed=1 test=random,seed=2 test=capture
 BENCH_EPOCH_ENTRIES ?= 32 48
 export BENCH_RUNS BENCH_EPOCH_ENTRIES
@@ -10,7 +10,7 @@ BENCH_SOURCES = $(RTL_FILES) $(sort $(wildcard tb/macros/*.sv)) \
 
 TEST_MODE_SOURCES = $(filter-out model/% tb/rbs_bench_pkg.sv tb/elbaite_rbs_tb.sv,$(BENCH_SOURCES)) tests/test_mode/tb_test_mode.sv
 
-.PHONY: bench bench-poppy bench-epochs bench-xcheck bench-test-mode bench-known-misses
+.PHONY: bench bench-poppy bench-epochs bench-xcheck bench-test-mode
 
 bench:
 	@tb/bench_runs.sh verilator $(BENCH_BUILD) $(BENCH_SOURCES)
@@ -29,9 +29,3 @@ bench-xcheck:
 bench-test-mode:
 	@tb/bench_runs.sh test_mode $(BENCH_BUILD)/test_mode $(TEST_MODE_SOURCES)
 
-# Listed misses, which fail on the RTL as it stands: after a reset of clk_rx
-# with EPOCH_TIME at 3, a record carries flush_error and FLUSH_TIMEOUTS counts
-# one although no flush read failed (signoff/pending)
-bench-known-misses: BENCH_RUNS = test=reset_rx,seed=1,epoch=3
-bench-known-misses:
-	@tb/bench_runs.sh event $(BENCH_BUILD)/known_misses $(BENCH_SOURCES)

@@ -1471,8 +1471,8 @@ module elbaite_rbs_tb;
 
   task automatic run_reset_domain(string domain);
     int epoch_time;
-    // a shorter epoch time on request, for the listed miss after a reset of
-    // clk_rx
+    // a shorter epoch time on request: at 3 the reset_rx run brings an epoch
+    // entry round to a flush tag still out from before the reset
     if ($value$plusargs("epoch=%d", epoch_time)) begin
       csr_write(EPOCH_TIME, epoch_time);
       wait_update();
