@@ -572,7 +572,11 @@ completion whose tag is not awaited is dropped and counted in UNEXPECTED; it
 releases nothing. A tag whose read timed out stays out of use until its late
 completion arrives or the clk_pcie domain is reset, so a late completion can
 never match a newer read. The entry that carried it is released and reused with
-the other generation.
+the other generation, unless a tag of that generation is itself still out,
+in which case the entry keeps its generation. A marker whose tag is still
+out when its epoch closes fails the epoch at once, which counts in
+FLUSH_TIMEOUTS; this can happen only while reads of both generations of one
+entry are out.
 
 Flow control and stalls
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -315,7 +315,10 @@ input is registered before use.
 A tag is busy from the transfer of its read to its completion, across a
 time-out and a link clear, and only a reset of clk_pcie frees it. An entry
 takes the other generation when it is released, and also when a link clear cuts
-off its reads. A marker whose tag is still busy fails the epoch at once and
+off its reads, unless a tag of the other generation is still busy. Without that
+condition a link clear followed by the entry's release flipped the generation
+twice and brought back the tag of a read still out (the reset_rx run, with
+EPOCH_TIME at 3). A marker whose tag is still busy fails the epoch at once and
 sends nothing, which counts as a flush time-out. This is how a lost completion
 is kept from releasing a newer epoch while no request ever waits for a tag.
 
@@ -964,6 +967,19 @@ run called for (a packet cut at the edge before a reset was missing from
 DROPPED). The layouts of run records ``first_signoff`` and ``signoff_grid``
 are built from it. From this commit on, an RTL change needs a reason from a
 report, a review or a failing test, and is recorded with that reason.
+
+.. list-table:: RTL changes after the freeze
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - 70ccd9d
+     - An epoch entry keeps its generation while a tag of the other one is
+       out.
+     - A failing test: after a reset of clk_rx with EPOCH_TIME at 3, a
+       record carried flush_error with no read failed (run record
+       ``mutant_survivors``, found by a probe).
 
 Verification
 ------------
