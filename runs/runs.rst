@@ -60,3 +60,11 @@ Runs
      - 0
      - 0 (sign-off drc and routing)
      - 19,879 um2
+   * - :doc:`signoff_grid`, after the RTL change
+     - GDS and sign-off from a clean checkout of 70ccd9d
+     - met (slack 63 of 63)
+     - 0
+     - met
+     - 0
+     - 0 (sign-off drc and routing); electrical failed on 52 slew pins
+     - 19877 um2
