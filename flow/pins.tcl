@@ -1,10 +1,12 @@
 # Pins by interface side. The pass-through pins stand fixed in a window in the
 # middle of the north and south edges, and the other north pins keep out of
-# it. Scan ports go to the side of the window where their chain lies.
+# it by a whole micron, since the pin placer keeps its spacing from the pins
+# it places but not from the fixed ones. Scan ports go to the side of the
+# window where their chain lies.
 proc place_interface_pins {window_low window_high west_scan_ports east_scan_ports} {
   set die_width [expr {[[[ord::get_db_block] getDieArea] xMax] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
-  set west_north "top:0-[expr {int($window_low) - 1}]"
-  set east_north "top:[expr {int($window_high) + 1}]-[expr {int($die_width)}]"
+  set west_north "top:0-[expr {int(floor($window_low)) - 1}]"
+  set east_north "top:[expr {int(ceil($window_high)) + 1}]-[expr {int($die_width)}]"
   clear_io_pin_constraints
   set_io_pin_constraint -pin_names [get_ports {rx_*}] -region left:*
   set_io_pin_constraint -pin_names [get_ports {pw_* fl_* cr_*}] -region right:*
