@@ -82,3 +82,7 @@ min = 400
 [[goal]]
 figure = "bench_first_beat_ns"
 max = 18
+
+[[goal]]
+figure = "die_area_um2"
+max = 33800
