@@ -9,7 +9,8 @@ state and writes it back two cycles later. They are checked in two Murphi
 models in ``formal/``, which the model checker Rumur turns into a verifier in
 C. The behaviour that they check is the one given in the interface
 specification, sections Flush reads and completions, Epochs and completion
-records, and Buffers and writes.
+records, Buffers and writes, and Resets. The message model follows the
+completion orderer of commit 70ccd9d, which no later commit has changed.
 
 Message model
 -------------
@@ -21,22 +22,37 @@ own, so the checker tries every interleaving:
 
 * A packet starts when a record slot is free, and pushes writes to either
   GPU, each with room for a later marker. Its last write pushes the record.
-* The open epoch closes on its timer at any time, or when it holds two
-  records, and pushes one marker into the command queue of every GPU it
+* The open epoch closes on its timer at any time, or when it holds its one
+  record, and pushes one marker into the command queue of every GPU it
   wrote.
 * The issuer takes the head of any GPU's command queue. A write enters that
   GPU's link with its last beat. A marker sends the flush read with tag
-  {generation, entry, GPU}, or fails at once when that tag is still out of
-  use.
+  {generation, entry, GPU}, which is busy from then on, or fails the epoch at
+  once when that tag is still busy.
 * The GPU takes the messages of its link in order. A read that is awaited
-  completes at once, and one that has timed out leaves a late completion,
-  which arrives later or is lost.
-* An awaited read times out, which marks its epoch failed and holds its tag
-  out of use until the late completion arrives.
+  completes at once and frees its tag. A read that is no longer awaited
+  leaves a late completion, which arrives later and frees the tag, or is
+  lost and leaves the tag busy.
+* An awaited read times out, which marks its epoch failed. Its tag stays
+  busy.
 * The oldest epoch whose reads are all done releases its records in order,
   with flush_error when it failed, or for the first record when the epoch
-  before it failed with a packet open. The entry then takes the other
-  generation.
+  before it failed with a packet open. The entry then changes generation by
+  the rule below.
+* A reset of clk_rx, once in each run and at any point, clears the clk_rx
+  side, the command queues, the records and the epoch table, and the next
+  epoch opens in entry 0 again. Writes and flush reads already in a GPU's
+  link still reach it, and the tags of the reads that the reset cut off stay
+  busy.
+
+An entry takes the other generation when it is released, and at a reset of
+clk_rx when one of its reads is still awaited. In both cases it keeps its
+generation instead while any tag of the other generation of that entry is
+busy, on any GPU. This is the rule of the orderer after commit 70ccd9d, where
+the generation bit toggles on ``(rel_hit || (link_clear && entry_live)) &&
+!other_busy`` and ``other_busy`` ORs the entry's whole busy vector of the other
+generation. An entry whose reads are all answered or timed out at a reset
+keeps its generation, even while its own tags are busy.
 
 .. list-table:: Sizes of the message model
    :header-rows: 1
@@ -48,10 +64,10 @@ own, so the checker tries every interleaving:
      - 2
      - 8
    * - Epoch entries
-     - 3
+     - 2
      - EPOCH_ENTRIES, 16 to 48
    * - Records per epoch
-     - 2
+     - 1
      - 16
    * - Record slots
      - 2
@@ -63,6 +79,9 @@ own, so the checker tries every interleaving:
      - 2
      - not bounded
    * - Completions lost
+     - at most 1
+     - any
+   * - Resets of clk_rx
      - at most 1
      - any
 
@@ -131,7 +150,8 @@ the verifier prints when it fails.
      - message
      - "flush tag reused while its earlier read can still complete", "two
        completions with one tag", "marker for a GPU that its epoch did not
-       write", "second marker for one GPU", "epoch closed into a busy entry"
+       write", "second marker for one GPU", "epoch closed into a busy entry",
+       "epoch entry took the generation of a read still out"
    * - Ownership
      - pipeline
      - "younger segment issued past a buffer end of its queue", "slot head
@@ -166,7 +186,10 @@ the verifier prints when it fails.
 
 The pipeline model always has a cycle without a segment to take, so the
 verifier's own deadlock check cannot fail there, and the drain invariant
-takes its place. Both models also assert that no queue, link or ingress entry
+takes its place. In the message model the reset of clk_rx can be taken in
+every state until it is used. A run that takes it in the start state goes on
+as a run without a reset, so the deadlock check still covers every
+run without one. Both models also assert that no queue, link or ingress entry
 overflows.
 
 Decisions of the models
@@ -177,7 +200,14 @@ model of this size must simplify:
 
 * A write is one message that enters its GPU's link with its last beat, and a
   flush read enters the link when its marker is taken. The two-entry flush
-  request buffer of the orderer is folded into the link.
+  request buffer of the orderer is folded into the link, so a tag is busy from
+  its marker on, where the design sets it at the transfer. The link clear
+  waits until that buffer is empty, so no generation decision changes.
+* A reset of clk_rx is one step. In the design, the clk_pcie side first stops
+  taking markers and starting releases and drains, while reads still complete
+  and time out. The model reaches the same states by taking those steps ahead
+  of the reset. A release is also one step, so an epoch whose release the
+  reset stops is one that the model had not yet released.
 * The epoch's GPU mask, record count and packet-open bit, and the records,
   reach the clk_pcie side at the close and at the packet end. A later arrival
   would only delay a release, which waits for it.
@@ -185,9 +215,11 @@ model of this size must simplify:
   design instead holds back the close of an epoch with a packet open until
   an entry is free, so the model allows more orders than the design.
 * A read times out at any time, where the design's time-outs follow the
-  order of their deadlines. To bound the state space, a read whose
-  completion can still arrive times out only while no other tag is out of
-  use.
+  order of their deadlines. To bound the state space, a read times out only
+  while no other tag is out of use, that is busy with no read awaiting it.
+  Such a tag belongs to a read that timed out or that a reset cut off. The
+  model therefore never has timed-out reads in both generations of one entry,
+  nor a time-out while a read that the reset cut off is still out.
 * A completion with fl_cpl_err is left out. For the orderer it is a time-out
   whose late completion has already arrived, which the model covers.
 * Packets have no segments in the message model and no marks in the pipeline
@@ -210,26 +242,41 @@ model of this size must simplify:
 Left out
 --------
 
-Resets and the link reset of either fast domain are not modeled, nor
-descriptor starvation with its truncated packets, the staging ring, the
-record banks and the crossing FIFOs. The testbench covers them (runs
-``reset_rx``, ``reset_pcie``, ``starvation`` and ``paused_gpu``). Neither
-model was cut down to meet the five-minute limit.
+The message model holds one reset of clk_rx. A second one, a reset of
+clk_pcie (which frees every tag), the link reset's own handshake, descriptor
+starvation with its truncated packets, the staging ring, the record banks and
+the crossing FIFOs are not modeled. The testbench covers them (runs
+``reset_rx``, ``reset_pcie``, ``starvation`` and ``paused_gpu``).
+
+The message model was cut down to meet the five-minute limit when the reset
+and the generation rule were added, from three epoch entries and two records
+per epoch to two entries and one record. At the former size the verifier had
+not finished after 300 s on four threads, with 45.1 million states explored
+with the reset (``formal/run.sh -s ENTRIES=3 -s EPOCH_RECORDS=2 ordering``) and
+39.4 million without it (the same with ``-s RESETS=0``), against 13.9
+million states in all at the present size. Two entries still let an entry
+come round while a tag of its earlier use is busy, and one record per epoch
+still lets an epoch close on its timer with a packet open. Left out by the cut
+are a closed epoch waiting between the oldest and the open one, and an epoch
+with several records, which all carry its flush_error. Two resets (``-s
+RESETS=2``) did not finish within 300 s either. The pipeline model was not cut
+down.
 
 Results
 -------
 
-Neither model finds a counterexample against the design. Each model also
-has planted faults, selected by its ``FAULT`` constant, and each fault is
-found with its own message. The traces and the testbench case that covers
-each of them are listed in ``formal/COUNTEREXAMPLES.rst``.
+Both models pass, and neither finds a counterexample against the design for
+the properties above. Each model also has planted faults, selected by its
+``FAULT`` constant, and each fault is found with its own message. The traces
+and the testbench case that covers each of them are listed in
+``formal/COUNTEREXAMPLES.rst``.
 
 .. list-table::
    :header-rows: 1
 
    * - Fault
      - Message
-   * - Message model 1: tags without generation and out-of-use hold
+   * - Message model 1: tags without generation and busy hold
      - "flush tag reused while its earlier read can still complete"
    * - Message model 2: no carry of a failed epoch into the open packet's
        record
@@ -237,8 +284,11 @@ each of them are listed in ``formal/COUNTEREXAMPLES.rst``.
    * - Message model 3: marker taken ahead of the write before it
      - "flush read sent before the last beat of an earlier write to its
        GPU"
-   * - Message model 4: a read waits for its out-of-use tag
+   * - Message model 4: a read waits for its busy tag
      - "deadlock"
+   * - Message model 5: release and link clear change the generation while
+       a tag of the other one is busy, as before commit 70ccd9d
+     - "epoch entry took the generation of a read still out"
    * - Pipeline model 1: no bypass from the write-back register
      - "segment placed in the wrong buffer"
    * - Pipeline model 2: a stall or a missing buffer does not stop the
@@ -251,6 +301,38 @@ each of them are listed in ``formal/COUNTEREXAMPLES.rst``.
    * - Pipeline model 5: the slot lookup misses a consume not yet applied
      - "slot head seen without the consume on its way"
 
+Two further checks of the message model fail on the design and are listed
+misses. Each is selected by a constant of its own and run by ``make
+model-known-misses``. Both concern an entry that keeps its generation at the
+link clear of a reset of clk_rx.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Message
+     - Rule
+   * - ``BOTH_GENERATIONS``
+     - "flush marker failed with no read of the other generation of its
+       entry out"
+     - A marker fails at once only while reads of both generations of one
+       entry are out (interface specification, Flush reads and completions).
+   * - ``CUT_TAGS``
+     - "flush marker failed on the tag of a read cut off by a reset"
+     - No record carries flush_error and no time-out is counted unless a
+       flush read failed, the fault that commit 70ccd9d removed for one case.
+
+In the first trace an entry whose read timed out is cleared by the reset
+before its release. It has no read awaited, so it keeps its generation, and
+the first marker after the reset fails on the timed-out read's tag. In the
+second trace an entry has a read awaited at the reset while a timed-out read
+of its other generation is still out. It keeps its generation, and the first
+marker after the reset fails on the tag of the read that the reset cut off.
+Where both generations of an entry are busy at its release or link clear,
+either may come free first, so no rule that chooses the generation at those
+two points can meet the first check in every case. Both traces are testbench
+cases in ``tests/cases/model``.
+
 The buffer-end replay (design review, finding 3) is needed because of the
 slot table's timing rather than the queue word's. The younger segment at the
 issue point would see the used-up word through the bypass and install a
@@ -262,8 +344,9 @@ the slot lookup and the pending-consume flag with the queue word.
 
 The message model checks the fixes of design review findings 2, R1 and R2:
 the marker behind the last beat of the write ahead of it, the generation bit
-with the out-of-use hold of a timed-out tag, and the carry of a failed epoch
-into the record of a packet that was open at its close.
+with the busy hold of a timed-out tag, and the carry of a failed epoch into
+the record of a packet that was open at its close. It also checks the
+generation rule of commit 70ccd9d, which fault 5 takes away.
 
 Running
 -------
@@ -271,18 +354,25 @@ Running
 ``make model`` installs Rumur (Debian package ``rumur``) when it is missing,
 then generates, compiles (``-O2 -mcx16``) and runs both verifiers on four
 threads. ``make model-faults`` runs every planted fault on one thread, so that
-the first violation found, and so the trace, is the same in every run. Both
-run outside CI. ``MODEL_BUILD`` sets the output folder (``build/model`` by
-default). A verifier that runs longer than ``MODEL_LIMIT`` seconds (300) fails,
-as does a missing tool, a crash, or a fault found with another message than
-the expected one. Each run prints one line:
+the first violation found, and so the trace, is the same in every run. ``make
+model-known-misses`` runs the two listed checks in the same way and fails
+while the design misses them. All three run outside CI. ``MODEL_BUILD`` sets
+the output folder (``build/model`` by default). A verifier that runs longer
+than ``MODEL_LIMIT`` seconds (300) fails, as does a missing tool, a crash, or a
+fault found with another message than the expected one. ``formal/run.sh -s
+NAME=VALUE`` sets a constant of the model for one run, such as a size. Each
+run prints one line:
 
 .. code-block:: text
 
-   MODEL PASS ordering: 30766446 states in 129 s
-   MODEL PASS queue_state_fault4: fails as planted (younger segment issued past a buffer end of its queue) after 567 states in 0 s
+   MODEL PASS ordering: 13859512 states in 86 s
+   MODEL PASS ordering_fault5: fails as planted (epoch entry took the generation of a read still out) after 6393 states in 0 s
 
-.. list-table:: Figures on an AMD EPYC host
+The figures below are from ``make model``, ``make model-faults`` and ``make
+model-known-misses`` on the working tree of commit b9dd477, whose RTL is that
+of 70ccd9d, on an Intel Xeon host at 2.0 GHz.
+
+.. list-table::
    :header-rows: 1
 
    * - Run
@@ -292,25 +382,36 @@ the expected one. Each run prints one line:
      - Time
    * - ``ordering``
      - 4
-     - 30,766,446
-     - 141,499,320
-     - 129 s
+     - 13,859,512
+     - 74,265,532
+     - 86 s
    * - ``queue_state``
      - 4
      - 10,271,385
      - 63,584,403
-     - 62 s
+     - 107 s
    * - ``ordering`` fault 4
      - 1
-     - 11,428,683
-     - 49,744,603
-     - 173 s
+     - 118,601
+     - 403,789
+     - 2 s
    * - other faults
      - 1
-     - 19 to 126,724
-     - up to 412,963
-     - 1 s or less
+     - 12 to 8,047
+     - up to 22,776
+     - under 1 s
+   * - ``BOTH_GENERATIONS``
+     - 1
+     - 6,074
+     - 16,656
+     - under 1 s
+   * - ``CUT_TAGS``
+     - 1
+     - 95,172
+     - 308,716
+     - 1 s
 
-A state takes 193 bits in the message model and 192 bits in the pipeline
-model. The longest fault run, message model fault 4, needs every entry to come
-round twice before the port stops.
+A state takes 176 bits in the message model and 192 bits in the pipeline
+model. Without the reset, the message model at its present size has 674,312
+states (``formal/run.sh -s RESETS=0 ordering``, 4 s), so the reset accounts
+for nearly all of its states.

@@ -3,7 +3,7 @@ MODEL_BUILD ?= build/model
 MODEL_THREADS ?= 4
 export MODEL_BUILD MODEL_THREADS
 
-.PHONY: model model-faults model-tools
+.PHONY: model model-faults model-known-misses model-tools
 
 model-tools:
 	@command -v rumur > /dev/null || (apt-get update -qq && apt-get install -y -qq rumur)
@@ -20,8 +20,20 @@ model-faults: model-tools
 	formal/run.sh ordering 2 "record released before its data reached the GPU"
 	formal/run.sh ordering 3 "flush read sent before the last beat of an earlier write to its GPU"
 	formal/run.sh ordering 4 "deadlock"
+	formal/run.sh ordering 5 "epoch entry took the generation of a read still out"
 	formal/run.sh queue_state 1 "segment placed in the wrong buffer"
 	formal/run.sh queue_state 2 "segment placed at the wrong offset"
 	formal/run.sh queue_state 3 "tables agree with the reference when the pipeline is empty"
 	formal/run.sh queue_state 4 "younger segment issued past a buffer end of its queue"
 	formal/run.sh queue_state 5 "slot head seen without the consume on its way"
+
+# Listed misses, which fail on the RTL as it stands: after a reset of clk_rx
+# a marker can fail at once while only one generation of its entry is busy,
+# and on the tag of a read that the reset cut off, which counts a flush
+# time-out and sets flush_error with no read failed
+model-known-misses: export MODEL_THREADS = 1
+model-known-misses: model-tools
+	status=0; \
+	formal/run.sh -s BOTH_GENERATIONS=1 ordering || status=1; \
+	formal/run.sh -s CUT_TAGS=1 ordering || status=1; \
+	exit $$status

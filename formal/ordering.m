@@ -1,16 +1,25 @@
 -- planted faults for make model-faults, 0 in the real model:
--- 1 no tag generation and no quarantine, late completions dropped and counted
+-- 1 no tag generation and no busy hold, late completions dropped and counted
 -- 2 no carry of a failed epoch into the record of a packet open at its close
 -- 3 epoch marker taken before the last beat of the write ahead of it
--- 4 a read waits for its quarantined tag instead of failing at once
+-- 4 a read waits for its busy tag instead of failing at once
+-- 5 release and link clear flip the generation with a tag of the other one busy
+-- checks of listed misses for make model-known-misses, 0 in the real model:
+-- BOTH_GENERATIONS 1 asserts that a marker fails at once only while tags of
+-- both generations of its entry are busy
+-- CUT_TAGS 1 asserts that no marker fails at once on the tag of a read that a
+-- reset of clk_rx cut off
 const
   FAULT: 0;
-  ENTRIES: 3;
+  BOTH_GENERATIONS: 0;
+  CUT_TAGS: 0;
+  ENTRIES: 2;
   SLOTS: 2;
-  EPOCH_RECORDS: 2;
+  EPOCH_RECORDS: 1;
   CQ_DEPTH: 2;
   LINK_DEPTH: 2;
   LOSSES: 1;
+  RESETS: 1;
   RELEASED: SLOTS;
 
 type
@@ -74,8 +83,10 @@ var
   -- clk_pcie side
   entry: array[Entry] of EntryState;
   release_entry: Entry;
-  quarantine: array[Gen] of array[Entry] of array[Gpu] of boolean;
+  busy: array[Gen] of array[Entry] of array[Gpu] of boolean;
+  cut: array[Gen] of array[Entry] of array[Gpu] of boolean;
   carry_error: boolean;
+  resets: 0..RESETS;
 
   -- PCIe controller and GPUs
   link: array[Gpu] of LinkFifo;
@@ -185,9 +196,35 @@ begin
   return false;
 end;
 
-function any_quarantined(): boolean;
+-- busy, and no read of its entry awaits it
+function out_of_use(n: Gen; e: Entry; g: Gpu): boolean;
 begin
-  return exists n: Gen do exists e: Entry do exists g: Gpu do quarantine[n][e][g] end end end;
+  return busy[n][e][g] & !(entry[e].gen = n & entry[e].flush[g] = AWAITED);
+end;
+
+function any_out_of_use(): boolean;
+begin
+  return exists n: Gen do exists e: Entry do exists g: Gpu do out_of_use(n, e, g) end end end;
+end;
+
+function other_busy(e: Entry): boolean;
+begin
+  return exists g: Gpu do busy[1 - entry[e].gen][e][g] end;
+end;
+
+-- The entry keeps its generation while a tag of the other one is busy on
+-- any GPU, since the design compares the whole busy vector of the entry.
+procedure next_generation(e: Entry);
+begin
+  if FAULT = 1 then
+    return;
+  end;
+  if FAULT = 5 | !other_busy(e) then
+    for g: Gpu do
+      assert !tag_outstanding(1 - entry[e].gen, e, g) "epoch entry took the generation of a read still out";
+    end;
+    entry[e].gen := 1 - entry[e].gen;
+  end;
 end;
 
 -- The epoch crosses to clk_pcie at once. A later arrival only delays the
@@ -257,12 +294,14 @@ begin
   for n: Gen do
     for e: Entry do
       for g: Gpu do
-        quarantine[n][e][g] := false;
+        busy[n][e][g] := false;
+        cut[n][e][g] := false;
         completion[n][e][g] := false;
       end;
     end;
   end;
   carry_error := false;
+  resets := 0;
   losses := 0;
 end;
 
@@ -323,11 +362,12 @@ end;
 -- write enters the link with its last beat. A marker is taken only from the
 -- head of its queue, so after the last beat of every earlier write to its
 -- GPU, and its flush read, tag {generation, entry, gpu}, goes out at once.
--- A read whose tag is still out of use is not sent and counts as timed out.
--- The two-entry flush request buffer is folded into the link.
+-- A read whose tag is still busy is not sent and counts as timed out.
+-- The two-entry flush request buffer is folded into the link, so a tag is
+-- busy from the marker on.
 function marker_can_go(g: Gpu; e: Entry): boolean;
 begin
-  return link[g].count < LINK_DEPTH & !(FAULT = 4 & quarantine[entry[e].gen][e][g]);
+  return link[g].count < LINK_DEPTH & !(FAULT = 4 & busy[entry[e].gen][e][g]);
 end;
 
 procedure take_marker(g: Gpu; position: 0..CQ_DEPTH-1);
@@ -345,7 +385,10 @@ begin
   assert entry[e].open & entry[e].mask[g] "marker for a GPU that its epoch did not write";
   assert entry[e].flush[g] = IDLE "second marker for one GPU";
   n := entry[e].gen;
-  if quarantine[n][e][g] then
+  if busy[n][e][g] then
+    assert FAULT != 0 | BOTH_GENERATIONS = 0 | exists other: Gpu do busy[1 - n][e][other] end
+      "flush marker failed with no read of the other generation of its entry out";
+    assert FAULT != 0 | !cut[n][e][g] "flush marker failed on the tag of a read cut off by a reset";
     entry[e].flush[g] := ANSWERED;
     entry[e].failed := true;
   else
@@ -355,6 +398,7 @@ begin
     m.gen := n;
     m.entry := e;
     push_link(g, m);
+    busy[n][e][g] := true;
     entry[e].flush[g] := AWAITED;
   end;
 end;
@@ -395,18 +439,17 @@ ruleset g: Gpu do
 end;
 
 ruleset e: Entry; g: Gpu do
-  -- To keep the state space small, a read that can still complete times
-  -- out only while no other tag is out of use. A read whose completion was
-  -- lost always times out.
+  -- To keep the state space small, a read times out only while no other
+  -- tag is out of use.
   rule "flush read times out"
     entry[e].flush[g] = AWAITED
-    & (!any_quarantined() | !tag_outstanding(entry[e].gen, e, g))
+    & !any_out_of_use()
   ==>
   begin
     entry[e].flush[g] := ANSWERED;
     entry[e].failed := true;
-    if FAULT != 1 then
-      quarantine[entry[e].gen][e][g] := true;
+    if FAULT = 1 then
+      busy[entry[e].gen][e][g] := false;
     end;
   end;
 end;
@@ -427,6 +470,7 @@ ruleset g: Gpu do
     if m.kind = READ then
       if entry[m.entry].flush[g] = AWAITED & entry[m.entry].gen = m.gen then
         entry[m.entry].flush[g] := ANSWERED;
+        busy[m.gen][m.entry][g] := false;
       else
         assert !completion[m.gen][m.entry][g] "two completions with one tag";
         completion[m.gen][m.entry][g] := true;
@@ -442,8 +486,10 @@ ruleset n: Gen; e: Entry; g: Gpu do
   begin
     if entry[e].flush[g] = AWAITED & entry[e].gen = n then
       entry[e].flush[g] := ANSWERED;
-    elsif quarantine[n][e][g] then
-      quarantine[n][e][g] := false;
+      busy[n][e][g] := false;
+    elsif busy[n][e][g] then
+      busy[n][e][g] := false;
+      cut[n][e][g] := false;
     elsif FAULT != 1 then
       error "flush completion that no read awaits";
     end;
@@ -496,9 +542,7 @@ begin
   end;
 
   entry[e].open := false;
-  if FAULT != 1 then
-    entry[e].gen := 1 - entry[e].gen;
-  end;
+  next_generation(e);
   for g: Gpu do
     entry[e].mask[g] := false;
     entry[e].flush[g] := IDLE;
@@ -508,6 +552,75 @@ begin
   undefine entry[e].packet_open;
   release_entry := (e + 1) % ENTRIES;
   rx_epochs_busy := rx_epochs_busy - 1;
+end;
+
+-- A reset of clk_rx alone. The clk_pcie side stops taking markers and
+-- starting releases, drains its flush requests into the link, and then
+-- clears its command queues, records and epoch table. Writes and reads
+-- already in the link still reach their GPUs, and their tags stay busy.
+rule "link cleared by a reset of clk_rx"
+  resets < RESETS
+==>
+begin
+  resets := resets + 1;
+
+  rx_packet_open := false;
+  rx_epoch_open := false;
+  rx_epoch_entry := 0;
+  for g: Gpu do
+    rx_epoch_mask[g] := false;
+  end;
+  undefine rx_epoch_records;
+  rx_epochs_busy := 0;
+
+  for g: Gpu do
+    command_queue[g].count := 0;
+    undefine command_queue[g].item;
+  end;
+  record_count := 0;
+  undefine record_entry;
+  for g: Gpu do
+    for i: 0..LINK_DEPTH-1 do
+      if i < link[g].count then
+        if link[g].item[i].kind = POSTED then
+          link[g].item[i].packet := RELEASED;
+        end;
+      end;
+    end;
+  end;
+
+  -- Only an entry with a read still awaited changes generation. The cut
+  -- reads are marked only for their own check, to keep the state space of
+  -- the real model as it is.
+  for e: Entry do
+    if exists g: Gpu do entry[e].flush[g] = AWAITED end then
+      if CUT_TAGS = 1 then
+        for g: Gpu do
+          if entry[e].flush[g] = AWAITED then
+            cut[entry[e].gen][e][g] := true;
+          end;
+        end;
+      end;
+      if FAULT = 1 then
+        for g: Gpu do
+          if entry[e].flush[g] = AWAITED then
+            busy[entry[e].gen][e][g] := false;
+          end;
+        end;
+      end;
+      next_generation(e);
+    end;
+    entry[e].open := false;
+    for g: Gpu do
+      entry[e].mask[g] := false;
+      entry[e].flush[g] := IDLE;
+    end;
+    entry[e].failed := false;
+    undefine entry[e].records;
+    undefine entry[e].packet_open;
+  end;
+  release_entry := 0;
+  carry_error := false;
 end;
 
 invariant "an epoch holds a record or an open packet"

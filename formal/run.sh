@@ -1,6 +1,15 @@
 #!/bin/sh
-# usage: formal/run.sh MODEL [FAULT EXPECTED_MESSAGE]
+# usage: formal/run.sh [-s CONSTANT=VALUE]... MODEL [FAULT EXPECTED_MESSAGE]
 set -eu
+
+settings=
+while getopts s: option; do
+  case $option in
+    s) settings="$settings $OPTARG" ;;
+    *) echo "MODEL FAIL: unknown option"; exit 1 ;;
+  esac
+done
+shift $((OPTIND - 1))
 
 model=$1
 fault=${2:-0}
@@ -10,8 +19,11 @@ threads=${MODEL_THREADS:-4}
 limit=${MODEL_LIMIT:-300}
 
 name=$model
+for setting in $settings; do
+  name=${name}_$(echo "${setting%%=*}" | tr 'A-Z' 'a-z')
+done
 if [ "$fault" != 0 ]; then
-  name=${model}_fault$fault
+  name=${name}_fault$fault
   if [ -z "$expect" ]; then
     echo "MODEL FAIL $name: no expected message given"
     exit 1
@@ -26,6 +38,15 @@ fi
 
 sed "s/^  FAULT: 0;/  FAULT: $fault;/" "formal/$model.m" > "$build/$name.m"
 grep -q "^  FAULT: $fault;" "$build/$name.m"
+for setting in $settings; do
+  constant=${setting%%=*}
+  value=${setting#*=}
+  sed -i "s/^  $constant: [^;]*;/  $constant: $value;/" "$build/$name.m"
+  if ! grep -q "^  $constant: $value;" "$build/$name.m"; then
+    echo "MODEL FAIL $name: no constant $constant in formal/$model.m"
+    exit 1
+  fi
+done
 rumur --quiet --threads "$threads" --output "$build/$name.c" "$build/$name.m"
 ${CC:-cc} -O2 -mcx16 -o "$build/$name" "$build/$name.c" -lpthread
 
