@@ -4,6 +4,7 @@ include flow/config.mk
 -include formal/model.mk
 -include scripts/checks.mk
 -include flow/views.mk
+-include tb/exception_faults.mk
 
 ifndef RTL_FILES
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')

@@ -81,6 +81,7 @@
   "files": [
    "model/rbs_model_pkg.sv",
    "tb/rbs_bench_pkg.sv",
+   "tb/exception_checks.sv",
    "tb/elbaite_rbs_tb.sv"
   ],
   "inc": [],

@@ -37,7 +37,8 @@ if {$mode eq "func"} {
 
 # The resets are asserted asynchronously. Each is bounded by its domain's
 # period up to the reset synchronizer (and in test modes up to every register
-# of the domain), with no removal check.
+# of the domain), with no removal check. In the test modes the tester keeps
+# them still through a capture and clear of the edges that clock their domain.
 set_max_delay -ignore_clock_latency 833 -from [get_ports rst_rx_n]
 set_max_delay -ignore_clock_latency 1000 -from [get_ports rst_pcie_n]
 set_max_delay -ignore_clock_latency 1666 -from [get_ports rst_cfg_n]
@@ -48,8 +49,10 @@ set_false_path -hold -from [get_ports {rst_rx_n rst_pcie_n rst_cfg_n}]
 set_max_delay -ignore_clock_latency 833 -from [get_ports test_two_pulses]
 set_false_path -hold -from [get_ports test_two_pulses]
 
-# Scan ports move only while shifting. In the other modes they are held, so
-# their paths into and out of the fast domains get the scan period as bound.
+# Outside shift the scan flip-flops take their functional inputs and scan_in
+# is held. scan_out is read only in shift, which starts at least one scan
+# period after the last capture pulse has reached the registers. Their paths
+# into and out of the fast domains get the scan period as bound.
 if {$mode ne "shift"} {
   set_max_delay -ignore_clock_latency 10000 -from [get_ports scan_in*]
   set_max_delay -ignore_clock_latency 10000 -to [get_ports scan_out*]

@@ -9,9 +9,16 @@ set_case_analysis 1 [get_ports scan_en]
 # test_mode: every functional clock stops at its gate.
 set_case_analysis 0 [get_pins *.u_func_gate.u_icg/ENA]
 
-# clk_cfg's domain runs on scan_clk through its mux, and clk_cfg stands still
+# clk_cfg's domain runs on scan_clk through its mux, whose functional gate is
+# held shut by test_mode, so clk_cfg reaches no register even while it runs
 set_case_analysis 0 [get_ports clk_cfg]
 
 source [file join [file dirname [info script]] clocks.sdc]
 source [file join [file dirname [info script]] ports.sdc]
 source [file join [file dirname [info script]] crossings.sdc]
+
+# While shifting, every scan flip-flop takes SI, and every functional input
+# ends at a register's D pin, so the hold of these ports' paths decides
+# nothing. make check-inputs holds the netlist to that.
+set unsampled_inputs [concat $west_inputs $write_inputs $flush_inputs [get_ports rdc_s_data*] $config_inputs]
+set_false_path -hold -from $unsampled_inputs

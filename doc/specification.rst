@@ -622,6 +622,185 @@ clk_cfg. A packet whose first segment is accepted at the edge just before a
 reset of clk_rx or clk_pcie takes effect has counted in PACKETS, so the
 ingress counts it in DROPPED as well.
 
+Timing exceptions
+-----------------
+
+Each mode file reads the clocks, the port budgets and the crossings in turn,
+so an exception in ``constraints/crossings.sdc`` applies in every mode unless
+the table names the modes. Case analysis removes paths in the same way and is
+listed with the other exceptions.
+
+Exceptions between asynchronous clocks rest on the crossing structures
+(Crossings above), which sign-off's crossing check holds to the list in
+``signoff/elbaite_rbs.logic.toml``. Exceptions on pins that the tester drives
+rest on the test protocol in the integration guide (Test modes and scan). The
+testbench module ``exception_checks`` is bound to the block in the sign-off
+bench and in the test-mode bench, and fails the run with the name of the rule
+below that the bench breaks. Each rule is measured at the block's pins.
+
+.. list-table:: Rules on the test pins
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Check
+     - Rule
+   * - reset_clear_of_edge
+     - In the test modes a reset pin changes at least 2.0 ns before and
+       1.0 ns after every scan_clk rising edge that clocks its domain. Shift
+       edges clock every domain, and capture edges clock the clk_cfg domain
+       alone.
+   * - reset_still_in_capture
+     - No reset pin changes during a capture, from the first scan_clk edge
+       that sees scan_en low up to the first edge that sees it high again.
+   * - two_pulses_still_in_capture
+     - test_two_pulses does not change during a capture.
+   * - scan_in_still_outside_shift
+     - scan_in changes only while test_mode and scan_en are both high.
+   * - scan_out_after_capture
+     - The first shift edge after a capture comes at least 15.5 ns after the
+       capture edge.
+
+The reset margins cover the longest reset bound (1,666 ps) with setup time,
+and after the edge the 420 ps insertion delay with hold time. The second
+capture pulse comes at most five clk_pcie cycles (5.0 ns) after the capture
+edge, and the scan_out bound of 10 ns and 420 ps of tree follow it, so the
+first bit of scan_out is valid at the tester's strobe. ``make
+exception-checks-test`` breaks each rule in a copy of the benches and fails
+unless every run stops on the check of its rule.
+
+.. list-table:: Timing exceptions
+   :header-rows: 1
+   :widths: 24 22 30 24
+
+   * - Command (file, modes)
+     - Covers
+     - Reason
+     - Proof
+   * - ``set_max_delay 833`` from clk_rx to clk_pcie and back (crossings,
+       all modes)
+     - Gray pointers, the staging ring tail, credits and link levels
+       between the fast domains
+     - The clocks are asynchronous. One clk_rx period keeps the bits of a
+       Gray pointer within one sampling edge of each other.
+     - Crossing structures, sign-off crossing check
+   * - ``set_false_path -hold`` between clk_rx and clk_pcie (crossings, all
+       modes)
+     - The same paths
+     - There is no phase relation between the clocks, so a hold check has
+       no meaning. A bit that settles late is taken one edge later, which
+       the synchronizer or the Gray code absorbs.
+     - Crossing structures, sign-off crossing check
+   * - ``set_max_delay 1000`` from clk_cfg to clk_pcie and back (crossings,
+       func)
+     - Configuration copies, event counts and status levels of the clk_pcie
+       domain
+     - The clocks are asynchronous. Held words stay still while their
+       request is high, and counts are Gray coded.
+     - Crossing structures, sign-off crossing check
+   * - ``set_false_path -hold`` between clk_cfg and clk_pcie (crossings,
+       func)
+     - The same paths
+     - As between clk_rx and clk_pcie
+     - Crossing structures, sign-off crossing check
+   * - ``set_max_delay 833`` from scan_clk to clk_rx and back, and ``1000``
+       from scan_clk to clk_pcie and back (crossings, all modes)
+     - The capture trigger into each controller's synchronizer. In capture
+       also the crossings between the clk_cfg domain and the fast domains.
+     - scan_clk is asynchronous to the functional clocks, and the trigger is
+       a level that is synchronized before use.
+     - Controller simulation, including its mutant without the
+       synchronizer, crossing structures
+   * - ``set_false_path -hold`` between scan_clk and clk_rx, and between
+       scan_clk and clk_pcie (crossings, all modes)
+     - The same paths
+     - There is no phase relation between the clocks.
+     - Controller simulation, crossing structures
+   * - ``set_false_path -hold`` between scan_clk and clk_cfg (crossings,
+       func)
+     - scan_in into the clk_cfg chains and their last flip-flops into
+       scan_out
+     - In the functional mode the scan flip-flops take their functional
+       inputs and scan_out is not read.
+     - scan_in_still_outside_shift, case analysis of scan_en
+   * - ``set_max_delay`` of 833, 1000 and 1666 from rst_rx_n, rst_pcie_n and
+       rst_cfg_n (crossings, all modes)
+     - In func the asynchronous clear of the two synchronizer stages. In the
+       test modes every register of the domain, through the select cell.
+     - A reset is asserted asynchronously and released through two stages.
+       In the test modes the pin settles within one period of its domain.
+     - Synchronizer structure, sign-off crossing check, reset_clear_of_edge
+   * - ``set_false_path -hold`` from the three resets (crossings, all
+       modes)
+     - The same paths, with their removal checks
+     - In func a release near an edge can only make the first stage
+       metastable, and the second stage resolves it. In the test modes the
+       tester keeps the pins still near the edges and through a capture.
+     - Synchronizer structure, reset_clear_of_edge, reset_still_in_capture
+   * - ``set_max_delay 833`` from test_two_pulses (crossings, all modes)
+     - The second_pulse register of each controller
+     - The register takes the pin once, in the cycle after the synchronized
+       trigger arrives, which is at least two functional cycles after the
+       capture edge. At other times it takes 0.
+     - two_pulses_still_in_capture, controller simulation
+   * - ``set_false_path -hold`` from test_two_pulses (crossings, all modes)
+     - The same paths
+     - The pin is still from the capture edge until the controllers have
+       taken it.
+     - two_pulses_still_in_capture
+   * - ``set_max_delay 10000`` from scan_in (crossings, func and capture)
+     - The first flip-flop of each chain
+     - Outside shift the scan flip-flops take their functional inputs and
+       scan_in is held. For the clk_cfg chains in capture the bound equals
+       the scan period.
+     - scan_in_still_outside_shift, case analysis of scan_en
+   * - ``set_max_delay 10000`` to scan_out (crossings, func and capture)
+     - The last flip-flop of each chain
+     - scan_out is read only in shift, which starts at least one scan period
+       after the last capture pulse has reached the registers.
+     - scan_out_after_capture
+   * - ``set_case_analysis`` 0 on test_mode and scan_en (func)
+     - Every scan multiplexer, clock gate test enable and reset select
+     - These are the values that define the functional mode.
+     - Integration guide (Test modes and scan), functional runs of the bench
+   * - ``set_case_analysis 0`` on the GCLK pins of the three scan gates
+       (func)
+     - The scan_clk branches of both controllers and of the clk_cfg mux
+     - Their enables are test_mode and scan_en, or test_mode alone, with the
+       test enable tied low, so test_mode low holds them shut. The timer
+       does not look through the gate's latch, so the output is held
+       directly.
+     - Logic of ``rbs_clock_controller`` and ``rbs_clock_mux``, equivalence
+       of the netlist
+   * - ``set_case_analysis`` 1 on test_mode and scan_en (shift)
+     - As in func
+     - These are the values that define the shift mode.
+     - Integration guide (Test modes and scan), test-mode bench
+   * - ``set_case_analysis 0`` on the ENA pins of the functional gates
+       (shift)
+     - The functional clock branches of both controllers and of the clk_cfg
+       mux
+     - The controllers arm only after scan_en falls, so their pulse enables
+       stay low while shifting, and the mux's enable is test_mode low.
+     - Test-mode bench, which checks the pass-through bus at every shift
+       edge with the fast clocks running, controller simulation
+   * - ``set_case_analysis 0`` on clk_cfg (shift and capture)
+     - The clk_cfg port
+     - The mux's functional gate is held shut by test_mode, so clk_cfg
+       reaches no register even while it runs.
+     - Capture run and test-mode bench, in which the AXI4-Lite port stands
+       still with clk_cfg running and scan_clk stopped
+   * - ``set_false_path -hold`` from the west, east, south and
+       configuration inputs (shift)
+     - Every functional input port apart from the resets and test pins
+     - While shifting every scan flip-flop takes its scan input, so the
+       hold of a path to its D pin decides nothing.
+     - ``make check-inputs``, which fails unless every endpoint of these
+       ports is a scan flip-flop's D pin
+   * - ``set_case_analysis`` 1 on test_mode and 0 on scan_en (capture)
+     - As in func
+     - These are the values that define the capture mode.
+     - Integration guide (Test modes and scan), capture run, test-mode bench
+
 Budgets
 -------
 

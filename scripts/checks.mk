@@ -5,14 +5,14 @@ CLOCK_CORNERS := slow typical fast
 LIBS_TYPICAL := $(call cell_libs,TT) $(MACRO_LIBS)
 export CHECK_DEF LIBS_TYPICAL
 
-.PHONY: checks checks-test check-scan check-xcheck check-clocks check-layout
+.PHONY: checks checks-test check-scan check-xcheck check-clocks check-layout check-inputs cell-classes
 
 # four threads for the checks, whatever the flow's stages take
-checks check-scan check-clocks check-layout checks-test: ROUTER_THREADS := 4
+checks check-scan check-clocks check-layout check-inputs checks-test: ROUTER_THREADS := 4
 
 # every check runs, whichever misses
 checks:
-	@status=0; for check in check-scan check-xcheck check-clocks check-layout; do \
+	@status=0; for check in check-scan check-xcheck check-clocks check-layout check-inputs; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; exit $$status
 
@@ -30,6 +30,12 @@ check-clocks:
 	    > /dev/null 2>&1 || status=1; \
 	  grep '^clock_tree\|^clk_\|^clock ' $(CHECKS)/clock_tree_$$corner.log; \
 	done; exit $$status
+
+# the functional inputs whose hold the shift mode drops end on D pins alone
+check-inputs:
+	@mkdir -p $(CHECKS)
+	@status=0; CHECK_NETLIST=$(CHECK_NETLIST) $(ROUTER) -log $(CHECKS)/input_registers.log scripts/input_registers.tcl \
+	  > /dev/null 2>&1 || status=1; grep '^input_registers' $(CHECKS)/input_registers.log; exit $$status
 
 check-layout:
 	@mkdir -p $(CHECKS)
@@ -50,4 +56,17 @@ checks-test:
 	$(call expect_failure,reset_xcheck,scripts/reset_xcheck.sh $(CHECK_NETLIST) --fault)
 	$(call expect_failure,clock_tree,CHECK_FAULT=1 CLOCK_CORNER=typical $(ROUTER) scripts/clock_tree.tcl)
 	$(call expect_failure,layout_targets,CHECK_FAULT=1 $(ROUTER) scripts/layout_targets.tcl)
+	$(call expect_failure,input_registers,CHECK_FAULT=1 CHECK_NETLIST=$(CHECK_NETLIST) $(ROUTER) scripts/input_registers.tcl)
 	@echo "checks-test: PASS, each check failed on its planted fault"
+
+# cells of each stage's database, counted by the cause of each cell added
+CELL_STAGES := 1_floorplan 3_scan 4_stitch 5_place 6_1_cts 6_2_repair 6_3_groute 6_4_route 6_5_eco 6_final
+
+cell-classes: ROUTER_THREADS := 4
+cell-classes:
+	@mkdir -p $(BUILD)/reports/cells
+	@for stage in $(CELL_STAGES); do \
+	  CELL_ODB=$(BUILD)/$$stage.odb CELL_LIST=$(BUILD)/reports/cells/$$stage.cells \
+	    $(ROUTER) -log $(BUILD)/logs/cells_$$stage.log scripts/cell_list.tcl > /dev/null 2>&1 || exit 1; \
+	done
+	tclsh scripts/cell_classes.tcl $(BUILD)/reports/cells $(CELL_STAGES) | tee $(BUILD)/reports/cell_classes.txt
