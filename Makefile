@@ -129,6 +129,17 @@ doc/layout.png: $(PICTURE_DEF) scripts/layout_picture.py
 	  || { tail -5 $(BUILD)/logs/picture.log; exit 1; }
 	tail -1 $(BUILD)/logs/picture.log
 
+# the floorplan of the same layout: macros, the cells of each unit and the
+# pass-through bands
+.PHONY: floorplan-picture
+floorplan-picture: doc/floorplan.png
+
+doc/floorplan.png: $(PICTURE_DEF) scripts/floorplan_picture.py
+	@mkdir -p $(BUILD)/logs
+	PICTURE_WIDTH=720 $(PYTHON_EXE) scripts/floorplan_picture.py $(PICTURE_DEF) $@ > $(BUILD)/logs/floorplan_picture.log 2>&1 \
+	  || { tail -5 $(BUILD)/logs/floorplan_picture.log; exit 1; }
+	tail -1 $(BUILD)/logs/floorplan_picture.log
+
 check-floorplan: $(BUILD)/5_place.odb
 	$(ROUTER) -log $(BUILD)/logs/check_floorplan.log scripts/check_floorplan.tcl
 
