@@ -634,8 +634,8 @@ Exceptions between asynchronous clocks rest on the crossing structures
 (Crossings above), which sign-off's crossing check holds to the list in
 ``signoff/elbaite_rbs.logic.toml``. Exceptions on pins that the tester drives
 rest on the test protocol in the integration guide (Test modes and scan). The
-testbench module ``exception_checks`` is bound to the block in the sign-off
-bench and in the test-mode bench, and fails the run with the name of the rule
+testbench module ``exception_checks`` watches the block's pins beside it in
+the sign-off bench and in the test-mode bench, and fails the run with the name of the rule
 below that the bench breaks. Each rule is measured at the block's pins.
 
 .. list-table:: Rules on the test pins

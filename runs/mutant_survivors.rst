@@ -108,11 +108,8 @@ rst_rx_n falls is counted in PACKETS but not in DROPPED, and it has no
 record. The ingress counts a cut packet from ``in_packet``, which that segment
 sets one cycle later, when the reset already holds it. The reset cases of the
 bench assert the reset in mid-packet, so this is not yet in any run. It needs
-a change in the ingress before a case can go in.
-
-The seed 2 draw keeps five survivors in the staging buffer, the record FIFO's
-read pointer synchronizer, the staging writer and the descriptor cache's
-reset, which were not looked into.
+a change in the ingress before a case can go in. Commit d9cf19d made that
+change and added the cases.
 
 Draw of commit 06db60e
 ----------------------
@@ -252,3 +249,167 @@ RTL decides it::
 
   BENCH FAIL at 5669.330 ns: record of queue 0, sequence 3, has flush_error, but no flush read since its packet started failed
   BENCH FAIL at 12600.058 ns: counter FLUSH_TIMEOUTS reads 1, expected 0
+
+Seed 2 draw of commit b9dd477
+-----------------------------
+
+The mutant check was run on the working tree of commit b9dd477 with
+``--seed 2``, and with the default draw (the same command without
+``--seed``) for comparison::
+
+  signoff run signoff/elbaite_rbs.toml --only mutants --seed 2 -j 4
+
+The seed 2 draw left six survivors. Five are the ones that the seed 2 draw
+had left before, in the staging buffer, the record FIFO, the staging writer
+and the descriptor cache. The sixth came with the generation rule of commit
+70ccd9d::
+
+  note: survivor 2 (all): rtl/rbs_completion_orderer.sv:377: u_pcie_path.u_orderer.other_busy[8]
+    stuck at 0 in '!other_busy[e]', in the logic of u_pcie_path.u_orderer.gen
+  note: survivor 5 (all): rtl/rbs_staging_buffer.sv:90: u_pcie_path.u_staging.line_hit[18]
+    stuck at 1 in 'line_hit[(i + 125) % 128] && release_count > 3'd3', in the logic of u_pcie_path.u_staging.release_set
+  note: survivor 20 (all): rtl/rbs_sync_cell.sv:11: u_pcie_path.u_record_fifo.u_rd_gray_sync.q[2]
+    inverted (Yosys's $dff, pin Q, bit 2 of 4)
+  note: survivor 91 (control): rtl/rbs_staging_writer.sv:205: u_rx_path.u_splitter.u_writer.data_now
+    stuck at 1 as the condition of 'if (data_now) begin', in the logic of u_rx_path.u_splitter.u_writer.residue_start
+  note: survivor 94 (control): rtl/rbs_staging_writer.sv:290: '!link_up' stuck at 0, in the logic of
+    u_rx_path.u_splitter.u_writer.cq_push
+  note: survivor 97 (control): rtl/rbs_descriptor_cache.sv:177: u_rx_path.u_descriptor_cache.state_rst_n
+    stuck at 1 in 'head[q] <= '0', in the logic of u_rx_path.u_descriptor_cache.head
+
+Two of them change what the ports show, and the bench now catches each with
+a new case. The other four change nothing that the bench can hold the block
+to in two states, and the four-state reset check catches one of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Change
+     - Outcome
+   * - 2
+     - Epoch entry 8 takes the other generation at a release even while a
+       read of that generation is still out
+     - Caught by the reset_rx run
+   * - 5
+     - Staging line 21 is marked released by every release of four or five
+       lines
+     - Caught by the paused_gpu run
+   * - 20
+     - The write side of the record FIFO sees bit 2 of the read pointer
+       inverted
+     - Full is never reached, the rest moves rx_seg_tready by cycles that
+       the specification leaves free
+   * - 91
+     - ``residue_start`` loads in every cycle, not only with data
+     - Equivalent
+   * - 94
+     - ``cq_push`` is not cleared while ``link_up`` is low
+     - Equivalent
+   * - 97
+     - The head slots of the descriptor cache have no reset
+     - Equivalent in two states, caught by ``make bench-xcheck``
+
+Survivor 2 lets entry 8 flip its generation at a release while a read of the
+other generation is out, which is the fault that commit 70ccd9d mended. The
+reset_rx run had reached that fault for entry 0 alone. The run now ends with
+a case that resets clk_rx once so that the refill gives queues 64 to 127
+buffers on GPU 2 only, then holds every flush completion until no read has
+gone out for 200 ns, which leaves all 16 entries waiting on a read. It resets
+clk_rx again and releases the held completions only after 34 more reads have
+gone out, so that every entry has been released and used again before its
+old read returns. FLUSH_TIMEOUT is doubled for the case, since the held reads
+stay out for up to 4 us. On the RTL every marker after the reset finds its
+tag free. With the mutant, entry 8 goes back to the generation of its held
+read at its first release, and its next marker fails at once::
+
+  BENCH FAIL at 27115.330 ns: record of queue 124, sequence 5, has flush_error, but no flush read since its packet started failed
+
+Survivor 5 sets the release mark of line 21 on every release of four or five
+lines, wherever they lie. The tail then passes line 21 while its write still
+waits, and once the lines behind it are released, the writer can use line 21
+again before its write has left. The paused_gpu run now starts with a case for
+this. The staging ring is empty at line 0 when the run starts. Lines 0 to 20
+go to GPU 1 in writes of four lines and one, line 21 holds a write of one line
+to GPU 6, which is paused for 2 us, and 40 writes of four lines to GPU 1
+follow. On the RTL the tail waits at line 21, the port stops for 2,207 cycles
+once 127 lines are in use behind it, and every byte arrives. With the mutant
+the port does not stop and line 21 is written over::
+
+  BENCH FAIL at 2561.330 ns: byte at 0x700007ab000 on GPU 6 is 0xae, packet byte 0 of queue 8 is 0xe6
+
+Survivor 20 makes the write side of the record FIFO take the FIFO as full
+when its next pointer equals 15 minus the read pointer, where the RTL compares
+it with the read pointer plus 8. The true full is never reached. A cycle
+without issue follows every packet end, so at most one record enters every
+two clk_rx cycles (0.6 per ns), and the orderer takes a record in every
+clk_pcie cycle in which one is shown. A probe on the RTL saw at most two
+records in the FIFO in the twelve runs and in two trial bursts of 200 and 600
+back-to-back one-segment packets, which are not kept in the bench. What is
+left is a false full at odd fill levels (with one record in flight, when the
+read pointer is 7 or 15), which holds wr_ready low until the read pointer
+moves. The record waits in the two entries of the record builder, and at
+most a packet end is rewound, which moves rx_seg_tready by a few cycles. The
+interface specification does not fix those cycles, and the workload run
+reads 431.1 Gb/s with and without the mutant.
+
+Survivor 91 loads ``residue_start`` in every cycle. In a cycle without data
+it loads ``pass_spill ? 0 : line_start``, and ``line_start`` is
+``residue_start`` itself while ``residue_valid`` is high. A spill comes only
+with a pass that writes data, except in the cycle after the link goes down,
+when ``residue_valid`` has just been cleared. While ``residue_valid`` is low
+the value is read only by a flush, which then writes no line, and the next
+data cycle loads it again. A copy of the RTL that reports a spill without data
+ran the twelve runs. It came three times, all in the reset_pcie run and all
+with ``residue_valid`` low.
+
+Survivor 94 lets ``cq_push`` take the writer's pushes of the first cycle in
+which ``link_up`` is low. The clk_rx side's ``link_up`` falls only when the
+link leader sees the follower go down, and the leader raises ``link_clear``
+at the next edge. A push loaded then reaches the command queues in the cycle
+in which ``link_clear`` clears their write pointers, and the clear takes
+precedence. The word that it writes lies past the cleared pointer and is
+written again before it can be read. In the same copy of the RTL no run had a
+push in that cycle.
+
+Survivor 97 takes the reset off the head slot of each queue in the descriptor
+cache. The descriptors of a queue are stored and read at slots counted from
+its head, and ``filled`` and ``unasked`` still reset, so after a reset any
+head works as zero does. The mutant check runs in two states, where the head
+starts from a random value. In four states the head is unknown from time
+zero. A copy of the RTL with the head reset removed fails the four-state reset
+check (``make bench-xcheck``), which is not part of the mutant check::
+
+  BENCH FAIL at 204.185 ns: clk_rx control output unknown after reset
+
+The default draw keeps the four survivors recorded above for the layout of
+commit 06db60e (survivor 25 is now numbered 24). Both draws, before and after
+the new cases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Commit b9dd477
+     - With the new cases
+   * - All, default draw
+     - 28 of 30 (93.3%)
+     - 28 of 30 (93.3%)
+   * - Control, default draw
+     - 18 of 20 (90.0%)
+     - 18 of 20 (90.0%)
+   * - All, seed 2
+     - 27 of 30 (90.0%)
+     - 29 of 30 (96.7%)
+   * - Control, seed 2
+     - 17 of 20 (85.0%)
+     - 17 of 20 (85.0%)
+
+The main bench alone gives the same figures in the default draw. In the seed
+2 draw it catches 26 of 30 over all modules before and 28 of 30 after, and 16
+of 20 in control logic both times. Each check took about 10 minutes on four
+threads. With the new cases the sign-off bench check passes its twelve runs in
+21.7 s of simulation, of which the reset_rx run takes 3.0 s and the
+paused_gpu run 1.4 s. Both of these runs also pass in the simulator
+(``make bench-poppy``). The other ten runs were not repeated there, since the
+cases do not touch them.

@@ -1,14 +1,16 @@
 BENCH_BUILD := build/bench
-BENCH_RUNS ?= test=workload test=latency test=reset_rx,epoch=3 test=reset_pcie test=reset_cfg test=starvation \
-  test=paused_gpu test=flush test=buffer_end test=random,seed=1 test=random,seed=2 test=capture
+BENCH_RUNS ?= $(shell cat tests/cases/bench_runs.txt)
 BENCH_EPOCH_ENTRIES ?= 32 48
 export BENCH_RUNS BENCH_EPOCH_ENTRIES
 
+# the files of the bench in design.json, which sign-off compiles after the RTL
+BENCH_FILES = model/rbs_model_pkg.sv tb/rbs_bench_pkg.sv tb/exception_checks.sv tb/elbaite_rbs_tb.sv
+
 BENCH_SOURCES = $(RTL_FILES) $(sort $(wildcard tb/macros/*.sv)) \
   $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)) \
-  model/rbs_model_pkg.sv tb/rbs_bench_pkg.sv tb/elbaite_rbs_tb.sv
+  $(BENCH_FILES)
 
-TEST_MODE_SOURCES = $(filter-out model/% tb/rbs_bench_pkg.sv tb/elbaite_rbs_tb.sv,$(BENCH_SOURCES)) tests/test_mode/tb_test_mode.sv
+TEST_MODE_SOURCES = $(filter-out $(BENCH_FILES),$(BENCH_SOURCES)) tb/exception_checks.sv tests/test_mode/tb_test_mode.sv
 
 .PHONY: bench bench-poppy bench-epochs bench-xcheck bench-test-mode
 

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # usage: tb/bench_runs.sh verilator|event|epochs|xcheck|test_mode FOLDER SOURCE...
-# BENCH_RUNS holds the runs as words such as test=random,seed=2
+# BENCH_RUNS holds the runs as words such as test=random,seed=2 (make reads them from tests/cases/bench_runs.txt)
 set -uo pipefail
 
 mode=$1
@@ -33,6 +33,15 @@ one() {
   "$@" > "$log" 2>&1 || status=$?
   verdict "$log" "$name" "$status" "$(echo "$(date +%s.%N) - $start" | bc)"
 }
+
+case $mode in
+  verilator | event)
+    if [ -z "${BENCH_RUNS// /}" ]; then
+      echo "no bench runs given"
+      exit 1
+    fi
+    ;;
+esac
 
 case $mode in
   verilator)

@@ -169,6 +169,18 @@ module elbaite_rbs_tb;
     .csr_rresp(csr_rresp)
   );
 
+  // rules on the test pins where the constraints drop a check
+  exception_checks u_exception_checks (
+    .scan_clk,
+    .test_mode,
+    .scan_en,
+    .test_two_pulses,
+    .rst_rx_n,
+    .rst_pcie_n,
+    .rst_cfg_n,
+    .scan_in
+  );
+
   // bench state
   string test = "workload";
   int seed = 1;
@@ -268,6 +280,7 @@ module elbaite_rbs_tb;
   rbs_completion schedule[$];
   rbs_flush_plan flush_plans[$];
   bit strict_flush_check = 0;
+  bit completions_held = 0;
   bit flush_quiet = 0;
   realtime flush_quiet_from = 0.0;
   bit pw_valid_sampled = 0;
@@ -765,6 +778,7 @@ module elbaite_rbs_tb;
     completion.tag = tag;
     completion.due = pcie_edge + round_trip_ns + rng.range(0, round_trip_jitter_ns);
     completion.error = rng.below(1000) < flush_error_permille;
+    completion.held = completions_held;
     foreach (flush_plans[i])
       if (flush_plans[i].gpu < 0 || flush_plans[i].gpu == gpu) begin
         rbs_flush_plan plan = flush_plans[i];
@@ -1510,6 +1524,7 @@ module elbaite_rbs_tb;
     if (domain == "rx") begin
       reset_rx_mid_write();
       reset_rx_cuts();
+      reset_rx_reads_held();
     end else begin
       reset_pcie_records_held();
       reset_pcie_cuts();
@@ -1647,6 +1662,68 @@ module elbaite_rbs_tb;
     cut_at_rx_reset("first segment at the edge before rst_rx_n", 40, 1500);
     cut_at_rx_reset("one-segment packet at the edge before rst_rx_n", 41, 60);
     cut_at_rx_reset("last segment at the edge before rst_rx_n", 42, 100, 2);
+  endtask
+
+  // every epoch entry waits on a read for GPU 2 when rst_rx_n falls, and these reads return only after
+  // each entry has been used twice since. A release in between must not bring an entry back to the
+  // generation of its read still out, or its next marker fails at once.
+  task automatic reset_rx_reads_held();
+    longint requests = 0;
+    int held = 0;
+    realtime limit = 0.0;
+    drain();
+
+    // the held reads stay out for up to 4 us, close to the default time-out, so the time-out is
+    // doubled for the case.
+    csr_write(FLUSH_TIMEOUT, 32'h2000);
+    wait_update();
+
+    // the refill after a reset brings GPU 2 to queues 64 to 127
+    for (int q = 64; q < QUEUES; q++)
+      queue_gpu[q] = 2;
+    generator_queue_low = 64;
+    generator_queue_high = QUEUES - 1;
+    @(rx_tick_event);
+    reset_rx(0);
+    generator_on = 1;
+    wait_packets(20);
+
+    // the entries are all out once no read has gone for 200 ns
+    completions_held = 1;
+    limit = $realtime + 2000.0;
+    do begin
+      requests = flush_requests;
+      #(200.0);
+    end while (flush_requests != requests && $realtime < limit);
+    foreach (schedule[i])
+      held += schedule[i].held;
+    @(rx_tick_event);
+    generator_on = 0;
+    reset_rx(0);
+    completions_held = 0;
+    generator_on = 1;
+
+    requests = flush_requests;
+    limit = $realtime + 3000.0;
+    while (flush_requests < requests + 2 * held + 2 && $realtime < limit)
+      @(pcie_tick_event);
+    note($sformatf("%0d reads held across rst_rx_n, %0d sent after it", held, flush_requests - requests));
+    if (held < 8 || flush_requests < requests + 2 * held)
+      fail($sformatf("bench: %0d reads held across rst_rx_n and %0d sent after it", held, flush_requests - requests));
+    foreach (schedule[i])
+      if (schedule[i].held) begin
+        schedule[i].held = 0;
+        schedule[i].due = $realtime + rng.range(0, 100);
+      end
+    wait_packets(40);
+    check_counters();
+
+    drain();
+    for (int q = 64; q < QUEUES; q++)
+      queue_gpu[q] = -1;
+    generator_queue_low = 0;
+    csr_write(FLUSH_TIMEOUT, 32'h1000);
+    wait_update();
   endtask
 
   // from a moment to the next clk_rx edge
@@ -1912,6 +1989,8 @@ module elbaite_rbs_tb;
 
   task automatic run_paused_gpu();
     longint accepted_before = 0;
+    staging_tail_held();
+
     // 1,500-byte packets with one GPU paused for 2 us
     generator_queue_high = 63;
     generator_on = 1;
@@ -1945,7 +2024,32 @@ module elbaite_rbs_tb;
     drain();
   endtask
 
+  // the staging ring is empty at line 0 when the run starts. Lines 0 to 20 go to GPU 1, line 21 holds a
+  // one-line write to paused GPU 6, and the lines after it go to GPU 1 and leave, so the tail waits at
+  // line 21 and the port must stop once the 127 lines behind it are written.
+  task automatic staging_tail_held();
+    for (int q = 0; q < 9; q++)
+      wait_queue_full(q);
+    gpu_pause_until[6] = $realtime + 2000.0;
+    stall_longest = 0;
+    for (int i = 0; i < 5; i++)
+      send(i, 256);
+    send(5, 64);
+    send(8, 64);
+    for (int i = 0; i < 40; i++)
+      send(i % 8, 256);
+    drain();
+    note($sformatf("longest stall of rx_seg behind the write held for GPU 6: %0d cycles", stall_longest));
+    if (stall_longest < 1000)
+      fail("the port did not stop while a write for paused GPU 6 held the staging tail");
+  endtask
+
   task automatic configure_paused_gpu();
+    for (int q = 0; q < 8; q++)
+      for (int i = 0; i < 4; i++)
+        plan_buffer(q, 1, 4096, 0);
+    for (int i = 0; i < 4; i++)
+      plan_buffer(8, 6, 4096, 0);
     for (int q = 64; q < 128; q++)
       queue_gpu[q] = 5;
     buffer_length_low = 4096;

@@ -105,14 +105,3 @@ module exception_checks (
       violation("scan_in_still_outside_shift", "scan_in changed outside shift");
 
 endmodule
-
-bind elbaite_rbs exception_checks u_exception_checks (
-  .scan_clk        (scan_clk),
-  .test_mode       (test_mode),
-  .scan_en         (scan_en),
-  .test_two_pulses (test_two_pulses),
-  .rst_rx_n        (rst_rx_n),
-  .rst_pcie_n      (rst_pcie_n),
-  .rst_cfg_n       (rst_cfg_n),
-  .scan_in         (scan_in)
-);

@@ -133,6 +133,18 @@ module tb_test_mode;
     .csr_rresp       (csr_rresp)
   );
 
+  // rules on the test pins where the constraints drop a check
+  exception_checks u_exception_checks (
+    .scan_clk,
+    .test_mode,
+    .scan_en,
+    .test_two_pulses,
+    .rst_rx_n,
+    .rst_pcie_n,
+    .rst_cfg_n,
+    .scan_in
+  );
+
   int failures = 0;
   int seed = 1;
 
