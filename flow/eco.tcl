@@ -7,25 +7,82 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # and the repairs went by, mostly in the clock trees: their wire delays come
 # out lower, and the trees that were delayed by cells to match clk_rx come
 # out late against it.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_wires 6_5_eco_before
 report_scenes $reports/6_5_eco_before.txt
 
-# scan_en is held by case analysis in every mode, so its tree carries no
-# transition that repair would see, while sign-off's electrical check read up
-# to 424 ps of slew on it against 320. Its tree is repaired with the constant
-# taken off, and the constant put back for the timing repairs.
+# scan_en and test_mode are held by case analysis in every mode, so their
+# trees carry no transition that repair would see, while sign-off's
+# electrical check read up to 424 ps of slew on the scan enable tree and
+# 411 ps on the test_mode net to the reset selects, against 320. These trees
+# are repaired with the constants taken off, and each mode's constants are
+# put back for the timing repairs. Reading the constraints again instead lost
+# the capture mode's reference register for the AXI4-Lite budgets, and the
+# ECO saw hold misses of -148 ps there that sign-off's reading does not have.
+set test_ports {scan_en test_mode}
+set test_case {}
+foreach mode $modes {
+  set file [open [file join [file dirname $::env(FLOW_SDC)] $mode.sdc]]
+  set text [read $file]
+  close $file
+  foreach port $test_ports {
+    if {![regexp "set_case_analysis\\s+(\[01\])\\s+\\\[get_ports $port\\\]" $text -> value]} {
+      error "eco: $mode.sdc holds no constant on $port"
+    }
+    dict set test_case $mode $port $value
+  }
+}
+
 global_route -start_incremental
 foreach mode $modes {
   set_mode $mode
-  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_ports $test_ports]
 }
 set_mode [lindex $modes 0]
 repair_design -case_ports -slew_margin $slew_margin
+
+# A gate of the test ports' cone that drives a long net reads far less slew
+# in the router's delay calculation than in sign-off's: the inverter of
+# test_mode to the three reset selects and the clock gates read 181 ps here
+# and 408 ps at sign-off, against 320. Each such net gets a strong buffer of
+# its own behind the gate.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cone {}
+set frontier [lmap port $test_ports { [$block findBTerm $port] getNet }]
+for {set level 0} {$level < 4} {incr level} {
+  set next {}
+  foreach net $frontier {
+    if {[dict exists $cone [$net getName]]} continue
+    dict set cone [$net getName] $net
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {![$iterm isInputSignal] || [$master isSequential] || [string match ICG* [$master getName]]} continue
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+      }
+    }
+  }
+  set frontier $next
+}
+dict for {name net} $cone {
+  set drivers [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }]
+  if {[llength $drivers] != 1 || [string match BUF* [[[[lindex $drivers 0] getInst] getMaster] getName]]} continue
+  set box [$net getTermBBox]
+  if {[$box dx] + [$box dy] > $test_net_length * $dbu} {
+    insert_buffer -net $name -buffer_cell $test_net_buffer -buffer_name test_net -net_name test_net
+    puts "eco: test port net $name of [expr {([$box dx] + [$box dy]) / $dbu}] um buffered"
+  }
+}
+
 foreach mode $modes {
-  read_constraints [file join [file dirname $::env(FLOW_SDC)] $mode.sdc] -mode $mode
+  set_mode $mode
+  dict for {port value} [dict get $test_case $mode] {
+    set_case_analysis $value [get_ports $port]
+  }
 }
 set_mode [lindex $modes 0]
-repair_timing -hold -hold_margin $eco_hold_margin
+report_scenes $reports/6_5_eco_restored.txt
+repair_hold $eco_hold_margin
 repair_timing -setup -setup_margin $eco_setup_margin
 detailed_placement
 check_placement
@@ -38,6 +95,6 @@ save_stage 6_5_eco
 
 # Extraction drops the router's patches, so it comes after the database is
 # written.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_wires 6_5_eco
 report_scenes $reports/6_5_eco_timing.txt
 report_design_area

@@ -27,7 +27,7 @@ write_verilog -remove_cells [concat [list $tap_master] $filler_masters] $build/6
 
 # Extraction drops the router's patches, so it comes after the database and
 # the DEF are written.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_wires 6_final
 report_scenes $reports/6_final_timing.txt
 report_design_area
 report_cell_usage > $reports/6_final_cells.txt

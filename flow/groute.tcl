@@ -39,7 +39,7 @@ if {[llength $antenna_layers]} {
 global_route -start_incremental
 repair_design -case_ports -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $reports/6_3_groute_congestion.rpt

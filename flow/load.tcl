@@ -75,6 +75,21 @@ proc report_scenes {file} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
 }
 
+# Extracted wires reach the timer only through a parasitics file, so the
+# extraction is written out and read back.
+proc extract_wires {name} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $::build/$name.spef
+  read_spef $::build/$name.spef
+}
+
+# hold repair with the delay cells let in for it alone
+proc repair_hold {margin} {
+  unset_dont_use $::hold_cells
+  repair_timing -hold -hold_margin $margin
+  set_dont_use $::hold_cells
+}
+
 proc save_stage {name} {
   write_db $::build/$name.odb
 }

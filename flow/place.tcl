@@ -10,6 +10,24 @@ global_placement -timing_driven -density $place_density
 
 # every data port meets a buffer of its own
 buffer_ports -buffer_cell $port_buffer
+
+# The ports that the functional mode holds constant (scan_en, test_mode) are
+# passed over by buffer_ports, so they get theirs here. No repair may then
+# take a port's buffer away or put cells ahead of it, which once left
+# rst_rx_n without one after the ECO's setup repair.
+set clock_ports {clk_rx clk_pcie clk_cfg scan_clk}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getName] in $clock_ports || [$net getSigType] ne "SIGNAL"} continue
+  if {[$bterm getIoType] eq "INPUT"} {
+    set loads [$net getITerms]
+    set buffered [expr {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]}]
+    if {[llength $loads] && !$buffered} {
+      insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name input_held -net_name input_held
+    }
+  }
+  $net setDoNotTouch 1
+}
 estimate_parasitics -placement
 
 # scan_en is held by case analysis in the functional mode, and would keep

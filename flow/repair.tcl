@@ -7,7 +7,7 @@ report_scenes $reports/6_2_repair_before.txt
 
 repair_design -case_ports -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -10,7 +10,15 @@ set clock_max_skew 40
 # timing repair, in ps, over every mode at both corners
 set modes {func shift capture}
 set setup_margin 10
-set hold_margin 15
+
+# The 10 ps of hold uncertainty already stands for the tree's variation, so
+# the margin before routing only has to keep the ECO small. The ECO repairs
+# on extracted wires with a margin of its own.
+set hold_margin 5
+
+# Hold is mended with the delay cells, whose pins the placement repairs may
+# not use. Their delay per area is three to four times a buffer's.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # Percent of each slew limit kept in hand, since sign-off's extraction gave
 # the scan enable tree up to 145 ps more slew than the router's.
@@ -31,6 +39,13 @@ set supply_pitch 40.0
 set supply_pad 16.0
 set supply_step 2.0
 
-# ECO on the routed database, in ps on extracted wires
-set eco_hold_margin 8
+# ECO on the routed database, in ps on extracted wires. On the layout of
+# this flow the router's extraction read hold at most 2.6 ps above sign-off's
+# on the 1,773 endpoints that sign-off puts under 15 ps, and setup 4.8 to
+# 9.1 ps below it, so 3 ps keeps every hold above zero at sign-off.
+set eco_hold_margin 3
 set eco_setup_margin 0
+
+# nets of the test ports' cone that get a buffer of their own, in um
+set test_net_length 50
+set test_net_buffer BUFx6f_ASAP7_75t_SL
