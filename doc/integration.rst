@@ -120,8 +120,30 @@ the clock edge. The budgets apply against the functional clocks in the func
 and capture modes. In shift every interface keeps its budget against scan_clk,
 and csr_* is timed against scan_clk in both test modes.
 
-The window is 90 um wide and centred over the block's staging and
-command-queue macros. rdc_s_data[k] and rdc_n_data[k] stand at the same x,
+The abstract of the views (run record ``abstract_check``) has its 2,867 signal
+pins on the edges as follows. The block is 232.31 um by 145.37 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layers
+   * - West
+     - 750
+     - 431 on M4, 319 on M6
+   * - East
+     - 809
+     - 468 on M4, 341 on M6
+   * - South
+     - 576
+     - 288 on M5, 288 on M7
+   * - North
+     - 732
+     - 379 on M5, 353 on M7
+
+The window runs from x = 86.1 um to x = 175.9 um, about 90 um wide, and is
+centred over the block's staging and command-queue macros. rdc_s_data[k] and rdc_n_data[k] stand at the same x,
 even bits on M5 and odd bits on M7, so the TX builder's bus can run straight
 through the block. Every other pin is on one of the two layers listed for its
 edge, as the pin placer chose, and its position is in the block's DEF. Pins are
@@ -172,12 +194,35 @@ the chip's own clock budget. Every crossing between clk_cfg and clk_rx is
 synchronized in the RTL, so an unrelated clk_cfg would still work, but it would
 need new constraints and a new sign-off.
 
-The clock trees of each domain are to have at most 420 ps of insertion delay
-from the clock pin to every register and macro, to match the neighbours, and at
-most 80 ps of skew. The port budgets count from the mean clock arrival at the
-block's registers, so they hold only when the chip's clock reaches the
-neighbours' registers at about the same time. Insertion delay and skew have not
-been measured yet, because the flow has been recorded through placement only.
+Each clock enters through its own on-chip controller (clk_cfg through its
+mux), and the trees below them were built to at most 420 ps of insertion
+delay from the clock pin, to match the neighbours, and at most 80 ps of skew.
+The port budgets count from the mean clock arrival at the block's registers,
+so they hold only when the chip's clock reaches the neighbours' registers at
+about the same time. The Liberty views carry the insertion delay of each
+corner in their clock pins' arcs. The constraints drive each clock pin from a
+BUFx4_ASAP7_75t_R, which gives a transition at SS of 15.5 ps at clk_rx,
+15.6 ps at clk_pcie and 32.5 ps at clk_cfg.
+
+.. list-table:: Clock trees of the layout of the views, from sign-off's parasitics (run record ``abstract_check``)
+   :header-rows: 1
+
+   * - Clock
+     - Insertion delay SS, TT, FF
+     - Skew SS, TT, FF
+     - Port registers off the mean, SS
+   * - clk_rx
+     - 307, 236, 197 ps
+     - 51, 42, 40 ps
+     - 17 ps
+   * - clk_cfg
+     - 286, 201, 154 ps
+     - 19, 13, 11 ps
+     - 1 ps
+   * - clk_pcie
+     - 325, 238, 191 ps
+     - 42, 37, 36 ps
+     - 9 ps
 
 Every clock must run while its domain is in reset. In the test modes clk_rx and
 clk_pcie must keep running as well, because they give the capture pulses and
@@ -188,8 +233,13 @@ Resets
 
 Each domain has its own active-low reset (rst_rx_n, rst_pcie_n, rst_cfg_n).
 A reset is asserted asynchronously and released inside the block on the second
-edge of its domain's clock. It must be held as the interface specification
-(Resets) requires. The three resets may be asserted in any order and any
+edge of its domain's clock. It must be held for at least four cycles of its
+clock, with every clock running. No port accepts a transfer while the logic
+behind it is in reset: rx_seg_tready, rx_desc_tready and rx_dreq_valid are low
+while clk_rx is in reset, pw_valid, fl_req_valid and cr_valid while clk_pcie
+is, and csr_awready, csr_wready, csr_arready, csr_bvalid and csr_rvalid while
+clk_cfg is. The interface specification (Resets) gives what each reset alone
+clears, keeps and loses. The three resets may be asserted in any order and any
 combination, and each domain can be reset alone while the others carry
 traffic.
 
@@ -286,6 +336,15 @@ more than 800 flip-flops. The lengths, domains and end flip-flops of each
 build are written to ``build/elbaite_rbs/reports/chains.txt``, which the test
 program must take, since they move with every layout.
 
+In the layout of the views (runs/abstract_check) the chains hold 746
+flip-flops eleven times, 736 once and 747 seven times in the clk_rx and
+clk_pcie domains, and 498 in the one clk_cfg chain.
+
+Shifting must start at least 15.5 ns after the capture edge. Outside shift
+scan_out is bounded only by the scan period of 10 ns from the last capture
+pulse, which comes at most 5.0 ns after the capture edge, and the 420 ps of
+tree follow it.
+
 Every link of a chain runs from a flip-flop's inverted output to the next one's
 scan input, so a bit is inverted once for every flip-flop it passes. The chains
 need no lockup latch, because none crosses a domain. The scan branches of the
@@ -309,10 +368,11 @@ Constraints
        and the scan branches of the controllers held off
    * - ``constraints/shift.sdc``
      - Shift mode, with test_mode and scan_en held high, the functional gates
-       of the controllers held off and clk_cfg held low
+       of the controllers held off, and clk_cfg removed from timing by case
+       analysis, since test_mode holds its mux gate shut
    * - ``constraints/capture.sdc``
-     - Capture mode, with test_mode high, scan_en low and clk_cfg held low,
-       since its domain runs on scan_clk
+     - Capture mode, with test_mode high, scan_en low and clk_cfg removed
+       from timing as in shift, since its domain runs on scan_clk
    * - ``constraints/clocks.sdc``
      - The four clocks (clk_cfg in the functional mode only), their
        uncertainties, propagated clocks once a tree exists, 5% derates on
@@ -325,8 +385,13 @@ Constraints
        pins, on test_two_pulses and on the scan ports outside shift
 
 Each mode file sets the Tcl variable ``mode`` and reads the other three, so
-one mode file is read for each mode. Every exception stands in
-``constraints/crossings.sdc`` with its reason. Paths between asynchronous
+one mode file is read for each mode. The exceptions stand in
+``constraints/crossings.sdc`` with their reasons, apart from the hold false
+path from the functional inputs in ``constraints/shift.sdc``, which holds
+because every endpoint of those ports is a scan flip-flop's D pin (``make
+check-inputs``). The design specification (Timing exceptions) lists them
+all. clk_cfg may keep running in both test modes, as the testbenches run
+it. Paths between asynchronous
 clocks are bounded by the shorter period without clock latency, with no hold
 check, instead of being cut. The reset pins and test_two_pulses are bounded by
 one period of their domain with no hold or removal check.
@@ -345,25 +410,97 @@ The limits and budgets that sign-off holds the block to stand in
 ``signoff/elbaite_rbs.limits.toml``, and those of the clocks and ports outside
 its modes in ``signoff/elbaite_rbs.constraints.toml``.
 
+Timed abstract
+--------------
+
+The Liberty views ``elbaite_rbs_slow.lib`` and ``elbaite_rbs_fast.lib`` model
+the func mode at the slow and the fast corner. Each is written in a session
+of its own corner from the final layout, with the parasitics that sign-off's
+extraction gives, and with the constraints of the func mode without their
+driving cells. The abstract check reads the block's own derates on both
+sides (5% on every cell, the block's model included), so a top that derates
+the block's cell as its own cells sees the port timing of the flat block. The
+arcs of the clock pins count the block's own tree, so the top balances its
+clocks to the insertion delay that the views give.
+
+The timer that writes the models leaves out every exception with ``-to``.
+Exceptions with ``-ignore_clock_latency`` bound a path without the tree, which
+an arc from the clock pin can't show. The pins of these bounds therefore take
+their arcs from a second model on ideal clocks, whose clock transition is the
+mean slew at the registers that the pins reach. A top that carries the same
+bound on the pin then sees the block's own path.
+
+.. list-table:: Exceptions at the block's pins in the func mode
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Pins
+     - In the block
+     - What the top carries
+   * - rst_rx_n, rst_pcie_n, rst_cfg_n
+     - ``set_max_delay -ignore_clock_latency`` of 833, 1000 and 1666 ps
+       from the pin, no hold or removal check
+     - The same bound and ``set_false_path -hold`` from the reset source
+       through the pin. The model's arcs end at the synchronizers' clear
+       pins, which is where the block's bound ends too.
+   * - test_two_pulses
+     - ``set_max_delay -ignore_clock_latency 833`` from the pin, no hold
+       check
+     - The same bound and hold false path from its source
+   * - scan_in[19:0]
+     - ``set_max_delay -ignore_clock_latency 10000`` from the pin outside
+       shift, and in func no hold check from scan_clk to clk_cfg
+     - The same bound, and ``set_false_path -hold -from scan_clk -to
+       clk_cfg`` in the functional mode, which the model lost with its
+       ``-to``
+   * - scan_out[19:0]
+     - ``set_max_delay -ignore_clock_latency 10000`` to the pin outside
+       shift, lost from the model with its ``-to``
+     - ``set_max_delay -ignore_clock_latency 10000`` to the top's
+       capturing register or pin. The model's arcs count no tree, as the
+       bound does.
+   * - Every other pin
+     - The budgets of ``constraints/ports.sdc``
+     - The chip's own budgets. The clock-to-clock bounds of
+       ``constraints/crossings.sdc`` cover paths inside the block, and each
+       of these pins belongs to one clock only.
+
+The test modes have no model. The top times shift and capture on the block's
+netlist with its parasitics, using the mode files in ``views/`` or those of
+``constraints/``. The scan ports in shift are timed against scan_clk with the
+2,500 ps budgets above, and the func-mode arcs of the model do not apply to
+them.
+
+``make abstract-check`` times the block flat and through each model with the
+func-mode constraints, and compares every port's setup and hold slack, or
+late and early output slack, within 2 ps (run record ``abstract_check``).
+
 Power
 -----
 
 The block has one supply pair in one domain, with no power switching. VDD and
-VSS leave the block as its M9 straps, 1.6 um wide and 20 um apart for each net,
-running north to south over the whole core. The M8 straps below them run east
-to west at the same width and pitch.
+VSS leave the block as its M9 straps, 2.0 um wide at a 6 um pitch, running
+north to south over the whole core, above M8 straps of the same size running
+east to west. M7 straps of 0.544 um at a 10 um pitch join them to the M5 and
+M6 straps over the core and the macros, and the cell rails are on M1 and M2.
 
-The chip's grid must land on these straps at supply points no more than 40 um
-apart along each net. This is the source model of the block's own drop check,
-which holds each rail within 2.5% from those points down. Drops add across the
-levels, so the chip must budget its own drop down to the straps on top of the
-block's 2.5%.
+The block's drop check feeds each net from bumps of 16 um on a 40 um lattice
+for each net, VSS half a pitch off VDD in both directions, with each bump
+feeding its net's M9 straps under it. The chip's grid must land on the straps
+at least that densely. ``signoff/elbaite_rbs.power.toml`` lists the points,
+and ``make power-sources`` writes them from the grid.
 
 For the drop analysis each single-port macro draws 3 mW and each two-clock
-macro 4 mW, 84 mW in all, and the logic adds about 40 mW by estimate. No power
-has been measured on the block yet. The block's signals use M1 to M7 and its
-grid M1, M2 and M5 to M9, so the chip can route over the block only on M8 and
-M9 between the straps, once an abstract gives that room.
+macro 4 mW. The static drop of the block from its bumps was 1.87% on VDD and
+1.72% on VSS at 244.5 mW (run record ``signoff_grid``, run 3). Drops add
+across the levels and the limit of 2.5% per rail is shared out between them,
+so a chip grid that feeds the block from above may add at most 0.63% on VDD
+and 0.78% on VSS down to the block's M9 straps. Dynamic drop has not been
+judged.
+
+The block's signals use M1 to M7 and its grid M1, M2 and M5 to M9. The LEF
+abstract blocks every layer over the whole block, so the chip does not route
+over it.
 
 Macros and views
 ----------------
@@ -409,55 +546,85 @@ the block's GDS, and DRC and LVS at the chip must treat them as black boxes.
 Deliverables
 ------------
 
+``make views`` writes the hand-off views from the final layout into
+``build/elbaite_rbs/views/`` and reads each of them back. The small text views
+that an integrator reads are also committed in ``views/``, and ``make
+views-commit`` refreshes them from the build. Sign-off compares the committed
+views with the rebuilt ones, so a stale view fails it.
+
 .. list-table::
    :header-rows: 1
-   :widths: 16 34 14 36
+   :widths: 18 42 40
 
    * - View
      - File
-     - Target
-     - State
+     - Contents
    * - GDS
-     - ``build/elbaite_rbs/6_final.gds``, the kit's cell layouts merged onto
-       the final DEF, macros empty
-     - ``make gds``
-     - Not yet produced in a recorded run
-   * - DEF
-     - ``build/elbaite_rbs/6_final.def``
-     - ``make final``
-     - Not yet produced in a recorded run. The placed
-       ``build/elbaite_rbs/5_place.def`` of ``make place`` exists.
+     - ``elbaite_rbs.gds`` (build)
+     - The kit's cell layouts merged onto the final DEF, macros empty
    * - Netlist
-     - ``build/elbaite_rbs/6_final.v``, without taps and fillers
-     - ``make final``
-     - The placed ``build/elbaite_rbs/5_place.v`` exists and is proven equal
-       to the RTL with scan_en low (``make equiv``)
+     - ``elbaite_rbs.v`` (build)
+     - The final netlist, without taps and fillers
+   * - Parasitics
+     - ``elbaite_rbs_slow.spef``, ``elbaite_rbs_fast.spef`` (build)
+     - Extracted as sign-off extracts. The kit has one set of extraction
+       rules, so both files hold the same RC.
+   * - Abstract
+     - ``elbaite_rbs.lef`` (committed)
+     - Pins, supplies and an obstruction over the whole block on every layer
+   * - Timed abstract
+     - ``elbaite_rbs_slow.lib``, ``elbaite_rbs_fast.lib`` (committed)
+     - The func mode at each corner (Timed abstract above)
    * - Constraints
-     - ``constraints/func.sdc``, ``shift.sdc``, ``capture.sdc`` and the three
-       files they read
-     -
-     - Exist
+     - ``elbaite_rbs_func.sdc``, ``elbaite_rbs_shift.sdc``,
+       ``elbaite_rbs_capture.sdc`` (committed)
+     - Each mode written out flat, with the port budgets referenced to the
+       registers at the mean clock arrival of the extracted layout
    * - Scan chains
      - ``build/elbaite_rbs/reports/chains.txt``
-     - ``make place``
-     - Exists for every placed build
-   * - Parasitics
-     - none
-     -
-     - No SPEF is written. The final stage extracts parasitics for its own
-       timing report only.
-   * - Abstract
-     - none
-     -
-     - No LEF abstract exists yet
-   * - Timed abstract
-     - none
-     -
-     - No Liberty view of the block exists yet
+     - Lengths, domains and end flip-flops of each chain
 
-The block is not signed off. Every open item stands in ``signoff/pending``,
-and the clock tree, routing, hold, the fast corner and the static drop have
-not been measured yet.
+The committed views name their generator in their first line. The block is
+not signed off, and every open item stands in ``signoff/pending``.
+
+Verification
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Target
+     - Check
+   * - ``make views``
+     - Reads back the LEF, each corner's parasitics, the mode constraints and
+       the timing models
+   * - ``make abstract-check``
+     - Compares the port slacks of each timing model with the flat block
+   * - ``make abstract-check-test``
+     - Passes only if the abstract check fails on a scaled arc of pw_valid
+   * - ``make exception-checks-test``
+     - Breaks each rule of the test protocol in a copy of the benches, and
+       passes only if every run stops on the check of its rule
+   * - ``make check-inputs``
+     - Fails unless every endpoint of the functional inputs is a scan
+       flip-flop's D pin, which the hold false path of the shift mode needs
+   * - ``make check-clocks``
+     - Insertion delay and skew of each clock tree at SS, TT and FF
+
+Known limitations
+-----------------
+
+* The macros have typical views only, derated by 10%, so every timing figure
+  of the block and of its models is an estimate for the paths through them.
+* Dynamic drop has not been judged, only static drop.
+* The test modes have no timing model, and the top times them flat.
+* The scan ports' arcs in the models are within 6 ps of the flat block, not
+  2 ps, because one clock transition per clock stands for every chain end
+  (run record ``abstract_check``).
+* The router's own extraction reads port slacks up to 18 ps away from
+  sign-off's, so parasitics for the top must come from the views, not from
+  the flow's intermediate files.
 
 Build parameter
 ---------------

@@ -9,15 +9,32 @@ VIEW_FILES := $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).lef
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_$(corner).spef) \
   $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc)
 
-.PHONY: views
+.PHONY: views views-commit
 
 views: $(BUILD)/reports/views_check.txt
+
+# Sign-off compares the committed views with these.
+signoff: views
+
+# The router's version line gives way to the view's own generator, so that a
+# committed view stays equal to a rebuilt one across router builds.
+define mark_view
+	sed -i -e '1i $(1) generated from the final layout by make views ($(2))$(3)' -e '/generated-by:/d' $(or $(4),$@)
+endef
+
+# small text views for integration, refreshed from the build
+COMMITTED_VIEWS := $(VIEWS)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) \
+  $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc)
+
+views-commit: $(BUILD)/reports/views_check.txt
+	@mkdir -p views
+	cp $(COMMITTED_VIEWS) views/
 
 # The views are written from the final layout as it stands. Naming its files
 # as prerequisites would bring in the flow's stamps, and in a folder that holds
 # only the finished layout every stage would be run again, so each file is
 # followed by its content here.
-$(addprefix $(BUILD)/stamps/views_,odb v gds): $(BUILD)/stamps/views_%: FORCE
+$(addprefix $(BUILD)/stamps/views_,odb def v gds): $(BUILD)/stamps/views_%: FORCE
 	$(call stamp,$(BUILD)/6_final.$*)
 
 # netlist and layout
@@ -30,9 +47,10 @@ $(VIEWS)/$(DESIGN).gds: $(BUILD)/stamps/views_gds
 	cp $(BUILD)/6_final.gds $@
 
 # abstract
-$(VIEWS)/$(DESIGN).lef: $(BUILD)/stamps/views_odb flow/views_lef.tcl $(VIEW_SETTINGS)
+$(VIEWS)/$(DESIGN).lef: $(BUILD)/stamps/views_odb flow/views_lef.tcl flow/views.mk $(VIEW_SETTINGS)
 	@mkdir -p $(@D)
 	$(ROUTER) -log $(BUILD)/logs/views_lef.log flow/views_lef.tcl
+	$(call mark_view,#,flow/views_lef.tcl,)
 
 # The timing model would count the clock ports' driving cell into every arc,
 # so the corners read a copy of the constraints without set_driving_cell.
@@ -40,16 +58,33 @@ $(VIEW_CONSTRAINTS)/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
 
-# parasitics and timing model, one session a corner
-$(VIEWS)/$(DESIGN)_%.lib $(VIEWS)/$(DESIGN)_%.spef: $(BUILD)/stamps/views_odb flow/views_corner.tcl flow/config.mk \
+# The constraints bound these ports with -ignore_clock_latency, so their arcs
+# come from a model on ideal clocks.
+VIEW_LATENCY_FREE_PORTS := rst_rx_n rst_pcie_n rst_cfg_n test_two_pulses scan_in* scan_out*
+
+# The parasitics come from the open extractor on the final DEF, with the
+# rules file and cut resistances of sign-off's extraction. The router's own
+# extraction of the same layout read port slacks up to 18 ps away from
+# sign-off's, which the timing models would carry to the top.
+OPENROAD ?= openroad
+
+$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef) &: $(BUILD)/stamps/views_def flow/views_extract.tcl flow/config.mk
+	@mkdir -p $(@D) $(BUILD)/logs
+	$(OPENROAD) -no_splash -threads 4 -exit -log $(BUILD)/logs/views_extract.log flow/views_extract.tcl
+
+# timing model, one session a corner
+$(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/stamps/views_odb $(VIEWS)/$(DESIGN)_%.spef flow/views_corner.tcl flow/views.mk flow/config.mk \
   $(foreach file,func clocks ports crossings,$(VIEW_CONSTRAINTS)/$(file).sdc) /opt/signoff/sdc.tcl
 	@mkdir -p $(@D)
-	VIEW_CORNER=$* VIEW_SDC=$(VIEW_CONSTRAINTS)/func.sdc $(ROUTER) -log $(BUILD)/logs/views_$*.log flow/views_corner.tcl
+	VIEW_CORNER=$* VIEW_SDC=$(VIEW_CONSTRAINTS)/func.sdc VIEW_LATENCY_FREE_PORTS='$(VIEW_LATENCY_FREE_PORTS)' \
+	  $(ROUTER) -log $(BUILD)/logs/views_$*.log flow/views_corner.tcl
+	$(call mark_view,/*,flow/views_corner.tcl, */,$(VIEWS)/$(DESIGN)_$*.lib)
 
 # constraints of each mode, with the clock arrivals of the extracted layout
 $(VIEWS)/$(DESIGN)_%.sdc: $(BUILD)/stamps/views_odb $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef) \
-  flow/views_sdc.tcl $(VIEW_SETTINGS) $(VIEW_SDC_SOURCES)
+  flow/views_sdc.tcl flow/views.mk $(VIEW_SETTINGS) $(VIEW_SDC_SOURCES)
 	VIEW_MODE=$* $(ROUTER) -log $(BUILD)/logs/views_sdc_$*.log flow/views_sdc.tcl
+	$(call mark_view,#,flow/views_sdc.tcl,)
 
 # Every view is read back: the abstract and each corner's parasitics in
 # sessions of their own, the constraints and the timing models on the netlist.
@@ -61,3 +96,69 @@ $(BUILD)/reports/views_check.txt: $(VIEW_FILES) flow/views_check.tcl
 	  grep '^views_check' $(BUILD)/logs/views_check_$$part.log || status=1; \
 	done > $@.new; cat $@.new; \
 	if [ $$status = 0 ]; then mv $@.new $@; else rm $@.new; exit 1; fi
+
+# The timing models against the flat block, at each corner with sign-off's
+# parasitics and the port constraints of the func mode. A model error adds
+# to every top path through the pin unseen, and the only margin that a top
+# keeps for it is the clock uncertainty, of which the smallest is the 10 ps
+# of hold. The tolerance is a fifth of that.
+ABSTRACT_TOLERANCE := 2
+
+# The scan ports' arcs come from the model on ideal clocks, whose one clock
+# transition stands in for the slews at every chain end of its clock, and
+# differ from the flat block by up to 6 ps. In the func mode these ports have
+# no hold check and no uncertainty, and their 10 ns bound serves the rule that
+# shifting starts 15.5 ns after the capture edge, which keeps 80 ps over the
+# last pulse (5.0 ns), the bound and the tree (420 ps). Their tolerance is a
+# fifth of that.
+ABSTRACT_SCAN_PORTS := scan_in* scan_out*
+ABSTRACT_SCAN_TOLERANCE := 16
+SIGNOFF_PARASITICS ?= build/signoff/$(DESIGN)/parasitics
+ABSTRACT_TOLERANCES = ABSTRACT_TOLERANCE=$(ABSTRACT_TOLERANCE) ABSTRACT_SCAN_TOLERANCE=$(ABSTRACT_SCAN_TOLERANCE) \
+  ABSTRACT_SCAN_PORTS='$(ABSTRACT_SCAN_PORTS)'
+ABSTRACT := $(BUILD)/abstract
+ABSTRACT_INPUTS := $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).lef \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_$(corner).spef) \
+  flow/views_abstract.tcl $(VIEW_SDC_SOURCES)
+
+.PHONY: abstract-check abstract-check-test
+
+abstract-check abstract-check-test: ROUTER_THREADS := 4
+
+abstract-check: $(BUILD)/reports/abstract_check.txt
+
+# each side of each corner in a session of its own
+define abstract_sessions
+	@status=0; for part in $(3); do \
+	  ABSTRACT_PART=$$part ABSTRACT_TABLES=$(1) ABSTRACT_MODELS=$(2) ABSTRACT_SIGNOFF_PARASITICS=$(SIGNOFF_PARASITICS) \
+	    $(ROUTER) -log $(1)/$$part.log flow/views_abstract.tcl > /dev/null 2>&1 || status=1; \
+	  grep '^abstract_check' $(1)/$$part.log; \
+	done; exit $$status
+endef
+
+$(BUILD)/reports/abstract_check.txt: $(ABSTRACT_INPUTS)
+	@mkdir -p $(@D) $(ABSTRACT)
+	$(call abstract_sessions,$(ABSTRACT),$(VIEWS),$(foreach corner,$(VIEW_CORNERS),flat-$(corner) model-$(corner)))
+	@status=0; ABSTRACT_PART=compare ABSTRACT_TABLES=$(ABSTRACT) $(ABSTRACT_TOLERANCES) \
+	  $(ROUTER) -log $(ABSTRACT)/compare.log flow/views_abstract.tcl > /dev/null 2>&1 || status=1; \
+	  grep '^abstract_check\|^group\| | ' $(ABSTRACT)/compare.log > $@.new; cat $@.new; \
+	  if [ $$status = 0 ]; then mv $@.new $@; else rm $@.new; exit 1; fi
+
+# One clock-to-output arc of a copy of the slow model is scaled, and the
+# check must fail on that port alone. The flat tables of abstract-check are
+# reused, since the fault is in the model only, so that runs first.
+ABSTRACT_FAULT_PORT := pw_valid
+
+abstract-check-test: $(ABSTRACT_INPUTS)
+	@rm -rf $(ABSTRACT)_test; mkdir -p $(ABSTRACT)_test
+	@ABSTRACT_PART=damage ABSTRACT_TABLES=$(ABSTRACT)_test ABSTRACT_MODELS=$(VIEWS) ABSTRACT_FAULT_PORT=$(ABSTRACT_FAULT_PORT) \
+	  $(ROUTER) -log $(ABSTRACT)_test/damage.log flow/views_abstract.tcl > /dev/null 2>&1; \
+	  grep '^abstract_check' $(ABSTRACT)_test/damage.log
+	cp $(foreach corner,$(VIEW_CORNERS),$(ABSTRACT)/$(corner)_flat.txt) $(ABSTRACT)_test/
+	$(call abstract_sessions,$(ABSTRACT)_test,$(ABSTRACT)_test/models,$(foreach corner,$(VIEW_CORNERS),model-$(corner)))
+	@status=0; ABSTRACT_PART=compare ABSTRACT_TABLES=$(ABSTRACT)_test $(ABSTRACT_TOLERANCES) \
+	  ABSTRACT_FAULT_PORT=$(ABSTRACT_FAULT_PORT) $(ROUTER) -log $(ABSTRACT)_test/compare.log flow/views_abstract.tcl \
+	  > /dev/null 2>&1 || status=$$?; \
+	  grep -E '^abstract_check.*(miss|FAIL|misses)' $(ABSTRACT)_test/compare.log; \
+	  if [ $$status -ne 1 ]; then echo "abstract-check-test: FAIL, the check exited $$status on its planted fault"; exit 1; fi; \
+	  echo "abstract-check-test: PASS, the check failed on the scaled arc of $(ABSTRACT_FAULT_PORT)"

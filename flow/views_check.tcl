@@ -116,7 +116,7 @@ switch $part {
     link_design $design
 
     # A driver without a net, or whose net has no load, has no wire and so
-    # no parasitics either.
+    # no parasitics either. That includes the unread input ports.
     set spef $views/${design}_$corner.spef
     with_output_to_variable said { read_spef $spef }
     set complaints [lsearch -all -inline -regexp [split $said \n] {(?i)warning|error|not found}]
@@ -127,12 +127,15 @@ switch $part {
       set name [string trim $line]
       if {$name eq "" || [string match Found* $name]} continue
       set pin [get_pins -quiet $name]
-      if {![llength $pin]} {
+      if {[llength $pin]} {
+        set net [get_nets -quiet -of_objects $pin]
+      } elseif {[llength [get_ports -quiet $name]]} {
+        set net [get_nets -quiet $name]
+      } else {
         lappend unannotated $name
         continue
       }
-      set net [get_nets -quiet -of_objects $pin]
-      if {$net in {"" NULL} || [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] == 1} {
+      if {$net in {"" NULL} || [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] <= 1} {
         incr dangling
       } else {
         lappend unannotated $name

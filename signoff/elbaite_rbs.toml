@@ -37,7 +37,7 @@ model = ["tb/macros/fakeram_256x64.sv"]
 
 [[extra_bench]]
 top = "tb_test_mode"
-files = ["tests/test_mode/tb_test_mode.sv"]
+files = ["tb/exception_checks.sv", "tests/test_mode/tb_test_mode.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+seed=1"]
 
