@@ -46,3 +46,15 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and the chains are stitched after the first global placement"
+
+[[rebuilt]]
+committed = "views/elbaite_rbs.lef"
+built = "build/elbaite_rbs/views/elbaite_rbs.lef"
+
+[[rebuilt]]
+committed = "views/elbaite_rbs_*.lib"
+built = "build/elbaite_rbs/views/elbaite_rbs_*.lib"
+
+[[rebuilt]]
+committed = "views/elbaite_rbs_*.sdc"
+built = "build/elbaite_rbs/views/elbaite_rbs_*.sdc"
