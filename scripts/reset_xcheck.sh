@@ -138,6 +138,7 @@ fi
   echo "$cells/empty.v"
   echo "$root/model/rbs_model_pkg.sv"
   echo "$root/tb/rbs_bench_pkg.sv"
+  echo "$root/tb/exception_checks.sv"
   echo "$root/tb/elbaite_rbs_tb.sv"
   echo "$root/tests/xcheck/tb_reset_xcheck.sv"
 } > "$out/files.f"
