@@ -415,3 +415,76 @@ A state takes 176 bits in the message model and 192 bits in the pipeline
 model. Without the reset, the message model at its present size has 674,312
 states (``formal/run.sh -s RESETS=0 ordering``, 4 s), so the reset accounts
 for nearly all of its states.
+
+Bench cases
+-----------
+
+Each listed miss is also a testbench case, run by ``make
+bench-known-misses`` outside the sign-off bench. The bench top
+``tb_flush_tags`` (``tests/known_misses``) drives the block through its ports
+alone and follows the case files in ``tests/cases/model`` step by step. It
+holds the completion of the first flush read to a chosen GPU, answers every
+other read after 400 ns, and holds rst_rx_n for 32 clk_rx cycles, so that the
+link clear has acted before a held completion is returned. Every packet is one
+64-byte segment, and queue q takes its buffers on GPU q mod 8. The block is
+built with EPOCH_ENTRIES at 16 and runs with FLUSH_TIMEOUT at 0x800. Each case
+starts from the power-on reset, in which the first epoch takes entry 0 with
+every tag free, as it does after a reset of clk_rx with no read out.
+
+The bench holds every record to the rule of the interface specification,
+stricter than the main bench:
+
+* A record may carry flush_error only when a flush read raised since its
+  packet started has failed with an error or timed out. A tag that is merely
+  busy is not enough.
+* A record whose packet wrote a GPU must have a flush read to that GPU after
+  the write ended, or else both generations of some entry's tag for that GPU
+  must have been out since the write.
+* After the held completions are returned, FLUSH_TIMEOUTS equals the reads
+  that timed out while still awaited, and UNEXPECTED reads 0.
+
+A case that does not reach the state of its trace (a read with another tag,
+or a record released too early) fails with a message that starts with
+"bench:", and the target reports it as not run. The target fails while any
+case fails or cannot run, and lists every message of each miss.
+
+.. list-table:: Bench cases on the RTL
+   :header-rows: 1
+
+   * - Case
+     - Model check
+     - Result on the RTL
+   * - ``case=one_generation``
+     - ``BOTH_GENERATIONS``
+     - Miss. The packet after the reset writes GPU 0 with no flush read to
+       it, while only tag 0x000 is out. Its record carries flush_error,
+       FLUSH_TIMEOUTS reads 2 against 1, and UNEXPECTED reads 0.
+   * - ``case=cut_read``
+     - ``CUT_TAGS``
+     - Miss. The packet after the reset writes GPU 1 with no flush read to
+       it, while only tag 0x201 is out. Its record carries flush_error,
+       FLUSH_TIMEOUTS reads 2 against 1, and UNEXPECTED reads 0.
+
+Both results are from ``make bench-known-misses`` (Verilator) and ``make
+bench-known-misses-event`` (the four-state simulator) on the working tree of
+commit a38f558, whose completion orderer is that of 70ccd9d. Both simulators
+gave the same messages at the same times, as the case files predicted. The
+messages of the first case were:
+
+.. code-block:: text
+
+   case=one_generation: miss
+     BENCH FAIL at 2603.411 ns: record of queue 8, sequence 0: no flush read for GPU 0 after its write, so its marker failed at once with only one generation out (tags out for GPU 0: 0x000)
+     BENCH FAIL at 2603.411 ns: record of queue 8, sequence 0, has flush_error, but no flush read since its packet started failed
+     BENCH FAIL at 2603.411 ns: record of queue 8, sequence 0, has flush_error = 1, expected 0
+     BENCH FAIL at 3108.856 ns: FLUSH_TIMEOUTS reads 2, expected 1
+
+To show that the misses lie in the orderer and not in the bench, both cases
+were also run on a copy of the RTL that was changed in one place. In that
+copy, an entry with no marker taken since its last release or link clear
+takes the other generation as soon as a tag of its own generation is out and
+none of the other one is. With that change both cases pass in both simulators. The first read
+after the reset goes out with tag 0x200 in the first case and with tag 0x001
+in the second, each record is clear of flush_error, and FLUSH_TIMEOUTS reads
+1. The copy is not part of the design, and the rule it applies has not been
+checked in the model.
