@@ -18,7 +18,7 @@ source [file join [file dirname [info script]] ports.sdc]
 source [file join [file dirname [info script]] crossings.sdc]
 
 # While shifting, every scan flip-flop takes SI, and every functional input
-# ends at a register's D pin, so the hold of these ports' paths decides
-# nothing. make check-inputs holds the netlist to that.
+# ends at a register's D pin, so neither setup nor hold of these ports'
+# paths decides anything. make check-inputs holds the netlist to that.
 set unsampled_inputs [concat $west_inputs $write_inputs $flush_inputs [get_ports rdc_s_data*] $config_inputs]
-set_false_path -hold -from $unsampled_inputs
+set_false_path -from $unsampled_inputs

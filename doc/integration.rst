@@ -386,7 +386,7 @@ Constraints
 
 Each mode file sets the Tcl variable ``mode`` and reads the other three, so
 one mode file is read for each mode. The exceptions stand in
-``constraints/crossings.sdc`` with their reasons, apart from the hold false
+``constraints/crossings.sdc`` with their reasons, apart from the false
 path from the functional inputs in ``constraints/shift.sdc``, which holds
 because every endpoint of those ports is a scan flip-flop's D pin (``make
 check-inputs``). The design specification (Timing exceptions) lists them
@@ -608,7 +608,7 @@ Verification
        passes only if every run stops on the check of its rule
    * - ``make check-inputs``
      - Fails unless every endpoint of the functional inputs is a scan
-       flip-flop's D pin, which the hold false path of the shift mode needs
+       flip-flop's D pin, which the false path of the shift mode needs
    * - ``make check-clocks``
      - Insertion delay and skew of each clock tree at SS, TT and FF
 

@@ -789,11 +789,13 @@ unless every run stops on the check of its rule.
        reaches no register even while it runs.
      - Capture run and test-mode bench, in which the AXI4-Lite port stands
        still with clk_cfg running and scan_clk stopped
-   * - ``set_false_path -hold`` from the west, east, south and
-       configuration inputs (shift)
+   * - ``set_false_path`` from the west, east, south and configuration
+       inputs (shift)
      - Every functional input port apart from the resets and test pins
-     - While shifting every scan flip-flop takes its scan input, so the
-       hold of a path to its D pin decides nothing.
+     - While shifting every scan flip-flop takes its scan input, so neither
+       setup nor hold of a path to its D pin decides anything. Sign-off does
+       not accept a port timed for setup with its hold cut, which the first
+       form of this exception was.
      - ``make check-inputs``, which fails unless every endpoint of these
        ports is a scan flip-flop's D pin
    * - ``set_case_analysis`` 1 on test_mode and 0 on scan_en (capture)
@@ -851,8 +853,8 @@ Targets and results
      - Statement of work (Targets), run ``placement_timing``
    * - Placed cells
      - about 50,000
-     - 54,735 before the clock tree and hold repair
-     - Statement of work (introduction), run ``placement_timing``
+     - 57,802 placed before the clock tree, 65,104 routed (Size below)
+     - Statement of work (introduction), run ``added_cells``
    * - Starting utilization
      - 52%
      - 51.9% of the synthesized netlist, 57.2% placed (at 32 entries)
@@ -889,8 +891,50 @@ Targets and results
 The limits that sign-off applies stand in ``signoff/elbaite_rbs.limits.toml``,
 and the two bench figures are goals in ``signoff/elbaite_rbs.toml``. The
 first placement at the plan's 32 entries held 57,463 cells, which is why the
-default is 16 (run record ``epoch_entries``). The clock tree and hold repair are
-expected to add several thousand cells more.
+default is 16 (run record ``epoch_entries``).
+
+Size
+~~~~
+
+The synthesized netlist holds 49,488 cells, tie cells included. The layout
+adds 15,616 more, 32% of the netlist, which the plan had put at 6,000 to
+18,000 for the trees and hold repair alone. Measured by stage and cause on
+the clean build of commit 85003ea (run record ``added_cells``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 46
+
+   * - Class
+     - Cells
+     - Cause
+   * - Buffering of timing-driven placement
+     - 4,983
+     - Setup at 1.2 GHz and 1.0 GHz on high-fanout nets
+   * - Port buffers
+     - 2,693
+     - One buffer behind every data port, and ahead of every output
+   * - Tie cells
+     - 812
+     - Constant macro pins (write masks and unused data bits), one tie
+       cell each
+   * - Clock trees
+     - 1,066
+     - Tree buffers, balance delays and clock port buffers
+   * - Hold repair
+     - 6,194
+     - Delay cells at 5 ps before routing and 3 ps in the ECO, of which
+       about 3,300 pad endpoints that already meet the margin
+   * - Setup restructuring and slew repair
+     - 229
+     - Gates rebuilt by setup repair, slew buffers, buffers on long nets
+       of the test ports' cone
+   * - Removed by stitch, placement and repair
+     - -361
+     - Buffers and gates that later steps made redundant
+   * - Routed, besides fill and taps
+     - 65,104
+     - 49,488 synthesized and 15,616 added
 
 Floorplan
 ---------

@@ -31,7 +31,7 @@ check-clocks:
 	  grep '^clock_tree\|^clk_\|^clock ' $(CHECKS)/clock_tree_$$corner.log; \
 	done; exit $$status
 
-# the functional inputs whose hold the shift mode drops end on D pins alone
+# the functional inputs that the shift mode does not time end on D pins alone
 check-inputs:
 	@mkdir -p $(CHECKS)
 	@status=0; CHECK_NETLIST=$(CHECK_NETLIST) $(ROUTER) -log $(CHECKS)/input_registers.log scripts/input_registers.tcl \
