@@ -5777,6 +5777,11 @@ set_false_path -hold\
     -from [get_clocks {scan_clk}]\
     -to [get_clocks {clk_pcie}]
 set_false_path -hold\
+    -from [list [get_ports {rst_cfg_n}]\
+           [get_ports {rst_pcie_n}]\
+           [get_ports {rst_rx_n}]\
+           [get_ports {test_two_pulses}]]
+set_false_path\
     -from [list [get_ports {cr_ready}]\
            [get_ports {csr_araddr[0]}]\
            [get_ports {csr_araddr[10]}]\
@@ -6441,9 +6446,6 @@ set_false_path -hold\
            [get_ports {rdc_s_data[98]}]\
            [get_ports {rdc_s_data[99]}]\
            [get_ports {rdc_s_data[9]}]\
-           [get_ports {rst_cfg_n}]\
-           [get_ports {rst_pcie_n}]\
-           [get_ports {rst_rx_n}]\
            [get_ports {rx_desc_tdata[0]}]\
            [get_ports {rx_desc_tdata[100]}]\
            [get_ports {rx_desc_tdata[101]}]\
@@ -7180,8 +7182,7 @@ set_false_path -hold\
            [get_ports {rx_seg_tqueue[5]}]\
            [get_ports {rx_seg_tqueue[6]}]\
            [get_ports {rx_seg_tsop}]\
-           [get_ports {rx_seg_tvalid}]\
-           [get_ports {test_two_pulses}]]
+           [get_ports {rx_seg_tvalid}]]
 ###############################################################################
 # Environment
 ###############################################################################
