@@ -68,3 +68,37 @@ Runs
      - 0
      - 0 (sign-off drc and routing); electrical failed on 52 slew pins
      - 19877 um2
+   * - :doc:`closure_trial`
+     - GDS and sign-off (no record), ECO hold margin 8 ps
+     - met (slack 63 of 63)
+     - 0
+     - met
+     - 0
+     - 0 (sign-off drc and routing); electrical failed on 8 slew pins,
+       design on the bound bench module
+     - 10,270 um2 of cells (router)
+   * - :doc:`extraction`
+     - the same layout, router against sign-off extraction
+     - router 4.8 to 9.1 ps pessimistic
+     - 0
+     - router at most 2.6 ps optimistic under 15 ps
+     - not run
+     - not run
+     - same
+   * - :doc:`abstract_check`
+     - hand-off views against the flat block, slow and fast
+     - model within 1.4 ps of flat on functional ports
+     - not run
+     - within 2 ps, scan ports within 16 ps
+     - not run
+     - not run
+     - same
+   * - :doc:`closure_signoff`
+     - GDS and sign-off from a clean checkout of 85003ea, with record; not
+       finished at the stop, constrained fails (CI's early run)
+     - +80.2 ps (sign-off, func SS)
+     - 0
+     - +7.2 ps (sign-off, FF)
+     - 0
+     - 0 (sign-off drc and routing)
+     - 10,203 um2 of cells
