@@ -1,7 +1,7 @@
 include tools/tools.mk
 include flow/config.mk
 -include tb/bench.mk
--include tests/known_misses/known_misses.mk
+-include tests/flush_tags/flush_tags.mk
 -include formal/model.mk
 -include scripts/checks.mk
 -include flow/views.mk

@@ -144,7 +144,7 @@ the test or flow run that covers it. Bench runs are named by their plusarg
      - A late flush completion can release a newer epoch that reuses its
        entry and tag.
      - serious
-     - Tags carry the entry's generation; a timed-out tag stays out of use
+     - Tags carry a generation per entry and GPU; a timed-out tag stays out of use
        until its completion returns or clk_pcie is reset.
      - ``flush`` (late completion after the entry is reused); ordering model
        of ``make model``

@@ -566,17 +566,18 @@ packet is still open at an epoch's close, a failure of that epoch is also
 carried into the record of that packet, which ends in a later epoch, so that
 every record whose data touched a failed epoch carries flush_error.
 
-The tag of a flush read is {generation, entry, gpu}: bit 9 is the entry's
-generation, bits 8:3 the epoch entry, and bits 2:0 the GPU. A
+The tag of a flush read is {generation, entry, gpu}: bit 9 is the generation
+that the entry keeps for that GPU, bits 8:3 the epoch entry, and bits 2:0 the
+GPU. A
 completion whose tag is not awaited is dropped and counted in UNEXPECTED; it
 releases nothing. A tag whose read timed out stays out of use until its late
 completion arrives or the clk_pcie domain is reset, so a late completion can
-never match a newer read. The entry that carried it is released and reused with
-the other generation, unless a tag of that generation is itself still out,
-in which case the entry keeps its generation. A marker whose tag is still
-out when its epoch closes fails the epoch at once, which counts in
-FLUSH_TIMEOUTS; this can happen only while reads of both generations of one
-entry are out.
+never match a newer read. The entry's next read to that GPU takes the other
+generation, unless a tag of that generation is itself still out, in which
+case it takes the first one that comes free before its marker. A marker whose
+tag is still out when its epoch closes fails the epoch at once, which counts in
+FLUSH_TIMEOUTS. This can happen only while reads of both generations of one
+entry and GPU are out.
 
 Flow control and stalls
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -305,7 +305,7 @@ Completion orderer
 ------------------
 
 The orderer keeps one entry per open epoch, up to ``EPOCH_ENTRIES``. Each entry
-holds a generation bit, a failed bit, a deadline, and per GPU whether a flush
+holds a failed bit, a deadline, and per GPU a generation bit, whether a flush
 read was sent, whether it is done and, for each generation, whether its tag is
 busy. A due marker becomes one flush request with the tag
 {generation, entry, GPU}. Flush requests and completion records leave through
@@ -313,14 +313,23 @@ two-entry output buffers like the one of the posted writes, and every port
 input is registered before use.
 
 A tag is busy from the transfer of its read to its completion, across a
-time-out and a link clear, and only a reset of clk_pcie frees it. An entry
-takes the other generation when it is released, and also when a link clear cuts
-off its reads, unless a tag of the other generation is still busy. Without that
-condition a link clear followed by the entry's release flipped the generation
-twice and brought back the tag of a read still out (the reset_rx run, with
-EPOCH_TIME at 3). A marker whose tag is still busy fails the epoch at once and
-sends nothing, which counts as a flush time-out. This is how a lost completion
-is kept from releasing a newer epoch while no request ever waits for a tag.
+time-out and a link clear, and only a reset of clk_pcie frees it. The
+generation belongs to the pair of entry and GPU. While the pair has no read of
+the entry's present use, it takes the other generation in the cycle in which
+its own tag is busy and the other's is free, so a released entry whose read
+timed out, and an entry whose read a link clear cut off, come back with a free
+tag. From the marker to the release or link clear the pair's generation holds,
+since completions are matched against it. A marker whose tag is still busy
+fails the epoch at once and sends nothing, which counts as a flush time-out.
+With the rule above this happens only while the tags of both generations of
+the pair are out. This is how a lost completion is kept from releasing a newer
+epoch while no request ever waits for a tag.
+
+The rule was first one generation per entry, changed at a release or link
+clear unless a tag of the other generation was busy on any GPU. After a reset
+of clk_rx that let a marker fail with only its own generation out, which the
+ordering model and the flush tag testbench (``make bench-flush-tags``) showed,
+and which commit 70ccd9d had not removed.
 
 The flush timer is one free-running count with one deadline per entry. A new
 deadline is FLUSH_TIMEOUT after the read's transfer is seen, or one cycle after
@@ -1203,6 +1212,12 @@ report, a review or a failing test, and is recorded with that reason.
      - A failing test: after a reset of clk_rx with EPOCH_TIME at 3, a
        record carried flush_error with no read failed (run record
        ``mutant_survivors``, found by a probe).
+   * - see the run record ``flush_tags``
+     - One generation per entry and GPU, which changes while the pair is
+       idle, its own tag is busy and the other's is free.
+     - Failing tests: after a reset of clk_rx a marker failed at once with
+       only one generation of its tag out (the ordering model's check
+       BOTH_GENERATIONS and three cases of ``make bench-flush-tags``).
 
 Verification
 ------------

@@ -61,17 +61,15 @@ module rbs_completion_orderer #(
   logic       cr_ready_q;
 
   // epoch table: per entry, and per entry and GPU
-  logic [N-1:0]        gen;
+  logic [N-1:0][7:0]   gen;
   logic [N-1:0]        failed;
   logic [N-1:0]        armed;
   logic [N-1:0][7:0]   sent;
   logic [N-1:0][7:0]   done;
   logic [N-1:0][7:0]   busy0;
   logic [N-1:0][7:0]   busy1;
-  logic [N-1:0]        other_busy;
   logic [N-1:0]        expire;
   logic [N-1:0][7:0]   timed;
-  logic [N-1:0]        entry_live;
 
   // flush timer
   logic [15:0] now;
@@ -205,9 +203,9 @@ module rbs_completion_orderer #(
 
   assign mk_ready = !link_stop && (fl_count_now != 2'd2);
   assign mk_take = mk_valid && mk_ready;
-  assign mk_busy = gen[mk_entry[EW-1:0]] ? busy1[mk_entry[EW-1:0]][mk_gpu] : busy0[mk_entry[EW-1:0]][mk_gpu];
+  assign mk_busy = gen[mk_entry[EW-1:0]][mk_gpu] ? busy1[mk_entry[EW-1:0]][mk_gpu] : busy0[mk_entry[EW-1:0]][mk_gpu];
   assign mk_fail = mk_take && mk_busy;
-  assign mk_tag = {gen[mk_entry[EW-1:0]], mk_entry, mk_gpu};
+  assign mk_tag = {gen[mk_entry[EW-1:0]][mk_gpu], mk_entry, mk_gpu};
 
   assign fl_push = mk_take && !mk_busy;
   assign fl_count_next = fl_count_now + 2'(fl_push);
@@ -248,7 +246,7 @@ module rbs_completion_orderer #(
   assign cpl_gpu = cpl_tag_q[2:0];
   assign cpl_in_range = (cpl_entry < 6'(N));
   assign cpl_busy = cpl_in_range && (cpl_gen ? busy1[cpl_entry[EW-1:0]][cpl_gpu] : busy0[cpl_entry[EW-1:0]][cpl_gpu]);
-  assign cpl_live = cpl_busy && (cpl_gen == gen[cpl_entry[EW-1:0]]) && sent[cpl_entry[EW-1:0]][cpl_gpu]
+  assign cpl_live = cpl_busy && (cpl_gen == gen[cpl_entry[EW-1:0]][cpl_gpu]) && sent[cpl_entry[EW-1:0]][cpl_gpu]
     && !done[cpl_entry[EW-1:0]][cpl_gpu];
 
   // flush timer: every new deadline lies after all earlier ones, so at most
@@ -296,11 +294,14 @@ module rbs_completion_orderer #(
     logic [7:0]  cpl_hit;
     logic [7:0]  live;
     logic [7:0]  answered;
+    logic [7:0]  sent_next;
+    logic [7:0]  busy0_next;
+    logic [7:0]  busy1_next;
+    logic [7:0]  own_only;
 
     assign arm_hit = xfer && (xfer_entry == 6'(e));
     assign expire[e] = armed[e] && (deadline == now);
     assign rel_hit[e] = rel_finish && (oldest == 6'(e));
-    assign entry_live[e] = ((sent[e] & ~done[e]) != '0);
 
     for (genvar g = 0; g < 8; g++) begin : g_gpu
       assign mk_hit[g] = mk_take && (mk_entry == 6'(e)) && (mk_gpu == 3'(g));
@@ -309,7 +310,9 @@ module rbs_completion_orderer #(
     end
 
     assign live = sent[e] & ~done[e];
-    assign answered = cpl_hit & {8{cpl_gen == gen[e]}} & live;
+    for (genvar g = 0; g < 8; g++) begin : g_answered
+      assign answered[g] = cpl_hit[g] && (cpl_gen == gen[e][g]) && live[g];
+    end
     assign timed[e] = {8{expire[e]}} & live & ~answered;
 
     rbs_clock_gate u_deadline_gate (
@@ -335,12 +338,13 @@ module rbs_completion_orderer #(
 
     // a read sent is awaited until answered or timed out; a marker whose
     // tag is still out of use fails at once and sends nothing
+    assign sent_next = (!rst_n || link_clear || rel_hit[e]) ? '0 : (sent[e] | xfer_hit | (mk_hit & {8{mk_busy}}));
+
     always_ff @(posedge clk) begin
+      sent[e] <= sent_next;
       if (!rst_n || link_clear || rel_hit[e]) begin
-        sent[e] <= '0;
         done[e] <= '0;
       end else begin
-        sent[e] <= sent[e] | xfer_hit | (mk_hit & {8{mk_busy}});
         done[e] <= done[e] | answered | timed[e] | (mk_hit & {8{mk_busy}});
       end
     end
@@ -355,27 +359,36 @@ module rbs_completion_orderer #(
 
     // a tag stays busy from its transfer to its completion, also across a
     // time-out and a link clear; only a clk_pcie reset frees it
+    assign busy0_next = (busy0[e] | (xfer_hit & {8{!xfer_gen}})) & ~(cpl_hit & {8{!cpl_gen}});
+    assign busy1_next = (busy1[e] | (xfer_hit & {8{xfer_gen}})) & ~(cpl_hit & {8{cpl_gen}});
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         busy0[e] <= '0;
         busy1[e] <= '0;
       end else begin
-        busy0[e] <= (busy0[e] | (xfer_hit & {8{!xfer_gen}})) & ~(cpl_hit & {8{!cpl_gen}});
-        busy1[e] <= (busy1[e] | (xfer_hit & {8{xfer_gen}})) & ~(cpl_hit & {8{cpl_gen}});
+        busy0[e] <= busy0_next;
+        busy1[e] <= busy1_next;
       end
     end
 
-    // A reused entry takes the other generation, and so does an entry whose
-    // reads were cut off by a link clear, unless a tag of the other
-    // generation is still out. A link clear followed by the release of the
-    // entry would else bring back the generation of a read still out.
-    assign other_busy[e] = gen[e] ? (busy0[e] != '0) : (busy1[e] != '0);
+    // Each entry keeps one generation per GPU. While the pair has no read
+    // of the entry's present use, neither sent nor failed at once, it takes
+    // the other generation as soon as a tag of its own is out and the
+    // other's is free, so that a marker fails at once only while the tags
+    // of both generations are out. The generation holds from the marker to
+    // the release or link clear, which the completions are matched against.
+    // The busy vectors are taken after this cycle's transfer and
+    // completion, so the change is made in the cycle that frees the tag.
+    for (genvar g = 0; g < 8; g++) begin : g_generation
+      assign own_only[g] = gen[e][g] ? (busy1_next[g] && !busy0_next[g]) : (busy0_next[g] && !busy1_next[g]);
 
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        gen[e] <= 1'b0;
-      end else if ((rel_hit[e] || (link_clear && entry_live[e])) && !other_busy[e]) begin
-        gen[e] <= !gen[e];
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          gen[e][g] <= 1'b0;
+        end else if (!sent_next[g] && !mk_hit[g] && own_only[g]) begin
+          gen[e][g] <= !gen[e][g];
+        end
       end
     end
   end

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# usage: tests/known_misses/run.sh verilator|event FOLDER SOURCE...
-# KNOWN_MISSES holds the runs as words such as case=cut_read (make reads them from tests/cases/known_misses.txt)
+# usage: tests/flush_tags/run.sh verilator|event FOLDER SOURCE...
+# FLUSH_TAGS holds the runs as words such as case=cut_read (make reads them from tests/cases/flush_tags.txt)
 set -uo pipefail
 
 mode=$1
@@ -10,16 +10,16 @@ sources=("$@")
 top=tb_flush_tags
 mkdir -p "$out"
 
-if [ -z "${KNOWN_MISSES// /}" ]; then
-  echo "no known-miss runs given"
+if [ -z "${FLUSH_TAGS// /}" ]; then
+  echo "no flush tag runs given"
   exit 1
 fi
 
 case $mode in
   verilator)
     verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -DFUNCTIONAL \
-      --x-initial unique --x-assign unique -j "${KNOWN_MISSES_THREADS:-3}" --top-module $top -Mdir "$out/obj" "${sources[@]}" \
-      > "$out/build.log" 2>&1 || { grep -m5 '%Error' "$out/build.log"; echo "known misses: bench not built"; exit 1; }
+      --x-initial unique --x-assign unique -j "${FLUSH_TAGS_THREADS:-3}" --top-module $top -Mdir "$out/obj" "${sources[@]}" \
+      > "$out/build.log" 2>&1 || { grep -m5 '%Error' "$out/build.log"; echo "flush tags: bench not built"; exit 1; }
     ;;
   event)
     printf "%s\n" "${sources[@]}" > "$out/files.f"
@@ -30,10 +30,10 @@ case $mode in
     ;;
 esac
 
-misses=0
+failures=0
 errors=0
 total=0
-for run in $KNOWN_MISSES; do
+for run in $FLUSH_TAGS; do
   total=$((total + 1))
   log=$out/run.$run.log
   status=0
@@ -49,13 +49,13 @@ for run in $KNOWN_MISSES; do
     echo "$run: not run as written"
     grep -m5 "BENCH FAIL\|%Error" "$log" | sed 's/^/  /'
   elif [ "$status" -eq 0 ] && grep "^BENCH " "$log" | tail -1 | grep -q "^BENCH PASS$"; then
-    echo "$run: passes, no longer a miss"
+    echo "$run: PASS"
   else
-    misses=$((misses + 1))
-    echo "$run: miss"
+    failures=$((failures + 1))
+    echo "$run: FAIL"
     grep "^BENCH FAIL at" "$log" | sed 's/^/  /'
   fi
 done
 
-echo "known misses: $misses of $total fail, $errors not run as written"
-[ $misses -eq 0 ] && [ $errors -eq 0 ]
+echo "flush tags: $failures of $total fail, $errors not run as written"
+[ $failures -eq 0 ] && [ $errors -eq 0 ]

@@ -670,7 +670,7 @@ module tb_flush_tags;
       fail($sformatf("bench: %0d packets not accepted", to_send.size()));
   endtask
 
-  // returns the index of the first read to the GPU after the given time
+  // returns the index of the first read to the GPU after the given time; a negative tag takes any
   task automatic wait_read(input int gpu, input realtime after, input int tag, output int index);
     realtime limit = $realtime + 5000.0;
     index = -1;
@@ -684,7 +684,7 @@ module tb_flush_tags;
     end
     if (index < 0)
       fail($sformatf("bench: no flush read to GPU %0d", gpu));
-    else if (reads[index].tag != tag)
+    else if (tag >= 0 && reads[index].tag != tag)
       fail($sformatf("bench: flush read to GPU %0d has tag 0x%03h, the case needs 0x%03h", gpu, reads[index].tag, tag));
   endtask
 
@@ -783,9 +783,10 @@ module tb_flush_tags;
     check_counters();
   endtask
 
-  // entry 0 is released after its read 0x000 times out and takes generation 1. Its next read 0x201 is cut
-  // off by the reset, while 0x000 is still busy, so the entry keeps generation 1. 0x000 returns before the
-  // clk_rx side comes back, and the first marker after the reset finds 0x201 busy.
+  // entry 0 is released after its read 0x000 to GPU 0 times out. Its next read, to GPU 1, is cut off by the
+  // reset while 0x000 is still busy. 0x000 returns before the clk_rx side comes back, and the first marker
+  // after the reset, to GPU 1, must not fail on the cut read's tag. The tag of the cut read is whatever the
+  // generation rule gives (0x201 with one generation per entry, 0x001 with one per entry and GPU).
   task automatic case_cut_read();
     int first = -1;
     int cut = -1;
@@ -804,13 +805,14 @@ module tb_flush_tags;
     if (first < 0)
       return;
 
-    // entry 0 comes round with generation 1 on GPU 1
+    // entry 0 comes round on GPU 1
     hold_gpu.push_back(1);
     send(9, -1);
     wait_sent(5000.0);
-    wait_read(1, 0.0, 10'h201, cut);
+    wait_read(1, 0.0, -1, cut);
     if (cut < 0)
       return;
+    note($sformatf("flush read 0x%03h to GPU 1 held across the reset", reads[cut].tag));
     wait_records(EPOCH_ENTRIES, 2000.0);
     #(100.0);
     if (!timed_out(reads[first], $realtime))
@@ -823,6 +825,56 @@ module tb_flush_tags;
     wait_rx_up();
     if (!reads[first].done)
       fail("bench: the completion of 0x000 came after rx_seg_tready rose");
+    send_gap = 0;
+    wait_buffers(9);
+    send(9, 0);
+    wait_sent(2000.0);
+    wait_records(EPOCH_ENTRIES + 1, 4000.0);
+    if ($realtime >= reads[cut].deadline)
+      fail($sformatf("bench: flush read 0x%03h was held past its time-out", reads[cut].tag));
+    complete_now(cut);
+    check_counters();
+  endtask
+
+  // the same on one GPU: entry 0's read 0x001 to GPU 1 times out, and the entry's next read to GPU 1 takes
+  // the other generation, 0x201, which the reset cuts off. 0x001 returns before the clk_rx side comes back,
+  // so the first marker after the reset, to GPU 1, has a free tag of one generation and must not fail.
+  task automatic case_cut_read_one_gpu();
+    int first = -1;
+    int cut = -1;
+    wait_buffers(9);
+    wait_buffers(10);
+
+    // entry 0 fails on a time-out on GPU 1, then every other entry once on GPU 2
+    hold_gpu.push_back(1);
+    send_gap = EPOCH_GAP;
+    send(9, 1);
+    for (int i = 1; i < EPOCH_ENTRIES; i++)
+      send(10, 0);
+    wait_sent(4000.0);
+    wait_read(1, 0.0, 10'h001, first);
+    if (first < 0)
+      return;
+
+    // entry 0 comes round on GPU 1 with the other generation
+    hold_gpu.push_back(1);
+    send(9, -1);
+    wait_sent(5000.0);
+    wait_read(1, reads[first].request_time, 10'h201, cut);
+    if (cut < 0)
+      return;
+    wait_records(EPOCH_ENTRIES, 2000.0);
+    #(100.0);
+    if (!timed_out(reads[first], $realtime))
+      fail("bench: flush read 0x001 has not timed out");
+
+    // reset with both held, then 0x001 returns before rx_seg_tready rises
+    @(rx_tick_event);
+    reset_rx();
+    complete_now(first);
+    wait_rx_up();
+    if (!reads[first].done)
+      fail("bench: the completion of 0x001 came after rx_seg_tready rose");
     send_gap = 0;
     wait_buffers(9);
     send(9, 0);
@@ -850,6 +902,7 @@ module tb_flush_tags;
     case (case_name)
       "one_generation": case_one_generation();
       "cut_read": case_cut_read();
+      "cut_read_one_gpu": case_cut_read_one_gpu();
       default: fail($sformatf("bench: no case named %s", case_name));
     endcase
     if (failures == 0)
