@@ -10,7 +10,8 @@ models in ``formal/``, which the model checker Rumur turns into a verifier in
 C. The behaviour that they check is the one given in the interface
 specification, sections Flush reads and completions, Epochs and completion
 records, Buffers and writes, and Resets. The message model follows the
-completion orderer of commit 70ccd9d, which no later commit has changed.
+completion orderer with one generation per entry and GPU, in the working tree
+of 92524d1.
 
 Message model
 -------------
@@ -37,22 +38,27 @@ own, so the checker tries every interleaving:
   busy.
 * The oldest epoch whose reads are all done releases its records in order,
   with flush_error when it failed, or for the first record when the epoch
-  before it failed with a packet open. The entry then changes generation by
-  the rule below.
+  before it failed with a packet open. Each of the entry's GPUs then takes
+  its generation by the rule below.
 * A reset of clk_rx, once in each run and at any point, clears the clk_rx
   side, the command queues, the records and the epoch table, and the next
   epoch opens in entry 0 again. Writes and flush reads already in a GPU's
   link still reach it, and the tags of the reads that the reset cut off stay
   busy.
 
-An entry takes the other generation when it is released, and at a reset of
-clk_rx when one of its reads is still awaited. In both cases it keeps its
-generation instead while any tag of the other generation of that entry is
-busy, on any GPU. This is the rule of the orderer after commit 70ccd9d, where
-the generation bit toggles on ``(rel_hit || (link_clear && entry_live)) &&
-!other_busy`` and ``other_busy`` ORs the entry's whole busy vector of the other
-generation. An entry whose reads are all answered or timed out at a reset
-keeps its generation, even while its own tags are busy.
+Each entry keeps one generation per GPU (``gen[e][g]`` in the orderer). While
+an entry and GPU have no read of the entry's present use, that is no marker
+taken for them since the last release or link clear, they take the other
+generation as soon as their own tag is busy and the other one is free. The
+orderer decides this on the busy bits after the cycle's transfer and
+completion, so the change is made in the edge that frees a tag or leaves the
+entry and GPU idle. The model does the same in one step: a release, a link
+clear and a completion that frees a tag each apply the rule to the entries
+and GPUs that they touch. From the marker to the release or link clear the
+generation holds, and completions are matched against it. An entry and GPU
+whose own tag is free keep their generation, and where both tags are busy
+they keep it until one comes free. A marker taken while the flush request
+buffer holds it has its own tag free, so no change can happen there.
 
 .. list-table:: Sizes of the message model
    :header-rows: 1
@@ -79,7 +85,7 @@ keeps its generation, even while its own tags are busy.
      - 2
      - not bounded
    * - Completions lost
-     - at most 1
+     - at most 1 (2 for fault 4)
      - any
    * - Resets of clk_rx
      - at most 1
@@ -151,7 +157,9 @@ the verifier prints when it fails.
      - "flush tag reused while its earlier read can still complete", "two
        completions with one tag", "marker for a GPU that its epoch did not
        write", "second marker for one GPU", "epoch closed into a busy entry",
-       "epoch entry took the generation of a read still out"
+       "epoch entry took the generation of a read still out", "flush marker
+       failed with no read of the other generation of its entry out", "flush
+       marker failed with no read of the other generation to its GPU out"
    * - Ownership
      - pipeline
      - "younger segment issued past a buffer end of its queue", "slot head
@@ -202,7 +210,8 @@ model of this size must simplify:
   flush read enters the link when its marker is taken. The two-entry flush
   request buffer of the orderer is folded into the link, so a tag is busy from
   its marker on, where the design sets it at the transfer. The link clear
-  waits until that buffer is empty, so no generation decision changes.
+  waits until that buffer is empty, and a marker waiting there has its own
+  tag free, so no generation decision changes.
 * A reset of clk_rx is one step. In the design, the clk_pcie side first stops
   taking markers and starting releases and drains, while reads still complete
   and time out. The model reaches the same states by taking those steps ahead
@@ -250,17 +259,24 @@ the crossing FIFOs are not modeled. The testbench covers them (runs
 
 The message model was cut down to meet the five-minute limit when the reset
 and the generation rule were added, from three epoch entries and two records
-per epoch to two entries and one record. At the former size the verifier had
-not finished after 300 s on four threads, with 45.1 million states explored
-with the reset (``formal/run.sh -s ENTRIES=3 -s EPOCH_RECORDS=2 ordering``) and
-39.4 million without it (the same with ``-s RESETS=0``), against 13.9
-million states in all at the present size. Two entries still let an entry
-come round while a tag of its earlier use is busy, and one record per epoch
-still lets an epoch close on its timer with a packet open. Left out by the cut
-are a closed epoch waiting between the oldest and the open one, and an epoch
-with several records, which all carry its flush_error. Two resets (``-s
-RESETS=2``) did not finish within 300 s either. The pipeline model was not cut
-down.
+per epoch to two entries and one record. At the former size, with one
+generation per entry (working tree of b9dd477), the verifier had not finished
+after 300 s on four threads, with 45.1 million states explored with the reset
+(``formal/run.sh -s ENTRIES=3 -s EPOCH_RECORDS=2 ordering``) and 39.4 million
+without it (the same with ``-s RESETS=0``). Two resets (``-s RESETS=2``) did
+not finish within 300 s either. Two entries still let an entry come round
+while a tag of its earlier use is busy, and one record per epoch still lets an
+epoch close on its timer with a packet open. Left out by the cut are a closed
+epoch waiting between the oldest and the open one, and an epoch with several
+records, which all carry its flush_error. The pipeline model was not cut down.
+
+One generation per entry and GPU adds two bits to the state and raises the
+message model from 13.9 million states (one generation per entry, b9dd477) to
+32.6 million, which still finishes in 201 s on four threads, so the model was
+not cut further. The bound on time-outs leaves out an entry and GPU whose
+reads of both generations timed out. The rule then keeps the generation until
+one of the two completions returns, which is the case of the ``CUT_TAGS``
+trace below with a time-out in place of the reset.
 
 Results
 -------
@@ -284,11 +300,17 @@ and the testbench case that covers each of them are listed in
    * - Message model 3: marker taken ahead of the write before it
      - "flush read sent before the last beat of an earlier write to its
        GPU"
-   * - Message model 4: a read waits for its busy tag
+   * - Message model 4: a read waits for its busy tag (two completions
+       lost)
      - "deadlock"
-   * - Message model 5: release and link clear change the generation while
-       a tag of the other one is busy, as before commit 70ccd9d
+   * - Message model 5: an idle entry and GPU take the other generation
+       while the tag of that generation is still busy
      - "epoch entry took the generation of a read still out"
+   * - Message model 6: a link clear leaves every generation as it is
+     - "flush marker failed with no read of the other generation of its
+       entry out" (``PAIR_GENERATIONS`` off), "flush marker failed with no
+       read of the other generation to its GPU out" (``BOTH_GENERATIONS``
+       off)
    * - Pipeline model 1: no bypass from the write-back register
      - "segment placed in the wrong buffer"
    * - Pipeline model 2: a stall or a missing buffer does not stop the
@@ -301,10 +323,17 @@ and the testbench case that covers each of them are listed in
    * - Pipeline model 5: the slot lookup misses a consume not yet applied
      - "slot head seen without the consume on its way"
 
-Two further checks of the message model fail on the design and are listed
-misses. Each is selected by a constant of its own and run by ``make
-model-known-misses``. Both concern an entry that keeps its generation at the
-link clear of a reset of clk_rx.
+With one lost completion, fault 4 is no longer found (no error in 18.2
+million states, ``formal/run.sh ordering 4 deadlock`` on four threads). A
+marker that waits leaves its entry and GPU idle, so they take the other
+generation once its tag comes free, and only two lost completions on one
+entry and GPU stop the port. ``make model-faults`` therefore runs fault 4 with
+``-s LOSSES=2``.
+
+Three checks of the message model are selected by constants of their own.
+The first two are on in the real model and pass. The third is stricter than
+the interface specification, fails on the design and is a listed miss, run
+by ``make model-known-misses``.
 
 .. list-table::
    :header-rows: 1
@@ -312,26 +341,43 @@ link clear of a reset of clk_rx.
    * - Check
      - Message
      - Rule
+     - Result
    * - ``BOTH_GENERATIONS``
      - "flush marker failed with no read of the other generation of its
        entry out"
-     - A marker fails at once only while reads of both generations of one
-       entry are out (interface specification, Flush reads and completions).
+     - A marker fails at once only while a tag of the other generation of
+       its entry is busy, on some GPU.
+     - Passes (``make model``). It failed on one generation per entry
+       (working tree of b9dd477).
+   * - ``PAIR_GENERATIONS``
+     - "flush marker failed with no read of the other generation to its GPU
+       out"
+     - The same for the other generation of the marker's own GPU, the rule
+       of the interface specification (Epochs and completion records).
+     - Passes (``make model``).
    * - ``CUT_TAGS``
      - "flush marker failed on the tag of a read cut off by a reset"
-     - No record carries flush_error and no time-out is counted unless a
-       flush read failed, the fault that commit 70ccd9d removed for one case.
+     - No marker fails at once on the tag of a read that a reset of clk_rx
+       cut off.
+     - Fails (``make model-known-misses``), 164,696 states, 21 steps.
 
-In the first trace an entry whose read timed out is cleared by the reset
-before its release. It has no read awaited, so it keeps its generation, and
-the first marker after the reset fails on the timed-out read's tag. In the
-second trace an entry has a read awaited at the reset while a timed-out read
-of its other generation is still out. It keeps its generation, and the first
-marker after the reset fails on the tag of the read that the reset cut off.
-Where both generations of an entry are busy at its release or link clear,
-either may come free first, so no rule that chooses the generation at those
-two points can meet the first check in every case. Both traces are testbench
-cases in ``tests/cases/model``.
+With one generation per entry, an entry whose read timed out and that a reset
+cleared before its release kept its generation, and the first marker after
+the reset failed on the timed-out read's tag with the other generation free
+(``BOTH_GENERATIONS``, ``tests/cases/model/marker_fails_on_one_generation.txt``).
+With one generation per entry and GPU that entry and GPU take the free
+generation at the link clear.
+
+The ``CUT_TAGS`` trace remains. A read of entry 0 to GPU 0 times out and its
+completion is held, the entry is released and takes generation 1 for GPU 0,
+and its next read to GPU 0 is cut off by a reset. Both tags of entry 0 and
+GPU 0 are then out, so the first marker after the reset fails at once on the
+cut read's tag. The specification allows this. A read sent with either tag
+could be answered by the old completion, so no rule with one generation bit
+can send one, and a marker that waited would stop the port if the completion
+were lost. If the held completion returns before the marker, the entry and
+GPU take its generation in that edge and the marker sends a read. The trace
+is written up in ``tests/cases/model/marker_fails_on_cut_read.txt``.
 
 The buffer-end replay (design review, finding 3) is needed because of the
 slot table's timing rather than the queue word's. The younger segment at the
@@ -346,31 +392,37 @@ The message model checks the fixes of design review findings 2, R1 and R2:
 the marker behind the last beat of the write ahead of it, the generation bit
 with the busy hold of a timed-out tag, and the carry of a failed epoch into
 the record of a packet that was open at its close. It also checks the
-generation rule of commit 70ccd9d, which fault 5 takes away.
+generation rule per entry and GPU, which faults 5 and 6 take away.
 
 Running
 -------
 
 ``make model`` installs Rumur (Debian package ``rumur``) when it is missing,
 then generates, compiles (``-O2 -mcx16``) and runs both verifiers on four
-threads. ``make model-faults`` runs every planted fault on one thread, so that
-the first violation found, and so the trace, is the same in every run. ``make
-model-known-misses`` runs the two listed checks in the same way and fails
-while the design misses them. All three run outside CI. ``MODEL_BUILD`` sets
+threads, the message model with ``BOTH_GENERATIONS`` and ``PAIR_GENERATIONS``
+on. ``make model-faults`` runs every planted fault on one thread, so that the
+first violation found, and so the trace, is the same in every run. Fault 4
+runs with two lost completions, and fault 6 runs twice, once with each
+generation check alone. ``make model-known-misses`` runs each check named in
+``MODEL_MISSES`` (``CUT_TAGS``) in the same way, prints one line for each, and
+fails while any of them fails. All three run outside CI. ``MODEL_BUILD`` sets
 the output folder (``build/model`` by default). A verifier that runs longer
-than ``MODEL_LIMIT`` seconds (300) fails, as does a missing tool, a crash, or a
-fault found with another message than the expected one. ``formal/run.sh -s
+than ``MODEL_LIMIT`` seconds (300) fails, as does a missing tool, a crash, or
+a fault found with another message than the expected one. ``formal/run.sh -s
 NAME=VALUE`` sets a constant of the model for one run, such as a size. Each
 run prints one line:
 
 .. code-block:: text
 
-   MODEL PASS ordering: 13859512 states in 86 s
-   MODEL PASS ordering_fault5: fails as planted (epoch entry took the generation of a read still out) after 6393 states in 0 s
+   MODEL PASS ordering: 32559256 states in 201 s
+   MODEL PASS ordering_fault5: fails as planted (epoch entry took the generation of a read still out) after 17300 states in 1 s
+   MODEL FAIL ordering_cut_tags: Assertion failed: .../ordering_cut_tags.m:397.5-86: flush marker failed on the tag of a read cut off by a reset
 
-The figures below are from ``make model``, ``make model-faults`` and ``make
-model-known-misses`` on the working tree of commit b9dd477, whose RTL is that
-of 70ccd9d, on an Intel Xeon host at 2.0 GHz.
+The figures below are from ``make model`` on the working tree of 92524d1 with
+the per-GPU generation rule of the completion orderer, with ``make
+model-faults`` and ``make model-known-misses`` on the same tree, on an Intel
+Xeon host at 2.0 GHz. ``make model`` took 5 min 19 s in all, compiling
+included.
 
 .. list-table::
    :header-rows: 1
@@ -382,54 +434,54 @@ of 70ccd9d, on an Intel Xeon host at 2.0 GHz.
      - Time
    * - ``ordering``
      - 4
-     - 13,859,512
-     - 74,265,532
-     - 86 s
+     - 32,559,256
+     - 173,680,596
+     - 201 s
    * - ``queue_state``
      - 4
      - 10,271,385
      - 63,584,403
-     - 107 s
-   * - ``ordering`` fault 4
+     - 102 s
+   * - ``ordering`` fault 4, two losses
      - 1
-     - 118,601
-     - 403,789
-     - 2 s
+     - 1,069,015
+     - 4,128,103
+     - 21 s
+   * - ``ordering`` fault 5
+     - 1
+     - 17,300
+     - 51,299
+     - 1 s
    * - other faults
      - 1
-     - 12 to 8,047
-     - up to 22,776
-     - under 1 s
-   * - ``BOTH_GENERATIONS``
-     - 1
-     - 6,074
-     - 16,656
+     - 12 to 7,604
+     - up to 21,908
      - under 1 s
    * - ``CUT_TAGS``
      - 1
-     - 95,172
-     - 308,716
-     - 1 s
+     - 164,696
+     - 549,369
+     - 3 s
 
-A state takes 176 bits in the message model and 192 bits in the pipeline
-model. Without the reset, the message model at its present size has 674,312
-states (``formal/run.sh -s RESETS=0 ordering``, 4 s), so the reset accounts
-for nearly all of its states.
+A state takes 180 bits in the message model and 192 bits in the pipeline
+model. Without the reset, the message model at its present size has
+2,692,700 states (``formal/run.sh -s RESETS=0 ordering``, four threads, 15 s),
+so the reset accounts for most of its states.
 
 Bench cases
 -----------
 
-Each listed miss is also a testbench case, run by ``make
-bench-known-misses`` outside the sign-off bench. The bench top
-``tb_flush_tags`` (``tests/known_misses``) drives the block through its ports
-alone and follows the case files in ``tests/cases/model`` step by step. It
-holds the completion of the first flush read to a chosen GPU, answers every
-other read after 400 ns, and holds rst_rx_n for 32 clk_rx cycles, so that the
-link clear has acted before a held completion is returned. Every packet is one
-64-byte segment, and queue q takes its buffers on GPU q mod 8. The block is
-built with EPOCH_ENTRIES at 16 and runs with FLUSH_TIMEOUT at 0x800. Each case
-starts from the power-on reset, in which the first epoch takes entry 0 with
-every tag free, as it does after a reset of clk_rx with no read out.
+The traces that concern the generation rule after a reset of clk_rx are also
+cases of the flush tag testbench, run by ``make bench-flush-tags`` outside the
+sign-off bench. Its top ``tb_flush_tags`` (``tests/flush_tags``) drives the
+block through its ports alone. It holds the completions of chosen flush reads,
+answers every other read after 400 ns, and holds rst_rx_n for 32 clk_rx
+cycles, so that the link clear has acted before a held completion is
+returned. Every packet is one 64-byte segment, and queue q takes its buffers
+on GPU q mod 8. The block is built with EPOCH_ENTRIES at 16 and runs with
+FLUSH_TIMEOUT at 0x800. Each case starts from the power-on reset, in which the
+first epoch takes entry 0 with every tag free, as it does after a reset of
+clk_rx with no read out.
 
 The bench holds every record to the rule of the interface specification,
 stricter than the main bench:
@@ -443,48 +495,50 @@ stricter than the main bench:
 * After the held completions are returned, FLUSH_TIMEOUTS equals the reads
   that timed out while still awaited, and UNEXPECTED reads 0.
 
-A case that does not reach the state of its trace (a read with another tag,
-or a record released too early) fails with a message that starts with
-"bench:", and the target reports it as not run. The target fails while any
-case fails or cannot run, and lists every message of each miss.
+A case that does not reach the state that it was written for (a read with
+another tag, or a record released too early) fails with a message that
+starts with "bench:", and the target reports it as not run. The target fails
+while any case fails or cannot run.
 
 .. list-table:: Bench cases on the RTL
    :header-rows: 1
 
    * - Case
-     - Model check
-     - Result on the RTL
+     - Stimulus
+     - One generation per entry (70ccd9d)
+     - One generation per entry and GPU
    * - ``case=one_generation``
-     - ``BOTH_GENERATIONS``
-     - Miss. The packet after the reset writes GPU 0 with no flush read to
-       it, while only tag 0x000 is out. Its record carries flush_error,
-       FLUSH_TIMEOUTS reads 2 against 1, and UNEXPECTED reads 0.
+     - Read 0x000 to GPU 0 times out, and the reset clears entry 0 before its
+       release. The next packet writes GPU 0.
+     - Miss. No flush read after the reset, flush_error in the record,
+       FLUSH_TIMEOUTS 2 against 1.
+     - Pass. The read after the reset has tag 0x200.
    * - ``case=cut_read``
-     - ``CUT_TAGS``
-     - Miss. The packet after the reset writes GPU 1 with no flush read to
-       it, while only tag 0x201 is out. Its record carries flush_error,
-       FLUSH_TIMEOUTS reads 2 against 1, and UNEXPECTED reads 0.
+     - Read 0x000 to GPU 0 times out, entry 0 comes round on GPU 1, and the
+       reset cuts its read off. 0x000 returns before the clk_rx side comes
+       back, and the next packet writes GPU 1.
+     - Miss. No flush read after the reset, flush_error in the record,
+       FLUSH_TIMEOUTS 2 against 1.
+     - Pass. The cut read has tag 0x001, the read after the reset 0x201.
+   * - ``case=cut_read_one_gpu``
+     - The same on GPU 1 alone: read 0x001 times out, the next read of entry
+       0 to GPU 1 is cut off, and 0x001 returns before the clk_rx side comes
+       back.
+     - Not run.
+     - Pass. The cut read has tag 0x201, the read after the reset 0x001.
 
-Both results are from ``make bench-known-misses`` (Verilator) and ``make
-bench-known-misses-event`` (the four-state simulator) on the working tree of
-commit a38f558, whose completion orderer is that of 70ccd9d. Both simulators
-gave the same messages at the same times, as the case files predicted. The
-messages of the first case were:
+In every passing case the record after the reset is clear of flush_error,
+FLUSH_TIMEOUTS reads 1 and UNEXPECTED reads 0. The results on one generation
+per entry are from ``make bench-known-misses`` (Verilator) and its
+four-state variant on the working tree of commit a38f558, whose completion
+orderer is that of 70ccd9d. Those with one generation per entry and GPU are
+from ``make bench-flush-tags`` (Verilator) on the working tree of 92524d1
+with the per-GPU generation rule of the completion orderer. The four-state
+target ``make bench-flush-tags-event`` was not run on that tree.
 
-.. code-block:: text
-
-   case=one_generation: miss
-     BENCH FAIL at 2603.411 ns: record of queue 8, sequence 0: no flush read for GPU 0 after its write, so its marker failed at once with only one generation out (tags out for GPU 0: 0x000)
-     BENCH FAIL at 2603.411 ns: record of queue 8, sequence 0, has flush_error, but no flush read since its packet started failed
-     BENCH FAIL at 2603.411 ns: record of queue 8, sequence 0, has flush_error = 1, expected 0
-     BENCH FAIL at 3108.856 ns: FLUSH_TIMEOUTS reads 2, expected 1
-
-To show that the misses lie in the orderer and not in the bench, both cases
-were also run on a copy of the RTL that was changed in one place. In that
-copy, an entry with no marker taken since its last release or link clear
-takes the other generation as soon as a tag of its own generation is out and
-none of the other one is. With that change both cases pass in both simulators. The first read
-after the reset goes out with tag 0x200 in the first case and with tag 0x001
-in the second, each record is clear of flush_error, and FLUSH_TIMEOUTS reads
-1. The copy is not part of the design, and the rule it applies has not been
-checked in the model.
+No bench case follows the ``CUT_TAGS`` trace, in which the timed-out
+completion is still out at the first marker after the reset. The
+specification allows its outcome, so a case of it would have to accept
+flush_error in the record after the reset, which the first record rule above
+does not allow when the only failed reads were raised before the packet
+started.

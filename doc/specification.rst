@@ -1212,7 +1212,7 @@ report, a review or a failing test, and is recorded with that reason.
      - A failing test: after a reset of clk_rx with EPOCH_TIME at 3, a
        record carried flush_error with no read failed (run record
        ``mutant_survivors``, found by a probe).
-   * - see the run record ``flush_tags``
+   * - 4647f50
      - One generation per entry and GPU, which changes while the pair is
        idle, its own tag is busy and the other's is free.
      - Failing tests: after a reset of clk_rx a marker failed at once with

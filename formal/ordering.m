@@ -3,15 +3,19 @@
 -- 2 no carry of a failed epoch into the record of a packet open at its close
 -- 3 epoch marker taken before the last beat of the write ahead of it
 -- 4 a read waits for its busy tag instead of failing at once
--- 5 release and link clear flip the generation with a tag of the other one busy
--- checks of listed misses for make model-known-misses, 0 in the real model:
--- BOTH_GENERATIONS 1 asserts that a marker fails at once only while tags of
--- both generations of its entry are busy
+-- 5 an idle entry and GPU flip the generation even while the other one's tag is busy
+-- 6 a link clear leaves the generation of every entry and GPU as it is
+-- checks of the generation rule, 1 in the real model:
+-- BOTH_GENERATIONS asserts that a marker fails at once only while a tag of the
+-- other generation of its entry is busy, on any GPU
+-- PAIR_GENERATIONS asserts the same for the other generation of its own GPU
+-- check of a listed miss for make model-known-misses, 0 in the real model:
 -- CUT_TAGS 1 asserts that no marker fails at once on the tag of a read that a
 -- reset of clk_rx cut off
 const
   FAULT: 0;
-  BOTH_GENERATIONS: 0;
+  BOTH_GENERATIONS: 1;
+  PAIR_GENERATIONS: 1;
   CUT_TAGS: 0;
   ENTRIES: 2;
   SLOTS: 2;
@@ -58,7 +62,7 @@ type
 
   EntryState: record
     open: boolean;
-    gen: Gen;
+    gen: array[Gpu] of Gen;
     mask: array[Gpu] of boolean;
     flush: array[Gpu] of Flush;
     failed: boolean;
@@ -199,7 +203,7 @@ end;
 -- busy, and no read of its entry awaits it
 function out_of_use(n: Gen; e: Entry; g: Gpu): boolean;
 begin
-  return busy[n][e][g] & !(entry[e].gen = n & entry[e].flush[g] = AWAITED);
+  return busy[n][e][g] & !(entry[e].gen[g] = n & entry[e].flush[g] = AWAITED);
 end;
 
 function any_out_of_use(): boolean;
@@ -207,23 +211,22 @@ begin
   return exists n: Gen do exists e: Entry do exists g: Gpu do out_of_use(n, e, g) end end end;
 end;
 
-function other_busy(e: Entry): boolean;
+-- An entry keeps one generation per GPU. While no marker of the entry's
+-- present use has been taken for that GPU, it takes the other generation as
+-- soon as its own tag is busy and the other one is free. Every step that
+-- frees a tag or leaves the GPU idle calls this, since the design changes the
+-- generation in the edge that does so.
+procedure settle_generation(e: Entry; g: Gpu);
+var
+  n: Gen;
 begin
-  return exists g: Gpu do busy[1 - entry[e].gen][e][g] end;
-end;
-
--- The entry keeps its generation while a tag of the other one is busy on
--- any GPU, since the design compares the whole busy vector of the entry.
-procedure next_generation(e: Entry);
-begin
-  if FAULT = 1 then
+  n := entry[e].gen[g];
+  if FAULT = 1 | entry[e].flush[g] != IDLE | !busy[n][e][g] then
     return;
   end;
-  if FAULT = 5 | !other_busy(e) then
-    for g: Gpu do
-      assert !tag_outstanding(1 - entry[e].gen, e, g) "epoch entry took the generation of a read still out";
-    end;
-    entry[e].gen := 1 - entry[e].gen;
+  if FAULT = 5 | !busy[1 - n][e][g] then
+    assert !tag_outstanding(1 - n, e, g) "epoch entry took the generation of a read still out";
+    entry[e].gen[g] := 1 - n;
   end;
 end;
 
@@ -281,8 +284,8 @@ begin
 
   for e: Entry do
     entry[e].open := false;
-    entry[e].gen := 0;
     for g: Gpu do
+      entry[e].gen[g] := 0;
       entry[e].mask[g] := false;
       entry[e].flush[g] := IDLE;
     end;
@@ -364,10 +367,11 @@ end;
 -- GPU, and its flush read, tag {generation, entry, gpu}, goes out at once.
 -- A read whose tag is still busy is not sent and counts as timed out.
 -- The two-entry flush request buffer is folded into the link, so a tag is
--- busy from the marker on.
+-- busy from the marker on. The design keeps the generation while a marker
+-- waits there, since its own tag is free.
 function marker_can_go(g: Gpu; e: Entry): boolean;
 begin
-  return link[g].count < LINK_DEPTH & !(FAULT = 4 & busy[entry[e].gen][e][g]);
+  return link[g].count < LINK_DEPTH & !(FAULT = 4 & busy[entry[e].gen[g]][e][g]);
 end;
 
 procedure take_marker(g: Gpu; position: 0..CQ_DEPTH-1);
@@ -384,11 +388,13 @@ begin
   e := command_queue[g].item[position].entry;
   assert entry[e].open & entry[e].mask[g] "marker for a GPU that its epoch did not write";
   assert entry[e].flush[g] = IDLE "second marker for one GPU";
-  n := entry[e].gen;
+  n := entry[e].gen[g];
   if busy[n][e][g] then
-    assert FAULT != 0 | BOTH_GENERATIONS = 0 | exists other: Gpu do busy[1 - n][e][other] end
+    assert BOTH_GENERATIONS = 0 | exists other: Gpu do busy[1 - n][e][other] end
       "flush marker failed with no read of the other generation of its entry out";
-    assert FAULT != 0 | !cut[n][e][g] "flush marker failed on the tag of a read cut off by a reset";
+    assert PAIR_GENERATIONS = 0 | busy[1 - n][e][g]
+      "flush marker failed with no read of the other generation to its GPU out";
+    assert !cut[n][e][g] "flush marker failed on the tag of a read cut off by a reset";
     entry[e].flush[g] := ANSWERED;
     entry[e].failed := true;
   else
@@ -449,7 +455,7 @@ ruleset e: Entry; g: Gpu do
     entry[e].flush[g] := ANSWERED;
     entry[e].failed := true;
     if FAULT = 1 then
-      busy[entry[e].gen][e][g] := false;
+      busy[entry[e].gen[g]][e][g] := false;
     end;
   end;
 end;
@@ -468,9 +474,10 @@ ruleset g: Gpu do
     m := link[g].item[0];
     pop_link(g);
     if m.kind = READ then
-      if entry[m.entry].flush[g] = AWAITED & entry[m.entry].gen = m.gen then
+      if entry[m.entry].flush[g] = AWAITED & entry[m.entry].gen[g] = m.gen then
         entry[m.entry].flush[g] := ANSWERED;
         busy[m.gen][m.entry][g] := false;
+        settle_generation(m.entry, g);
       else
         assert !completion[m.gen][m.entry][g] "two completions with one tag";
         completion[m.gen][m.entry][g] := true;
@@ -484,7 +491,7 @@ ruleset n: Gen; e: Entry; g: Gpu do
     completion[n][e][g]
   ==>
   begin
-    if entry[e].flush[g] = AWAITED & entry[e].gen = n then
+    if entry[e].flush[g] = AWAITED & entry[e].gen[g] = n then
       entry[e].flush[g] := ANSWERED;
       busy[n][e][g] := false;
     elsif busy[n][e][g] then
@@ -494,6 +501,7 @@ ruleset n: Gen; e: Entry; g: Gpu do
       error "flush completion that no read awaits";
     end;
     completion[n][e][g] := false;
+    settle_generation(e, g);
   end;
 
   rule "completion is lost"
@@ -542,10 +550,10 @@ begin
   end;
 
   entry[e].open := false;
-  next_generation(e);
   for g: Gpu do
     entry[e].mask[g] := false;
     entry[e].flush[g] := IDLE;
+    settle_generation(e, g);
   end;
   entry[e].failed := false;
   undefine entry[e].records;
@@ -589,32 +597,25 @@ begin
     end;
   end;
 
-  -- Only an entry with a read still awaited changes generation. The cut
-  -- reads are marked only for their own check, to keep the state space of
-  -- the real model as it is.
+  -- The cut reads are marked only for their own check, to keep the state
+  -- space of the real model as it is.
   for e: Entry do
-    if exists g: Gpu do entry[e].flush[g] = AWAITED end then
-      if CUT_TAGS = 1 then
-        for g: Gpu do
-          if entry[e].flush[g] = AWAITED then
-            cut[entry[e].gen][e][g] := true;
-          end;
-        end;
-      end;
-      if FAULT = 1 then
-        for g: Gpu do
-          if entry[e].flush[g] = AWAITED then
-            busy[entry[e].gen][e][g] := false;
-          end;
-        end;
-      end;
-      next_generation(e);
-    end;
-    entry[e].open := false;
     for g: Gpu do
+      if entry[e].flush[g] = AWAITED then
+        if CUT_TAGS = 1 then
+          cut[entry[e].gen[g]][e][g] := true;
+        end;
+        if FAULT = 1 then
+          busy[entry[e].gen[g]][e][g] := false;
+        end;
+      end;
       entry[e].mask[g] := false;
       entry[e].flush[g] := IDLE;
+      if FAULT != 6 then
+        settle_generation(e, g);
+      end;
     end;
+    entry[e].open := false;
     entry[e].failed := false;
     undefine entry[e].records;
     undefine entry[e].packet_open;
