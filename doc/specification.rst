@@ -957,13 +957,16 @@ east. It is written in ``flow/floorplan.tcl`` with the sizes of
 Outline
 ~~~~~~~
 
-The core is sized so that the synthesized cells and macros fill 52.3% of it,
+The core is sized so that the synthesized cells and macros fill 52.5% of it,
 and the die, not the core, takes the ratio of 1.6:1, with a core margin of
 2 um on every side. The specification's limits also hold the die to at most
 33,800 um2, the outline that 52% gave the netlist before commit 4647f50. That
 commit's generation bits added about 120 um2 of cells, and at 52.0% the die
-came out at 233.12 by 145.75 um (33,977 um2). At 52.3% it stays under the
-limit and within half a point of the statement of work's 52%. With h the die height and m the margin, (1.6 h - 2 m)
+came out at 233.12 by 145.75 um (33,977 um2), and at 52.3% at 232.47 by
+145.48 um (33,820 um2), since the rows and sites round the core up. At 52.5%
+the die is about 232.0 by 145.2 um, under the limit, and the synthesized
+netlist fills 52.4% of the rounded core, within half a point of the
+statement of work's 52%. With h the die height and m the margin, (1.6 h - 2 m)
 (h - 2 m) is the core area. The first synthesis gave a core of 229.2 by
 141.8 um and a die of 233.2 by 145.8 um (run record ``first_placement``).
 Rows use the asap7sc7p5t site (0.054 x 0.270 um). The outline follows each

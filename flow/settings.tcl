@@ -1,5 +1,5 @@
 # floorplan
-set utilization 0.523
+set utilization 0.525
 set aspect_ratio 1.6
 set core_margin 2.0
 set edge_band 8.0
