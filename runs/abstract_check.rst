@@ -171,3 +171,58 @@ same estimate for them. Sign-off's parasitics were taken from a sign-off run
 of the same DEF, not from a run of this check's own build folder. Sign-off's
 rebuilt check on the committed views was not run, because a whole sign-off
 run held the machine.
+
+Release layout
+--------------
+
+The check ran again on the layout of a clean checkout of d1f1357, which
+carries the per-GPU tag generation of 4647f50 and the core at 52.5%, with
+sign-off's parasitics of a partial sign-off run of that build
+(``make abstract-check SIGNOFF_PARASITICS=...``). Every functional port group
+stays within 0.8 ps at both corners, but one reset port misses the
+tolerance by 0.01 ps::
+
+  resets, asynchronous and bounded in the crossings | slow | 3 | 0 | -2.01 rst_pcie_n | - | - | -
+  north, scan chains | slow | 40 | 0 | -6.69 scan_in[15] | - | +7.13 scan_out[14] | -
+  abstract_check miss: slow rst_pcie_n setup: -2.01 ps
+  abstract_check: FAIL, 1 misses
+
+.. list-table:: Worst model minus flat on the release layout, ps (setup, hold, late, early)
+   :header-rows: 1
+
+   * - Port group
+     - Slow
+     - Fast
+   * - West, segments and descriptors
+     - +0.63, -0.66, +0.49, -0.40
+     - +0.72, -0.76, +0.23, -0.37
+   * - East, posted writes
+     - +0.11, -0.03, +0.59, +0.04
+     - +0.06, -0.03, +0.34, -0.30
+   * - East, flush reads and completion records
+     - +0.08, +0.05, +0.58, +0.04
+     - +0.06, -0.02, +0.35, -0.16
+   * - South to north, pass-through
+     - +0.35, -0.20, +0.39, -0.07
+     - +0.33, -0.24, +0.28, -0.22
+   * - North, configuration
+     - -0.28, +0.43, +1.11, +0.40
+     - -0.22, +0.39, +0.88, +0.28
+   * - Resets (setup only)
+     - -2.01 (miss)
+     - -1.20
+   * - test_two_pulses (setup only)
+     - +0.39
+     - +0.11
+   * - Scan chains (setup, late)
+     - -6.69, +7.13
+     - +2.08, +3.39
+
+The miss is on the safe side: the model gives rst_pcie_n 2.01 ps less
+recovery slack than the flat block. The reset ports are modelled on an ideal
+clock whose transition is the mean slew at the clock pins of the registers
+that the latency-free ports reach, and that mean moved with the new tree.
+The model was not changed, since the committed views are those of the
+release run. ``make abstract-check-test`` now exits 2 (a miss besides the
+planted one) instead of 1, so the fault test does not pass on this layout
+either. Both stay listed misses.

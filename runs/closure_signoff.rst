@@ -1,6 +1,124 @@
 Clean sign-off of the closure flow
 ==================================
 
+Run of d7b2e37
+--------------
+
+``make signoff SIGNOFF_FLAGS="--record -j 12"`` in a clean clone of commit
+d7b2e37, which carries the flush tag generation per entry and GPU (4647f50)
+and the core at 52.5% (d1f1357). ``build/`` began empty and HOME was an empty
+folder. The first attempt gave ``--record`` and ``--release`` together, which
+sign-off refuses once the flow and views are built ("CI and releases compare
+figures with the record; write it in a run of your own"); the same target
+was then run again in the same clone with ``--record`` alone, and make
+redid no stage. The final DEF is byte for byte the one of two other clean
+builds of the same sources (d1f1357 and c5476b4).
+
+.. code-block:: text
+
+   SIGNOFF PASS elbaite_rbs: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+   PASS  slack        63 of 63   setup_slack_ns=0.10214 hold_slack_ns=0.006758
+   PASS  electrical   19 of 19
+   PASS  ir           2 of 2     VDD 1.88%, VSS 1.72%
+   PASS  bench        18 of 18   rx_gbps 431.1, first_beat_ns 16.53
+   PASS  coverage     3 of 3     99.5% lines, 99.5% branches
+   PASS  mutants      2 of 2     28 of 30, 18 of 20 (same survivors)
+   PASS  constrained 26 of 26, clocks 27 of 27, exceptions 3 of 3, sdc 32 of 32, goals 3 of 3, rebuilt 6 of 6
+   figures: synth_cells=50663 die_area_um2=33695 core_area_um2=32202 cell_area_um2=10327
+            power_mw=242.52 timed_endpoints=97557 exceptions=37 excepted_endpoints=17213
+
+The lock check is not applicable in a clone outside the project folder; it
+passes in the release run's clone and in the project folder. The run took
+4,180 s of sign-off, most of it the exception audits of the three modes, and
+runs/signoff.csv comes from it (7d26875).
+
+.. list-table:: Worst paths of the run of d7b2e37
+   :header-rows: 1
+   :widths: 12 8 10 35 35
+
+   * - Mode
+     - Corner
+     - Check
+     - Slack, start and end
+     - What limits it
+   * - func, capture
+     - SS
+     - setup
+     - +102.1 ps, ``u_rx_path.u_queue_state.u_low.u_macro`` to
+       ``u_rx_path.u_ingress.entry_fill[1][6]``
+     - the queue-state macro's read (240 ps from rclk, typical view) and
+       four full adders of the offset sum in one clk_rx cycle
+   * - shift
+     - SS
+     - setup
+     - +104.6 ps, rst_rx_n to ``u_rx_path.u_dropped.gray[5]`` (833 ps
+       bound)
+     - the reset select and its cone, as in the run of 85003ea
+   * - func, capture
+     - FF
+     - setup
+     - +284.6 ps, rx_seg_tdata[429] to
+       ``u_rx_path.u_ingress.g_entry[3].stored_data[429]``
+     - the input budget of the segment port
+   * - shift
+     - FF
+     - setup
+     - +400.7 ps, rst_rx_n to ``u_pcie_path.g_queue[1].u_queue.free[3]``
+     - as at SS
+   * - every mode
+     - SS
+     - hold
+     - +23.7 ps, ``u_pcie_path.u_issuer.head_copy[4]`` to
+       ``head_copy[3]`` (SI)
+     - a direct scan link, QN to SI
+   * - every mode
+     - FF
+     - hold
+     - +6.8 ps, ``u_pcie_path.u_issuer.head_copy[13]`` to
+       ``head_copy[8]`` (SI)
+     - a direct scan link: 25.0 ps of clock to QN against 10 ps of
+       uncertainty and 7.8 ps of hold time, with 22.8 ps of the capture
+       clock's later arrival taken back as reconvergence pessimism
+
+.. code-block:: text
+
+   Startpoint: u_pcie_path.u_issuer.head_copy[13]$_SDFF_PP0_
+   Endpoint: u_pcie_path.u_issuer.head_copy[8]$_SDFF_PP0_
+     0.1449 ^ u_pcie_path.u_issuer.head_copy[13]$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_SL)
+     0.1700 v u_pcie_path.u_issuer.head_copy[13]$_SDFF_PP0_/QN (SDFHx1_ASAP7_75t_SL)
+     0.1700 v u_pcie_path.u_issuer.head_copy[8]$_SDFF_PP0_/SI (SDFHx1_ASAP7_75t_SL)
+     0.0100    0.1783   clock uncertainty
+    -0.0228    0.1555   clock reconvergence pessimism
+     0.0078    0.1633   library hold time
+               0.0068   slack (MET)
+
+What to try next: the setup path is bound by the macro's typical-only read
+time, so a real slow view of the queue-state macro comes first; then the
+offset sum could start from the macro's registered output a stage later.
+The hold limit is again a direct scan link of the issuer's copies, where a
+chain order that avoids links between registers of different leaf buffers
+would remove the need for hold cells.
+
+The project's own checks of the same target, on sign-off's parasitics:
+
+.. code-block:: text
+
+   scan_shift: PASS, 20 chains, 14781 flops, longest 763, every scan_out carried its pattern
+   reset_xcheck: PASS, 13 control outputs known from reset to 1206.284 ns, 21 packets, 100 writes checked
+   clock_tree SS: PASS (insertion/skew/port offset ps: clk_rx 306/57/18, clk_cfg 303/20/1, clk_pcie 265/37/8)
+   clock_tree TT: PASS (insertion/skew/port offset ps: clk_rx 233/45/16, clk_cfg 212/13/1, clk_pcie 200/28/8)
+   clock_tree FF: PASS (insertion/skew/port offset ps: clk_rx 194/40/16, clk_cfg 161/10/1, clk_pcie 165/25/7)
+   layout_targets: PASS, outline 1.598:1 (232.04 x 145.21 um), utilization 52.4% at the start and 60.5% placed, SLVT 5.3% of 66123 cells
+   input_registers: PASS, every endpoint is a scan flip-flop's D pin
+
+The routed layout holds 66,123 cells besides fill and taps against 65,104 in
+the run of 85003ea. The ECO stage added 839 hold delay cells, for 1,138
+endpoints that the router pads although they meet the margin (the router's
+message is in ``tools/README.rst``).
+
+Run of 85003ea
+--------------
+
 ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of commit 85003ea,
 with ``build/`` empty: synthesis, the flow to GDS (8 router threads), the
 hand-off views, the whole sign-off at ``-j 4`` and the project's own checks.
@@ -8,7 +126,7 @@ Its final DEF is byte for byte the one that the working tree had built, and
 its views equal the ones committed in a38f558.
 
 Verdict
--------
+~~~~~~~
 
 The run had not finished when this stop landed: its exception audit of each
 mode takes about 50 minutes. Every check that had finished passed:
@@ -45,7 +163,7 @@ check passes on them (6 of 6). runs/signoff.csv was not renewed, since the
 run did not end.
 
 Worst paths
------------
+~~~~~~~~~~~
 
 Sign-off's slack reports, at the slow (SS) and fast (FF) corners:
 
@@ -120,7 +238,7 @@ registers whose clocks differ by more than 10 ps would remove the need for
 hold cells there.
 
 Own checks
-----------
+~~~~~~~~~~
 
 ``make checks`` at commit f52e043 on the same layout (the clean run's own
 ``make checks`` comes after its sign-off and had not run):

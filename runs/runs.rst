@@ -102,3 +102,29 @@ Runs
      - 0
      - 0 (sign-off drc and routing)
      - 10,203 um2 of cells
+   * - :doc:`flush_tags`
+     - RTL: flush tag generation per entry and GPU; bench, coverage,
+       mutants and the ordering model
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 16,700.1 um2 at synthesis
+   * - :doc:`abstract_check`, release layout
+     - hand-off views of d1f1357 against the flat block
+     - model within 0.8 ps of flat on functional ports
+     - not run
+     - rst_pcie_n 2.01 ps pessimistic at SS, a miss by 0.01 ps
+     - not run
+     - not run
+     - same as the next row
+   * - :doc:`closure_signoff`, run of d7b2e37
+     - GDS and whole sign-off from a clean checkout, with record:
+       SIGNOFF PASS, every own check passing
+     - +102.1 ps (sign-off, func and capture SS)
+     - 0
+     - +6.8 ps (sign-off, FF)
+     - 0
+     - 0 (sign-off drc and routing)
+     - 10,327 um2 of cells, die 33,695 um2
