@@ -128,3 +128,11 @@ Runs
      - 0
      - 0 (sign-off drc and routing)
      - 10,327 um2 of cells, die 33,695 um2
+   * - :doc:`release`
+     - release run of 7d26875: SIGNOFF PASS with --release, nothing open
+     - +102.1 ps (sign-off, func and capture SS)
+     - 0
+     - +6.8 ps (sign-off, FF)
+     - 0
+     - 0 (sign-off drc and routing)
+     - same layout as the run of d7b2e37
