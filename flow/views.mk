@@ -61,6 +61,9 @@ $(VIEW_CONSTRAINTS)/%.sdc: constraints/%.sdc
 # The constraints bound these ports with -ignore_clock_latency, so their arcs
 # come from a model on ideal clocks.
 VIEW_LATENCY_FREE_PORTS := rst_rx_n rst_pcie_n rst_cfg_n test_two_pulses scan_in* scan_out*
+# Of these, the ports that take their arcs from a model of their own, on the
+# clock slews at their own registers (flow/views_corner.tcl).
+VIEW_OWN_MODEL_PORTS := $(RESET_PORTS) test_two_pulses
 
 # The parasitics come from the open extractor on the final DEF, with the
 # rules file and cut resistances of sign-off's extraction. The router's own
@@ -76,7 +79,7 @@ $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef) &: $(BUILD)/
 $(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/stamps/views_odb $(VIEWS)/$(DESIGN)_%.spef flow/views_corner.tcl flow/views.mk flow/config.mk \
   $(foreach file,func clocks ports crossings,$(VIEW_CONSTRAINTS)/$(file).sdc) /opt/signoff/sdc.tcl
 	@mkdir -p $(@D)
-	VIEW_CORNER=$* VIEW_SDC=$(VIEW_CONSTRAINTS)/func.sdc VIEW_LATENCY_FREE_PORTS='$(VIEW_LATENCY_FREE_PORTS)' \
+	VIEW_CORNER=$* VIEW_SDC=$(VIEW_CONSTRAINTS)/func.sdc VIEW_LATENCY_FREE_PORTS='$(VIEW_LATENCY_FREE_PORTS)' VIEW_OWN_MODEL_PORTS='$(VIEW_OWN_MODEL_PORTS)' \
 	  $(ROUTER) -log $(BUILD)/logs/views_$*.log flow/views_corner.tcl
 	$(call mark_view,/*,flow/views_corner.tcl, */,$(VIEWS)/$(DESIGN)_$*.lib)
 
