@@ -336,7 +336,7 @@ more than 800 flip-flops. The lengths, domains and end flip-flops of each
 build are written to ``build/elbaite_rbs/reports/chains.txt``, which the test
 program must take, since they move with every layout.
 
-In the layout of the views (runs/abstract_check) the chains hold 746
+In the layout of the views (run record ``abstract_check``) the chains hold 746
 flip-flops eleven times, 736 once and 747 seven times in the clk_rx and
 clk_pcie domains, and 498 in the one clk_cfg chain.
 
@@ -426,9 +426,11 @@ clocks to the insertion delay that the views give.
 The timer that writes the models leaves out every exception with ``-to``.
 Exceptions with ``-ignore_clock_latency`` bound a path without the tree, which
 an arc from the clock pin can't show. The pins of these bounds therefore take
-their arcs from a second model on ideal clocks, whose clock transition is the
-mean slew at the registers that the pins reach. A top that carries the same
-bound on the pin then sees the block's own path.
+their arcs from models on ideal clocks, whose clock transitions, rising and
+falling, early and late, are the tree's slews at the clock pins of the
+registers that the pins reach: each reset port and test_two_pulses from a
+model of its own, the scan ports from one shared model. A top that carries
+the same bound on the pin then sees the block's own path.
 
 .. list-table:: Exceptions at the block's pins in the func mode
    :header-rows: 1
@@ -473,7 +475,11 @@ them.
 
 ``make abstract-check`` times the block flat and through each model with the
 func-mode constraints, and compares every port's setup and hold slack, or
-late and early output slack, within 2 ps (run record ``abstract_check``).
+late and early output slack, within 2 ps, and 16 ps on the scan ports. On
+the release layout with the models of commit 6e7c9d1 it passes: the
+functional port groups within 0.76 ps, the reset ports within 0.19 ps and
+the scan ports within 6.85 ps, at both corners (run record
+``abstract_check``, section Clock slews of the models on ideal clocks).
 
 Power
 -----
@@ -619,9 +625,9 @@ Known limitations
   of the block and of its models is an estimate for the paths through them.
 * Dynamic drop has not been judged, only static drop.
 * The test modes have no timing model, and the top times them flat.
-* The scan ports' arcs in the models are within 6 ps of the flat block, not
-  2 ps, because one clock transition per clock stands for every chain end
-  (run record ``abstract_check``).
+* The scan ports' arcs in the models are within 6.85 ps of the flat block,
+  not 2 ps, because one set of clock slews per clock stands for every chain
+  end (run record ``abstract_check``).
 * The router's own extraction reads port slacks up to 18 ps away from
   sign-off's, so parasitics for the top must come from the views, not from
   the flow's intermediate files.

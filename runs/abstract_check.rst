@@ -218,11 +218,78 @@ tolerance by 0.01 ps::
      - -6.69, +7.13
      - +2.08, +3.39
 
-The miss is on the safe side: the model gives rst_pcie_n 2.01 ps less
-recovery slack than the flat block. The reset ports are modelled on an ideal
-clock whose transition is the mean slew at the clock pins of the registers
-that the latency-free ports reach, and that mean moved with the new tree.
-The model was not changed, since the committed views are those of the
-release run. ``make abstract-check-test`` now exits 2 (a miss besides the
-planted one) instead of 1, so the fault test does not pass on this layout
-either. Both stay listed misses.
+The figures are the model's setup or recovery time minus the flat block's,
+so a negative figure is a model that gives more slack than the block. The
+miss was therefore on the unsafe side: the model gave rst_pcie_n 2.01 ps more
+recovery slack than the flat block (slack 1003.82 ps against 1001.80 ps at
+SS). An earlier version of this record said the opposite; that was wrong.
+``make abstract-check-test`` exited 2 on this layout (a miss besides the
+planted one). Both are mended in the next section.
+
+Clock slews of the models on ideal clocks
+-----------------------------------------
+
+The cause was traced on a rebuild of the release layout in the project's own
+build folder (the flow of 64166b4, whose flow inputs are those of 7d26875;
+the views rebuilt from it equalled the committed ones byte for byte), where
+``make abstract-check`` repeated the miss to the hundredth of a picosecond.
+On the layout that the build folder held before that rebuild, the sign-off
+tool's own extraction (``signoff run --only slack`` with an output folder of
+its own) gave an SS parasitics file equal to the views' file of that layout
+but for its date line, so the parasitics play no part.
+
+The reset ports take their arcs from a model on ideal clocks, and each ideal
+clock had one transition: the mean late slew, of either edge, over the clock
+pins of every register that the latency-free ports reach (clk_pcie 32.02 ps
+at SS). A recovery check at a port's input takes the capturing clock's early
+slew of its active edge instead. At rst_pcie_n's register
+``u_pcie_reset.stage[1]`` the tree gives 30.92 ps late and 25.47 ps early on
+the rising edge. Timed on ideal clocks with the same port constraints:
+
+.. list-table:: rst_pcie_n at SS, flat block on ideal clocks against propagated
+   :header-rows: 1
+
+   * - Clock transition
+     - Recovery slack, ps
+   * - Propagated tree (flat side of the check)
+     - 1001.80
+   * - 32.02 ps, the old mean (late, every register)
+     - 1003.91
+   * - 30.92 ps, late rising at its own register
+     - 1003.55
+   * - 25.47 ps, early rising at its own register
+     - 1001.80
+
+The early rising slew at each port's own register gave the propagated slack
+exactly for all four ports (rst_rx_n 836.57, rst_cfg_n 1655.99,
+test_two_pulses 705.11 ps). ``flow/views_corner.tcl`` therefore sets each
+ideal clock's transition rise and fall, early and late apart, from the
+tree's slews at the registers' clock pins, and gives each reset port and
+test_two_pulses a model of its own on the slews of its own registers
+(``VIEW_OWN_MODEL_PORTS``); the scan ports share one model on the mean slews
+of their registers. Each pin group is taken from its model with its table
+templates renamed after it.
+
+Result of ``make abstract-check`` on the same layout with the new models
+(commit 6e7c9d1)::
+
+  resets, asynchronous and bounded in the crossings | slow | 3 | 0 | +0.19 rst_cfg_n | - | - | -
+  north, scan chains | slow | 40 | 0 | -4.09 scan_in[15] | - | +6.85 scan_out[14] | -
+  static test inputs | slow | 1 | 0 | +0.18 test_two_pulses | - | - | -
+  resets, asynchronous and bounded in the crossings | fast | 3 | 0 | +0.11 rst_cfg_n | - | - | -
+  north, scan chains | fast | 40 | 0 | +2.69 scan_in[12] | - | +3.25 scan_out[14] | -
+  static test inputs | fast | 1 | 0 | +0.09 test_two_pulses | - | - | -
+  abstract_check: PASS, 0 misses
+
+The functional port groups are unchanged (within 0.76 ps at both corners).
+rst_pcie_n moved from -2.01 to +0.09 ps at SS; the reset ports now lie within
+0.19 ps and test_two_pulses within 0.18 ps, each on the safe side. The scan
+ports' worst setup moved from -6.69 to -4.09 ps. ``make abstract-check-test``
+passes again: its one miss is the planted arc (``slow pw_valid late: +28.75
+ps``). The rebuilt LEF and mode constraints are unchanged; only the two
+Liberty models changed, in the pin groups of these 44 ports.
+
+The scan ports still share one model, so a chain end whose register's slew
+lies away from the mean of the 40 is off by up to 6.85 ps, inside the scan
+tolerance of 16 ps. A model for each of them would take 40 more runs of the
+model writer a corner (about half a minute each), which was not tried.

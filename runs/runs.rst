@@ -115,7 +115,8 @@ Runs
      - hand-off views of d1f1357 against the flat block
      - model within 0.8 ps of flat on functional ports
      - not run
-     - rst_pcie_n 2.01 ps pessimistic at SS, a miss by 0.01 ps
+     - rst_pcie_n 2.01 ps optimistic at SS (the model gave more recovery
+       slack), a miss of the 2 ps tolerance
      - not run
      - not run
      - same as the next row
@@ -135,4 +136,14 @@ Runs
      - +6.8 ps (sign-off, FF)
      - 0
      - 0 (sign-off drc and routing)
+     - same layout as the run of d7b2e37
+   * - :doc:`abstract_check`, clock slews of the ideal models
+     - timing models of 6e7c9d1 on the release layout rebuilt from 64166b4
+       against the flat block: PASS, and its fault test passes
+     - model within 0.76 ps of flat on functional ports, 0.19 ps on resets,
+       6.85 ps on scan ports
+     - not run
+     - same
+     - not run
+     - not run
      - same layout as the run of d7b2e37
