@@ -1319,6 +1319,16 @@ Each is seen to fail on a planted fault (``make checks-test``,
        typical and fast corners.
    * - ``make check-layout``
      - Outline, starting utilization and SLVT share on the final layout.
+   * - ``make check-xcheck``
+     - No control output of the final netlist unknown once reset has acted,
+       in the four-state simulator.
+   * - ``make check-inputs``
+     - In the shift mode every functional input ends at a scan flip-flop's
+       D pin, which the shift mode's false path on those inputs rests on.
+   * - ``make abstract-check``
+     - The timing models against the flat block at both corners, port by
+       port, within 2 ps (16 ps on the scan ports); ``make
+       abstract-check-test`` fails it on a scaled arc.
    * - ``make equiv``
      - The placed netlist equal to the RTL with scan_en low.
 
@@ -1329,10 +1339,11 @@ with the floorplan check and equivalence, and the early sign-off on the placed
 DEF. ``make signoff`` rebuilds the layout to GDS and runs the whole sign-off
 and the project's checks, outside CI.
 
-So far the flow has been run and recorded through placement only. The clock
-tree, routing, the GDS, hold, the fast corner, insertion delay and skew, and
-the static drop have not been measured, and ``signoff/pending`` lists the
-clock tree as open.
+``make checks`` runs every check of the table on the final layout but the
+floorplan check (which runs on the placed design in CI) and equivalence (in
+CI and in sign-off), and ends with the abstract check
+and its fault test. The results of each sign-off run are in its run record
+(the README's targets table names them).
 
 Departures from the plan
 ------------------------

@@ -10,9 +10,11 @@ export CHECK_DEF LIBS_TYPICAL
 # four threads for the checks, whatever the flow's stages take
 checks check-scan check-clocks check-layout check-inputs checks-test: ROUTER_THREADS := 4
 
-# every check runs, whichever misses
+# every check runs, whichever misses; the timing models against the flat
+# block, and that check's planted fault, come last, since after a sign-off
+# run the flat side reads sign-off's own parasitics
 checks:
-	@status=0; for check in check-scan check-xcheck check-clocks check-layout check-inputs; do \
+	@status=0; for check in check-scan check-xcheck check-clocks check-layout check-inputs abstract-check abstract-check-test; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; exit $$status
 
