@@ -147,3 +147,12 @@ Runs
      - not run
      - not run
      - same layout as the run of d7b2e37
+   * - :doc:`release`, 1.1
+     - release run of 6e7c9d1 from an empty build: SIGNOFF PASS with
+       --release, nothing open; abstract check and fault test pass
+     - +102.1 ps (sign-off, func and capture SS)
+     - 0
+     - +6.8 ps (sign-off, FF)
+     - 0
+     - 0 (sign-off drc and routing)
+     - same layout as the run of d7b2e37
