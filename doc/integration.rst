@@ -387,7 +387,9 @@ Constraints
 Each mode file sets the Tcl variable ``mode`` and reads the other three, so
 one mode file is read for each mode. The exceptions stand in
 ``constraints/crossings.sdc`` with their reasons, apart from the false
-path from the functional inputs in ``constraints/shift.sdc``, which holds
+path from the functional inputs in ``constraints/shift.sdc`` (their delays
+count from a virtual clock of that mode, ``unsampled``, which the false
+path names), which holds
 because every endpoint of those ports is a scan flip-flop's D pin (``make
 check-inputs``). The design specification (Timing exceptions) lists them
 all. clk_cfg may keep running in both test modes, as the testbenches run

@@ -798,13 +798,16 @@ unless every run stops on the check of its rule.
        reaches no register even while it runs.
      - Capture run and test-mode bench, in which the AXI4-Lite port stands
        still with clk_cfg running and scan_clk stopped
-   * - ``set_false_path`` from the west, east, south and configuration
-       inputs (shift)
-     - Every functional input port apart from the resets and test pins
+   * - ``set_false_path`` from the virtual clock ``unsampled`` (shift)
+     - Every functional input port apart from the resets and test pins:
+       the west, east, south and configuration inputs, whose delays count
+       from that clock in this mode alone
      - While shifting every scan flip-flop takes its scan input, so neither
        setup nor hold of a path to its D pin decides anything. Sign-off does
        not accept a port timed for setup with its hold cut, which the first
-       form of this exception was.
+       form of this exception was. The second form named the 1,306 ports
+       and cut the same paths; sign-off's audit of it took 19 minutes of
+       CI's early run, against under 3 for the clock.
      - ``make check-inputs``, which fails unless every endpoint of these
        ports is a scan flip-flop's D pin
    * - ``set_case_analysis`` 1 on test_mode and 0 on scan_en (capture)

@@ -19,2811 +19,2812 @@ create_clock -name scan_clk -period 10000.0000 [get_ports {scan_clk}]
 set_clock_uncertainty -setup 100.0000 scan_clk
 set_clock_uncertainty -hold 10.0000 scan_clk
 set_propagated_clock [get_clocks {scan_clk}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {cr_ready}]
-set_input_delay 400.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {cr_ready}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_araddr[0]}]
-set_input_delay 670.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_araddr[0]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_araddr[10]}]
-set_input_delay 670.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_araddr[10]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_araddr[11]}]
-set_input_delay 670.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_araddr[11]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_araddr[1]}]
-set_input_delay 670.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_araddr[1]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_araddr[2]}]
-set_input_delay 670.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_araddr[2]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_araddr[3]}]
-set_input_delay 670.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_araddr[3]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_araddr[4]}]
-set_input_delay 670.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_araddr[4]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_araddr[5]}]
-set_input_delay 670.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_araddr[5]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_araddr[6]}]
-set_input_delay 670.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_araddr[6]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_araddr[7]}]
-set_input_delay 670.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_araddr[7]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_araddr[8]}]
-set_input_delay 670.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_araddr[8]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_araddr[9]}]
-set_input_delay 670.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_araddr[9]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_arvalid}]
-set_input_delay 670.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_arvalid}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_awaddr[0]}]
-set_input_delay 670.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_awaddr[0]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_awaddr[10]}]
-set_input_delay 670.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_awaddr[10]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_awaddr[11]}]
-set_input_delay 670.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_awaddr[11]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_awaddr[1]}]
-set_input_delay 670.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_awaddr[1]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_awaddr[2]}]
-set_input_delay 670.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_awaddr[2]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_awaddr[3]}]
-set_input_delay 670.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_awaddr[3]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_awaddr[4]}]
-set_input_delay 670.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_awaddr[4]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_awaddr[5]}]
-set_input_delay 670.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_awaddr[5]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_awaddr[6]}]
-set_input_delay 670.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_awaddr[6]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_awaddr[7]}]
-set_input_delay 670.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_awaddr[7]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_awaddr[8]}]
-set_input_delay 670.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_awaddr[8]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_awaddr[9]}]
-set_input_delay 670.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_awaddr[9]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_awvalid}]
-set_input_delay 670.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_awvalid}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_bready}]
-set_input_delay 670.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_bready}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_rready}]
-set_input_delay 670.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_rready}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_wdata[0]}]
-set_input_delay 670.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_wdata[0]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_wdata[10]}]
-set_input_delay 670.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_wdata[10]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_wdata[11]}]
-set_input_delay 670.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_wdata[11]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_wdata[12]}]
-set_input_delay 670.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_wdata[12]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_wdata[13]}]
-set_input_delay 670.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_wdata[13]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_wdata[14]}]
-set_input_delay 670.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_wdata[14]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_wdata[15]}]
-set_input_delay 670.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_wdata[15]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_wdata[16]}]
-set_input_delay 670.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_wdata[16]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_wdata[17]}]
-set_input_delay 670.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_wdata[17]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_wdata[18]}]
-set_input_delay 670.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_wdata[18]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_wdata[19]}]
-set_input_delay 670.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_wdata[19]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_wdata[1]}]
-set_input_delay 670.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_wdata[1]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_wdata[20]}]
-set_input_delay 670.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_wdata[20]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_wdata[21]}]
-set_input_delay 670.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_wdata[21]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_wdata[22]}]
-set_input_delay 670.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_wdata[22]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_wdata[23]}]
-set_input_delay 670.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_wdata[23]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_wdata[24]}]
-set_input_delay 670.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_wdata[24]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_wdata[25]}]
-set_input_delay 670.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_wdata[25]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_wdata[26]}]
-set_input_delay 670.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_wdata[26]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_wdata[27]}]
-set_input_delay 670.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_wdata[27]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_wdata[28]}]
-set_input_delay 670.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_wdata[28]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_wdata[29]}]
-set_input_delay 670.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_wdata[29]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_wdata[2]}]
-set_input_delay 670.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_wdata[2]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_wdata[30]}]
-set_input_delay 670.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_wdata[30]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_wdata[31]}]
-set_input_delay 670.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_wdata[31]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_wdata[3]}]
-set_input_delay 670.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_wdata[3]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_wdata[4]}]
-set_input_delay 670.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_wdata[4]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_wdata[5]}]
-set_input_delay 670.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_wdata[5]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_wdata[6]}]
-set_input_delay 670.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_wdata[6]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_wdata[7]}]
-set_input_delay 670.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_wdata[7]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_wdata[8]}]
-set_input_delay 670.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_wdata[8]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_wdata[9]}]
-set_input_delay 670.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_wdata[9]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_wstrb[0]}]
-set_input_delay 670.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_wstrb[0]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_wstrb[1]}]
-set_input_delay 670.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_wstrb[1]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_wstrb[2]}]
-set_input_delay 670.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_wstrb[2]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_wstrb[3]}]
-set_input_delay 670.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_wstrb[3]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_wvalid}]
-set_input_delay 670.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {csr_wvalid}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {fl_cpl_err}]
-set_input_delay 400.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {fl_cpl_err}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {fl_cpl_tag[0]}]
-set_input_delay 400.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {fl_cpl_tag[0]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {fl_cpl_tag[1]}]
-set_input_delay 400.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {fl_cpl_tag[1]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {fl_cpl_tag[2]}]
-set_input_delay 400.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {fl_cpl_tag[2]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {fl_cpl_tag[3]}]
-set_input_delay 400.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {fl_cpl_tag[3]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {fl_cpl_tag[4]}]
-set_input_delay 400.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {fl_cpl_tag[4]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {fl_cpl_tag[5]}]
-set_input_delay 400.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {fl_cpl_tag[5]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {fl_cpl_tag[6]}]
-set_input_delay 400.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {fl_cpl_tag[6]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {fl_cpl_tag[7]}]
-set_input_delay 400.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {fl_cpl_tag[7]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {fl_cpl_tag[8]}]
-set_input_delay 400.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {fl_cpl_tag[8]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {fl_cpl_tag[9]}]
-set_input_delay 400.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {fl_cpl_tag[9]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {fl_cpl_valid}]
-set_input_delay 400.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {fl_cpl_valid}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {fl_req_ready}]
-set_input_delay 400.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {fl_req_ready}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {pw_gpu_ready[0]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {pw_gpu_ready[0]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {pw_gpu_ready[1]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {pw_gpu_ready[1]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {pw_gpu_ready[2]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {pw_gpu_ready[2]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {pw_gpu_ready[3]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {pw_gpu_ready[3]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {pw_gpu_ready[4]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {pw_gpu_ready[4]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {pw_gpu_ready[5]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {pw_gpu_ready[5]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {pw_gpu_ready[6]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {pw_gpu_ready[6]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {pw_gpu_ready[7]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {pw_gpu_ready[7]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {pw_ready}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {pw_ready}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[0]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[0]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[100]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[100]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[101]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[101]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[102]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[102]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[103]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[103]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[104]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[104]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[105]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[105]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[106]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[106]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[107]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[107]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[108]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[108]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[109]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[109]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[10]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[10]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[110]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[110]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[111]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[111]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[112]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[112]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[113]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[113]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[114]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[114]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[115]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[115]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[116]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[116]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[117]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[117]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[118]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[118]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[119]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[119]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[11]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[11]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[120]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[120]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[121]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[121]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[122]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[122]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[123]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[123]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[124]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[124]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[125]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[125]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[126]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[126]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[127]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[127]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[128]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[128]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[129]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[129]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[12]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[12]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[130]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[130]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[131]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[131]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[132]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[132]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[133]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[133]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[134]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[134]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[135]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[135]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[136]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[136]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[137]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[137]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[138]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[138]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[139]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[139]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[13]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[13]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[140]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[140]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[141]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[141]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[142]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[142]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[143]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[143]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[144]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[144]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[145]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[145]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[146]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[146]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[147]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[147]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[148]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[148]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[149]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[149]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[14]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[14]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[150]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[150]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[151]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[151]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[152]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[152]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[153]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[153]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[154]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[154]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[155]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[155]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[156]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[156]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[157]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[157]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[158]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[158]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[159]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[159]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[15]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[15]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[160]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[160]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[161]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[161]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[162]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[162]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[163]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[163]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[164]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[164]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[165]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[165]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[166]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[166]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[167]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[167]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[168]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[168]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[169]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[169]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[16]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[16]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[170]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[170]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[171]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[171]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[172]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[172]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[173]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[173]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[174]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[174]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[175]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[175]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[176]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[176]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[177]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[177]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[178]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[178]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[179]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[179]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[17]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[17]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[180]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[180]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[181]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[181]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[182]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[182]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[183]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[183]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[184]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[184]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[185]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[185]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[186]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[186]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[187]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[187]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[188]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[188]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[189]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[189]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[18]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[18]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[190]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[190]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[191]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[191]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[192]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[192]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[193]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[193]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[194]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[194]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[195]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[195]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[196]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[196]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[197]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[197]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[198]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[198]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[199]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[199]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[19]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[19]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[1]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[1]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[200]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[200]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[201]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[201]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[202]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[202]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[203]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[203]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[204]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[204]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[205]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[205]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[206]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[206]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[207]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[207]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[208]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[208]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[209]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[209]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[20]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[20]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[210]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[210]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[211]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[211]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[212]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[212]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[213]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[213]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[214]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[214]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[215]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[215]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[216]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[216]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[217]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[217]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[218]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[218]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[219]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[219]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[21]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[21]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[220]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[220]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[221]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[221]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[222]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[222]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[223]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[223]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[224]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[224]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[225]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[225]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[226]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[226]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[227]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[227]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[228]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[228]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[229]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[229]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[22]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[22]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[230]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[230]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[231]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[231]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[232]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[232]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[233]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[233]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[234]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[234]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[235]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[235]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[236]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[236]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[237]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[237]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[238]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[238]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[239]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[239]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[23]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[23]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[240]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[240]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[241]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[241]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[242]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[242]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[243]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[243]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[244]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[244]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[245]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[245]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[246]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[246]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[247]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[247]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[248]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[248]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[249]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[249]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[24]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[24]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[250]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[250]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[251]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[251]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[252]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[252]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[253]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[253]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[254]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[254]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[255]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[255]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[256]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[256]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[257]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[257]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[258]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[258]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[259]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[259]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[25]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[25]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[260]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[260]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[261]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[261]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[262]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[262]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[263]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[263]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[264]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[264]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[265]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[265]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[266]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[266]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[267]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[267]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[268]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[268]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[269]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[269]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[26]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[26]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[270]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[270]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[271]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[271]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[272]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[272]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[273]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[273]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[274]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[274]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[275]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[275]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[276]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[276]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[277]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[277]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[278]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[278]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[279]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[279]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[27]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[27]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[280]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[280]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[281]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[281]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[282]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[282]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[283]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[283]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[284]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[284]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[285]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[285]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[286]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[286]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[287]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[287]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[288]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[288]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[289]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[289]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[28]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[28]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[290]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[290]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[291]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[291]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[292]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[292]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[293]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[293]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[294]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[294]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[295]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[295]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[296]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[296]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[297]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[297]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[298]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[298]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[299]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[299]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[29]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[29]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[2]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[2]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[300]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[300]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[301]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[301]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[302]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[302]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[303]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[303]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[304]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[304]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[305]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[305]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[306]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[306]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[307]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[307]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[308]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[308]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[309]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[309]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[30]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[30]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[310]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[310]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[311]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[311]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[312]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[312]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[313]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[313]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[314]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[314]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[315]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[315]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[316]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[316]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[317]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[317]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[318]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[318]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[319]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[319]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[31]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[31]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[320]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[320]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[321]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[321]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[322]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[322]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[323]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[323]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[324]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[324]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[325]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[325]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[326]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[326]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[327]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[327]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[328]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[328]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[329]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[329]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[32]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[32]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[330]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[330]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[331]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[331]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[332]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[332]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[333]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[333]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[334]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[334]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[335]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[335]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[336]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[336]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[337]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[337]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[338]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[338]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[339]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[339]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[33]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[33]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[340]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[340]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[341]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[341]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[342]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[342]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[343]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[343]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[344]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[344]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[345]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[345]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[346]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[346]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[347]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[347]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[348]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[348]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[349]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[349]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[34]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[34]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[350]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[350]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[351]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[351]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[352]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[352]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[353]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[353]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[354]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[354]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[355]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[355]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[356]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[356]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[357]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[357]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[358]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[358]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[359]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[359]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[35]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[35]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[360]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[360]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[361]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[361]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[362]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[362]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[363]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[363]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[364]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[364]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[365]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[365]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[366]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[366]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[367]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[367]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[368]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[368]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[369]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[369]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[36]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[36]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[370]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[370]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[371]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[371]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[372]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[372]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[373]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[373]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[374]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[374]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[375]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[375]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[376]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[376]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[377]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[377]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[378]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[378]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[379]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[379]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[37]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[37]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[380]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[380]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[381]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[381]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[382]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[382]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[383]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[383]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[384]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[384]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[385]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[385]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[386]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[386]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[387]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[387]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[388]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[388]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[389]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[389]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[38]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[38]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[390]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[390]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[391]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[391]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[392]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[392]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[393]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[393]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[394]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[394]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[395]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[395]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[396]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[396]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[397]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[397]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[398]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[398]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[399]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[399]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[39]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[39]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[3]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[3]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[400]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[400]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[401]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[401]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[402]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[402]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[403]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[403]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[404]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[404]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[405]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[405]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[406]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[406]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[407]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[407]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[408]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[408]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[409]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[409]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[40]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[40]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[410]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[410]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[411]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[411]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[412]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[412]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[413]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[413]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[414]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[414]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[415]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[415]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[416]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[416]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[417]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[417]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[418]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[418]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[419]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[419]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[41]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[41]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[420]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[420]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[421]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[421]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[422]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[422]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[423]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[423]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[424]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[424]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[425]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[425]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[426]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[426]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[427]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[427]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[428]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[428]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[429]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[429]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[42]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[42]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[430]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[430]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[431]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[431]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[432]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[432]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[433]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[433]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[434]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[434]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[435]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[435]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[436]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[436]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[437]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[437]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[438]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[438]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[439]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[439]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[43]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[43]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[440]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[440]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[441]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[441]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[442]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[442]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[443]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[443]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[444]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[444]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[445]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[445]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[446]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[446]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[447]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[447]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[448]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[448]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[449]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[449]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[44]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[44]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[450]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[450]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[451]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[451]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[452]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[452]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[453]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[453]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[454]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[454]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[455]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[455]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[456]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[456]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[457]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[457]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[458]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[458]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[459]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[459]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[45]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[45]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[460]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[460]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[461]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[461]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[462]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[462]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[463]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[463]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[464]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[464]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[465]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[465]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[466]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[466]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[467]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[467]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[468]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[468]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[469]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[469]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[46]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[46]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[470]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[470]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[471]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[471]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[472]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[472]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[473]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[473]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[474]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[474]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[475]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[475]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[476]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[476]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[477]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[477]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[478]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[478]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[479]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[479]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[47]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[47]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[480]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[480]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[481]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[481]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[482]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[482]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[483]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[483]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[484]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[484]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[485]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[485]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[486]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[486]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[487]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[487]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[488]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[488]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[489]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[489]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[48]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[48]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[490]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[490]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[491]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[491]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[492]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[492]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[493]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[493]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[494]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[494]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[495]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[495]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[496]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[496]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[497]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[497]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[498]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[498]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[499]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[499]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[49]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[49]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[4]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[4]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[500]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[500]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[501]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[501]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[502]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[502]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[503]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[503]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[504]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[504]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[505]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[505]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[506]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[506]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[507]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[507]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[508]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[508]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[509]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[509]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[50]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[50]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[510]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[510]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[511]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[511]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[512]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[512]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[513]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[513]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[514]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[514]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[515]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[515]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[516]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[516]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[517]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[517]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[518]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[518]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[519]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[519]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[51]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[51]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[520]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[520]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[521]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[521]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[522]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[522]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[523]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[523]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[524]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[524]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[525]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[525]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[526]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[526]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[527]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[527]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[528]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[528]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[529]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[529]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[52]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[52]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[530]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[530]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[531]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[531]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[532]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[532]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[533]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[533]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[534]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[534]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[535]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[535]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[536]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[536]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[537]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[537]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[538]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[538]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[539]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[539]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[53]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[53]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[540]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[540]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[541]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[541]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[542]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[542]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[543]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[543]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[544]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[544]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[545]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[545]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[546]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[546]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[547]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[547]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[548]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[548]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[549]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[549]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[54]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[54]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[550]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[550]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[551]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[551]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[552]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[552]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[553]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[553]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[554]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[554]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[555]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[555]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[556]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[556]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[557]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[557]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[558]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[558]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[559]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[559]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[55]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[55]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[560]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[560]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[561]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[561]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[562]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[562]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[563]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[563]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[564]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[564]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[565]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[565]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[566]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[566]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[567]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[567]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[568]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[568]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[569]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[569]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[56]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[56]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[570]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[570]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[571]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[571]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[572]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[572]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[573]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[573]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[574]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[574]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[575]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[575]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[57]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[57]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[58]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[58]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[59]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[59]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[5]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[5]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[60]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[60]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[61]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[61]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[62]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[62]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[63]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[63]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[64]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[64]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[65]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[65]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[66]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[66]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[67]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[67]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[68]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[68]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[69]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[69]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[6]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[6]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[70]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[70]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[71]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[71]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[72]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[72]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[73]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[73]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[74]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[74]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[75]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[75]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[76]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[76]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[77]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[77]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[78]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[78]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[79]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[79]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[7]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[7]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[80]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[80]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[81]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[81]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[82]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[82]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[83]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[83]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[84]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[84]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[85]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[85]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[86]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[86]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[87]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[87]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[88]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[88]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[89]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[89]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[8]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[8]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[90]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[90]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[91]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[91]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[92]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[92]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[93]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[93]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[94]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[94]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[95]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[95]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[96]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[96]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[97]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[97]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[98]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[98]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[99]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[99]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[9]}]
-set_input_delay 500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rdc_s_data[9]}]
+create_clock -name unsampled -period 10000.0000 
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {cr_ready}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {cr_ready}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {csr_araddr[0]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {csr_araddr[0]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {csr_araddr[10]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {csr_araddr[10]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {csr_araddr[11]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {csr_araddr[11]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {csr_araddr[1]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {csr_araddr[1]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {csr_araddr[2]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {csr_araddr[2]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {csr_araddr[3]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {csr_araddr[3]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {csr_araddr[4]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {csr_araddr[4]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {csr_araddr[5]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {csr_araddr[5]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {csr_araddr[6]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {csr_araddr[6]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {csr_araddr[7]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {csr_araddr[7]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {csr_araddr[8]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {csr_araddr[8]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {csr_araddr[9]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {csr_araddr[9]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {csr_arvalid}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {csr_arvalid}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {csr_awaddr[0]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {csr_awaddr[0]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {csr_awaddr[10]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {csr_awaddr[10]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {csr_awaddr[11]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {csr_awaddr[11]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {csr_awaddr[1]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {csr_awaddr[1]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {csr_awaddr[2]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {csr_awaddr[2]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {csr_awaddr[3]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {csr_awaddr[3]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {csr_awaddr[4]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {csr_awaddr[4]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {csr_awaddr[5]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {csr_awaddr[5]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {csr_awaddr[6]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {csr_awaddr[6]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {csr_awaddr[7]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {csr_awaddr[7]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {csr_awaddr[8]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {csr_awaddr[8]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {csr_awaddr[9]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {csr_awaddr[9]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {csr_awvalid}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {csr_awvalid}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {csr_bready}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {csr_bready}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {csr_rready}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {csr_rready}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {csr_wdata[0]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {csr_wdata[0]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {csr_wdata[10]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {csr_wdata[10]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {csr_wdata[11]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {csr_wdata[11]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {csr_wdata[12]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {csr_wdata[12]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {csr_wdata[13]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {csr_wdata[13]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {csr_wdata[14]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {csr_wdata[14]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {csr_wdata[15]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {csr_wdata[15]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {csr_wdata[16]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {csr_wdata[16]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {csr_wdata[17]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {csr_wdata[17]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {csr_wdata[18]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {csr_wdata[18]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {csr_wdata[19]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {csr_wdata[19]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {csr_wdata[1]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {csr_wdata[1]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {csr_wdata[20]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {csr_wdata[20]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {csr_wdata[21]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {csr_wdata[21]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {csr_wdata[22]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {csr_wdata[22]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {csr_wdata[23]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {csr_wdata[23]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {csr_wdata[24]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {csr_wdata[24]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {csr_wdata[25]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {csr_wdata[25]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {csr_wdata[26]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {csr_wdata[26]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {csr_wdata[27]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {csr_wdata[27]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {csr_wdata[28]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {csr_wdata[28]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {csr_wdata[29]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {csr_wdata[29]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {csr_wdata[2]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {csr_wdata[2]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {csr_wdata[30]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {csr_wdata[30]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {csr_wdata[31]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {csr_wdata[31]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {csr_wdata[3]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {csr_wdata[3]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {csr_wdata[4]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {csr_wdata[4]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {csr_wdata[5]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {csr_wdata[5]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {csr_wdata[6]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {csr_wdata[6]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {csr_wdata[7]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {csr_wdata[7]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {csr_wdata[8]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {csr_wdata[8]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {csr_wdata[9]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {csr_wdata[9]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {csr_wstrb[0]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {csr_wstrb[0]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {csr_wstrb[1]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {csr_wstrb[1]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {csr_wstrb[2]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {csr_wstrb[2]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {csr_wstrb[3]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {csr_wstrb[3]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {csr_wvalid}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {csr_wvalid}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {fl_cpl_err}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {fl_cpl_err}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {fl_cpl_tag[0]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {fl_cpl_tag[0]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {fl_cpl_tag[1]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {fl_cpl_tag[1]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {fl_cpl_tag[2]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {fl_cpl_tag[2]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {fl_cpl_tag[3]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {fl_cpl_tag[3]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {fl_cpl_tag[4]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {fl_cpl_tag[4]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {fl_cpl_tag[5]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {fl_cpl_tag[5]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {fl_cpl_tag[6]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {fl_cpl_tag[6]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {fl_cpl_tag[7]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {fl_cpl_tag[7]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {fl_cpl_tag[8]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {fl_cpl_tag[8]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {fl_cpl_tag[9]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {fl_cpl_tag[9]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {fl_cpl_valid}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {fl_cpl_valid}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {fl_req_ready}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {fl_req_ready}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {pw_gpu_ready[0]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {pw_gpu_ready[0]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {pw_gpu_ready[1]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {pw_gpu_ready[1]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {pw_gpu_ready[2]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {pw_gpu_ready[2]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {pw_gpu_ready[3]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {pw_gpu_ready[3]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {pw_gpu_ready[4]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {pw_gpu_ready[4]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {pw_gpu_ready[5]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {pw_gpu_ready[5]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {pw_gpu_ready[6]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {pw_gpu_ready[6]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {pw_gpu_ready[7]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {pw_gpu_ready[7]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {pw_ready}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {pw_ready}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[0]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[0]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[100]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[100]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[101]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[101]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[102]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[102]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[103]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[103]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[104]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[104]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[105]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[105]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[106]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[106]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[107]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[107]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[108]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[108]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[109]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[109]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[10]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[10]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[110]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[110]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[111]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[111]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[112]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[112]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[113]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[113]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[114]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[114]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[115]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[115]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[116]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[116]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[117]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[117]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[118]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[118]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[119]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[119]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[11]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[11]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[120]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[120]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[121]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[121]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[122]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[122]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[123]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[123]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[124]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[124]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[125]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[125]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[126]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[126]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[127]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[127]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[128]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[128]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[129]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[129]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[12]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[12]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[130]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[130]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[131]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[131]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[132]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[132]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[133]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[133]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[134]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[134]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[135]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[135]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[136]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[136]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[137]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[137]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[138]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[138]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[139]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[139]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[13]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[13]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[140]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[140]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[141]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[141]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[142]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[142]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[143]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[143]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[144]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[144]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[145]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[145]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[146]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[146]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[147]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[147]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[148]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[148]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[149]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[149]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[14]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[14]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[150]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[150]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[151]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[151]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[152]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[152]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[153]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[153]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[154]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[154]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[155]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[155]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[156]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[156]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[157]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[157]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[158]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[158]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[159]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[159]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[15]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[15]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[160]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[160]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[161]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[161]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[162]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[162]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[163]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[163]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[164]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[164]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[165]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[165]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[166]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[166]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[167]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[167]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[168]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[168]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[169]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[169]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[16]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[16]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[170]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[170]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[171]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[171]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[172]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[172]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[173]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[173]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[174]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[174]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[175]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[175]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[176]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[176]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[177]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[177]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[178]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[178]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[179]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[179]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[17]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[17]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[180]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[180]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[181]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[181]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[182]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[182]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[183]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[183]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[184]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[184]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[185]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[185]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[186]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[186]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[187]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[187]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[188]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[188]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[189]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[189]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[18]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[18]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[190]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[190]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[191]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[191]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[192]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[192]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[193]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[193]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[194]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[194]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[195]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[195]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[196]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[196]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[197]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[197]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[198]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[198]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[199]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[199]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[19]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[19]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[1]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[1]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[200]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[200]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[201]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[201]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[202]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[202]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[203]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[203]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[204]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[204]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[205]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[205]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[206]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[206]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[207]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[207]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[208]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[208]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[209]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[209]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[20]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[20]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[210]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[210]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[211]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[211]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[212]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[212]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[213]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[213]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[214]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[214]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[215]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[215]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[216]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[216]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[217]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[217]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[218]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[218]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[219]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[219]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[21]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[21]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[220]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[220]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[221]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[221]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[222]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[222]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[223]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[223]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[224]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[224]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[225]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[225]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[226]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[226]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[227]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[227]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[228]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[228]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[229]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[229]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[22]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[22]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[230]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[230]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[231]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[231]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[232]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[232]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[233]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[233]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[234]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[234]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[235]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[235]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[236]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[236]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[237]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[237]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[238]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[238]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[239]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[239]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[23]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[23]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[240]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[240]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[241]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[241]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[242]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[242]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[243]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[243]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[244]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[244]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[245]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[245]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[246]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[246]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[247]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[247]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[248]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[248]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[249]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[249]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[24]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[24]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[250]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[250]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[251]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[251]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[252]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[252]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[253]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[253]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[254]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[254]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[255]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[255]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[256]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[256]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[257]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[257]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[258]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[258]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[259]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[259]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[25]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[25]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[260]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[260]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[261]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[261]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[262]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[262]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[263]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[263]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[264]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[264]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[265]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[265]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[266]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[266]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[267]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[267]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[268]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[268]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[269]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[269]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[26]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[26]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[270]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[270]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[271]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[271]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[272]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[272]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[273]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[273]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[274]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[274]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[275]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[275]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[276]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[276]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[277]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[277]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[278]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[278]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[279]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[279]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[27]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[27]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[280]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[280]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[281]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[281]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[282]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[282]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[283]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[283]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[284]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[284]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[285]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[285]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[286]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[286]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[287]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[287]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[288]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[288]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[289]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[289]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[28]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[28]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[290]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[290]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[291]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[291]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[292]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[292]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[293]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[293]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[294]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[294]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[295]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[295]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[296]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[296]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[297]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[297]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[298]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[298]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[299]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[299]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[29]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[29]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[2]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[2]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[300]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[300]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[301]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[301]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[302]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[302]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[303]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[303]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[304]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[304]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[305]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[305]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[306]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[306]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[307]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[307]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[308]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[308]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[309]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[309]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[30]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[30]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[310]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[310]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[311]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[311]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[312]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[312]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[313]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[313]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[314]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[314]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[315]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[315]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[316]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[316]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[317]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[317]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[318]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[318]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[319]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[319]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[31]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[31]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[320]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[320]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[321]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[321]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[322]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[322]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[323]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[323]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[324]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[324]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[325]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[325]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[326]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[326]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[327]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[327]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[328]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[328]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[329]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[329]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[32]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[32]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[330]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[330]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[331]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[331]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[332]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[332]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[333]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[333]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[334]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[334]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[335]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[335]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[336]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[336]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[337]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[337]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[338]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[338]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[339]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[339]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[33]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[33]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[340]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[340]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[341]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[341]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[342]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[342]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[343]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[343]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[344]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[344]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[345]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[345]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[346]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[346]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[347]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[347]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[348]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[348]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[349]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[349]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[34]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[34]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[350]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[350]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[351]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[351]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[352]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[352]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[353]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[353]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[354]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[354]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[355]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[355]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[356]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[356]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[357]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[357]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[358]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[358]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[359]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[359]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[35]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[35]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[360]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[360]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[361]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[361]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[362]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[362]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[363]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[363]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[364]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[364]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[365]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[365]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[366]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[366]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[367]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[367]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[368]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[368]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[369]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[369]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[36]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[36]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[370]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[370]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[371]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[371]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[372]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[372]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[373]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[373]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[374]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[374]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[375]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[375]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[376]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[376]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[377]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[377]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[378]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[378]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[379]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[379]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[37]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[37]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[380]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[380]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[381]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[381]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[382]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[382]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[383]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[383]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[384]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[384]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[385]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[385]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[386]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[386]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[387]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[387]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[388]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[388]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[389]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[389]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[38]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[38]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[390]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[390]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[391]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[391]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[392]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[392]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[393]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[393]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[394]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[394]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[395]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[395]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[396]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[396]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[397]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[397]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[398]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[398]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[399]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[399]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[39]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[39]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[3]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[3]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[400]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[400]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[401]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[401]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[402]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[402]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[403]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[403]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[404]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[404]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[405]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[405]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[406]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[406]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[407]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[407]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[408]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[408]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[409]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[409]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[40]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[40]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[410]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[410]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[411]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[411]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[412]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[412]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[413]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[413]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[414]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[414]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[415]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[415]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[416]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[416]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[417]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[417]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[418]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[418]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[419]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[419]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[41]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[41]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[420]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[420]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[421]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[421]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[422]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[422]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[423]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[423]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[424]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[424]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[425]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[425]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[426]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[426]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[427]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[427]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[428]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[428]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[429]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[429]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[42]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[42]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[430]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[430]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[431]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[431]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[432]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[432]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[433]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[433]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[434]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[434]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[435]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[435]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[436]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[436]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[437]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[437]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[438]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[438]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[439]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[439]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[43]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[43]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[440]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[440]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[441]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[441]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[442]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[442]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[443]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[443]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[444]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[444]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[445]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[445]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[446]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[446]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[447]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[447]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[448]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[448]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[449]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[449]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[44]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[44]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[450]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[450]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[451]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[451]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[452]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[452]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[453]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[453]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[454]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[454]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[455]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[455]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[456]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[456]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[457]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[457]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[458]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[458]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[459]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[459]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[45]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[45]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[460]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[460]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[461]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[461]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[462]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[462]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[463]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[463]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[464]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[464]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[465]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[465]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[466]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[466]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[467]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[467]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[468]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[468]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[469]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[469]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[46]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[46]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[470]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[470]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[471]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[471]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[472]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[472]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[473]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[473]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[474]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[474]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[475]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[475]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[476]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[476]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[477]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[477]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[478]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[478]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[479]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[479]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[47]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[47]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[480]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[480]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[481]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[481]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[482]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[482]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[483]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[483]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[484]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[484]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[485]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[485]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[486]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[486]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[487]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[487]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[488]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[488]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[489]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[489]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[48]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[48]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[490]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[490]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[491]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[491]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[492]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[492]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[493]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[493]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[494]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[494]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[495]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[495]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[496]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[496]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[497]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[497]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[498]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[498]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[499]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[499]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[49]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[49]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[4]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[4]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[500]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[500]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[501]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[501]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[502]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[502]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[503]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[503]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[504]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[504]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[505]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[505]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[506]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[506]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[507]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[507]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[508]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[508]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[509]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[509]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[50]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[50]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[510]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[510]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[511]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[511]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[512]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[512]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[513]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[513]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[514]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[514]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[515]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[515]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[516]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[516]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[517]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[517]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[518]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[518]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[519]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[519]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[51]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[51]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[520]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[520]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[521]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[521]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[522]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[522]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[523]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[523]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[524]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[524]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[525]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[525]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[526]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[526]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[527]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[527]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[528]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[528]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[529]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[529]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[52]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[52]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[530]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[530]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[531]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[531]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[532]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[532]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[533]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[533]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[534]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[534]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[535]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[535]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[536]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[536]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[537]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[537]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[538]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[538]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[539]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[539]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[53]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[53]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[540]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[540]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[541]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[541]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[542]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[542]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[543]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[543]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[544]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[544]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[545]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[545]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[546]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[546]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[547]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[547]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[548]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[548]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[549]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[549]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[54]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[54]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[550]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[550]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[551]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[551]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[552]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[552]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[553]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[553]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[554]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[554]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[555]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[555]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[556]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[556]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[557]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[557]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[558]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[558]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[559]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[559]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[55]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[55]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[560]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[560]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[561]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[561]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[562]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[562]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[563]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[563]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[564]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[564]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[565]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[565]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[566]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[566]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[567]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[567]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[568]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[568]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[569]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[569]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[56]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[56]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[570]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[570]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[571]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[571]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[572]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[572]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[573]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[573]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[574]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[574]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[575]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[575]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[57]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[57]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[58]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[58]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[59]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[59]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[5]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[5]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[60]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[60]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[61]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[61]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[62]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[62]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[63]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[63]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[64]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[64]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[65]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[65]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[66]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[66]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[67]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[67]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[68]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[68]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[69]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[69]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[6]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[6]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[70]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[70]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[71]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[71]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[72]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[72]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[73]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[73]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[74]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[74]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[75]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[75]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[76]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[76]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[77]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[77]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[78]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[78]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[79]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[79]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[7]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[7]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[80]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[80]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[81]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[81]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[82]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[82]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[83]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[83]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[84]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[84]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[85]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[85]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[86]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[86]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[87]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[87]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[88]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[88]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[89]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[89]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[8]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[8]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[90]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[90]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[91]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[91]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[92]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[92]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[93]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[93]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[94]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[94]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[95]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[95]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[96]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[96]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[97]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[97]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[98]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[98]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[99]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[99]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rdc_s_data[9]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rdc_s_data[9]}]
 set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rst_cfg_n}]
 set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rst_pcie_n}]
 set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rst_rx_n}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[0]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[0]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[100]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[100]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[101]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[101]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[102]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[102]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[103]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[103]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[104]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[104]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[105]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[105]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[106]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[106]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[107]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[107]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[108]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[108]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[109]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[109]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[10]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[10]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[110]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[110]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[111]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[111]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[112]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[112]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[113]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[113]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[114]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[114]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[115]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[115]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[116]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[116]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[117]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[117]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[118]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[118]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[119]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[119]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[11]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[11]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[120]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[120]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[121]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[121]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[122]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[122]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[123]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[123]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[124]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[124]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[125]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[125]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[126]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[126]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[127]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[127]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[12]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[12]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[13]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[13]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[14]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[14]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[15]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[15]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[16]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[16]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[17]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[17]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[18]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[18]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[19]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[19]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[1]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[1]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[20]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[20]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[21]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[21]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[22]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[22]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[23]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[23]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[24]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[24]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[25]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[25]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[26]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[26]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[27]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[27]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[28]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[28]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[29]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[29]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[2]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[2]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[30]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[30]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[31]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[31]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[32]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[32]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[33]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[33]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[34]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[34]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[35]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[35]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[36]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[36]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[37]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[37]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[38]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[38]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[39]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[39]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[3]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[3]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[40]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[40]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[41]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[41]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[42]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[42]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[43]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[43]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[44]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[44]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[45]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[45]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[46]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[46]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[47]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[47]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[48]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[48]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[49]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[49]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[4]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[4]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[50]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[50]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[51]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[51]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[52]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[52]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[53]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[53]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[54]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[54]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[55]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[55]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[56]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[56]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[57]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[57]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[58]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[58]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[59]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[59]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[5]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[5]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[60]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[60]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[61]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[61]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[62]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[62]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[63]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[63]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[64]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[64]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[65]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[65]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[66]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[66]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[67]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[67]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[68]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[68]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[69]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[69]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[6]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[6]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[70]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[70]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[71]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[71]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[72]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[72]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[73]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[73]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[74]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[74]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[75]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[75]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[76]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[76]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[77]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[77]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[78]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[78]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[79]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[79]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[7]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[7]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[80]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[80]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[81]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[81]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[82]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[82]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[83]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[83]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[84]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[84]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[85]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[85]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[86]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[86]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[87]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[87]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[88]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[88]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[89]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[89]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[8]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[8]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[90]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[90]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[91]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[91]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[92]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[92]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[93]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[93]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[94]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[94]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[95]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[95]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[96]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[96]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[97]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[97]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[98]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[98]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[99]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[99]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[9]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tdata[9]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tqueue[0]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tqueue[0]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tqueue[1]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tqueue[1]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tqueue[2]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tqueue[2]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tqueue[3]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tqueue[3]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tqueue[4]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tqueue[4]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tqueue[5]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tqueue[5]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tqueue[6]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tqueue[6]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tvalid}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_desc_tvalid}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_dreq_ready}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_dreq_ready}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[0]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[0]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[100]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[100]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[101]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[101]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[102]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[102]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[103]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[103]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[104]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[104]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[105]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[105]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[106]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[106]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[107]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[107]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[108]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[108]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[109]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[109]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[10]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[10]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[110]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[110]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[111]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[111]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[112]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[112]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[113]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[113]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[114]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[114]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[115]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[115]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[116]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[116]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[117]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[117]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[118]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[118]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[119]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[119]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[11]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[11]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[120]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[120]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[121]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[121]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[122]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[122]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[123]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[123]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[124]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[124]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[125]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[125]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[126]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[126]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[127]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[127]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[128]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[128]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[129]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[129]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[12]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[12]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[130]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[130]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[131]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[131]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[132]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[132]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[133]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[133]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[134]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[134]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[135]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[135]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[136]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[136]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[137]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[137]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[138]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[138]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[139]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[139]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[13]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[13]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[140]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[140]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[141]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[141]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[142]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[142]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[143]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[143]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[144]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[144]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[145]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[145]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[146]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[146]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[147]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[147]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[148]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[148]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[149]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[149]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[14]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[14]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[150]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[150]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[151]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[151]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[152]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[152]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[153]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[153]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[154]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[154]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[155]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[155]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[156]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[156]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[157]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[157]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[158]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[158]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[159]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[159]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[15]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[15]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[160]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[160]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[161]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[161]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[162]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[162]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[163]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[163]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[164]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[164]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[165]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[165]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[166]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[166]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[167]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[167]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[168]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[168]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[169]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[169]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[16]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[16]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[170]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[170]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[171]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[171]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[172]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[172]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[173]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[173]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[174]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[174]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[175]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[175]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[176]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[176]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[177]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[177]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[178]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[178]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[179]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[179]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[17]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[17]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[180]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[180]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[181]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[181]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[182]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[182]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[183]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[183]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[184]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[184]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[185]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[185]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[186]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[186]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[187]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[187]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[188]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[188]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[189]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[189]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[18]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[18]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[190]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[190]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[191]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[191]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[192]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[192]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[193]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[193]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[194]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[194]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[195]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[195]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[196]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[196]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[197]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[197]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[198]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[198]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[199]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[199]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[19]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[19]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[1]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[1]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[200]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[200]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[201]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[201]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[202]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[202]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[203]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[203]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[204]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[204]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[205]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[205]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[206]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[206]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[207]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[207]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[208]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[208]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[209]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[209]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[20]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[20]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[210]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[210]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[211]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[211]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[212]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[212]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[213]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[213]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[214]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[214]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[215]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[215]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[216]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[216]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[217]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[217]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[218]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[218]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[219]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[219]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[21]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[21]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[220]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[220]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[221]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[221]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[222]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[222]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[223]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[223]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[224]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[224]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[225]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[225]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[226]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[226]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[227]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[227]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[228]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[228]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[229]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[229]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[22]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[22]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[230]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[230]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[231]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[231]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[232]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[232]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[233]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[233]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[234]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[234]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[235]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[235]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[236]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[236]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[237]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[237]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[238]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[238]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[239]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[239]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[23]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[23]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[240]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[240]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[241]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[241]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[242]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[242]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[243]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[243]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[244]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[244]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[245]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[245]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[246]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[246]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[247]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[247]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[248]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[248]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[249]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[249]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[24]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[24]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[250]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[250]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[251]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[251]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[252]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[252]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[253]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[253]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[254]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[254]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[255]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[255]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[256]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[256]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[257]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[257]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[258]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[258]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[259]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[259]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[25]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[25]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[260]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[260]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[261]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[261]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[262]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[262]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[263]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[263]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[264]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[264]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[265]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[265]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[266]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[266]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[267]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[267]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[268]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[268]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[269]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[269]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[26]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[26]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[270]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[270]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[271]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[271]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[272]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[272]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[273]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[273]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[274]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[274]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[275]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[275]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[276]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[276]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[277]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[277]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[278]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[278]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[279]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[279]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[27]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[27]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[280]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[280]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[281]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[281]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[282]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[282]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[283]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[283]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[284]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[284]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[285]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[285]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[286]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[286]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[287]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[287]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[288]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[288]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[289]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[289]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[28]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[28]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[290]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[290]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[291]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[291]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[292]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[292]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[293]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[293]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[294]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[294]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[295]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[295]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[296]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[296]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[297]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[297]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[298]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[298]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[299]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[299]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[29]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[29]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[2]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[2]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[300]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[300]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[301]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[301]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[302]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[302]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[303]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[303]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[304]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[304]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[305]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[305]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[306]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[306]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[307]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[307]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[308]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[308]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[309]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[309]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[30]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[30]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[310]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[310]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[311]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[311]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[312]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[312]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[313]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[313]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[314]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[314]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[315]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[315]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[316]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[316]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[317]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[317]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[318]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[318]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[319]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[319]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[31]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[31]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[320]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[320]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[321]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[321]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[322]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[322]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[323]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[323]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[324]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[324]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[325]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[325]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[326]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[326]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[327]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[327]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[328]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[328]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[329]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[329]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[32]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[32]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[330]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[330]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[331]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[331]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[332]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[332]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[333]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[333]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[334]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[334]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[335]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[335]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[336]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[336]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[337]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[337]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[338]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[338]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[339]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[339]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[33]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[33]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[340]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[340]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[341]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[341]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[342]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[342]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[343]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[343]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[344]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[344]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[345]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[345]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[346]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[346]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[347]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[347]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[348]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[348]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[349]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[349]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[34]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[34]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[350]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[350]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[351]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[351]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[352]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[352]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[353]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[353]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[354]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[354]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[355]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[355]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[356]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[356]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[357]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[357]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[358]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[358]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[359]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[359]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[35]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[35]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[360]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[360]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[361]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[361]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[362]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[362]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[363]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[363]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[364]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[364]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[365]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[365]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[366]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[366]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[367]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[367]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[368]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[368]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[369]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[369]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[36]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[36]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[370]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[370]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[371]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[371]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[372]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[372]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[373]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[373]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[374]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[374]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[375]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[375]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[376]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[376]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[377]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[377]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[378]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[378]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[379]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[379]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[37]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[37]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[380]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[380]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[381]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[381]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[382]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[382]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[383]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[383]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[384]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[384]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[385]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[385]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[386]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[386]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[387]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[387]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[388]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[388]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[389]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[389]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[38]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[38]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[390]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[390]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[391]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[391]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[392]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[392]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[393]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[393]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[394]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[394]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[395]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[395]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[396]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[396]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[397]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[397]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[398]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[398]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[399]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[399]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[39]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[39]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[3]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[3]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[400]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[400]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[401]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[401]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[402]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[402]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[403]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[403]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[404]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[404]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[405]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[405]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[406]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[406]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[407]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[407]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[408]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[408]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[409]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[409]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[40]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[40]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[410]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[410]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[411]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[411]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[412]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[412]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[413]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[413]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[414]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[414]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[415]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[415]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[416]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[416]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[417]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[417]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[418]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[418]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[419]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[419]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[41]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[41]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[420]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[420]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[421]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[421]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[422]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[422]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[423]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[423]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[424]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[424]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[425]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[425]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[426]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[426]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[427]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[427]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[428]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[428]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[429]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[429]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[42]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[42]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[430]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[430]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[431]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[431]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[432]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[432]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[433]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[433]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[434]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[434]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[435]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[435]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[436]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[436]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[437]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[437]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[438]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[438]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[439]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[439]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[43]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[43]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[440]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[440]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[441]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[441]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[442]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[442]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[443]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[443]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[444]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[444]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[445]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[445]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[446]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[446]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[447]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[447]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[448]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[448]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[449]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[449]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[44]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[44]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[450]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[450]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[451]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[451]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[452]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[452]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[453]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[453]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[454]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[454]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[455]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[455]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[456]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[456]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[457]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[457]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[458]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[458]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[459]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[459]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[45]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[45]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[460]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[460]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[461]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[461]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[462]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[462]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[463]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[463]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[464]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[464]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[465]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[465]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[466]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[466]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[467]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[467]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[468]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[468]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[469]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[469]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[46]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[46]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[470]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[470]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[471]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[471]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[472]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[472]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[473]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[473]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[474]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[474]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[475]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[475]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[476]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[476]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[477]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[477]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[478]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[478]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[479]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[479]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[47]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[47]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[480]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[480]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[481]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[481]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[482]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[482]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[483]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[483]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[484]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[484]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[485]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[485]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[486]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[486]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[487]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[487]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[488]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[488]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[489]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[489]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[48]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[48]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[490]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[490]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[491]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[491]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[492]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[492]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[493]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[493]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[494]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[494]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[495]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[495]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[496]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[496]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[497]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[497]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[498]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[498]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[499]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[499]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[49]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[49]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[4]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[4]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[500]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[500]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[501]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[501]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[502]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[502]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[503]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[503]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[504]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[504]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[505]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[505]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[506]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[506]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[507]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[507]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[508]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[508]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[509]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[509]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[50]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[50]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[510]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[510]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[511]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[511]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[51]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[51]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[52]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[52]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[53]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[53]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[54]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[54]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[55]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[55]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[56]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[56]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[57]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[57]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[58]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[58]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[59]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[59]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[5]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[5]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[60]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[60]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[61]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[61]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[62]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[62]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[63]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[63]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[64]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[64]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[65]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[65]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[66]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[66]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[67]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[67]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[68]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[68]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[69]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[69]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[6]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[6]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[70]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[70]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[71]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[71]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[72]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[72]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[73]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[73]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[74]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[74]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[75]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[75]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[76]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[76]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[77]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[77]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[78]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[78]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[79]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[79]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[7]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[7]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[80]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[80]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[81]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[81]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[82]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[82]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[83]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[83]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[84]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[84]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[85]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[85]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[86]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[86]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[87]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[87]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[88]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[88]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[89]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[89]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[8]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[8]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[90]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[90]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[91]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[91]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[92]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[92]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[93]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[93]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[94]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[94]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[95]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[95]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[96]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[96]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[97]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[97]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[98]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[98]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[99]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[99]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[9]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tdata[9]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_teop}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_teop}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[0]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[0]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[10]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[10]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[11]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[11]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[12]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[12]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[13]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[13]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[14]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[14]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[15]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[15]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[16]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[16]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[17]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[17]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[18]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[18]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[19]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[19]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[1]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[1]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[20]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[20]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[21]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[21]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[22]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[22]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[23]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[23]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[24]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[24]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[25]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[25]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[26]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[26]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[27]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[27]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[28]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[28]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[29]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[29]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[2]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[2]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[30]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[30]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[31]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[31]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[32]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[32]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[33]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[33]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[34]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[34]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[35]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[35]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[36]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[36]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[37]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[37]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[38]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[38]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[39]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[39]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[3]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[3]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[40]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[40]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[41]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[41]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[42]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[42]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[43]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[43]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[44]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[44]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[45]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[45]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[46]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[46]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[47]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[47]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[48]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[48]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[49]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[49]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[4]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[4]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[50]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[50]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[51]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[51]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[52]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[52]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[53]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[53]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[54]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[54]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[55]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[55]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[56]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[56]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[57]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[57]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[58]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[58]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[59]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[59]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[5]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[5]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[60]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[60]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[61]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[61]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[62]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[62]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[63]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[63]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[6]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[6]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[7]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[7]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[8]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[8]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[9]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tkeep[9]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tlen[0]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tlen[0]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tlen[10]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tlen[10]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tlen[11]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tlen[11]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tlen[12]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tlen[12]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tlen[13]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tlen[13]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tlen[1]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tlen[1]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tlen[2]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tlen[2]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tlen[3]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tlen[3]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tlen[4]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tlen[4]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tlen[5]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tlen[5]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tlen[6]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tlen[6]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tlen[7]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tlen[7]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tlen[8]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tlen[8]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tlen[9]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tlen[9]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tqueue[0]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tqueue[0]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tqueue[1]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tqueue[1]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tqueue[2]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tqueue[2]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tqueue[3]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tqueue[3]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tqueue[4]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tqueue[4]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tqueue[5]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tqueue[5]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tqueue[6]}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tqueue[6]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tsop}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tsop}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tvalid}]
-set_input_delay 375.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {rx_seg_tvalid}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[0]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[0]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[100]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[100]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[101]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[101]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[102]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[102]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[103]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[103]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[104]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[104]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[105]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[105]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[106]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[106]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[107]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[107]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[108]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[108]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[109]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[109]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[10]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[10]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[110]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[110]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[111]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[111]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[112]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[112]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[113]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[113]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[114]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[114]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[115]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[115]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[116]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[116]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[117]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[117]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[118]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[118]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[119]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[119]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[11]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[11]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[120]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[120]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[121]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[121]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[122]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[122]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[123]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[123]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[124]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[124]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[125]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[125]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[126]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[126]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[127]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[127]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[12]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[12]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[13]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[13]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[14]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[14]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[15]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[15]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[16]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[16]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[17]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[17]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[18]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[18]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[19]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[19]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[1]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[1]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[20]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[20]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[21]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[21]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[22]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[22]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[23]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[23]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[24]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[24]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[25]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[25]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[26]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[26]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[27]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[27]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[28]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[28]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[29]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[29]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[2]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[2]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[30]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[30]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[31]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[31]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[32]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[32]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[33]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[33]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[34]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[34]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[35]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[35]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[36]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[36]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[37]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[37]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[38]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[38]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[39]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[39]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[3]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[3]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[40]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[40]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[41]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[41]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[42]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[42]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[43]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[43]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[44]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[44]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[45]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[45]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[46]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[46]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[47]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[47]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[48]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[48]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[49]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[49]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[4]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[4]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[50]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[50]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[51]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[51]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[52]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[52]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[53]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[53]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[54]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[54]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[55]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[55]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[56]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[56]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[57]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[57]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[58]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[58]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[59]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[59]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[5]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[5]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[60]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[60]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[61]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[61]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[62]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[62]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[63]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[63]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[64]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[64]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[65]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[65]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[66]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[66]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[67]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[67]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[68]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[68]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[69]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[69]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[6]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[6]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[70]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[70]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[71]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[71]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[72]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[72]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[73]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[73]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[74]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[74]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[75]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[75]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[76]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[76]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[77]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[77]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[78]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[78]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[79]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[79]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[7]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[7]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[80]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[80]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[81]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[81]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[82]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[82]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[83]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[83]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[84]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[84]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[85]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[85]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[86]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[86]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[87]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[87]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[88]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[88]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[89]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[89]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[8]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[8]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[90]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[90]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[91]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[91]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[92]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[92]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[93]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[93]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[94]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[94]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[95]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[95]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[96]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[96]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[97]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[97]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[98]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[98]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[99]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[99]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tdata[9]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tdata[9]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tqueue[0]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tqueue[0]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tqueue[1]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tqueue[1]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tqueue[2]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tqueue[2]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tqueue[3]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tqueue[3]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tqueue[4]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tqueue[4]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tqueue[5]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tqueue[5]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tqueue[6]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tqueue[6]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_desc_tvalid}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_desc_tvalid}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_dreq_ready}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_dreq_ready}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[0]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[0]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[100]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[100]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[101]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[101]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[102]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[102]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[103]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[103]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[104]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[104]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[105]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[105]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[106]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[106]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[107]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[107]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[108]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[108]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[109]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[109]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[10]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[10]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[110]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[110]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[111]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[111]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[112]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[112]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[113]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[113]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[114]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[114]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[115]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[115]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[116]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[116]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[117]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[117]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[118]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[118]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[119]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[119]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[11]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[11]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[120]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[120]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[121]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[121]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[122]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[122]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[123]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[123]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[124]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[124]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[125]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[125]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[126]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[126]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[127]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[127]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[128]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[128]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[129]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[129]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[12]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[12]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[130]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[130]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[131]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[131]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[132]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[132]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[133]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[133]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[134]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[134]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[135]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[135]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[136]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[136]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[137]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[137]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[138]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[138]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[139]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[139]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[13]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[13]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[140]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[140]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[141]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[141]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[142]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[142]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[143]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[143]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[144]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[144]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[145]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[145]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[146]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[146]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[147]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[147]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[148]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[148]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[149]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[149]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[14]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[14]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[150]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[150]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[151]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[151]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[152]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[152]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[153]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[153]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[154]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[154]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[155]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[155]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[156]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[156]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[157]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[157]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[158]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[158]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[159]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[159]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[15]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[15]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[160]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[160]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[161]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[161]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[162]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[162]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[163]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[163]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[164]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[164]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[165]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[165]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[166]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[166]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[167]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[167]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[168]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[168]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[169]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[169]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[16]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[16]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[170]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[170]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[171]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[171]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[172]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[172]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[173]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[173]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[174]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[174]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[175]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[175]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[176]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[176]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[177]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[177]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[178]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[178]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[179]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[179]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[17]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[17]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[180]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[180]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[181]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[181]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[182]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[182]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[183]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[183]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[184]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[184]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[185]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[185]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[186]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[186]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[187]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[187]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[188]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[188]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[189]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[189]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[18]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[18]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[190]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[190]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[191]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[191]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[192]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[192]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[193]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[193]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[194]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[194]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[195]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[195]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[196]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[196]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[197]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[197]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[198]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[198]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[199]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[199]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[19]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[19]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[1]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[1]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[200]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[200]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[201]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[201]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[202]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[202]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[203]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[203]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[204]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[204]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[205]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[205]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[206]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[206]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[207]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[207]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[208]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[208]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[209]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[209]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[20]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[20]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[210]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[210]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[211]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[211]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[212]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[212]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[213]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[213]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[214]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[214]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[215]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[215]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[216]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[216]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[217]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[217]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[218]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[218]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[219]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[219]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[21]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[21]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[220]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[220]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[221]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[221]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[222]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[222]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[223]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[223]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[224]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[224]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[225]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[225]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[226]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[226]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[227]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[227]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[228]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[228]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[229]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[229]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[22]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[22]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[230]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[230]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[231]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[231]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[232]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[232]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[233]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[233]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[234]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[234]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[235]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[235]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[236]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[236]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[237]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[237]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[238]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[238]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[239]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[239]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[23]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[23]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[240]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[240]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[241]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[241]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[242]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[242]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[243]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[243]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[244]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[244]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[245]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[245]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[246]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[246]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[247]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[247]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[248]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[248]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[249]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[249]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[24]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[24]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[250]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[250]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[251]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[251]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[252]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[252]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[253]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[253]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[254]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[254]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[255]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[255]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[256]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[256]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[257]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[257]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[258]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[258]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[259]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[259]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[25]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[25]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[260]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[260]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[261]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[261]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[262]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[262]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[263]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[263]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[264]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[264]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[265]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[265]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[266]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[266]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[267]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[267]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[268]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[268]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[269]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[269]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[26]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[26]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[270]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[270]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[271]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[271]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[272]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[272]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[273]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[273]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[274]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[274]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[275]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[275]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[276]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[276]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[277]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[277]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[278]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[278]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[279]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[279]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[27]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[27]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[280]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[280]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[281]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[281]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[282]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[282]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[283]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[283]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[284]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[284]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[285]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[285]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[286]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[286]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[287]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[287]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[288]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[288]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[289]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[289]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[28]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[28]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[290]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[290]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[291]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[291]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[292]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[292]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[293]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[293]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[294]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[294]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[295]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[295]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[296]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[296]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[297]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[297]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[298]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[298]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[299]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[299]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[29]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[29]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[2]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[2]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[300]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[300]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[301]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[301]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[302]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[302]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[303]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[303]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[304]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[304]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[305]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[305]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[306]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[306]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[307]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[307]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[308]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[308]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[309]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[309]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[30]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[30]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[310]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[310]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[311]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[311]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[312]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[312]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[313]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[313]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[314]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[314]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[315]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[315]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[316]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[316]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[317]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[317]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[318]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[318]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[319]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[319]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[31]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[31]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[320]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[320]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[321]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[321]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[322]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[322]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[323]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[323]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[324]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[324]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[325]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[325]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[326]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[326]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[327]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[327]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[328]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[328]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[329]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[329]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[32]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[32]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[330]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[330]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[331]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[331]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[332]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[332]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[333]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[333]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[334]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[334]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[335]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[335]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[336]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[336]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[337]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[337]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[338]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[338]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[339]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[339]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[33]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[33]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[340]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[340]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[341]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[341]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[342]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[342]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[343]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[343]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[344]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[344]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[345]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[345]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[346]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[346]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[347]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[347]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[348]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[348]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[349]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[349]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[34]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[34]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[350]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[350]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[351]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[351]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[352]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[352]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[353]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[353]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[354]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[354]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[355]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[355]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[356]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[356]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[357]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[357]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[358]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[358]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[359]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[359]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[35]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[35]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[360]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[360]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[361]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[361]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[362]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[362]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[363]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[363]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[364]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[364]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[365]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[365]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[366]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[366]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[367]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[367]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[368]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[368]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[369]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[369]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[36]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[36]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[370]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[370]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[371]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[371]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[372]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[372]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[373]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[373]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[374]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[374]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[375]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[375]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[376]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[376]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[377]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[377]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[378]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[378]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[379]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[379]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[37]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[37]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[380]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[380]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[381]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[381]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[382]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[382]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[383]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[383]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[384]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[384]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[385]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[385]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[386]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[386]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[387]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[387]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[388]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[388]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[389]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[389]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[38]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[38]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[390]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[390]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[391]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[391]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[392]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[392]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[393]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[393]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[394]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[394]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[395]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[395]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[396]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[396]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[397]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[397]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[398]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[398]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[399]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[399]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[39]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[39]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[3]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[3]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[400]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[400]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[401]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[401]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[402]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[402]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[403]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[403]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[404]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[404]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[405]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[405]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[406]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[406]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[407]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[407]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[408]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[408]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[409]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[409]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[40]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[40]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[410]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[410]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[411]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[411]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[412]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[412]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[413]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[413]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[414]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[414]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[415]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[415]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[416]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[416]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[417]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[417]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[418]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[418]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[419]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[419]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[41]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[41]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[420]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[420]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[421]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[421]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[422]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[422]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[423]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[423]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[424]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[424]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[425]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[425]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[426]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[426]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[427]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[427]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[428]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[428]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[429]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[429]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[42]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[42]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[430]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[430]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[431]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[431]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[432]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[432]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[433]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[433]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[434]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[434]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[435]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[435]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[436]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[436]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[437]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[437]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[438]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[438]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[439]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[439]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[43]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[43]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[440]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[440]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[441]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[441]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[442]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[442]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[443]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[443]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[444]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[444]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[445]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[445]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[446]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[446]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[447]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[447]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[448]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[448]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[449]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[449]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[44]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[44]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[450]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[450]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[451]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[451]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[452]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[452]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[453]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[453]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[454]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[454]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[455]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[455]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[456]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[456]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[457]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[457]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[458]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[458]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[459]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[459]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[45]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[45]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[460]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[460]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[461]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[461]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[462]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[462]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[463]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[463]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[464]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[464]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[465]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[465]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[466]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[466]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[467]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[467]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[468]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[468]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[469]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[469]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[46]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[46]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[470]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[470]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[471]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[471]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[472]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[472]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[473]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[473]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[474]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[474]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[475]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[475]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[476]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[476]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[477]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[477]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[478]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[478]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[479]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[479]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[47]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[47]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[480]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[480]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[481]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[481]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[482]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[482]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[483]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[483]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[484]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[484]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[485]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[485]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[486]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[486]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[487]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[487]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[488]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[488]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[489]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[489]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[48]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[48]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[490]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[490]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[491]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[491]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[492]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[492]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[493]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[493]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[494]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[494]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[495]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[495]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[496]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[496]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[497]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[497]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[498]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[498]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[499]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[499]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[49]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[49]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[4]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[4]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[500]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[500]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[501]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[501]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[502]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[502]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[503]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[503]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[504]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[504]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[505]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[505]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[506]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[506]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[507]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[507]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[508]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[508]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[509]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[509]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[50]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[50]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[510]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[510]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[511]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[511]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[51]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[51]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[52]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[52]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[53]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[53]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[54]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[54]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[55]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[55]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[56]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[56]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[57]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[57]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[58]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[58]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[59]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[59]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[5]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[5]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[60]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[60]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[61]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[61]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[62]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[62]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[63]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[63]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[64]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[64]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[65]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[65]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[66]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[66]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[67]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[67]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[68]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[68]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[69]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[69]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[6]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[6]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[70]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[70]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[71]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[71]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[72]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[72]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[73]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[73]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[74]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[74]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[75]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[75]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[76]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[76]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[77]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[77]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[78]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[78]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[79]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[79]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[7]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[7]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[80]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[80]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[81]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[81]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[82]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[82]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[83]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[83]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[84]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[84]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[85]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[85]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[86]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[86]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[87]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[87]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[88]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[88]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[89]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[89]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[8]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[8]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[90]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[90]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[91]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[91]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[92]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[92]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[93]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[93]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[94]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[94]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[95]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[95]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[96]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[96]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[97]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[97]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[98]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[98]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[99]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[99]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tdata[9]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tdata[9]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_teop}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_teop}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tkeep[0]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tkeep[0]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tkeep[10]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tkeep[10]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tkeep[11]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tkeep[11]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tkeep[12]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tkeep[12]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tkeep[13]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tkeep[13]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tkeep[14]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tkeep[14]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tkeep[15]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tkeep[15]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tkeep[16]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tkeep[16]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tkeep[17]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tkeep[17]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tkeep[18]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tkeep[18]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tkeep[19]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tkeep[19]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tkeep[1]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tkeep[1]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tkeep[20]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tkeep[20]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tkeep[21]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tkeep[21]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tkeep[22]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tkeep[22]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tkeep[23]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tkeep[23]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tkeep[24]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tkeep[24]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tkeep[25]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tkeep[25]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tkeep[26]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tkeep[26]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tkeep[27]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tkeep[27]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tkeep[28]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tkeep[28]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tkeep[29]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tkeep[29]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tkeep[2]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tkeep[2]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tkeep[30]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tkeep[30]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tkeep[31]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tkeep[31]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tkeep[32]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tkeep[32]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tkeep[33]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tkeep[33]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tkeep[34]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tkeep[34]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tkeep[35]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tkeep[35]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tkeep[36]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tkeep[36]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tkeep[37]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tkeep[37]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tkeep[38]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tkeep[38]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tkeep[39]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tkeep[39]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tkeep[3]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tkeep[3]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tkeep[40]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tkeep[40]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tkeep[41]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tkeep[41]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tkeep[42]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tkeep[42]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tkeep[43]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tkeep[43]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tkeep[44]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tkeep[44]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tkeep[45]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tkeep[45]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tkeep[46]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tkeep[46]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tkeep[47]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tkeep[47]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tkeep[48]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tkeep[48]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tkeep[49]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tkeep[49]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tkeep[4]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tkeep[4]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tkeep[50]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tkeep[50]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tkeep[51]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tkeep[51]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tkeep[52]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tkeep[52]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tkeep[53]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tkeep[53]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tkeep[54]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tkeep[54]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tkeep[55]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tkeep[55]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tkeep[56]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tkeep[56]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tkeep[57]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tkeep[57]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tkeep[58]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tkeep[58]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tkeep[59]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tkeep[59]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tkeep[5]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tkeep[5]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tkeep[60]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tkeep[60]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tkeep[61]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tkeep[61]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tkeep[62]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tkeep[62]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tkeep[63]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tkeep[63]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tkeep[6]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tkeep[6]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tkeep[7]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tkeep[7]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tkeep[8]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tkeep[8]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tkeep[9]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tkeep[9]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tlen[0]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tlen[0]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tlen[10]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tlen[10]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tlen[11]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tlen[11]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tlen[12]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tlen[12]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tlen[13]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tlen[13]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tlen[1]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tlen[1]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tlen[2]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tlen[2]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tlen[3]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tlen[3]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tlen[4]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tlen[4]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tlen[5]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tlen[5]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tlen[6]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tlen[6]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tlen[7]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tlen[7]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tlen[8]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tlen[8]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tlen[9]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tlen[9]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tqueue[0]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tqueue[0]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tqueue[1]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tqueue[1]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tqueue[2]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tqueue[2]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tqueue[3]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tqueue[3]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tqueue[4]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tqueue[4]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tqueue[5]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tqueue[5]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tqueue[6]}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tqueue[6]}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tsop}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tsop}]
+set_input_delay 0.0000 -clock [get_clocks {unsampled}] -min -add_delay [get_ports {rx_seg_tvalid}]
+set_input_delay 2500.0000 -clock [get_clocks {unsampled}] -max -add_delay [get_ports {rx_seg_tvalid}]
 set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {scan_in[0]}]
 set_input_delay 2500.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {scan_in[0]}]
 set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_pcie_path.u_staging.g_info[6].value[7]$_DFF_P_/CLK}] [get_ports {scan_in[10]}]
@@ -5782,1407 +5783,7 @@ set_false_path -hold\
            [get_ports {rst_rx_n}]\
            [get_ports {test_two_pulses}]]
 set_false_path\
-    -from [list [get_ports {cr_ready}]\
-           [get_ports {csr_araddr[0]}]\
-           [get_ports {csr_araddr[10]}]\
-           [get_ports {csr_araddr[11]}]\
-           [get_ports {csr_araddr[1]}]\
-           [get_ports {csr_araddr[2]}]\
-           [get_ports {csr_araddr[3]}]\
-           [get_ports {csr_araddr[4]}]\
-           [get_ports {csr_araddr[5]}]\
-           [get_ports {csr_araddr[6]}]\
-           [get_ports {csr_araddr[7]}]\
-           [get_ports {csr_araddr[8]}]\
-           [get_ports {csr_araddr[9]}]\
-           [get_ports {csr_arvalid}]\
-           [get_ports {csr_awaddr[0]}]\
-           [get_ports {csr_awaddr[10]}]\
-           [get_ports {csr_awaddr[11]}]\
-           [get_ports {csr_awaddr[1]}]\
-           [get_ports {csr_awaddr[2]}]\
-           [get_ports {csr_awaddr[3]}]\
-           [get_ports {csr_awaddr[4]}]\
-           [get_ports {csr_awaddr[5]}]\
-           [get_ports {csr_awaddr[6]}]\
-           [get_ports {csr_awaddr[7]}]\
-           [get_ports {csr_awaddr[8]}]\
-           [get_ports {csr_awaddr[9]}]\
-           [get_ports {csr_awvalid}]\
-           [get_ports {csr_bready}]\
-           [get_ports {csr_rready}]\
-           [get_ports {csr_wdata[0]}]\
-           [get_ports {csr_wdata[10]}]\
-           [get_ports {csr_wdata[11]}]\
-           [get_ports {csr_wdata[12]}]\
-           [get_ports {csr_wdata[13]}]\
-           [get_ports {csr_wdata[14]}]\
-           [get_ports {csr_wdata[15]}]\
-           [get_ports {csr_wdata[16]}]\
-           [get_ports {csr_wdata[17]}]\
-           [get_ports {csr_wdata[18]}]\
-           [get_ports {csr_wdata[19]}]\
-           [get_ports {csr_wdata[1]}]\
-           [get_ports {csr_wdata[20]}]\
-           [get_ports {csr_wdata[21]}]\
-           [get_ports {csr_wdata[22]}]\
-           [get_ports {csr_wdata[23]}]\
-           [get_ports {csr_wdata[24]}]\
-           [get_ports {csr_wdata[25]}]\
-           [get_ports {csr_wdata[26]}]\
-           [get_ports {csr_wdata[27]}]\
-           [get_ports {csr_wdata[28]}]\
-           [get_ports {csr_wdata[29]}]\
-           [get_ports {csr_wdata[2]}]\
-           [get_ports {csr_wdata[30]}]\
-           [get_ports {csr_wdata[31]}]\
-           [get_ports {csr_wdata[3]}]\
-           [get_ports {csr_wdata[4]}]\
-           [get_ports {csr_wdata[5]}]\
-           [get_ports {csr_wdata[6]}]\
-           [get_ports {csr_wdata[7]}]\
-           [get_ports {csr_wdata[8]}]\
-           [get_ports {csr_wdata[9]}]\
-           [get_ports {csr_wstrb[0]}]\
-           [get_ports {csr_wstrb[1]}]\
-           [get_ports {csr_wstrb[2]}]\
-           [get_ports {csr_wstrb[3]}]\
-           [get_ports {csr_wvalid}]\
-           [get_ports {fl_cpl_err}]\
-           [get_ports {fl_cpl_tag[0]}]\
-           [get_ports {fl_cpl_tag[1]}]\
-           [get_ports {fl_cpl_tag[2]}]\
-           [get_ports {fl_cpl_tag[3]}]\
-           [get_ports {fl_cpl_tag[4]}]\
-           [get_ports {fl_cpl_tag[5]}]\
-           [get_ports {fl_cpl_tag[6]}]\
-           [get_ports {fl_cpl_tag[7]}]\
-           [get_ports {fl_cpl_tag[8]}]\
-           [get_ports {fl_cpl_tag[9]}]\
-           [get_ports {fl_cpl_valid}]\
-           [get_ports {fl_req_ready}]\
-           [get_ports {pw_gpu_ready[0]}]\
-           [get_ports {pw_gpu_ready[1]}]\
-           [get_ports {pw_gpu_ready[2]}]\
-           [get_ports {pw_gpu_ready[3]}]\
-           [get_ports {pw_gpu_ready[4]}]\
-           [get_ports {pw_gpu_ready[5]}]\
-           [get_ports {pw_gpu_ready[6]}]\
-           [get_ports {pw_gpu_ready[7]}]\
-           [get_ports {pw_ready}]\
-           [get_ports {rdc_s_data[0]}]\
-           [get_ports {rdc_s_data[100]}]\
-           [get_ports {rdc_s_data[101]}]\
-           [get_ports {rdc_s_data[102]}]\
-           [get_ports {rdc_s_data[103]}]\
-           [get_ports {rdc_s_data[104]}]\
-           [get_ports {rdc_s_data[105]}]\
-           [get_ports {rdc_s_data[106]}]\
-           [get_ports {rdc_s_data[107]}]\
-           [get_ports {rdc_s_data[108]}]\
-           [get_ports {rdc_s_data[109]}]\
-           [get_ports {rdc_s_data[10]}]\
-           [get_ports {rdc_s_data[110]}]\
-           [get_ports {rdc_s_data[111]}]\
-           [get_ports {rdc_s_data[112]}]\
-           [get_ports {rdc_s_data[113]}]\
-           [get_ports {rdc_s_data[114]}]\
-           [get_ports {rdc_s_data[115]}]\
-           [get_ports {rdc_s_data[116]}]\
-           [get_ports {rdc_s_data[117]}]\
-           [get_ports {rdc_s_data[118]}]\
-           [get_ports {rdc_s_data[119]}]\
-           [get_ports {rdc_s_data[11]}]\
-           [get_ports {rdc_s_data[120]}]\
-           [get_ports {rdc_s_data[121]}]\
-           [get_ports {rdc_s_data[122]}]\
-           [get_ports {rdc_s_data[123]}]\
-           [get_ports {rdc_s_data[124]}]\
-           [get_ports {rdc_s_data[125]}]\
-           [get_ports {rdc_s_data[126]}]\
-           [get_ports {rdc_s_data[127]}]\
-           [get_ports {rdc_s_data[128]}]\
-           [get_ports {rdc_s_data[129]}]\
-           [get_ports {rdc_s_data[12]}]\
-           [get_ports {rdc_s_data[130]}]\
-           [get_ports {rdc_s_data[131]}]\
-           [get_ports {rdc_s_data[132]}]\
-           [get_ports {rdc_s_data[133]}]\
-           [get_ports {rdc_s_data[134]}]\
-           [get_ports {rdc_s_data[135]}]\
-           [get_ports {rdc_s_data[136]}]\
-           [get_ports {rdc_s_data[137]}]\
-           [get_ports {rdc_s_data[138]}]\
-           [get_ports {rdc_s_data[139]}]\
-           [get_ports {rdc_s_data[13]}]\
-           [get_ports {rdc_s_data[140]}]\
-           [get_ports {rdc_s_data[141]}]\
-           [get_ports {rdc_s_data[142]}]\
-           [get_ports {rdc_s_data[143]}]\
-           [get_ports {rdc_s_data[144]}]\
-           [get_ports {rdc_s_data[145]}]\
-           [get_ports {rdc_s_data[146]}]\
-           [get_ports {rdc_s_data[147]}]\
-           [get_ports {rdc_s_data[148]}]\
-           [get_ports {rdc_s_data[149]}]\
-           [get_ports {rdc_s_data[14]}]\
-           [get_ports {rdc_s_data[150]}]\
-           [get_ports {rdc_s_data[151]}]\
-           [get_ports {rdc_s_data[152]}]\
-           [get_ports {rdc_s_data[153]}]\
-           [get_ports {rdc_s_data[154]}]\
-           [get_ports {rdc_s_data[155]}]\
-           [get_ports {rdc_s_data[156]}]\
-           [get_ports {rdc_s_data[157]}]\
-           [get_ports {rdc_s_data[158]}]\
-           [get_ports {rdc_s_data[159]}]\
-           [get_ports {rdc_s_data[15]}]\
-           [get_ports {rdc_s_data[160]}]\
-           [get_ports {rdc_s_data[161]}]\
-           [get_ports {rdc_s_data[162]}]\
-           [get_ports {rdc_s_data[163]}]\
-           [get_ports {rdc_s_data[164]}]\
-           [get_ports {rdc_s_data[165]}]\
-           [get_ports {rdc_s_data[166]}]\
-           [get_ports {rdc_s_data[167]}]\
-           [get_ports {rdc_s_data[168]}]\
-           [get_ports {rdc_s_data[169]}]\
-           [get_ports {rdc_s_data[16]}]\
-           [get_ports {rdc_s_data[170]}]\
-           [get_ports {rdc_s_data[171]}]\
-           [get_ports {rdc_s_data[172]}]\
-           [get_ports {rdc_s_data[173]}]\
-           [get_ports {rdc_s_data[174]}]\
-           [get_ports {rdc_s_data[175]}]\
-           [get_ports {rdc_s_data[176]}]\
-           [get_ports {rdc_s_data[177]}]\
-           [get_ports {rdc_s_data[178]}]\
-           [get_ports {rdc_s_data[179]}]\
-           [get_ports {rdc_s_data[17]}]\
-           [get_ports {rdc_s_data[180]}]\
-           [get_ports {rdc_s_data[181]}]\
-           [get_ports {rdc_s_data[182]}]\
-           [get_ports {rdc_s_data[183]}]\
-           [get_ports {rdc_s_data[184]}]\
-           [get_ports {rdc_s_data[185]}]\
-           [get_ports {rdc_s_data[186]}]\
-           [get_ports {rdc_s_data[187]}]\
-           [get_ports {rdc_s_data[188]}]\
-           [get_ports {rdc_s_data[189]}]\
-           [get_ports {rdc_s_data[18]}]\
-           [get_ports {rdc_s_data[190]}]\
-           [get_ports {rdc_s_data[191]}]\
-           [get_ports {rdc_s_data[192]}]\
-           [get_ports {rdc_s_data[193]}]\
-           [get_ports {rdc_s_data[194]}]\
-           [get_ports {rdc_s_data[195]}]\
-           [get_ports {rdc_s_data[196]}]\
-           [get_ports {rdc_s_data[197]}]\
-           [get_ports {rdc_s_data[198]}]\
-           [get_ports {rdc_s_data[199]}]\
-           [get_ports {rdc_s_data[19]}]\
-           [get_ports {rdc_s_data[1]}]\
-           [get_ports {rdc_s_data[200]}]\
-           [get_ports {rdc_s_data[201]}]\
-           [get_ports {rdc_s_data[202]}]\
-           [get_ports {rdc_s_data[203]}]\
-           [get_ports {rdc_s_data[204]}]\
-           [get_ports {rdc_s_data[205]}]\
-           [get_ports {rdc_s_data[206]}]\
-           [get_ports {rdc_s_data[207]}]\
-           [get_ports {rdc_s_data[208]}]\
-           [get_ports {rdc_s_data[209]}]\
-           [get_ports {rdc_s_data[20]}]\
-           [get_ports {rdc_s_data[210]}]\
-           [get_ports {rdc_s_data[211]}]\
-           [get_ports {rdc_s_data[212]}]\
-           [get_ports {rdc_s_data[213]}]\
-           [get_ports {rdc_s_data[214]}]\
-           [get_ports {rdc_s_data[215]}]\
-           [get_ports {rdc_s_data[216]}]\
-           [get_ports {rdc_s_data[217]}]\
-           [get_ports {rdc_s_data[218]}]\
-           [get_ports {rdc_s_data[219]}]\
-           [get_ports {rdc_s_data[21]}]\
-           [get_ports {rdc_s_data[220]}]\
-           [get_ports {rdc_s_data[221]}]\
-           [get_ports {rdc_s_data[222]}]\
-           [get_ports {rdc_s_data[223]}]\
-           [get_ports {rdc_s_data[224]}]\
-           [get_ports {rdc_s_data[225]}]\
-           [get_ports {rdc_s_data[226]}]\
-           [get_ports {rdc_s_data[227]}]\
-           [get_ports {rdc_s_data[228]}]\
-           [get_ports {rdc_s_data[229]}]\
-           [get_ports {rdc_s_data[22]}]\
-           [get_ports {rdc_s_data[230]}]\
-           [get_ports {rdc_s_data[231]}]\
-           [get_ports {rdc_s_data[232]}]\
-           [get_ports {rdc_s_data[233]}]\
-           [get_ports {rdc_s_data[234]}]\
-           [get_ports {rdc_s_data[235]}]\
-           [get_ports {rdc_s_data[236]}]\
-           [get_ports {rdc_s_data[237]}]\
-           [get_ports {rdc_s_data[238]}]\
-           [get_ports {rdc_s_data[239]}]\
-           [get_ports {rdc_s_data[23]}]\
-           [get_ports {rdc_s_data[240]}]\
-           [get_ports {rdc_s_data[241]}]\
-           [get_ports {rdc_s_data[242]}]\
-           [get_ports {rdc_s_data[243]}]\
-           [get_ports {rdc_s_data[244]}]\
-           [get_ports {rdc_s_data[245]}]\
-           [get_ports {rdc_s_data[246]}]\
-           [get_ports {rdc_s_data[247]}]\
-           [get_ports {rdc_s_data[248]}]\
-           [get_ports {rdc_s_data[249]}]\
-           [get_ports {rdc_s_data[24]}]\
-           [get_ports {rdc_s_data[250]}]\
-           [get_ports {rdc_s_data[251]}]\
-           [get_ports {rdc_s_data[252]}]\
-           [get_ports {rdc_s_data[253]}]\
-           [get_ports {rdc_s_data[254]}]\
-           [get_ports {rdc_s_data[255]}]\
-           [get_ports {rdc_s_data[256]}]\
-           [get_ports {rdc_s_data[257]}]\
-           [get_ports {rdc_s_data[258]}]\
-           [get_ports {rdc_s_data[259]}]\
-           [get_ports {rdc_s_data[25]}]\
-           [get_ports {rdc_s_data[260]}]\
-           [get_ports {rdc_s_data[261]}]\
-           [get_ports {rdc_s_data[262]}]\
-           [get_ports {rdc_s_data[263]}]\
-           [get_ports {rdc_s_data[264]}]\
-           [get_ports {rdc_s_data[265]}]\
-           [get_ports {rdc_s_data[266]}]\
-           [get_ports {rdc_s_data[267]}]\
-           [get_ports {rdc_s_data[268]}]\
-           [get_ports {rdc_s_data[269]}]\
-           [get_ports {rdc_s_data[26]}]\
-           [get_ports {rdc_s_data[270]}]\
-           [get_ports {rdc_s_data[271]}]\
-           [get_ports {rdc_s_data[272]}]\
-           [get_ports {rdc_s_data[273]}]\
-           [get_ports {rdc_s_data[274]}]\
-           [get_ports {rdc_s_data[275]}]\
-           [get_ports {rdc_s_data[276]}]\
-           [get_ports {rdc_s_data[277]}]\
-           [get_ports {rdc_s_data[278]}]\
-           [get_ports {rdc_s_data[279]}]\
-           [get_ports {rdc_s_data[27]}]\
-           [get_ports {rdc_s_data[280]}]\
-           [get_ports {rdc_s_data[281]}]\
-           [get_ports {rdc_s_data[282]}]\
-           [get_ports {rdc_s_data[283]}]\
-           [get_ports {rdc_s_data[284]}]\
-           [get_ports {rdc_s_data[285]}]\
-           [get_ports {rdc_s_data[286]}]\
-           [get_ports {rdc_s_data[287]}]\
-           [get_ports {rdc_s_data[288]}]\
-           [get_ports {rdc_s_data[289]}]\
-           [get_ports {rdc_s_data[28]}]\
-           [get_ports {rdc_s_data[290]}]\
-           [get_ports {rdc_s_data[291]}]\
-           [get_ports {rdc_s_data[292]}]\
-           [get_ports {rdc_s_data[293]}]\
-           [get_ports {rdc_s_data[294]}]\
-           [get_ports {rdc_s_data[295]}]\
-           [get_ports {rdc_s_data[296]}]\
-           [get_ports {rdc_s_data[297]}]\
-           [get_ports {rdc_s_data[298]}]\
-           [get_ports {rdc_s_data[299]}]\
-           [get_ports {rdc_s_data[29]}]\
-           [get_ports {rdc_s_data[2]}]\
-           [get_ports {rdc_s_data[300]}]\
-           [get_ports {rdc_s_data[301]}]\
-           [get_ports {rdc_s_data[302]}]\
-           [get_ports {rdc_s_data[303]}]\
-           [get_ports {rdc_s_data[304]}]\
-           [get_ports {rdc_s_data[305]}]\
-           [get_ports {rdc_s_data[306]}]\
-           [get_ports {rdc_s_data[307]}]\
-           [get_ports {rdc_s_data[308]}]\
-           [get_ports {rdc_s_data[309]}]\
-           [get_ports {rdc_s_data[30]}]\
-           [get_ports {rdc_s_data[310]}]\
-           [get_ports {rdc_s_data[311]}]\
-           [get_ports {rdc_s_data[312]}]\
-           [get_ports {rdc_s_data[313]}]\
-           [get_ports {rdc_s_data[314]}]\
-           [get_ports {rdc_s_data[315]}]\
-           [get_ports {rdc_s_data[316]}]\
-           [get_ports {rdc_s_data[317]}]\
-           [get_ports {rdc_s_data[318]}]\
-           [get_ports {rdc_s_data[319]}]\
-           [get_ports {rdc_s_data[31]}]\
-           [get_ports {rdc_s_data[320]}]\
-           [get_ports {rdc_s_data[321]}]\
-           [get_ports {rdc_s_data[322]}]\
-           [get_ports {rdc_s_data[323]}]\
-           [get_ports {rdc_s_data[324]}]\
-           [get_ports {rdc_s_data[325]}]\
-           [get_ports {rdc_s_data[326]}]\
-           [get_ports {rdc_s_data[327]}]\
-           [get_ports {rdc_s_data[328]}]\
-           [get_ports {rdc_s_data[329]}]\
-           [get_ports {rdc_s_data[32]}]\
-           [get_ports {rdc_s_data[330]}]\
-           [get_ports {rdc_s_data[331]}]\
-           [get_ports {rdc_s_data[332]}]\
-           [get_ports {rdc_s_data[333]}]\
-           [get_ports {rdc_s_data[334]}]\
-           [get_ports {rdc_s_data[335]}]\
-           [get_ports {rdc_s_data[336]}]\
-           [get_ports {rdc_s_data[337]}]\
-           [get_ports {rdc_s_data[338]}]\
-           [get_ports {rdc_s_data[339]}]\
-           [get_ports {rdc_s_data[33]}]\
-           [get_ports {rdc_s_data[340]}]\
-           [get_ports {rdc_s_data[341]}]\
-           [get_ports {rdc_s_data[342]}]\
-           [get_ports {rdc_s_data[343]}]\
-           [get_ports {rdc_s_data[344]}]\
-           [get_ports {rdc_s_data[345]}]\
-           [get_ports {rdc_s_data[346]}]\
-           [get_ports {rdc_s_data[347]}]\
-           [get_ports {rdc_s_data[348]}]\
-           [get_ports {rdc_s_data[349]}]\
-           [get_ports {rdc_s_data[34]}]\
-           [get_ports {rdc_s_data[350]}]\
-           [get_ports {rdc_s_data[351]}]\
-           [get_ports {rdc_s_data[352]}]\
-           [get_ports {rdc_s_data[353]}]\
-           [get_ports {rdc_s_data[354]}]\
-           [get_ports {rdc_s_data[355]}]\
-           [get_ports {rdc_s_data[356]}]\
-           [get_ports {rdc_s_data[357]}]\
-           [get_ports {rdc_s_data[358]}]\
-           [get_ports {rdc_s_data[359]}]\
-           [get_ports {rdc_s_data[35]}]\
-           [get_ports {rdc_s_data[360]}]\
-           [get_ports {rdc_s_data[361]}]\
-           [get_ports {rdc_s_data[362]}]\
-           [get_ports {rdc_s_data[363]}]\
-           [get_ports {rdc_s_data[364]}]\
-           [get_ports {rdc_s_data[365]}]\
-           [get_ports {rdc_s_data[366]}]\
-           [get_ports {rdc_s_data[367]}]\
-           [get_ports {rdc_s_data[368]}]\
-           [get_ports {rdc_s_data[369]}]\
-           [get_ports {rdc_s_data[36]}]\
-           [get_ports {rdc_s_data[370]}]\
-           [get_ports {rdc_s_data[371]}]\
-           [get_ports {rdc_s_data[372]}]\
-           [get_ports {rdc_s_data[373]}]\
-           [get_ports {rdc_s_data[374]}]\
-           [get_ports {rdc_s_data[375]}]\
-           [get_ports {rdc_s_data[376]}]\
-           [get_ports {rdc_s_data[377]}]\
-           [get_ports {rdc_s_data[378]}]\
-           [get_ports {rdc_s_data[379]}]\
-           [get_ports {rdc_s_data[37]}]\
-           [get_ports {rdc_s_data[380]}]\
-           [get_ports {rdc_s_data[381]}]\
-           [get_ports {rdc_s_data[382]}]\
-           [get_ports {rdc_s_data[383]}]\
-           [get_ports {rdc_s_data[384]}]\
-           [get_ports {rdc_s_data[385]}]\
-           [get_ports {rdc_s_data[386]}]\
-           [get_ports {rdc_s_data[387]}]\
-           [get_ports {rdc_s_data[388]}]\
-           [get_ports {rdc_s_data[389]}]\
-           [get_ports {rdc_s_data[38]}]\
-           [get_ports {rdc_s_data[390]}]\
-           [get_ports {rdc_s_data[391]}]\
-           [get_ports {rdc_s_data[392]}]\
-           [get_ports {rdc_s_data[393]}]\
-           [get_ports {rdc_s_data[394]}]\
-           [get_ports {rdc_s_data[395]}]\
-           [get_ports {rdc_s_data[396]}]\
-           [get_ports {rdc_s_data[397]}]\
-           [get_ports {rdc_s_data[398]}]\
-           [get_ports {rdc_s_data[399]}]\
-           [get_ports {rdc_s_data[39]}]\
-           [get_ports {rdc_s_data[3]}]\
-           [get_ports {rdc_s_data[400]}]\
-           [get_ports {rdc_s_data[401]}]\
-           [get_ports {rdc_s_data[402]}]\
-           [get_ports {rdc_s_data[403]}]\
-           [get_ports {rdc_s_data[404]}]\
-           [get_ports {rdc_s_data[405]}]\
-           [get_ports {rdc_s_data[406]}]\
-           [get_ports {rdc_s_data[407]}]\
-           [get_ports {rdc_s_data[408]}]\
-           [get_ports {rdc_s_data[409]}]\
-           [get_ports {rdc_s_data[40]}]\
-           [get_ports {rdc_s_data[410]}]\
-           [get_ports {rdc_s_data[411]}]\
-           [get_ports {rdc_s_data[412]}]\
-           [get_ports {rdc_s_data[413]}]\
-           [get_ports {rdc_s_data[414]}]\
-           [get_ports {rdc_s_data[415]}]\
-           [get_ports {rdc_s_data[416]}]\
-           [get_ports {rdc_s_data[417]}]\
-           [get_ports {rdc_s_data[418]}]\
-           [get_ports {rdc_s_data[419]}]\
-           [get_ports {rdc_s_data[41]}]\
-           [get_ports {rdc_s_data[420]}]\
-           [get_ports {rdc_s_data[421]}]\
-           [get_ports {rdc_s_data[422]}]\
-           [get_ports {rdc_s_data[423]}]\
-           [get_ports {rdc_s_data[424]}]\
-           [get_ports {rdc_s_data[425]}]\
-           [get_ports {rdc_s_data[426]}]\
-           [get_ports {rdc_s_data[427]}]\
-           [get_ports {rdc_s_data[428]}]\
-           [get_ports {rdc_s_data[429]}]\
-           [get_ports {rdc_s_data[42]}]\
-           [get_ports {rdc_s_data[430]}]\
-           [get_ports {rdc_s_data[431]}]\
-           [get_ports {rdc_s_data[432]}]\
-           [get_ports {rdc_s_data[433]}]\
-           [get_ports {rdc_s_data[434]}]\
-           [get_ports {rdc_s_data[435]}]\
-           [get_ports {rdc_s_data[436]}]\
-           [get_ports {rdc_s_data[437]}]\
-           [get_ports {rdc_s_data[438]}]\
-           [get_ports {rdc_s_data[439]}]\
-           [get_ports {rdc_s_data[43]}]\
-           [get_ports {rdc_s_data[440]}]\
-           [get_ports {rdc_s_data[441]}]\
-           [get_ports {rdc_s_data[442]}]\
-           [get_ports {rdc_s_data[443]}]\
-           [get_ports {rdc_s_data[444]}]\
-           [get_ports {rdc_s_data[445]}]\
-           [get_ports {rdc_s_data[446]}]\
-           [get_ports {rdc_s_data[447]}]\
-           [get_ports {rdc_s_data[448]}]\
-           [get_ports {rdc_s_data[449]}]\
-           [get_ports {rdc_s_data[44]}]\
-           [get_ports {rdc_s_data[450]}]\
-           [get_ports {rdc_s_data[451]}]\
-           [get_ports {rdc_s_data[452]}]\
-           [get_ports {rdc_s_data[453]}]\
-           [get_ports {rdc_s_data[454]}]\
-           [get_ports {rdc_s_data[455]}]\
-           [get_ports {rdc_s_data[456]}]\
-           [get_ports {rdc_s_data[457]}]\
-           [get_ports {rdc_s_data[458]}]\
-           [get_ports {rdc_s_data[459]}]\
-           [get_ports {rdc_s_data[45]}]\
-           [get_ports {rdc_s_data[460]}]\
-           [get_ports {rdc_s_data[461]}]\
-           [get_ports {rdc_s_data[462]}]\
-           [get_ports {rdc_s_data[463]}]\
-           [get_ports {rdc_s_data[464]}]\
-           [get_ports {rdc_s_data[465]}]\
-           [get_ports {rdc_s_data[466]}]\
-           [get_ports {rdc_s_data[467]}]\
-           [get_ports {rdc_s_data[468]}]\
-           [get_ports {rdc_s_data[469]}]\
-           [get_ports {rdc_s_data[46]}]\
-           [get_ports {rdc_s_data[470]}]\
-           [get_ports {rdc_s_data[471]}]\
-           [get_ports {rdc_s_data[472]}]\
-           [get_ports {rdc_s_data[473]}]\
-           [get_ports {rdc_s_data[474]}]\
-           [get_ports {rdc_s_data[475]}]\
-           [get_ports {rdc_s_data[476]}]\
-           [get_ports {rdc_s_data[477]}]\
-           [get_ports {rdc_s_data[478]}]\
-           [get_ports {rdc_s_data[479]}]\
-           [get_ports {rdc_s_data[47]}]\
-           [get_ports {rdc_s_data[480]}]\
-           [get_ports {rdc_s_data[481]}]\
-           [get_ports {rdc_s_data[482]}]\
-           [get_ports {rdc_s_data[483]}]\
-           [get_ports {rdc_s_data[484]}]\
-           [get_ports {rdc_s_data[485]}]\
-           [get_ports {rdc_s_data[486]}]\
-           [get_ports {rdc_s_data[487]}]\
-           [get_ports {rdc_s_data[488]}]\
-           [get_ports {rdc_s_data[489]}]\
-           [get_ports {rdc_s_data[48]}]\
-           [get_ports {rdc_s_data[490]}]\
-           [get_ports {rdc_s_data[491]}]\
-           [get_ports {rdc_s_data[492]}]\
-           [get_ports {rdc_s_data[493]}]\
-           [get_ports {rdc_s_data[494]}]\
-           [get_ports {rdc_s_data[495]}]\
-           [get_ports {rdc_s_data[496]}]\
-           [get_ports {rdc_s_data[497]}]\
-           [get_ports {rdc_s_data[498]}]\
-           [get_ports {rdc_s_data[499]}]\
-           [get_ports {rdc_s_data[49]}]\
-           [get_ports {rdc_s_data[4]}]\
-           [get_ports {rdc_s_data[500]}]\
-           [get_ports {rdc_s_data[501]}]\
-           [get_ports {rdc_s_data[502]}]\
-           [get_ports {rdc_s_data[503]}]\
-           [get_ports {rdc_s_data[504]}]\
-           [get_ports {rdc_s_data[505]}]\
-           [get_ports {rdc_s_data[506]}]\
-           [get_ports {rdc_s_data[507]}]\
-           [get_ports {rdc_s_data[508]}]\
-           [get_ports {rdc_s_data[509]}]\
-           [get_ports {rdc_s_data[50]}]\
-           [get_ports {rdc_s_data[510]}]\
-           [get_ports {rdc_s_data[511]}]\
-           [get_ports {rdc_s_data[512]}]\
-           [get_ports {rdc_s_data[513]}]\
-           [get_ports {rdc_s_data[514]}]\
-           [get_ports {rdc_s_data[515]}]\
-           [get_ports {rdc_s_data[516]}]\
-           [get_ports {rdc_s_data[517]}]\
-           [get_ports {rdc_s_data[518]}]\
-           [get_ports {rdc_s_data[519]}]\
-           [get_ports {rdc_s_data[51]}]\
-           [get_ports {rdc_s_data[520]}]\
-           [get_ports {rdc_s_data[521]}]\
-           [get_ports {rdc_s_data[522]}]\
-           [get_ports {rdc_s_data[523]}]\
-           [get_ports {rdc_s_data[524]}]\
-           [get_ports {rdc_s_data[525]}]\
-           [get_ports {rdc_s_data[526]}]\
-           [get_ports {rdc_s_data[527]}]\
-           [get_ports {rdc_s_data[528]}]\
-           [get_ports {rdc_s_data[529]}]\
-           [get_ports {rdc_s_data[52]}]\
-           [get_ports {rdc_s_data[530]}]\
-           [get_ports {rdc_s_data[531]}]\
-           [get_ports {rdc_s_data[532]}]\
-           [get_ports {rdc_s_data[533]}]\
-           [get_ports {rdc_s_data[534]}]\
-           [get_ports {rdc_s_data[535]}]\
-           [get_ports {rdc_s_data[536]}]\
-           [get_ports {rdc_s_data[537]}]\
-           [get_ports {rdc_s_data[538]}]\
-           [get_ports {rdc_s_data[539]}]\
-           [get_ports {rdc_s_data[53]}]\
-           [get_ports {rdc_s_data[540]}]\
-           [get_ports {rdc_s_data[541]}]\
-           [get_ports {rdc_s_data[542]}]\
-           [get_ports {rdc_s_data[543]}]\
-           [get_ports {rdc_s_data[544]}]\
-           [get_ports {rdc_s_data[545]}]\
-           [get_ports {rdc_s_data[546]}]\
-           [get_ports {rdc_s_data[547]}]\
-           [get_ports {rdc_s_data[548]}]\
-           [get_ports {rdc_s_data[549]}]\
-           [get_ports {rdc_s_data[54]}]\
-           [get_ports {rdc_s_data[550]}]\
-           [get_ports {rdc_s_data[551]}]\
-           [get_ports {rdc_s_data[552]}]\
-           [get_ports {rdc_s_data[553]}]\
-           [get_ports {rdc_s_data[554]}]\
-           [get_ports {rdc_s_data[555]}]\
-           [get_ports {rdc_s_data[556]}]\
-           [get_ports {rdc_s_data[557]}]\
-           [get_ports {rdc_s_data[558]}]\
-           [get_ports {rdc_s_data[559]}]\
-           [get_ports {rdc_s_data[55]}]\
-           [get_ports {rdc_s_data[560]}]\
-           [get_ports {rdc_s_data[561]}]\
-           [get_ports {rdc_s_data[562]}]\
-           [get_ports {rdc_s_data[563]}]\
-           [get_ports {rdc_s_data[564]}]\
-           [get_ports {rdc_s_data[565]}]\
-           [get_ports {rdc_s_data[566]}]\
-           [get_ports {rdc_s_data[567]}]\
-           [get_ports {rdc_s_data[568]}]\
-           [get_ports {rdc_s_data[569]}]\
-           [get_ports {rdc_s_data[56]}]\
-           [get_ports {rdc_s_data[570]}]\
-           [get_ports {rdc_s_data[571]}]\
-           [get_ports {rdc_s_data[572]}]\
-           [get_ports {rdc_s_data[573]}]\
-           [get_ports {rdc_s_data[574]}]\
-           [get_ports {rdc_s_data[575]}]\
-           [get_ports {rdc_s_data[57]}]\
-           [get_ports {rdc_s_data[58]}]\
-           [get_ports {rdc_s_data[59]}]\
-           [get_ports {rdc_s_data[5]}]\
-           [get_ports {rdc_s_data[60]}]\
-           [get_ports {rdc_s_data[61]}]\
-           [get_ports {rdc_s_data[62]}]\
-           [get_ports {rdc_s_data[63]}]\
-           [get_ports {rdc_s_data[64]}]\
-           [get_ports {rdc_s_data[65]}]\
-           [get_ports {rdc_s_data[66]}]\
-           [get_ports {rdc_s_data[67]}]\
-           [get_ports {rdc_s_data[68]}]\
-           [get_ports {rdc_s_data[69]}]\
-           [get_ports {rdc_s_data[6]}]\
-           [get_ports {rdc_s_data[70]}]\
-           [get_ports {rdc_s_data[71]}]\
-           [get_ports {rdc_s_data[72]}]\
-           [get_ports {rdc_s_data[73]}]\
-           [get_ports {rdc_s_data[74]}]\
-           [get_ports {rdc_s_data[75]}]\
-           [get_ports {rdc_s_data[76]}]\
-           [get_ports {rdc_s_data[77]}]\
-           [get_ports {rdc_s_data[78]}]\
-           [get_ports {rdc_s_data[79]}]\
-           [get_ports {rdc_s_data[7]}]\
-           [get_ports {rdc_s_data[80]}]\
-           [get_ports {rdc_s_data[81]}]\
-           [get_ports {rdc_s_data[82]}]\
-           [get_ports {rdc_s_data[83]}]\
-           [get_ports {rdc_s_data[84]}]\
-           [get_ports {rdc_s_data[85]}]\
-           [get_ports {rdc_s_data[86]}]\
-           [get_ports {rdc_s_data[87]}]\
-           [get_ports {rdc_s_data[88]}]\
-           [get_ports {rdc_s_data[89]}]\
-           [get_ports {rdc_s_data[8]}]\
-           [get_ports {rdc_s_data[90]}]\
-           [get_ports {rdc_s_data[91]}]\
-           [get_ports {rdc_s_data[92]}]\
-           [get_ports {rdc_s_data[93]}]\
-           [get_ports {rdc_s_data[94]}]\
-           [get_ports {rdc_s_data[95]}]\
-           [get_ports {rdc_s_data[96]}]\
-           [get_ports {rdc_s_data[97]}]\
-           [get_ports {rdc_s_data[98]}]\
-           [get_ports {rdc_s_data[99]}]\
-           [get_ports {rdc_s_data[9]}]\
-           [get_ports {rx_desc_tdata[0]}]\
-           [get_ports {rx_desc_tdata[100]}]\
-           [get_ports {rx_desc_tdata[101]}]\
-           [get_ports {rx_desc_tdata[102]}]\
-           [get_ports {rx_desc_tdata[103]}]\
-           [get_ports {rx_desc_tdata[104]}]\
-           [get_ports {rx_desc_tdata[105]}]\
-           [get_ports {rx_desc_tdata[106]}]\
-           [get_ports {rx_desc_tdata[107]}]\
-           [get_ports {rx_desc_tdata[108]}]\
-           [get_ports {rx_desc_tdata[109]}]\
-           [get_ports {rx_desc_tdata[10]}]\
-           [get_ports {rx_desc_tdata[110]}]\
-           [get_ports {rx_desc_tdata[111]}]\
-           [get_ports {rx_desc_tdata[112]}]\
-           [get_ports {rx_desc_tdata[113]}]\
-           [get_ports {rx_desc_tdata[114]}]\
-           [get_ports {rx_desc_tdata[115]}]\
-           [get_ports {rx_desc_tdata[116]}]\
-           [get_ports {rx_desc_tdata[117]}]\
-           [get_ports {rx_desc_tdata[118]}]\
-           [get_ports {rx_desc_tdata[119]}]\
-           [get_ports {rx_desc_tdata[11]}]\
-           [get_ports {rx_desc_tdata[120]}]\
-           [get_ports {rx_desc_tdata[121]}]\
-           [get_ports {rx_desc_tdata[122]}]\
-           [get_ports {rx_desc_tdata[123]}]\
-           [get_ports {rx_desc_tdata[124]}]\
-           [get_ports {rx_desc_tdata[125]}]\
-           [get_ports {rx_desc_tdata[126]}]\
-           [get_ports {rx_desc_tdata[127]}]\
-           [get_ports {rx_desc_tdata[12]}]\
-           [get_ports {rx_desc_tdata[13]}]\
-           [get_ports {rx_desc_tdata[14]}]\
-           [get_ports {rx_desc_tdata[15]}]\
-           [get_ports {rx_desc_tdata[16]}]\
-           [get_ports {rx_desc_tdata[17]}]\
-           [get_ports {rx_desc_tdata[18]}]\
-           [get_ports {rx_desc_tdata[19]}]\
-           [get_ports {rx_desc_tdata[1]}]\
-           [get_ports {rx_desc_tdata[20]}]\
-           [get_ports {rx_desc_tdata[21]}]\
-           [get_ports {rx_desc_tdata[22]}]\
-           [get_ports {rx_desc_tdata[23]}]\
-           [get_ports {rx_desc_tdata[24]}]\
-           [get_ports {rx_desc_tdata[25]}]\
-           [get_ports {rx_desc_tdata[26]}]\
-           [get_ports {rx_desc_tdata[27]}]\
-           [get_ports {rx_desc_tdata[28]}]\
-           [get_ports {rx_desc_tdata[29]}]\
-           [get_ports {rx_desc_tdata[2]}]\
-           [get_ports {rx_desc_tdata[30]}]\
-           [get_ports {rx_desc_tdata[31]}]\
-           [get_ports {rx_desc_tdata[32]}]\
-           [get_ports {rx_desc_tdata[33]}]\
-           [get_ports {rx_desc_tdata[34]}]\
-           [get_ports {rx_desc_tdata[35]}]\
-           [get_ports {rx_desc_tdata[36]}]\
-           [get_ports {rx_desc_tdata[37]}]\
-           [get_ports {rx_desc_tdata[38]}]\
-           [get_ports {rx_desc_tdata[39]}]\
-           [get_ports {rx_desc_tdata[3]}]\
-           [get_ports {rx_desc_tdata[40]}]\
-           [get_ports {rx_desc_tdata[41]}]\
-           [get_ports {rx_desc_tdata[42]}]\
-           [get_ports {rx_desc_tdata[43]}]\
-           [get_ports {rx_desc_tdata[44]}]\
-           [get_ports {rx_desc_tdata[45]}]\
-           [get_ports {rx_desc_tdata[46]}]\
-           [get_ports {rx_desc_tdata[47]}]\
-           [get_ports {rx_desc_tdata[48]}]\
-           [get_ports {rx_desc_tdata[49]}]\
-           [get_ports {rx_desc_tdata[4]}]\
-           [get_ports {rx_desc_tdata[50]}]\
-           [get_ports {rx_desc_tdata[51]}]\
-           [get_ports {rx_desc_tdata[52]}]\
-           [get_ports {rx_desc_tdata[53]}]\
-           [get_ports {rx_desc_tdata[54]}]\
-           [get_ports {rx_desc_tdata[55]}]\
-           [get_ports {rx_desc_tdata[56]}]\
-           [get_ports {rx_desc_tdata[57]}]\
-           [get_ports {rx_desc_tdata[58]}]\
-           [get_ports {rx_desc_tdata[59]}]\
-           [get_ports {rx_desc_tdata[5]}]\
-           [get_ports {rx_desc_tdata[60]}]\
-           [get_ports {rx_desc_tdata[61]}]\
-           [get_ports {rx_desc_tdata[62]}]\
-           [get_ports {rx_desc_tdata[63]}]\
-           [get_ports {rx_desc_tdata[64]}]\
-           [get_ports {rx_desc_tdata[65]}]\
-           [get_ports {rx_desc_tdata[66]}]\
-           [get_ports {rx_desc_tdata[67]}]\
-           [get_ports {rx_desc_tdata[68]}]\
-           [get_ports {rx_desc_tdata[69]}]\
-           [get_ports {rx_desc_tdata[6]}]\
-           [get_ports {rx_desc_tdata[70]}]\
-           [get_ports {rx_desc_tdata[71]}]\
-           [get_ports {rx_desc_tdata[72]}]\
-           [get_ports {rx_desc_tdata[73]}]\
-           [get_ports {rx_desc_tdata[74]}]\
-           [get_ports {rx_desc_tdata[75]}]\
-           [get_ports {rx_desc_tdata[76]}]\
-           [get_ports {rx_desc_tdata[77]}]\
-           [get_ports {rx_desc_tdata[78]}]\
-           [get_ports {rx_desc_tdata[79]}]\
-           [get_ports {rx_desc_tdata[7]}]\
-           [get_ports {rx_desc_tdata[80]}]\
-           [get_ports {rx_desc_tdata[81]}]\
-           [get_ports {rx_desc_tdata[82]}]\
-           [get_ports {rx_desc_tdata[83]}]\
-           [get_ports {rx_desc_tdata[84]}]\
-           [get_ports {rx_desc_tdata[85]}]\
-           [get_ports {rx_desc_tdata[86]}]\
-           [get_ports {rx_desc_tdata[87]}]\
-           [get_ports {rx_desc_tdata[88]}]\
-           [get_ports {rx_desc_tdata[89]}]\
-           [get_ports {rx_desc_tdata[8]}]\
-           [get_ports {rx_desc_tdata[90]}]\
-           [get_ports {rx_desc_tdata[91]}]\
-           [get_ports {rx_desc_tdata[92]}]\
-           [get_ports {rx_desc_tdata[93]}]\
-           [get_ports {rx_desc_tdata[94]}]\
-           [get_ports {rx_desc_tdata[95]}]\
-           [get_ports {rx_desc_tdata[96]}]\
-           [get_ports {rx_desc_tdata[97]}]\
-           [get_ports {rx_desc_tdata[98]}]\
-           [get_ports {rx_desc_tdata[99]}]\
-           [get_ports {rx_desc_tdata[9]}]\
-           [get_ports {rx_desc_tqueue[0]}]\
-           [get_ports {rx_desc_tqueue[1]}]\
-           [get_ports {rx_desc_tqueue[2]}]\
-           [get_ports {rx_desc_tqueue[3]}]\
-           [get_ports {rx_desc_tqueue[4]}]\
-           [get_ports {rx_desc_tqueue[5]}]\
-           [get_ports {rx_desc_tqueue[6]}]\
-           [get_ports {rx_desc_tvalid}]\
-           [get_ports {rx_dreq_ready}]\
-           [get_ports {rx_seg_tdata[0]}]\
-           [get_ports {rx_seg_tdata[100]}]\
-           [get_ports {rx_seg_tdata[101]}]\
-           [get_ports {rx_seg_tdata[102]}]\
-           [get_ports {rx_seg_tdata[103]}]\
-           [get_ports {rx_seg_tdata[104]}]\
-           [get_ports {rx_seg_tdata[105]}]\
-           [get_ports {rx_seg_tdata[106]}]\
-           [get_ports {rx_seg_tdata[107]}]\
-           [get_ports {rx_seg_tdata[108]}]\
-           [get_ports {rx_seg_tdata[109]}]\
-           [get_ports {rx_seg_tdata[10]}]\
-           [get_ports {rx_seg_tdata[110]}]\
-           [get_ports {rx_seg_tdata[111]}]\
-           [get_ports {rx_seg_tdata[112]}]\
-           [get_ports {rx_seg_tdata[113]}]\
-           [get_ports {rx_seg_tdata[114]}]\
-           [get_ports {rx_seg_tdata[115]}]\
-           [get_ports {rx_seg_tdata[116]}]\
-           [get_ports {rx_seg_tdata[117]}]\
-           [get_ports {rx_seg_tdata[118]}]\
-           [get_ports {rx_seg_tdata[119]}]\
-           [get_ports {rx_seg_tdata[11]}]\
-           [get_ports {rx_seg_tdata[120]}]\
-           [get_ports {rx_seg_tdata[121]}]\
-           [get_ports {rx_seg_tdata[122]}]\
-           [get_ports {rx_seg_tdata[123]}]\
-           [get_ports {rx_seg_tdata[124]}]\
-           [get_ports {rx_seg_tdata[125]}]\
-           [get_ports {rx_seg_tdata[126]}]\
-           [get_ports {rx_seg_tdata[127]}]\
-           [get_ports {rx_seg_tdata[128]}]\
-           [get_ports {rx_seg_tdata[129]}]\
-           [get_ports {rx_seg_tdata[12]}]\
-           [get_ports {rx_seg_tdata[130]}]\
-           [get_ports {rx_seg_tdata[131]}]\
-           [get_ports {rx_seg_tdata[132]}]\
-           [get_ports {rx_seg_tdata[133]}]\
-           [get_ports {rx_seg_tdata[134]}]\
-           [get_ports {rx_seg_tdata[135]}]\
-           [get_ports {rx_seg_tdata[136]}]\
-           [get_ports {rx_seg_tdata[137]}]\
-           [get_ports {rx_seg_tdata[138]}]\
-           [get_ports {rx_seg_tdata[139]}]\
-           [get_ports {rx_seg_tdata[13]}]\
-           [get_ports {rx_seg_tdata[140]}]\
-           [get_ports {rx_seg_tdata[141]}]\
-           [get_ports {rx_seg_tdata[142]}]\
-           [get_ports {rx_seg_tdata[143]}]\
-           [get_ports {rx_seg_tdata[144]}]\
-           [get_ports {rx_seg_tdata[145]}]\
-           [get_ports {rx_seg_tdata[146]}]\
-           [get_ports {rx_seg_tdata[147]}]\
-           [get_ports {rx_seg_tdata[148]}]\
-           [get_ports {rx_seg_tdata[149]}]\
-           [get_ports {rx_seg_tdata[14]}]\
-           [get_ports {rx_seg_tdata[150]}]\
-           [get_ports {rx_seg_tdata[151]}]\
-           [get_ports {rx_seg_tdata[152]}]\
-           [get_ports {rx_seg_tdata[153]}]\
-           [get_ports {rx_seg_tdata[154]}]\
-           [get_ports {rx_seg_tdata[155]}]\
-           [get_ports {rx_seg_tdata[156]}]\
-           [get_ports {rx_seg_tdata[157]}]\
-           [get_ports {rx_seg_tdata[158]}]\
-           [get_ports {rx_seg_tdata[159]}]\
-           [get_ports {rx_seg_tdata[15]}]\
-           [get_ports {rx_seg_tdata[160]}]\
-           [get_ports {rx_seg_tdata[161]}]\
-           [get_ports {rx_seg_tdata[162]}]\
-           [get_ports {rx_seg_tdata[163]}]\
-           [get_ports {rx_seg_tdata[164]}]\
-           [get_ports {rx_seg_tdata[165]}]\
-           [get_ports {rx_seg_tdata[166]}]\
-           [get_ports {rx_seg_tdata[167]}]\
-           [get_ports {rx_seg_tdata[168]}]\
-           [get_ports {rx_seg_tdata[169]}]\
-           [get_ports {rx_seg_tdata[16]}]\
-           [get_ports {rx_seg_tdata[170]}]\
-           [get_ports {rx_seg_tdata[171]}]\
-           [get_ports {rx_seg_tdata[172]}]\
-           [get_ports {rx_seg_tdata[173]}]\
-           [get_ports {rx_seg_tdata[174]}]\
-           [get_ports {rx_seg_tdata[175]}]\
-           [get_ports {rx_seg_tdata[176]}]\
-           [get_ports {rx_seg_tdata[177]}]\
-           [get_ports {rx_seg_tdata[178]}]\
-           [get_ports {rx_seg_tdata[179]}]\
-           [get_ports {rx_seg_tdata[17]}]\
-           [get_ports {rx_seg_tdata[180]}]\
-           [get_ports {rx_seg_tdata[181]}]\
-           [get_ports {rx_seg_tdata[182]}]\
-           [get_ports {rx_seg_tdata[183]}]\
-           [get_ports {rx_seg_tdata[184]}]\
-           [get_ports {rx_seg_tdata[185]}]\
-           [get_ports {rx_seg_tdata[186]}]\
-           [get_ports {rx_seg_tdata[187]}]\
-           [get_ports {rx_seg_tdata[188]}]\
-           [get_ports {rx_seg_tdata[189]}]\
-           [get_ports {rx_seg_tdata[18]}]\
-           [get_ports {rx_seg_tdata[190]}]\
-           [get_ports {rx_seg_tdata[191]}]\
-           [get_ports {rx_seg_tdata[192]}]\
-           [get_ports {rx_seg_tdata[193]}]\
-           [get_ports {rx_seg_tdata[194]}]\
-           [get_ports {rx_seg_tdata[195]}]\
-           [get_ports {rx_seg_tdata[196]}]\
-           [get_ports {rx_seg_tdata[197]}]\
-           [get_ports {rx_seg_tdata[198]}]\
-           [get_ports {rx_seg_tdata[199]}]\
-           [get_ports {rx_seg_tdata[19]}]\
-           [get_ports {rx_seg_tdata[1]}]\
-           [get_ports {rx_seg_tdata[200]}]\
-           [get_ports {rx_seg_tdata[201]}]\
-           [get_ports {rx_seg_tdata[202]}]\
-           [get_ports {rx_seg_tdata[203]}]\
-           [get_ports {rx_seg_tdata[204]}]\
-           [get_ports {rx_seg_tdata[205]}]\
-           [get_ports {rx_seg_tdata[206]}]\
-           [get_ports {rx_seg_tdata[207]}]\
-           [get_ports {rx_seg_tdata[208]}]\
-           [get_ports {rx_seg_tdata[209]}]\
-           [get_ports {rx_seg_tdata[20]}]\
-           [get_ports {rx_seg_tdata[210]}]\
-           [get_ports {rx_seg_tdata[211]}]\
-           [get_ports {rx_seg_tdata[212]}]\
-           [get_ports {rx_seg_tdata[213]}]\
-           [get_ports {rx_seg_tdata[214]}]\
-           [get_ports {rx_seg_tdata[215]}]\
-           [get_ports {rx_seg_tdata[216]}]\
-           [get_ports {rx_seg_tdata[217]}]\
-           [get_ports {rx_seg_tdata[218]}]\
-           [get_ports {rx_seg_tdata[219]}]\
-           [get_ports {rx_seg_tdata[21]}]\
-           [get_ports {rx_seg_tdata[220]}]\
-           [get_ports {rx_seg_tdata[221]}]\
-           [get_ports {rx_seg_tdata[222]}]\
-           [get_ports {rx_seg_tdata[223]}]\
-           [get_ports {rx_seg_tdata[224]}]\
-           [get_ports {rx_seg_tdata[225]}]\
-           [get_ports {rx_seg_tdata[226]}]\
-           [get_ports {rx_seg_tdata[227]}]\
-           [get_ports {rx_seg_tdata[228]}]\
-           [get_ports {rx_seg_tdata[229]}]\
-           [get_ports {rx_seg_tdata[22]}]\
-           [get_ports {rx_seg_tdata[230]}]\
-           [get_ports {rx_seg_tdata[231]}]\
-           [get_ports {rx_seg_tdata[232]}]\
-           [get_ports {rx_seg_tdata[233]}]\
-           [get_ports {rx_seg_tdata[234]}]\
-           [get_ports {rx_seg_tdata[235]}]\
-           [get_ports {rx_seg_tdata[236]}]\
-           [get_ports {rx_seg_tdata[237]}]\
-           [get_ports {rx_seg_tdata[238]}]\
-           [get_ports {rx_seg_tdata[239]}]\
-           [get_ports {rx_seg_tdata[23]}]\
-           [get_ports {rx_seg_tdata[240]}]\
-           [get_ports {rx_seg_tdata[241]}]\
-           [get_ports {rx_seg_tdata[242]}]\
-           [get_ports {rx_seg_tdata[243]}]\
-           [get_ports {rx_seg_tdata[244]}]\
-           [get_ports {rx_seg_tdata[245]}]\
-           [get_ports {rx_seg_tdata[246]}]\
-           [get_ports {rx_seg_tdata[247]}]\
-           [get_ports {rx_seg_tdata[248]}]\
-           [get_ports {rx_seg_tdata[249]}]\
-           [get_ports {rx_seg_tdata[24]}]\
-           [get_ports {rx_seg_tdata[250]}]\
-           [get_ports {rx_seg_tdata[251]}]\
-           [get_ports {rx_seg_tdata[252]}]\
-           [get_ports {rx_seg_tdata[253]}]\
-           [get_ports {rx_seg_tdata[254]}]\
-           [get_ports {rx_seg_tdata[255]}]\
-           [get_ports {rx_seg_tdata[256]}]\
-           [get_ports {rx_seg_tdata[257]}]\
-           [get_ports {rx_seg_tdata[258]}]\
-           [get_ports {rx_seg_tdata[259]}]\
-           [get_ports {rx_seg_tdata[25]}]\
-           [get_ports {rx_seg_tdata[260]}]\
-           [get_ports {rx_seg_tdata[261]}]\
-           [get_ports {rx_seg_tdata[262]}]\
-           [get_ports {rx_seg_tdata[263]}]\
-           [get_ports {rx_seg_tdata[264]}]\
-           [get_ports {rx_seg_tdata[265]}]\
-           [get_ports {rx_seg_tdata[266]}]\
-           [get_ports {rx_seg_tdata[267]}]\
-           [get_ports {rx_seg_tdata[268]}]\
-           [get_ports {rx_seg_tdata[269]}]\
-           [get_ports {rx_seg_tdata[26]}]\
-           [get_ports {rx_seg_tdata[270]}]\
-           [get_ports {rx_seg_tdata[271]}]\
-           [get_ports {rx_seg_tdata[272]}]\
-           [get_ports {rx_seg_tdata[273]}]\
-           [get_ports {rx_seg_tdata[274]}]\
-           [get_ports {rx_seg_tdata[275]}]\
-           [get_ports {rx_seg_tdata[276]}]\
-           [get_ports {rx_seg_tdata[277]}]\
-           [get_ports {rx_seg_tdata[278]}]\
-           [get_ports {rx_seg_tdata[279]}]\
-           [get_ports {rx_seg_tdata[27]}]\
-           [get_ports {rx_seg_tdata[280]}]\
-           [get_ports {rx_seg_tdata[281]}]\
-           [get_ports {rx_seg_tdata[282]}]\
-           [get_ports {rx_seg_tdata[283]}]\
-           [get_ports {rx_seg_tdata[284]}]\
-           [get_ports {rx_seg_tdata[285]}]\
-           [get_ports {rx_seg_tdata[286]}]\
-           [get_ports {rx_seg_tdata[287]}]\
-           [get_ports {rx_seg_tdata[288]}]\
-           [get_ports {rx_seg_tdata[289]}]\
-           [get_ports {rx_seg_tdata[28]}]\
-           [get_ports {rx_seg_tdata[290]}]\
-           [get_ports {rx_seg_tdata[291]}]\
-           [get_ports {rx_seg_tdata[292]}]\
-           [get_ports {rx_seg_tdata[293]}]\
-           [get_ports {rx_seg_tdata[294]}]\
-           [get_ports {rx_seg_tdata[295]}]\
-           [get_ports {rx_seg_tdata[296]}]\
-           [get_ports {rx_seg_tdata[297]}]\
-           [get_ports {rx_seg_tdata[298]}]\
-           [get_ports {rx_seg_tdata[299]}]\
-           [get_ports {rx_seg_tdata[29]}]\
-           [get_ports {rx_seg_tdata[2]}]\
-           [get_ports {rx_seg_tdata[300]}]\
-           [get_ports {rx_seg_tdata[301]}]\
-           [get_ports {rx_seg_tdata[302]}]\
-           [get_ports {rx_seg_tdata[303]}]\
-           [get_ports {rx_seg_tdata[304]}]\
-           [get_ports {rx_seg_tdata[305]}]\
-           [get_ports {rx_seg_tdata[306]}]\
-           [get_ports {rx_seg_tdata[307]}]\
-           [get_ports {rx_seg_tdata[308]}]\
-           [get_ports {rx_seg_tdata[309]}]\
-           [get_ports {rx_seg_tdata[30]}]\
-           [get_ports {rx_seg_tdata[310]}]\
-           [get_ports {rx_seg_tdata[311]}]\
-           [get_ports {rx_seg_tdata[312]}]\
-           [get_ports {rx_seg_tdata[313]}]\
-           [get_ports {rx_seg_tdata[314]}]\
-           [get_ports {rx_seg_tdata[315]}]\
-           [get_ports {rx_seg_tdata[316]}]\
-           [get_ports {rx_seg_tdata[317]}]\
-           [get_ports {rx_seg_tdata[318]}]\
-           [get_ports {rx_seg_tdata[319]}]\
-           [get_ports {rx_seg_tdata[31]}]\
-           [get_ports {rx_seg_tdata[320]}]\
-           [get_ports {rx_seg_tdata[321]}]\
-           [get_ports {rx_seg_tdata[322]}]\
-           [get_ports {rx_seg_tdata[323]}]\
-           [get_ports {rx_seg_tdata[324]}]\
-           [get_ports {rx_seg_tdata[325]}]\
-           [get_ports {rx_seg_tdata[326]}]\
-           [get_ports {rx_seg_tdata[327]}]\
-           [get_ports {rx_seg_tdata[328]}]\
-           [get_ports {rx_seg_tdata[329]}]\
-           [get_ports {rx_seg_tdata[32]}]\
-           [get_ports {rx_seg_tdata[330]}]\
-           [get_ports {rx_seg_tdata[331]}]\
-           [get_ports {rx_seg_tdata[332]}]\
-           [get_ports {rx_seg_tdata[333]}]\
-           [get_ports {rx_seg_tdata[334]}]\
-           [get_ports {rx_seg_tdata[335]}]\
-           [get_ports {rx_seg_tdata[336]}]\
-           [get_ports {rx_seg_tdata[337]}]\
-           [get_ports {rx_seg_tdata[338]}]\
-           [get_ports {rx_seg_tdata[339]}]\
-           [get_ports {rx_seg_tdata[33]}]\
-           [get_ports {rx_seg_tdata[340]}]\
-           [get_ports {rx_seg_tdata[341]}]\
-           [get_ports {rx_seg_tdata[342]}]\
-           [get_ports {rx_seg_tdata[343]}]\
-           [get_ports {rx_seg_tdata[344]}]\
-           [get_ports {rx_seg_tdata[345]}]\
-           [get_ports {rx_seg_tdata[346]}]\
-           [get_ports {rx_seg_tdata[347]}]\
-           [get_ports {rx_seg_tdata[348]}]\
-           [get_ports {rx_seg_tdata[349]}]\
-           [get_ports {rx_seg_tdata[34]}]\
-           [get_ports {rx_seg_tdata[350]}]\
-           [get_ports {rx_seg_tdata[351]}]\
-           [get_ports {rx_seg_tdata[352]}]\
-           [get_ports {rx_seg_tdata[353]}]\
-           [get_ports {rx_seg_tdata[354]}]\
-           [get_ports {rx_seg_tdata[355]}]\
-           [get_ports {rx_seg_tdata[356]}]\
-           [get_ports {rx_seg_tdata[357]}]\
-           [get_ports {rx_seg_tdata[358]}]\
-           [get_ports {rx_seg_tdata[359]}]\
-           [get_ports {rx_seg_tdata[35]}]\
-           [get_ports {rx_seg_tdata[360]}]\
-           [get_ports {rx_seg_tdata[361]}]\
-           [get_ports {rx_seg_tdata[362]}]\
-           [get_ports {rx_seg_tdata[363]}]\
-           [get_ports {rx_seg_tdata[364]}]\
-           [get_ports {rx_seg_tdata[365]}]\
-           [get_ports {rx_seg_tdata[366]}]\
-           [get_ports {rx_seg_tdata[367]}]\
-           [get_ports {rx_seg_tdata[368]}]\
-           [get_ports {rx_seg_tdata[369]}]\
-           [get_ports {rx_seg_tdata[36]}]\
-           [get_ports {rx_seg_tdata[370]}]\
-           [get_ports {rx_seg_tdata[371]}]\
-           [get_ports {rx_seg_tdata[372]}]\
-           [get_ports {rx_seg_tdata[373]}]\
-           [get_ports {rx_seg_tdata[374]}]\
-           [get_ports {rx_seg_tdata[375]}]\
-           [get_ports {rx_seg_tdata[376]}]\
-           [get_ports {rx_seg_tdata[377]}]\
-           [get_ports {rx_seg_tdata[378]}]\
-           [get_ports {rx_seg_tdata[379]}]\
-           [get_ports {rx_seg_tdata[37]}]\
-           [get_ports {rx_seg_tdata[380]}]\
-           [get_ports {rx_seg_tdata[381]}]\
-           [get_ports {rx_seg_tdata[382]}]\
-           [get_ports {rx_seg_tdata[383]}]\
-           [get_ports {rx_seg_tdata[384]}]\
-           [get_ports {rx_seg_tdata[385]}]\
-           [get_ports {rx_seg_tdata[386]}]\
-           [get_ports {rx_seg_tdata[387]}]\
-           [get_ports {rx_seg_tdata[388]}]\
-           [get_ports {rx_seg_tdata[389]}]\
-           [get_ports {rx_seg_tdata[38]}]\
-           [get_ports {rx_seg_tdata[390]}]\
-           [get_ports {rx_seg_tdata[391]}]\
-           [get_ports {rx_seg_tdata[392]}]\
-           [get_ports {rx_seg_tdata[393]}]\
-           [get_ports {rx_seg_tdata[394]}]\
-           [get_ports {rx_seg_tdata[395]}]\
-           [get_ports {rx_seg_tdata[396]}]\
-           [get_ports {rx_seg_tdata[397]}]\
-           [get_ports {rx_seg_tdata[398]}]\
-           [get_ports {rx_seg_tdata[399]}]\
-           [get_ports {rx_seg_tdata[39]}]\
-           [get_ports {rx_seg_tdata[3]}]\
-           [get_ports {rx_seg_tdata[400]}]\
-           [get_ports {rx_seg_tdata[401]}]\
-           [get_ports {rx_seg_tdata[402]}]\
-           [get_ports {rx_seg_tdata[403]}]\
-           [get_ports {rx_seg_tdata[404]}]\
-           [get_ports {rx_seg_tdata[405]}]\
-           [get_ports {rx_seg_tdata[406]}]\
-           [get_ports {rx_seg_tdata[407]}]\
-           [get_ports {rx_seg_tdata[408]}]\
-           [get_ports {rx_seg_tdata[409]}]\
-           [get_ports {rx_seg_tdata[40]}]\
-           [get_ports {rx_seg_tdata[410]}]\
-           [get_ports {rx_seg_tdata[411]}]\
-           [get_ports {rx_seg_tdata[412]}]\
-           [get_ports {rx_seg_tdata[413]}]\
-           [get_ports {rx_seg_tdata[414]}]\
-           [get_ports {rx_seg_tdata[415]}]\
-           [get_ports {rx_seg_tdata[416]}]\
-           [get_ports {rx_seg_tdata[417]}]\
-           [get_ports {rx_seg_tdata[418]}]\
-           [get_ports {rx_seg_tdata[419]}]\
-           [get_ports {rx_seg_tdata[41]}]\
-           [get_ports {rx_seg_tdata[420]}]\
-           [get_ports {rx_seg_tdata[421]}]\
-           [get_ports {rx_seg_tdata[422]}]\
-           [get_ports {rx_seg_tdata[423]}]\
-           [get_ports {rx_seg_tdata[424]}]\
-           [get_ports {rx_seg_tdata[425]}]\
-           [get_ports {rx_seg_tdata[426]}]\
-           [get_ports {rx_seg_tdata[427]}]\
-           [get_ports {rx_seg_tdata[428]}]\
-           [get_ports {rx_seg_tdata[429]}]\
-           [get_ports {rx_seg_tdata[42]}]\
-           [get_ports {rx_seg_tdata[430]}]\
-           [get_ports {rx_seg_tdata[431]}]\
-           [get_ports {rx_seg_tdata[432]}]\
-           [get_ports {rx_seg_tdata[433]}]\
-           [get_ports {rx_seg_tdata[434]}]\
-           [get_ports {rx_seg_tdata[435]}]\
-           [get_ports {rx_seg_tdata[436]}]\
-           [get_ports {rx_seg_tdata[437]}]\
-           [get_ports {rx_seg_tdata[438]}]\
-           [get_ports {rx_seg_tdata[439]}]\
-           [get_ports {rx_seg_tdata[43]}]\
-           [get_ports {rx_seg_tdata[440]}]\
-           [get_ports {rx_seg_tdata[441]}]\
-           [get_ports {rx_seg_tdata[442]}]\
-           [get_ports {rx_seg_tdata[443]}]\
-           [get_ports {rx_seg_tdata[444]}]\
-           [get_ports {rx_seg_tdata[445]}]\
-           [get_ports {rx_seg_tdata[446]}]\
-           [get_ports {rx_seg_tdata[447]}]\
-           [get_ports {rx_seg_tdata[448]}]\
-           [get_ports {rx_seg_tdata[449]}]\
-           [get_ports {rx_seg_tdata[44]}]\
-           [get_ports {rx_seg_tdata[450]}]\
-           [get_ports {rx_seg_tdata[451]}]\
-           [get_ports {rx_seg_tdata[452]}]\
-           [get_ports {rx_seg_tdata[453]}]\
-           [get_ports {rx_seg_tdata[454]}]\
-           [get_ports {rx_seg_tdata[455]}]\
-           [get_ports {rx_seg_tdata[456]}]\
-           [get_ports {rx_seg_tdata[457]}]\
-           [get_ports {rx_seg_tdata[458]}]\
-           [get_ports {rx_seg_tdata[459]}]\
-           [get_ports {rx_seg_tdata[45]}]\
-           [get_ports {rx_seg_tdata[460]}]\
-           [get_ports {rx_seg_tdata[461]}]\
-           [get_ports {rx_seg_tdata[462]}]\
-           [get_ports {rx_seg_tdata[463]}]\
-           [get_ports {rx_seg_tdata[464]}]\
-           [get_ports {rx_seg_tdata[465]}]\
-           [get_ports {rx_seg_tdata[466]}]\
-           [get_ports {rx_seg_tdata[467]}]\
-           [get_ports {rx_seg_tdata[468]}]\
-           [get_ports {rx_seg_tdata[469]}]\
-           [get_ports {rx_seg_tdata[46]}]\
-           [get_ports {rx_seg_tdata[470]}]\
-           [get_ports {rx_seg_tdata[471]}]\
-           [get_ports {rx_seg_tdata[472]}]\
-           [get_ports {rx_seg_tdata[473]}]\
-           [get_ports {rx_seg_tdata[474]}]\
-           [get_ports {rx_seg_tdata[475]}]\
-           [get_ports {rx_seg_tdata[476]}]\
-           [get_ports {rx_seg_tdata[477]}]\
-           [get_ports {rx_seg_tdata[478]}]\
-           [get_ports {rx_seg_tdata[479]}]\
-           [get_ports {rx_seg_tdata[47]}]\
-           [get_ports {rx_seg_tdata[480]}]\
-           [get_ports {rx_seg_tdata[481]}]\
-           [get_ports {rx_seg_tdata[482]}]\
-           [get_ports {rx_seg_tdata[483]}]\
-           [get_ports {rx_seg_tdata[484]}]\
-           [get_ports {rx_seg_tdata[485]}]\
-           [get_ports {rx_seg_tdata[486]}]\
-           [get_ports {rx_seg_tdata[487]}]\
-           [get_ports {rx_seg_tdata[488]}]\
-           [get_ports {rx_seg_tdata[489]}]\
-           [get_ports {rx_seg_tdata[48]}]\
-           [get_ports {rx_seg_tdata[490]}]\
-           [get_ports {rx_seg_tdata[491]}]\
-           [get_ports {rx_seg_tdata[492]}]\
-           [get_ports {rx_seg_tdata[493]}]\
-           [get_ports {rx_seg_tdata[494]}]\
-           [get_ports {rx_seg_tdata[495]}]\
-           [get_ports {rx_seg_tdata[496]}]\
-           [get_ports {rx_seg_tdata[497]}]\
-           [get_ports {rx_seg_tdata[498]}]\
-           [get_ports {rx_seg_tdata[499]}]\
-           [get_ports {rx_seg_tdata[49]}]\
-           [get_ports {rx_seg_tdata[4]}]\
-           [get_ports {rx_seg_tdata[500]}]\
-           [get_ports {rx_seg_tdata[501]}]\
-           [get_ports {rx_seg_tdata[502]}]\
-           [get_ports {rx_seg_tdata[503]}]\
-           [get_ports {rx_seg_tdata[504]}]\
-           [get_ports {rx_seg_tdata[505]}]\
-           [get_ports {rx_seg_tdata[506]}]\
-           [get_ports {rx_seg_tdata[507]}]\
-           [get_ports {rx_seg_tdata[508]}]\
-           [get_ports {rx_seg_tdata[509]}]\
-           [get_ports {rx_seg_tdata[50]}]\
-           [get_ports {rx_seg_tdata[510]}]\
-           [get_ports {rx_seg_tdata[511]}]\
-           [get_ports {rx_seg_tdata[51]}]\
-           [get_ports {rx_seg_tdata[52]}]\
-           [get_ports {rx_seg_tdata[53]}]\
-           [get_ports {rx_seg_tdata[54]}]\
-           [get_ports {rx_seg_tdata[55]}]\
-           [get_ports {rx_seg_tdata[56]}]\
-           [get_ports {rx_seg_tdata[57]}]\
-           [get_ports {rx_seg_tdata[58]}]\
-           [get_ports {rx_seg_tdata[59]}]\
-           [get_ports {rx_seg_tdata[5]}]\
-           [get_ports {rx_seg_tdata[60]}]\
-           [get_ports {rx_seg_tdata[61]}]\
-           [get_ports {rx_seg_tdata[62]}]\
-           [get_ports {rx_seg_tdata[63]}]\
-           [get_ports {rx_seg_tdata[64]}]\
-           [get_ports {rx_seg_tdata[65]}]\
-           [get_ports {rx_seg_tdata[66]}]\
-           [get_ports {rx_seg_tdata[67]}]\
-           [get_ports {rx_seg_tdata[68]}]\
-           [get_ports {rx_seg_tdata[69]}]\
-           [get_ports {rx_seg_tdata[6]}]\
-           [get_ports {rx_seg_tdata[70]}]\
-           [get_ports {rx_seg_tdata[71]}]\
-           [get_ports {rx_seg_tdata[72]}]\
-           [get_ports {rx_seg_tdata[73]}]\
-           [get_ports {rx_seg_tdata[74]}]\
-           [get_ports {rx_seg_tdata[75]}]\
-           [get_ports {rx_seg_tdata[76]}]\
-           [get_ports {rx_seg_tdata[77]}]\
-           [get_ports {rx_seg_tdata[78]}]\
-           [get_ports {rx_seg_tdata[79]}]\
-           [get_ports {rx_seg_tdata[7]}]\
-           [get_ports {rx_seg_tdata[80]}]\
-           [get_ports {rx_seg_tdata[81]}]\
-           [get_ports {rx_seg_tdata[82]}]\
-           [get_ports {rx_seg_tdata[83]}]\
-           [get_ports {rx_seg_tdata[84]}]\
-           [get_ports {rx_seg_tdata[85]}]\
-           [get_ports {rx_seg_tdata[86]}]\
-           [get_ports {rx_seg_tdata[87]}]\
-           [get_ports {rx_seg_tdata[88]}]\
-           [get_ports {rx_seg_tdata[89]}]\
-           [get_ports {rx_seg_tdata[8]}]\
-           [get_ports {rx_seg_tdata[90]}]\
-           [get_ports {rx_seg_tdata[91]}]\
-           [get_ports {rx_seg_tdata[92]}]\
-           [get_ports {rx_seg_tdata[93]}]\
-           [get_ports {rx_seg_tdata[94]}]\
-           [get_ports {rx_seg_tdata[95]}]\
-           [get_ports {rx_seg_tdata[96]}]\
-           [get_ports {rx_seg_tdata[97]}]\
-           [get_ports {rx_seg_tdata[98]}]\
-           [get_ports {rx_seg_tdata[99]}]\
-           [get_ports {rx_seg_tdata[9]}]\
-           [get_ports {rx_seg_teop}]\
-           [get_ports {rx_seg_tkeep[0]}]\
-           [get_ports {rx_seg_tkeep[10]}]\
-           [get_ports {rx_seg_tkeep[11]}]\
-           [get_ports {rx_seg_tkeep[12]}]\
-           [get_ports {rx_seg_tkeep[13]}]\
-           [get_ports {rx_seg_tkeep[14]}]\
-           [get_ports {rx_seg_tkeep[15]}]\
-           [get_ports {rx_seg_tkeep[16]}]\
-           [get_ports {rx_seg_tkeep[17]}]\
-           [get_ports {rx_seg_tkeep[18]}]\
-           [get_ports {rx_seg_tkeep[19]}]\
-           [get_ports {rx_seg_tkeep[1]}]\
-           [get_ports {rx_seg_tkeep[20]}]\
-           [get_ports {rx_seg_tkeep[21]}]\
-           [get_ports {rx_seg_tkeep[22]}]\
-           [get_ports {rx_seg_tkeep[23]}]\
-           [get_ports {rx_seg_tkeep[24]}]\
-           [get_ports {rx_seg_tkeep[25]}]\
-           [get_ports {rx_seg_tkeep[26]}]\
-           [get_ports {rx_seg_tkeep[27]}]\
-           [get_ports {rx_seg_tkeep[28]}]\
-           [get_ports {rx_seg_tkeep[29]}]\
-           [get_ports {rx_seg_tkeep[2]}]\
-           [get_ports {rx_seg_tkeep[30]}]\
-           [get_ports {rx_seg_tkeep[31]}]\
-           [get_ports {rx_seg_tkeep[32]}]\
-           [get_ports {rx_seg_tkeep[33]}]\
-           [get_ports {rx_seg_tkeep[34]}]\
-           [get_ports {rx_seg_tkeep[35]}]\
-           [get_ports {rx_seg_tkeep[36]}]\
-           [get_ports {rx_seg_tkeep[37]}]\
-           [get_ports {rx_seg_tkeep[38]}]\
-           [get_ports {rx_seg_tkeep[39]}]\
-           [get_ports {rx_seg_tkeep[3]}]\
-           [get_ports {rx_seg_tkeep[40]}]\
-           [get_ports {rx_seg_tkeep[41]}]\
-           [get_ports {rx_seg_tkeep[42]}]\
-           [get_ports {rx_seg_tkeep[43]}]\
-           [get_ports {rx_seg_tkeep[44]}]\
-           [get_ports {rx_seg_tkeep[45]}]\
-           [get_ports {rx_seg_tkeep[46]}]\
-           [get_ports {rx_seg_tkeep[47]}]\
-           [get_ports {rx_seg_tkeep[48]}]\
-           [get_ports {rx_seg_tkeep[49]}]\
-           [get_ports {rx_seg_tkeep[4]}]\
-           [get_ports {rx_seg_tkeep[50]}]\
-           [get_ports {rx_seg_tkeep[51]}]\
-           [get_ports {rx_seg_tkeep[52]}]\
-           [get_ports {rx_seg_tkeep[53]}]\
-           [get_ports {rx_seg_tkeep[54]}]\
-           [get_ports {rx_seg_tkeep[55]}]\
-           [get_ports {rx_seg_tkeep[56]}]\
-           [get_ports {rx_seg_tkeep[57]}]\
-           [get_ports {rx_seg_tkeep[58]}]\
-           [get_ports {rx_seg_tkeep[59]}]\
-           [get_ports {rx_seg_tkeep[5]}]\
-           [get_ports {rx_seg_tkeep[60]}]\
-           [get_ports {rx_seg_tkeep[61]}]\
-           [get_ports {rx_seg_tkeep[62]}]\
-           [get_ports {rx_seg_tkeep[63]}]\
-           [get_ports {rx_seg_tkeep[6]}]\
-           [get_ports {rx_seg_tkeep[7]}]\
-           [get_ports {rx_seg_tkeep[8]}]\
-           [get_ports {rx_seg_tkeep[9]}]\
-           [get_ports {rx_seg_tlen[0]}]\
-           [get_ports {rx_seg_tlen[10]}]\
-           [get_ports {rx_seg_tlen[11]}]\
-           [get_ports {rx_seg_tlen[12]}]\
-           [get_ports {rx_seg_tlen[13]}]\
-           [get_ports {rx_seg_tlen[1]}]\
-           [get_ports {rx_seg_tlen[2]}]\
-           [get_ports {rx_seg_tlen[3]}]\
-           [get_ports {rx_seg_tlen[4]}]\
-           [get_ports {rx_seg_tlen[5]}]\
-           [get_ports {rx_seg_tlen[6]}]\
-           [get_ports {rx_seg_tlen[7]}]\
-           [get_ports {rx_seg_tlen[8]}]\
-           [get_ports {rx_seg_tlen[9]}]\
-           [get_ports {rx_seg_tqueue[0]}]\
-           [get_ports {rx_seg_tqueue[1]}]\
-           [get_ports {rx_seg_tqueue[2]}]\
-           [get_ports {rx_seg_tqueue[3]}]\
-           [get_ports {rx_seg_tqueue[4]}]\
-           [get_ports {rx_seg_tqueue[5]}]\
-           [get_ports {rx_seg_tqueue[6]}]\
-           [get_ports {rx_seg_tsop}]\
-           [get_ports {rx_seg_tvalid}]]
+    -from [get_clocks {unsampled}]
 ###############################################################################
 # Environment
 ###############################################################################
