@@ -24,6 +24,13 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
+# shift: a virtual clock that the functional inputs count from, since no
+# register samples them while shifting (constraints/ports.sdc, shift.sdc),
+# created after the real clocks are propagated, since it has no pin
+if {$mode eq "shift"} {
+  create_clock -name unsampled -period 10000
+}
+
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

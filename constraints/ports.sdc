@@ -19,41 +19,55 @@ set_load 3 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
+# the clock that each interface's inputs count from. While shifting no
+# register samples the functional inputs (constraints/shift.sdc), so in the
+# shift mode they count from the virtual clock unsampled, which the shift
+# mode's false path names.
+if {$mode eq "shift"} {
+  set rx_inputs_from {-clock unsampled}
+  set pcie_inputs_from {-clock unsampled}
+  set cfg_inputs_from {-clock unsampled}
+} else {
+  set rx_inputs_from [at_mean_arrival $rx_clock]
+  set pcie_inputs_from [at_mean_arrival $pcie_clock]
+  set cfg_inputs_from [at_mean_arrival $cfg_clock]
+}
+
 # west, segments and descriptors
 set west_inputs [get_ports {rx_seg_tvalid rx_seg_tdata* rx_seg_tkeep* rx_seg_tqueue* rx_seg_tsop rx_seg_teop rx_seg_tlen* rx_dreq_ready rx_desc_tvalid rx_desc_tqueue* rx_desc_tdata*}]
 set west_outputs [get_ports {rx_seg_tready rx_dreq_valid rx_dreq_queue* rx_dreq_count* rx_desc_tready}]
-set_input_delay {*}[at_mean_arrival $rx_clock] -max 375 $west_inputs
-set_input_delay {*}[at_mean_arrival $rx_clock] -min 0 $west_inputs
+set_input_delay {*}$rx_inputs_from -max 375 $west_inputs
+set_input_delay {*}$rx_inputs_from -min 0 $west_inputs
 set_output_delay {*}[at_mean_arrival $rx_clock] -max 335 $west_outputs
 set_output_delay {*}[at_mean_arrival $rx_clock] -min 0 $west_outputs
 
 # east, posted writes
 set write_inputs [get_ports {pw_ready pw_gpu_ready*}]
 set write_outputs [get_ports {pw_valid pw_sop pw_eop pw_hdr* pw_data* pw_be*}]
-set_input_delay {*}[at_mean_arrival $pcie_clock] -max 500 $write_inputs
-set_input_delay {*}[at_mean_arrival $pcie_clock] -min 0 $write_inputs
+set_input_delay {*}$pcie_inputs_from -max 500 $write_inputs
+set_input_delay {*}$pcie_inputs_from -min 0 $write_inputs
 set_output_delay {*}[at_mean_arrival $pcie_clock] -max 500 $write_outputs
 set_output_delay {*}[at_mean_arrival $pcie_clock] -min 0 $write_outputs
 
 # east, flush reads and completion records
 set flush_inputs [get_ports {fl_req_ready fl_cpl_valid fl_cpl_tag* fl_cpl_err cr_ready}]
 set flush_outputs [get_ports {fl_req_valid fl_req_gpu* fl_req_tag* cr_valid cr_data*}]
-set_input_delay {*}[at_mean_arrival $pcie_clock] -max 400 $flush_inputs
-set_input_delay {*}[at_mean_arrival $pcie_clock] -min 0 $flush_inputs
+set_input_delay {*}$pcie_inputs_from -max 400 $flush_inputs
+set_input_delay {*}$pcie_inputs_from -min 0 $flush_inputs
 set_output_delay {*}[at_mean_arrival $pcie_clock] -max 400 $flush_outputs
 set_output_delay {*}[at_mean_arrival $pcie_clock] -min 0 $flush_outputs
 
 # south to north, read-completion pass-through
-set_input_delay {*}[at_mean_arrival $pcie_clock] -max 500 [get_ports rdc_s_data*]
-set_input_delay {*}[at_mean_arrival $pcie_clock] -min 0 [get_ports rdc_s_data*]
+set_input_delay {*}$pcie_inputs_from -max 500 [get_ports rdc_s_data*]
+set_input_delay {*}$pcie_inputs_from -min 0 [get_ports rdc_s_data*]
 set_output_delay {*}[at_mean_arrival $pcie_clock] -max 500 [get_ports rdc_n_data*]
 set_output_delay {*}[at_mean_arrival $pcie_clock] -min 0 [get_ports rdc_n_data*]
 
 # north, configuration
 set config_inputs [get_ports {csr_awvalid csr_awaddr* csr_wvalid csr_wdata* csr_wstrb* csr_bready csr_arvalid csr_araddr* csr_rready}]
 set config_outputs [get_ports {csr_awready csr_wready csr_bvalid csr_bresp* csr_arready csr_rvalid csr_rdata* csr_rresp*}]
-set_input_delay {*}[at_mean_arrival $cfg_clock] -max 670 $config_inputs
-set_input_delay {*}[at_mean_arrival $cfg_clock] -min 0 $config_inputs
+set_input_delay {*}$cfg_inputs_from -max 670 $config_inputs
+set_input_delay {*}$cfg_inputs_from -min 0 $config_inputs
 set_output_delay {*}[at_mean_arrival $cfg_clock] -max 670 $config_outputs
 set_output_delay {*}[at_mean_arrival $cfg_clock] -min 0 $config_outputs
 

@@ -20,15 +20,11 @@ source [file join [file dirname [info script]] crossings.sdc]
 # While shifting, every scan flip-flop takes SI, and every functional input
 # ends at a register's D pin, so neither setup nor hold of these ports'
 # paths decides anything. make check-inputs holds the netlist to that.
-# These inputs count from a virtual clock of their own in this mode, and the
-# false path names that clock: it cuts the same paths as a false path from
-# the 1,306 ports, and sign-off's exception audit of the shift mode takes
-# under 3 minutes with it against 19 with the port list (early runs of the
-# shift mode alone on the same placed layout).
+# In this mode these inputs count from the virtual clock unsampled
+# (constraints/ports.sdc), and the false path names that clock: it cuts the
+# same paths as a false path from the 1,306 ports, and sign-off's exception
+# audit of the shift mode takes under 3 minutes with it against 19 with the
+# port list (early runs of the shift mode alone on the same placed layout).
 set unsampled_inputs [concat $west_inputs $write_inputs $flush_inputs [get_ports rdc_s_data*] $config_inputs]
-unset_input_delay $unsampled_inputs
-create_clock -name unsampled -period 10000
-set_input_delay -clock unsampled -max 2500 $unsampled_inputs
-set_input_delay -clock unsampled -min 0 $unsampled_inputs
 # no register samples these inputs while shifting (the reason above)
 set_false_path -from [get_clocks unsampled]

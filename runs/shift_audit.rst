@@ -49,10 +49,37 @@ form has it.
 Change
 ------
 
-``constraints/shift.sdc`` takes the functional inputs' delays off the
-scan clock, gives them the same delays (0 and 2.5 ns) from the virtual
-clock ``unsampled``, and sets the false path from that clock. The proof of
-the exception is unchanged: ``make check-inputs`` fails unless every
-endpoint of these ports is a scan flip-flop's D pin. The flow reads the
-same paths as before, so the layout should not change; the clean sign-off
-run of the change says whether it did (see the runs table).
+First form (98fb3e4): ``constraints/shift.sdc`` took the functional
+inputs' delays off the scan clock with ``unset_input_delay`` and gave them
+delays from the virtual clock ``unsampled``. The early run passed, since
+before the tree ``at_mean_arrival`` gives a plain ``-clock``, but the clean
+``make signoff SIGNOFF_FLAGS="--record -j 12"`` of 98fb3e4 stopped in every
+timing check of the shift mode after the flow had run:
+
+.. code-block:: text
+
+   ERROR slack        0 of 1 items passed, 1220 s
+           error run: openroad exited with 1: Error: constraints/shift.sdc:31: rx_seg_tvalid already
+           has an input delay with a reference pin, which OpenSTA can't replace or unset: leave the
+           port out of the earlier set_input_delay
+
+(crossings, parasitics, clocks, electrical, sdc, exceptions, constrained and
+corners the same). The run was stopped there. The flow had read the same
+file without stopping and gave the same placement and tree, but hold
+buffers numbered two apart from the build of 72795aa; its layout was not
+judged.
+
+Second form (this commit): ``constraints/ports.sdc`` gives the west, east,
+south and configuration inputs their delays from ``unsampled`` in the shift
+mode in the first place (the same 375, 500, 400, 500 and 670 ps and 0 ps
+as in the other modes), ``constraints/clocks.sdc`` creates the virtual clock
+in the shift mode after the real clocks are propagated, and
+``constraints/shift.sdc`` keeps only the false path from that clock. On the
+routed layout of 72795aa at SS with the extracted parasitics of the
+hand-off views, every endpoint's worst setup slack (33,374 endpoints) and
+worst hold slack (30,279) in the shift mode is the same under the old and
+the new constraints (a probe run with the router's timer, endpoint lists
+compared line by line). The proof of the exception is unchanged: ``make
+check-inputs`` fails unless every endpoint of these ports is a scan
+flip-flop's D pin. Whether the flow gives the same layout, and the sign-off
+of the change, are in the runs table.
