@@ -1,6 +1,51 @@
 Clean sign-off of the closure flow
 ==================================
 
+Run of 154dac1
+--------------
+
+``make signoff SIGNOFF_FLAGS="--record -j 12"`` in a clean clone of commit
+154dac1 beside the project folder, ``build/`` a link to an empty folder and
+HOME an empty folder, from 17:58 to 19:41 (103 minutes: synthesis and the
+flow to GDS and views 25, sign-off 72, own checks 6). 154dac1 differs from
+the sources of d7b2e37 in the shift mode's constraints (run record
+``shift_audit``), the timing models of release 1.1 and documents.
+
+.. code-block:: text
+
+   SIGNOFF PASS elbaite_rbs: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   PASS  lock         2 of 2      PASS  rebuilt      6 of 6
+   PASS  slack        63 of 63    setup_slack_ns=0.102139 hold_slack_ns=0.006758
+   PASS  electrical   19 of 19    PASS  clocks 27 of 27    PASS  corners 14 of 14
+   PASS  ir           2 of 2      ir_drop_pct=1.88
+   PASS  drc 3 of 3, routing 5 of 5, lvs 7 of 7, equiv 6 of 6, gatesim 24 of 24
+   PASS  bench 18 of 18 (rx_gbps 431.1, first_beat_ns 16.53), coverage 3 of 3, mutants 2 of 2
+   PASS  exceptions   3 of 3 items passed, 4281 s
+   PASS  constrained 26 of 26, sdc 32 of 32, goals 3 of 3
+   figures: synth_cells=50663 placed_cells=66123 die_area_um2=33695 power_mw=242.52
+            timed_endpoints=97557 exceptions=37 excepted_endpoints=17213
+
+``make checks`` of the same call passed every check: scan shift (20 chains,
+14,781 flops, longest 763), reset X-check (13 outputs), clock trees at SS,
+TT and FF (clk_rx 306/57/18, clk_pcie 265/37/8, clk_cfg 303/20/1 ps at SS),
+layout targets (1.598:1, 52.4% at the start, SLVT 5.3% of 66,123 cells),
+input registers, the views read back (the shift mode's view with the
+clocks clk_pcie, clk_rx, scan_clk and unsampled), the abstract check
+(0 misses; scan ports within 6.85 ps) and its fault test.
+
+Every figure of report.json equals that of the run of d7b2e37, so the
+record left ``runs/signoff.csv`` unchanged. The final DEF is not byte for
+byte the one of d7b2e37: hold buffers from the repair stage on are numbered
+two apart, and a few nets' pin order and one rebuffer differ; the number of
+hold cells (6,436) and of placed cells are the same. The exception audits
+ran from 18:47 to about 19:38, 42 to 44 minutes for each mode side by side,
+so the shift mode's audit is no longer the longest on the routed layout.
+
+The first clean run of this change (98fb3e4, in which shift.sdc unset the
+inputs' delays) stopped in every timing check of the shift mode, since
+OpenSTA cannot unset a delay with a reference pin; it is in the run record
+``shift_audit``.
+
 Run of d7b2e37
 --------------
 

@@ -156,3 +156,33 @@ Runs
      - 0
      - 0 (sign-off drc and routing)
      - same layout as the run of d7b2e37
+   * - :doc:`shift_audit`, shift mode alone
+     - early runs of the placed layout of 72795aa with the shift mode alone:
+       the port-list false path (audit 19 min), none (2.7 min), a virtual
+       clock (2.6 min, same endpoints)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - same layout as the run of d7b2e37
+   * - :doc:`shift_audit`, 98fb3e4
+     - clean make signoff --record: flow to GDS, then every shift-mode
+       timing check stopped on unset_input_delay of a delay with a
+       reference pin; run stopped
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+   * - :doc:`closure_signoff`, 154dac1
+     - clean make signoff --record from an empty build: SIGNOFF PASS (29,
+       lock among them), every own check passing; CI trial beside it exit 0
+       in 16.2 min
+     - +102.1 ps (sign-off, func and capture SS)
+     - 0
+     - +6.8 ps (sign-off, FF)
+     - 0
+     - 0 (sign-off drc and routing)
+     - 10,327 um2 of cells, die 33,695 um2, 66,123 cells

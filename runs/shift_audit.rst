@@ -83,3 +83,24 @@ compared line by line). The proof of the exception is unchanged: ``make
 check-inputs`` fails unless every endpoint of these ports is a scan
 flip-flop's D pin. Whether the flow gives the same layout, and the sign-off
 of the change, are in the runs table.
+
+Results
+-------
+
+* Clean ``make signoff SIGNOFF_FLAGS="--record -j 12"`` of 154dac1: SIGNOFF
+  PASS with every own check passing and every figure equal to the record
+  (run record ``closure_signoff``, Run of 154dac1). The flow gave a layout
+  with the same cells and figures, not byte for byte the same DEF.
+* Early run of the placed layout with the second form, three modes,
+  ``-j 4``, beside the regeneration of the views: constrained 26 of 26,
+  exceptions 3 of 3, sdc 32 of 32, with timed_endpoints 97,557, exceptions 37
+  and excepted_endpoints 17,213 as before; 742.7 s in all, the three audits
+  under 3 minutes each.
+* CI (``bash .ci/run``) in a clean clone of 154dac1 with an empty HOME,
+  beside the sign-off run above: exit 0 in 970 s (16.2 minutes; the early
+  run's exceptions check 317 s), against about 31 minutes before. The
+  controller bench passed (240 capture sequences, 4,000 checks) and caught
+  its planted fault.
+* On the routed layout the audits are slow for another reason: each of the
+  three modes took 42 to 44 minutes there (run of 154dac1), the shift mode
+  no longer the longest.
