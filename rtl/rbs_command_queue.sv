@@ -125,7 +125,8 @@ module rbs_command_queue (
     .rd_clk  (rd_clk),
     .rd_en   (take || !available),
     .rd_addr (rd_addr),
-    .rd_data (read_data)
+    .rd_data (read_data),
+    .test_enable (scan_en)
   );
 
   rbs_clock_gate u_head_gate (

@@ -552,7 +552,8 @@ module rbs_completion_orderer #(
       .wr      (bank_wr[b]),
       .addr    (bank_addr[b]),
       .wr_data (record_data),
-      .rd_data (bank_data[b])
+      .rd_data (bank_data[b]),
+      .test_enable (scan_en)
     );
   end
 

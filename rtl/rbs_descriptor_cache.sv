@@ -1,6 +1,7 @@
 module rbs_descriptor_cache (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        enable,
 
   input  logic        desc_valid,
@@ -154,7 +155,8 @@ module rbs_descriptor_cache (
       .wr      (bank_wr[b]),
       .addr    (bank_addr[b]),
       .wr_data ({58'd0, store_word}),
-      .rd_data (bank_rd[b])
+      .rd_data (bank_rd[b]),
+      .test_enable (scan_en)
     );
   end
 

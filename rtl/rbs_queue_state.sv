@@ -1,6 +1,7 @@
 module rbs_queue_state (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   output logic        sweep_done,
 
   input  logic [6:0]  read_queue,
@@ -63,7 +64,7 @@ module rbs_queue_state (
   assign ram_wr_low = sweep_done ? {13'd0, back_full[92:57], back_word[14:0]} : '0;
   assign ram_wr_high = sweep_done ? {22'd0, back_word[56:15]} : '0;
 
-  rbs_ram_regfile_128x64 u_low (
+  rbs_ram_regfile_128x64 #(.READ_GATED(0)) u_low (
     .wr_clk  (clk),
     .wr_en   (ram_wr_en),
     .wr_addr (ram_wr_addr),
@@ -72,10 +73,11 @@ module rbs_queue_state (
     .rd_clk  (clk),
     .rd_en   (1'b1),
     .rd_addr (read_queue),
-    .rd_data (ram_rd_low)
+    .rd_data (ram_rd_low),
+    .test_enable (scan_en)
   );
 
-  rbs_ram_regfile_128x64 u_high (
+  rbs_ram_regfile_128x64 #(.READ_GATED(0)) u_high (
     .wr_clk  (clk),
     .wr_en   (ram_wr_en),
     .wr_addr (ram_wr_addr),
@@ -84,7 +86,8 @@ module rbs_queue_state (
     .rd_clk  (clk),
     .rd_en   (1'b1),
     .rd_addr (read_queue),
-    .rd_data (ram_rd_high)
+    .rd_data (ram_rd_high),
+    .test_enable (scan_en)
   );
 
   assign ram_word = {ram_rd_low[50:15], ram_rd_high[41:0], ram_rd_low[14:0]};

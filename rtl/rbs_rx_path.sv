@@ -176,6 +176,7 @@ module rbs_rx_path #(
   rbs_queue_state u_queue_state (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .sweep_done      (sweep_done),
     .read_queue      (lookup_queue),
     .install_pending (install_pending),
@@ -190,6 +191,7 @@ module rbs_rx_path #(
   rbs_descriptor_cache u_descriptor_cache (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .enable           (sweep_done),
     .desc_valid       (desc_valid),
     .desc_queue       (desc_queue),

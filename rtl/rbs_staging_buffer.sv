@@ -49,7 +49,8 @@ module rbs_staging_buffer (
       .rd_clk  (rd_clk),
       .rd_en   (rd_en),
       .rd_addr (rd_line),
-      .rd_data (rd_data[64*lane +: 64])
+      .rd_data (rd_data[64*lane +: 64]),
+      .test_enable (scan_en)
     );
   end
 
