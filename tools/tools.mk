@@ -8,6 +8,9 @@ ROUTER_THREADS := 8
 ROUTER = laypnr -threads $(ROUTER_THREADS) -no_splash -exit
 ROUTER_VERSION = laypnr --version
 
+# hold repair pads no end that already meets its margin
+HOLD_REPAIR_OPTIONS := -hold_missed_only
+
 # simulation
 SIM = poppy sim
 SIM_VERSION = poppy --version
