@@ -15,9 +15,9 @@ SDC_FILES := $(sort $(wildcard constraints/*.sdc)) /opt/signoff/sdc.tcl
 FLOW_SDC := constraints/func.sdc
 FLOW_COMMON := flow/config.mk flow/settings.tcl flow/load.tcl $(SDC_FILES)
 # the settings of the clock tree and later stages leave placement as it is
-LATE_COMMON := $(FLOW_COMMON) flow/settings_after_place.tcl
+LATE_COMMON := $(FLOW_COMMON) flow/settings_after_place.tcl flow/extract.tcl tools/tools.mk
 
-export DESIGN BUILD PLATFORM_DIR LIBS_SLOW LIBS_FAST TECH_LEF CELL_LEFS MACRO_LEFS DONT_USE
+export DESIGN BUILD PLATFORM_DIR LIBS_SLOW LIBS_FAST TECH_LEF CELL_LEFS MACRO_LEFS DONT_USE OPENROAD HOLD_REPAIR_OPTIONS
 export EPOCH_ENTRIES RESET_PORTS RTL_FILES SYNTH_THREADS FLOW_SDC
 
 .DEFAULT_GOAL := place

@@ -41,3 +41,6 @@ EPOCH_ENTRIES ?= 16
 
 # a Python with the klayout module, for the GDS merge and the picture
 PYTHON_EXE ?= python3
+
+# the open extractor, with sign-off's rules, for the routed stages and views
+OPENROAD ?= openroad

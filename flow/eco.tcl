@@ -91,10 +91,26 @@ global_route -end_incremental
 detailed_route -output_drc $reports/6_5_eco_drc.rpt \
   -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer -verbose 1
 
-save_stage 6_5_eco
+# The nets that the repair added or moved were timed on estimates, so the
+# layout is extracted again and hold repaired again until no end is under
+# the margin.
+for {set pass 1} {1} {incr pass} {
+  extract_wires 6_5_eco_pass$pass
+  set worst [worst_slack -min]
+  puts [format "eco: pass %d, worst hold %.2f ps" $pass $worst]
+  if {$worst >= $eco_hold_margin} break
+  if {$pass == $eco_hold_passes} {
+    error [format "eco: hold at %.2f ps after %d passes, under the margin of %.1f ps" $worst $pass $eco_hold_margin]
+  }
+  global_route -start_incremental
+  repair_hold $eco_hold_margin
+  detailed_placement
+  check_placement
+  global_route -end_incremental
+  detailed_route -output_drc $reports/6_5_eco_drc.rpt \
+    -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer -verbose 1
+}
 
-# Extraction drops the router's patches, so it comes after the database is
-# written.
-extract_wires 6_5_eco
+save_stage 6_5_eco
 report_scenes $reports/6_5_eco_timing.txt
 report_design_area

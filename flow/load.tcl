@@ -75,18 +75,23 @@ proc report_scenes {file} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
 }
 
-# Extracted wires reach the timer only through a parasitics file, so the
-# extraction is written out and read back.
+# The wires are extracted by the open extractor from the layout's DEF, with
+# the rules file and cut resistances of sign-off's extraction, since the
+# router's own extraction reads about 14% more capacitance per net.
+set extract_script [file join [file dirname [info script]] extract.tcl]
 proc extract_wires {name} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $::build/$name.spef
+  write_def $::build/$name.def
+  set ::env(EXTRACT_DEF) $::build/$name.def
+  set ::env(EXTRACT_SPEF) $::build/$name.spef
+  exec $::env(OPENROAD) -no_splash -threads 4 -exit $::extract_script >& $::build/logs/extract_$name.log
   read_spef $::build/$name.spef
 }
 
-# hold repair with the delay cells let in for it alone
+# Hold repair with the delay cells let in for it alone. HOLD_REPAIR_OPTIONS
+# keeps the repair from padding ends that already meet the margin.
 proc repair_hold {margin} {
   unset_dont_use $::hold_cells
-  repair_timing -hold -hold_margin $margin
+  repair_timing -hold -hold_margin $margin {*}$::env(HOLD_REPAIR_OPTIONS)
   set_dont_use $::hold_cells
 }
 

@@ -39,11 +39,11 @@ set supply_pitch 40.0
 set supply_pad 16.0
 set supply_step 2.0
 
-# ECO on the routed database, in ps on extracted wires. On the layout of
-# this flow the router's extraction read hold at most 2.6 ps above sign-off's
-# on the 1,773 endpoints that sign-off puts under 15 ps, and setup 4.8 to
-# 9.1 ps below it, so 3 ps keeps every hold above zero at sign-off.
+# ECO on the routed database, in ps on wires that the open extractor gives
+# as sign-off's does. Hold is extracted and repaired again until no end is
+# under the margin, in at most eco_hold_passes rounds.
 set eco_hold_margin 3
+set eco_hold_passes 4
 set eco_setup_margin 0
 
 # nets of the test ports' cone that get a buffer of their own, in um

@@ -69,11 +69,11 @@ VIEW_OWN_MODEL_PORTS := $(RESET_PORTS) test_two_pulses
 # rules file and cut resistances of sign-off's extraction. The router's own
 # extraction of the same layout read port slacks up to 18 ps away from
 # sign-off's, which the timing models would carry to the top.
-OPENROAD ?= openroad
-
-$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef) &: $(BUILD)/stamps/views_def flow/views_extract.tcl flow/config.mk
+$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef) &: $(BUILD)/stamps/views_def flow/extract.tcl flow/config.mk
 	@mkdir -p $(@D) $(BUILD)/logs
-	$(OPENROAD) -no_splash -threads 4 -exit -log $(BUILD)/logs/views_extract.log flow/views_extract.tcl
+	EXTRACT_DEF=$(BUILD)/6_final.def EXTRACT_SPEF=$(VIEWS)/$(DESIGN)_slow.spef \
+	  $(OPENROAD) -no_splash -threads 4 -exit -log $(BUILD)/logs/views_extract.log flow/extract.tcl
+	cp $(VIEWS)/$(DESIGN)_slow.spef $(VIEWS)/$(DESIGN)_fast.spef
 
 # timing model, one session a corner
 $(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/stamps/views_odb $(VIEWS)/$(DESIGN)_%.spef flow/views_corner.tcl flow/views.mk flow/config.mk \

@@ -5,7 +5,7 @@ CLOCK_CORNERS := slow typical fast
 LIBS_TYPICAL := $(call cell_libs,TT) $(MACRO_LIBS)
 export CHECK_DEF LIBS_TYPICAL
 
-.PHONY: checks checks-test check-scan check-xcheck check-clocks check-layout check-inputs cell-classes
+.PHONY: checks checks-test check-scan check-xcheck check-clocks check-layout check-inputs cell-classes hold-classes
 
 # four threads for the checks, whatever the flow's stages take
 checks check-scan check-clocks check-layout check-inputs checks-test: ROUTER_THREADS := 4
@@ -72,3 +72,11 @@ cell-classes:
 	    $(ROUTER) -log $(BUILD)/logs/cells_$$stage.log scripts/cell_list.tcl > /dev/null 2>&1 || exit 1; \
 	done
 	tclsh scripts/cell_classes.tcl $(BUILD)/reports/cells $(CELL_STAGES) | tee $(BUILD)/reports/cell_classes.txt
+
+# hold delay cells of the final database, by the endpoint that each serves
+hold-classes: ROUTER_THREADS := 4
+hold-classes:
+	@mkdir -p $(BUILD)/reports
+	@HOLD_ODB=$(BUILD)/6_final.odb HOLD_LIST=$(BUILD)/reports/hold_classes.txt \
+	  $(ROUTER) -log $(BUILD)/logs/hold_classes.log scripts/hold_classes.tcl > /dev/null 2>&1 || status=1; \
+	  grep '^hold_classes' $(BUILD)/logs/hold_classes.log; exit $${status:-0}
