@@ -962,7 +962,10 @@ Outline
 
 The core is sized so that the synthesized cells and macros fill 52.5% of it,
 and the die, not the core, takes the ratio of 1.6:1, with a core margin of
-2 um on every side. The specification's limits also hold the die to at most
+about 2 um on every side. The die's lower left corner is the origin, and
+the core starts on the first site and row at or beyond 2 um (2.052, 2.16 um),
+so the margins to the east and north come out at 1.948 and 1.84 um. The
+specification's limits also hold the die to at most
 33,800 um2, the outline that 52% gave the netlist before commit 4647f50. That
 commit's generation bits added about 120 um2 of cells, and at 52.0% the die
 came out at 233.12 by 145.75 um (33,977 um2), and at 52.3% at 232.47 by

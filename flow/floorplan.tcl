@@ -33,8 +33,29 @@ set site_width 0.054
 set row_height 0.270
 set sites [expr {int(ceil($core_width / $site_width))}]
 set rows [expr {int(ceil($core_height / $row_height))}]
-initialize_floorplan -site $site -sites $sites -rows $rows -core_space $core_margin
+
+# The die starts at the origin, so that the abstract's outline is the die. The
+# core starts on the first site and row at or beyond the margin, so the east
+# and north margins come out slightly under it (1.948 and 1.84 um).
+set site_dbu [dbu $site_width]
+set row_dbu [dbu $row_height]
+set margin_dbu [dbu $core_margin]
+set core_x0 [expr {(($margin_dbu + $site_dbu - 1) / $site_dbu) * $site_dbu}]
+set core_y0 [expr {(($margin_dbu + $row_dbu - 1) / $row_dbu) * $row_dbu}]
+set core_box [list $core_x0 $core_y0 [expr {$core_x0 + $sites * $site_dbu}] [expr {$core_y0 + $rows * $row_dbu}]]
+set die_box [list 0 0 [expr {$sites * $site_dbu + 2 * $margin_dbu}] [expr {$rows * $row_dbu + 2 * $margin_dbu}]]
+initialize_floorplan -site $site -die_area [lmap value $die_box { um $value }] -core_area [lmap value $core_box { um $value }]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# rows and die as asked
+set die [$block getDieArea]
+set made_rows [llength [$block getRows]]
+set made_sites [[lindex [$block getRows] 0] getSiteCount]
+if {$made_rows != $rows || $made_sites != $sites || [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] ne $die_box} {
+  error "floorplan: $made_rows rows of $made_sites sites in a die of [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]], not $rows of $sites in $die_box"
+}
+puts [format "floorplan: die %.3f x %.3f um at the origin, core from (%.3f, %.3f) um, %d rows of %d sites" \
+  [um [lindex $die_box 2]] [um [lindex $die_box 3]] [um $core_x0] [um $core_y0] $rows $sites]
 
 set core [$block getCoreArea]
 set core_llx [um [$core xMin]]
