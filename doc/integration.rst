@@ -606,7 +606,11 @@ Verification
      - Check
    * - ``make views``
      - Reads back the LEF, each corner's parasitics, the mode constraints and
-       the timing models
+       the timing models, and holds the LEF's SIZE and ORIGIN to the final
+       DEF's die, to the database unit
+   * - ``make views-check-test``
+     - Passes only if the views check fails on the origin against a copy of
+       the final DEF whose die is moved by (0.052, 0.160) um
    * - ``make abstract-check``
      - Compares the port slacks of each timing model with the flat block
    * - ``make abstract-check-test``

@@ -1301,7 +1301,7 @@ Further benches run outside the sign-off bench:
 
 The project's own checks cover the targets that sign-off does not measure.
 Each is seen to fail on a planted fault (``make checks-test``,
-``make check-floorplan-test``).
+``make check-floorplan-test``, ``make views-check-test``).
 
 .. list-table::
    :header-rows: 1
@@ -1335,6 +1335,10 @@ Each is seen to fail on a planted fault (``make checks-test``,
      - The timing models against the flat block at both corners, port by
        port, within 2 ps (16 ps on the scan ports); ``make
        abstract-check-test`` fails it on a scaled arc.
+   * - ``make views``
+     - Every hand-off view read back, and the LEF's SIZE and ORIGIN equal to
+       the final DEF's die to the database unit; ``make views-check-test``
+       fails it on a copy of the DEF with the die moved.
    * - ``make equiv``
      - The placed netlist equal to the RTL with scan_en low.
 
@@ -1346,9 +1350,10 @@ DEF. ``make signoff`` rebuilds the layout to GDS and runs the whole sign-off
 and the project's checks, outside CI.
 
 ``make checks`` runs every check of the table on the final layout but the
-floorplan check (which runs on the placed design in CI) and equivalence (in
-CI and in sign-off), and ends with the abstract check
-and its fault test. The results of each sign-off run are in its run record
+floorplan check (which runs on the placed design in CI), equivalence (in
+CI and in sign-off) and the views check (which ``make views`` runs), and
+ends with the abstract check, its fault test and the views check's fault
+test. The results of each sign-off run are in its run record
 (the README's targets table names them).
 
 Departures from the plan

@@ -91,7 +91,8 @@ $(VIEWS)/$(DESIGN)_%.sdc: $(BUILD)/stamps/views_odb $(foreach corner,$(VIEW_CORN
 
 # Every view is read back: the abstract and each corner's parasitics in
 # sessions of their own, the constraints and the timing models on the netlist.
-$(BUILD)/reports/views_check.txt: $(VIEW_FILES) flow/views_check.tcl
+# The abstract's SIZE and ORIGIN are held to the final DEF's die.
+$(BUILD)/reports/views_check.txt: $(VIEW_FILES) $(BUILD)/stamps/views_def flow/views_check.tcl
 	@mkdir -p $(@D)
 	@status=0; for part in lef $(addprefix spef-,$(VIEW_CORNERS)) netlist; do \
 	  VIEW_CHECK=$$part VIEW_CORNERS='$(VIEW_CORNERS)' VIEW_MODES='$(VIEW_MODES)' \
@@ -99,6 +100,16 @@ $(BUILD)/reports/views_check.txt: $(VIEW_FILES) flow/views_check.tcl
 	  grep '^views_check' $(BUILD)/logs/views_check_$$part.log || status=1; \
 	done > $@.new; cat $@.new; \
 	if [ $$status = 0 ]; then mv $@.new $@; else rm $@.new; exit 1; fi
+
+# The outline's planted fault: a copy of the final DEF with its die moved by
+# (0.052, 0.160) um, where the floorplan once left it, against the views'
+# LEF. The check must fail on the origin, and make checks runs this test.
+.PHONY: views-check-test
+views-check-test: ROUTER_THREADS := 4
+views-check-test: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(BUILD)/stamps/views_def flow/views_check.tcl
+	@mkdir -p $(CHECKS)
+	$(call expect_failure,views_check,VIEW_CHECK=lef VIEW_CHECK_FAULT=$(CHECKS)/views_check_fault.def $(ROUTER) flow/views_check.tcl)
+	@echo "views-check-test: PASS, the views check failed on the moved die"
 
 # The timing models against the flat block, at each corner with sign-off's
 # parasitics and the port constraints of the func mode. A model error adds

@@ -21,6 +21,29 @@ proc read_text {file} {
   return $text
 }
 
+# units and die of a DEF, {} for a die that is not one rectangle
+proc def_die {file} {
+  set channel [open $file]
+  set units ""
+  set die {}
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)} $line -> units]} continue
+    if {[regexp {^\s*DIEAREA\s} $line]} {
+      while {[string first ";" $line] < 0 && [gets $channel more] >= 0} { append line " " $more }
+      set points [regexp -all -inline {\(\s*(-?\d+)\s+(-?\d+)\s*\)} $line]
+      set xs [lsort -integer -unique [lmap {match x y} $points { set x }]]
+      set ys [lsort -integer -unique [lmap {match x y} $points { set y }]]
+      if {[llength $points] / 3 in {2 4} && [llength $xs] == 2 && [llength $ys] == 2} {
+        set die [list [lindex $xs 0] [lindex $ys 0] [lindex $xs 1] [lindex $ys 1]]
+      }
+      break
+    }
+  }
+  close $channel
+  if {$units eq "" || ![llength $die]} { return {} }
+  return [list $units {*}$die]
+}
+
 # an output driven by a tie cell, through port buffers and inverters
 proc constant_output {net} {
   while {$net ne "NULL"} {
@@ -101,6 +124,76 @@ switch $part {
     set units [[[ord::get_db] getTech] getDbUnitsPerMicron]
     result lef/size [expr {[$master getWidth] > 0 && [$master getHeight] > 0}] \
       "[expr {[$master getWidth] / double($units)}] x [expr {[$master getHeight] / double($units)}] um, class [$master getType]"
+
+    # SIZE and ORIGIN against the final DEF's die, to the database unit.
+    # VIEW_CHECK_FAULT names a copy of the DEF to write with the die moved
+    # to where the floorplan once left it, and the check must fail on it.
+    set def $::env(BUILD)/6_final.def
+    if {[info exists ::env(VIEW_CHECK_FAULT)]} {
+      set copy $::env(VIEW_CHECK_FAULT)
+      lassign [def_die $def] def_units
+      set dx [expr {round(0.052 * $def_units)}]
+      set dy [expr {round(0.160 * $def_units)}]
+      file mkdir [file dirname $copy]
+      set in [open $def]
+      set out [open $copy w]
+      while {[gets $in line] >= 0} {
+        if {[regexp {^\s*DIEAREA\s} $line]} {
+          set moved [lmap {match x y} [regexp -all -inline {\(\s*(-?\d+)\s+(-?\d+)\s*\)} $line] {
+            string cat "( " [expr {$x + $dx}] " " [expr {$y + $dy}] " )"
+          }]
+          puts $out "DIEAREA [join $moved { }] ;"
+          break
+        }
+        puts $out $line
+      }
+      fcopy $in $out
+      close $in
+      close $out
+      puts "views_check: fault planted, the die of $copy moved by (0.052, 0.160) um from that of $def"
+      set def $copy
+    }
+    set found [def_die $def]
+    if {![llength $found]} {
+      result lef/outline 0 "no units or no rectangular DIEAREA in $def"
+    } else {
+      lassign $found def_units die_x0 die_y0 die_x1 die_y1
+      lassign [$master getOrigin] origin_x origin_y
+      set lef [lmap value [list [$master getWidth] [$master getHeight] $origin_x $origin_y] {
+        expr {$value * double($def_units) / $units}
+      }]
+      set def_figures [list [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}] [expr {-$die_x0}] [expr {-$die_y0}]]
+      set differ {}
+      foreach name {"SIZE width" "SIZE height" "ORIGIN x" "ORIGIN y"} a $lef b $def_figures {
+        if {abs($a - $b) >= 0.5} {
+          lappend differ [format "%s %s um against %s um" $name [expr {$a / double($def_units)}] [expr {$b / double($def_units)}]]
+        }
+      }
+      # obstructions over the whole outline
+      set obstructions [lmap box [$master getObstructions] { list [$box xMin] [$box yMin] [$box xMax] [$box yMax] }]
+      if {[llength $obstructions]} {
+        set span [list [tcl::mathfunc::min {*}[lmap box $obstructions { lindex $box 0 }]] \
+                       [tcl::mathfunc::min {*}[lmap box $obstructions { lindex $box 1 }]] \
+                       [tcl::mathfunc::max {*}[lmap box $obstructions { lindex $box 2 }]] \
+                       [tcl::mathfunc::max {*}[lmap box $obstructions { lindex $box 3 }]]]
+        set outline [list [expr {-$origin_x}] [expr {-$origin_y}] [expr {[$master getWidth] - $origin_x}] [expr {[$master getHeight] - $origin_y}]]
+        if {$span ne $outline} {
+          lappend differ "obstructions span ([join [lmap v $span { expr {$v / double($units)} }] {, }]) um, not the outline\
+ ([join [lmap v $outline { expr {$v / double($units)} }] {, }]) um"
+        }
+      }
+      result lef/outline [expr {![llength $differ]}] [format "SIZE %s x %s um, ORIGIN (%s, %s) um; die of %s from (%s, %s) to (%s, %s) um%s" \
+        [expr {[$master getWidth] / double($units)}] [expr {[$master getHeight] / double($units)}] \
+        [expr {$origin_x / double($units)}] [expr {$origin_y / double($units)}] [file tail $def] \
+        [expr {$die_x0 / double($def_units)}] [expr {$die_y0 / double($def_units)}] \
+        [expr {$die_x1 / double($def_units)}] [expr {$die_y1 / double($def_units)}] \
+        [expr {[llength $differ] ? "; differ: [join $differ {; }]" : ""}]]
+    }
+    if {[info exists ::env(VIEW_CHECK_FAULT)]} {
+      if {[llength $found] && [lsearch -glob $differ "ORIGIN*"] >= 0} { exit 1 }
+      puts "views_check: the planted fault of the moved die was not caught"
+      exit [expr {$failures ? 2 : 0}]
+    }
   }
 
   spef {
