@@ -117,8 +117,20 @@ A budget is the delay outside the block, from the clock edge at the
 neighbour's register to the pin or back. Minimum delays are 0 ps on every
 port, so the block meets hold against a neighbour that changes its output at
 the clock edge. The budgets apply against the functional clocks in the func
-and capture modes. In shift every interface keeps its budget against scan_clk,
-and csr_* is timed against scan_clk in both test modes.
+and capture modes, but csr_* counts from scan_clk in capture, since the
+clk_cfg domain runs on scan_clk in both test modes.
+
+In shift the outputs of every interface keep their budgets against
+scan_clk, and the scan ports theirs. The functional inputs are not timed in
+shift: every input of the segment, descriptor refill, posted write, flush
+read, completion record and configuration interfaces, and rdc_s_data. While
+shifting every scan flip-flop takes its scan input, and every endpoint of
+these inputs is a scan flip-flop's D pin (``make check-inputs``), so no
+register samples them. ``constraints/ports.sdc`` therefore counts their
+delays in shift from a virtual clock of that mode, ``unsampled``, and
+``constraints/shift.sdc`` cuts every path from that clock with a false path.
+The resets and test_two_pulses count from scan_clk in shift, and are bounded
+as in the other modes.
 
 The abstract of the views (run record ``abstract_check``) has its 2,867 signal
 pins on the edges as follows. The block is 232.31 um by 145.37 um.
