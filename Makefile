@@ -73,7 +73,7 @@ $(BUILD)/4_stitch.odb: $(BUILD)/stamps/stitch
 	$(ROUTER) -log $(BUILD)/logs/4_stitch.log flow/stitch.tcl
 
 $(BUILD)/stamps/place: $(BUILD)/4_stitch.odb FORCE
-	$(call stamp,$(BUILD)/4_stitch.odb flow/place.tcl $(FLOW_COMMON))
+	$(call stamp,$(BUILD)/4_stitch.odb flow/place.tcl flow/ties.tcl $(FLOW_COMMON))
 
 $(BUILD)/5_place.odb $(BUILD)/5_place.def $(BUILD)/5_place.v &: $(BUILD)/stamps/place
 	$(ROUTER) -log $(BUILD)/logs/5_place.log flow/place.tcl

@@ -33,7 +33,11 @@ estimate_parasitics -placement
 # scan_en is held by case analysis in the functional mode, and would keep
 # every scan enable pin on one net without -case_ports
 repair_design -case_ports
-detailed_placement
+
+# The repair gives every tied pin a tie cell of its own, over 800 of them on
+# macro pins alone. Neighbouring pins of a macro share one again, and the
+# placement is legalized with them.
+source [file join [file dirname [info script]] ties.tcl]
 check_placement -verbose
 estimate_parasitics -placement
 

@@ -48,6 +48,15 @@ set clock_layers M4-M7
 set place_density 0.62
 set port_buffer BUFx3_ASAP7_75t_R
 
+# Liberty gives the tie cells no limits, so the bounds come from their 2-fin
+# output device, 7.8 kohm at SS (1.5 times the pull-up of INVx1_ASAP7_75t_L by
+# its transition table). With each pin within 25 um of its tie, a neighbour
+# along the whole net couples under a quarter of VDD onto it even when it
+# holds a single 5 fF macro pin, and 16 pins with their wire (89 fF) settle
+# with a time constant of 0.69 ns, under one clk_rx period.
+set tie_max_fanout 16
+set tie_max_distance 25.0
+
 # power grid straps: layer width spacing pitch offset, in um
 set rail_width 0.018
 set core_straps {
