@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/registers.tcl
+source scripts/scan_chains.tcl
 
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
@@ -16,31 +17,6 @@ set failures {}
 proc fail {text} {
   lappend ::failures $text
   puts "FAIL $text"
-}
-
-# the scan inputs that a net reaches, through buffers and inverters
-proc scan_inputs {net} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {[[$iterm getMTerm] getName] eq "SI"} {
-      lappend found $inst
-    } elseif {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
-      set found [concat $found [scan_inputs [[$inst findITerm Y] getNet]]]
-    }
-  }
-  return $found
-}
-proc reaches_port {net port} {
-  if {$net eq $port} { return 1 }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
-      if {[reaches_port [[$inst findITerm Y] getNet] $port]} { return 1 }
-    }
-  }
-  return 0
 }
 
 # The test mode plants three faults in the loaded design and passes only if
@@ -278,47 +254,8 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# scan chains: all ports used, each chain on one clock tree, no longer than
-# the limit, not ending on a synchronizer's first stage, every scan flop once
-set chained {}
-for {set index 0} {$index < $chain_count} {incr index} {
-  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
-  set out [[$block findBTerm "scan_out\[$index\]"] getNet]
-  set chain {}
-  while {![reaches_port $net $out]} {
-    set next [scan_inputs $net]
-    if {[llength $next] != 1 || [llength $chain] > 10 * $max_chain_length} {
-      fail "chain $index breaks after [llength $chain] flops"
-      set chain {}
-      break
-    }
-    lappend chain $next
-    set net [[$next findITerm QN] getNet]
-  }
-  if {![llength $chain]} continue
-  set roots [lsort -unique [lmap flop $chain { clock_root $flop }]]
-  if {[llength $roots] != 1} {
-    fail "chain $index mixes the clock trees $roots"
-  }
-  if {[llength $chain] > $max_chain_length} {
-    fail "chain $index holds [llength $chain] flops, over $max_chain_length"
-  }
-  if {[first_stage [lindex $chain end] [lindex $roots 0]]} {
-    fail "chain $index ends on the synchronizer stage [[lindex $chain end] getName]"
-  }
-  foreach flop $chain { dict incr chained [$flop getName] }
-  puts [format "chain %2d: %4d flops on %s" $index [llength $chain] [lindex $roots 0]]
-}
-set astray {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[string match SDFH* [[$inst getMaster] getName]] && (![dict exists $chained $name] || [dict get $chained $name] != 1)} {
-    lappend astray $name
-  }
-}
-if {[llength $astray]} {
-  fail "chain: [llength $astray] scan flops are in no chain or in two, such as [lrange $astray 0 2]"
-}
+# scan chains
+check_chains
 
 # threshold voltages: SLVT on at most 28% of the cells
 set flavors {}

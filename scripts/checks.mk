@@ -5,22 +5,30 @@ CLOCK_CORNERS := slow typical fast
 LIBS_TYPICAL := $(call cell_libs,TT) $(MACRO_LIBS)
 export CHECK_DEF LIBS_TYPICAL
 
-.PHONY: checks checks-test check-scan check-xcheck check-clocks check-layout check-inputs cell-classes hold-classes
+.PHONY: checks checks-test check-scan check-chains check-xcheck check-clocks check-layout check-inputs cell-classes hold-classes
 
 # four threads for the checks, whatever the flow's stages take
-checks check-scan check-clocks check-layout check-inputs checks-test: ROUTER_THREADS := 4
+checks check-scan check-chains check-clocks check-layout check-inputs checks-test: ROUTER_THREADS := 4
 
 # every check runs, whichever misses; the timing models against the flat
 # block, and that check's planted fault, come last, since after a sign-off
 # run the flat side reads sign-off's own parasitics, and the views check's
 # planted fault of the abstract's outline after them (flow/views.mk)
 checks:
-	@status=0; for check in check-scan check-xcheck check-clocks check-layout check-inputs abstract-check abstract-check-test views-check-test; do \
+	@status=0; for check in check-scan check-chains check-xcheck check-clocks check-layout check-inputs abstract-check abstract-check-test views-check-test; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; exit $$status
 
 check-scan:
 	@scripts/scan_shift.sh $(CHECK_NETLIST)
+
+# the chain rules of the floorplan check, on the routed database once it exists
+CHAIN_ODB ?= $(firstword $(wildcard $(BUILD)/6_final.odb) $(BUILD)/5_place.odb)
+
+check-chains:
+	@mkdir -p $(CHECKS)
+	@status=0; CHAIN_ODB=$(CHAIN_ODB) $(ROUTER) -log $(CHECKS)/check_chains.log scripts/check_chains.tcl \
+	  > /dev/null 2>&1 || status=1; grep '^check_chains' $(CHECKS)/check_chains.log; exit $$status
 
 check-xcheck:
 	@scripts/reset_xcheck.sh $(CHECK_NETLIST)
@@ -59,6 +67,7 @@ checks-test:
 	$(call expect_failure,reset_xcheck,scripts/reset_xcheck.sh $(CHECK_NETLIST) --fault)
 	$(call expect_failure,clock_tree,CHECK_FAULT=1 CLOCK_CORNER=typical $(ROUTER) scripts/clock_tree.tcl)
 	$(call expect_failure,layout_targets,CHECK_FAULT=1 $(ROUTER) scripts/layout_targets.tcl)
+	$(call expect_failure,check_chains,CHECK_FAULT=1 CHAIN_ODB=$(CHAIN_ODB) $(ROUTER) scripts/check_chains.tcl)
 	$(call expect_failure,input_registers,CHECK_FAULT=1 CHECK_NETLIST=$(CHECK_NETLIST) $(ROUTER) scripts/input_registers.tcl)
 	@echo "checks-test: PASS, each check failed on its planted fault"
 
