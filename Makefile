@@ -84,8 +84,14 @@ $(BUILD)/stamps/cts: $(BUILD)/5_place.odb FORCE
 $(BUILD)/6_1_cts.odb: $(BUILD)/stamps/cts
 	$(ROUTER) -log $(BUILD)/logs/6_1_cts.log flow/cts.tcl
 
-$(BUILD)/stamps/repair: $(BUILD)/6_1_cts.odb FORCE
-	$(call stamp,$(BUILD)/6_1_cts.odb flow/repair.tcl $(LATE_COMMON))
+$(BUILD)/stamps/restitch: $(BUILD)/6_1_cts.odb FORCE
+	$(call stamp,$(BUILD)/6_1_cts.odb flow/restitch.tcl flow/registers.tcl $(LATE_COMMON))
+
+$(BUILD)/6_1_restitch.odb: $(BUILD)/stamps/restitch
+	$(ROUTER) -log $(BUILD)/logs/6_1_restitch.log flow/restitch.tcl
+
+$(BUILD)/stamps/repair: $(BUILD)/6_1_restitch.odb FORCE
+	$(call stamp,$(BUILD)/6_1_restitch.odb flow/repair.tcl $(LATE_COMMON))
 
 $(BUILD)/6_2_repair.odb: $(BUILD)/stamps/repair
 	$(ROUTER) -log $(BUILD)/logs/6_2_repair.log flow/repair.tcl

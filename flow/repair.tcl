@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] load.tcl]
-load_scenes $build/6_1_cts.odb
+load_scenes $build/6_1_restitch.odb
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement

@@ -72,7 +72,7 @@ checks-test:
 	@echo "checks-test: PASS, each check failed on its planted fault"
 
 # cells of each stage's database, counted by the cause of each cell added
-CELL_STAGES := 1_floorplan 3_scan 4_stitch 5_place 6_1_cts 6_2_repair 6_3_groute 6_4_route 6_5_eco 6_final
+CELL_STAGES := 1_floorplan 3_scan 4_stitch 5_place 6_1_cts 6_1_restitch 6_2_repair 6_3_groute 6_4_route 6_5_eco 6_final
 
 cell-classes: ROUTER_THREADS := 4
 cell-classes:
