@@ -323,7 +323,7 @@ for {set index 0} {$index < $chain_count} {incr index} {
     set sink [$inst findITerm A]
     set net [$sink getNet]
   }
-  dict set tail_sink $index $sink
+  dict set tail_sink $index [list $sink [expr {$sink ne $scan_out}]]
 }
 
 # links of the chains as stitched
@@ -421,7 +421,7 @@ dict for {index entry} $chains {
     }
     set previous [[$flop findITerm QN] getNet]
   }
-  set sink [dict get $tail_sink $index]
+  set sink [lindex [dict get $tail_sink $index] 0]
   if {[$sink getNet] ne $previous} {
     lappend old_nets [[$sink getNet] getName]
     $sink disconnect
@@ -432,6 +432,34 @@ foreach name [lsort -unique $old_nets] {
   set net [$block findNet $name]
   if {$net ne "NULL"} { remove_dead $net }
 }
+
+# A link longer than 10 um, and the way from a last flop to scan_out, gets a
+# buffer beside the flop that drives it. Its functional output net then
+# carries no more scan wire than before, which leaves the register-to-register
+# timing as it was.
+set link_buffer BUFx2_ASAP7_75t_R
+set buffered_length 10.0
+set link_buffers 0
+dict for {index entry} $chains {
+  set chain [lindex $entry 1]
+  set loads {}
+  foreach from [lrange $chain 0 end-1] to [lrange $chain 1 end] {
+    lappend loads $from [$to findITerm SI]
+  }
+  lassign [dict get $tail_sink $index] sink is_pin
+  if {$is_pin} {
+    lappend loads [lindex $chain end] $sink
+  }
+  foreach {from load} $loads {
+    if {[distance [center $from] [center [$load getInst]]] > $buffered_length} {
+      insert_buffer -load_pins [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]] -buffer_cell $link_buffer \
+        -location [center $from] -buffer_name scan_link -net_name scan_link
+      incr link_buffers
+    }
+  }
+}
+detailed_placement
+check_placement
 estimate_parasitics -placement
 
 set after [link_figures]
@@ -448,10 +476,11 @@ foreach {label position} {links 0 "links across leaves" 1 "links over 6 ps of ho
   puts $report [format "%s: %d as stitched, %d now" $label [lindex $before $position] [lindex $after $position]]
 }
 puts $report [format "link length: %.0f um as stitched, %.0f um now" [lindex $before 3] [lindex $after 3]]
+puts $report [format "link buffers: %d on links over %.0f um and to scan_out" $link_buffers $buffered_length]
 puts $report [format "scan inputs under %s ps of shift hold slack at the fast corner: %d as stitched (worst %s ps), %d now (worst %s ps)" \
   $hold_margin [lindex $hold_before 1] [lindex $hold_before 0] [lindex $hold_after 1] [lindex $hold_after 0]]
 close $report
-puts "restitch: [dict size $chains] chains, lengths [lmap {index entry} $chains { llength [lindex $entry 1] }]"
+puts "restitch: [dict size $chains] chains, lengths [lmap {index entry} [lsort -integer -stride 2 -index 0 $chains] { llength [lindex $entry 1] }]"
 puts "restitch: links across leaves [lindex $before 1] before, [lindex $after 1] after; over the skew tolerance [lindex $before 2] before, [lindex $after 2] after"
 
 save_stage 6_1_restitch

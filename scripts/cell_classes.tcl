@@ -13,6 +13,7 @@ set causes {
   {^clock_balance_}          {clock balance delay}
   {^(clkbuf|clkload|delaybuf)} {clock tree}
   {^hold[0-9]+$}             {hold repair}
+  {^scan_link}               {scan link buffer}
   {^test_net}               {test port net buffer}
   {^(load_slew|max_cap|max_length|wire|fanout)[0-9]+$} {slew and load repair}
   {^(rebuffer|split|gain)[0-9]+$} {setup repair}
