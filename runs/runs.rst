@@ -186,3 +186,12 @@ Runs
      - 0
      - 0 (sign-off drc and routing)
      - 10,327 um2 of cells, die 33,695 um2, 66,123 cells
+   * - :doc:`tie_cells`
+     - flow of a7514a4 to GDS, 4 router threads; sign-off electrical, lvs
+       and routing only (all three passed)
+     - +99.4 ps (router's extraction)
+     - 0
+     - +6.9 ps (router's extraction)
+     - 0
+     - 0 (router and sign-off routing)
+     - 10,304.9 um2 of cells, 65,575 cells, 75 tie cells
