@@ -132,8 +132,11 @@ delays in shift from a virtual clock of that mode, ``unsampled``, and
 The resets and test_two_pulses count from scan_clk in shift, and are bounded
 as in the other modes.
 
-The abstract of the views (run record ``abstract_check``) has its 2,867 signal
-pins on the edges as follows. The block is 232.31 um by 145.37 um.
+The abstract of the views (run record ``footprint``) has its 2,867 signal
+pins on the edges as follows. The block is 232.042 um by 145.21 um, the
+LEF's SIZE, with its origin at the die's lower left corner as in the DEF and
+the GDS. ``make views`` holds the LEF's SIZE and ORIGIN to the final DEF's
+die.
 
 .. list-table::
    :header-rows: 1
@@ -143,16 +146,16 @@ pins on the edges as follows. The block is 232.31 um by 145.37 um.
      - Layers
    * - West
      - 750
-     - 431 on M4, 319 on M6
+     - 429 on M4, 321 on M6
    * - East
      - 809
-     - 468 on M4, 341 on M6
+     - 467 on M4, 342 on M6
    * - South
      - 576
      - 288 on M5, 288 on M7
    * - North
      - 732
-     - 379 on M5, 353 on M7
+     - 377 on M5, 355 on M7
 
 The window runs from x = 86.1 um to x = 175.9 um, about 90 um wide, and is
 centred over the block's staging and command-queue macros. rdc_s_data[k] and rdc_n_data[k] stand at the same x,
@@ -216,7 +219,7 @@ corner in their clock pins' arcs. The constraints drive each clock pin from a
 BUFx4_ASAP7_75t_R, which gives a transition at SS of 15.5 ps at clk_rx,
 15.6 ps at clk_pcie and 32.5 ps at clk_cfg.
 
-.. list-table:: Clock trees of the layout of the views, from sign-off's parasitics (run record ``abstract_check``)
+.. list-table:: Clock trees of the release layout, from sign-off's parasitics (run record ``abstract_check``)
    :header-rows: 1
 
    * - Clock
@@ -348,8 +351,8 @@ more than 800 flip-flops. The lengths, domains and end flip-flops of each
 build are written to ``build/elbaite_rbs/reports/chains.txt``, which the test
 program must take, since they move with every layout.
 
-In the layout of the views (run record ``abstract_check``) the chains hold 746
-flip-flops eleven times, 736 once and 747 seven times in the clk_rx and
+In the layout of the views (run record ``footprint``) the chains hold 746
+flip-flops eleven times, 736 once and 763 seven times in the clk_rx and
 clk_pcie domains, and 498 in the one clk_cfg chain.
 
 Shifting must start at least 15.5 ns after the capture edge. Outside shift
