@@ -195,3 +195,12 @@ Runs
      - 0
      - 0 (router and sign-off routing)
      - 10,304.9 um2 of cells, 65,575 cells, 75 tie cells
+   * - :doc:`footprint`
+     - die at the origin: flow to the final DEF, GDS and views with four
+       router threads; sign-off placement, grid, routing and LVS pass
+     - +82.8 ps (router's extraction, clk_rx SS), +98.1 ps before
+     - 0
+     - +6.9 ps (router's extraction, FF)
+     - 0
+     - 0 (router), sign-off routing passes
+     - 10,286 um2 of cells, die 33,695 um2, 66,346 cells
