@@ -345,11 +345,14 @@ A pattern is applied as follows.
 The block has 20 chains, chain k between scan_in[k] and scan_out[k]. Every
 chain lies within one clock domain, each domain has at least one, and the rest
 are shared out so that the longest chain stays as short as it can. Chains are
-numbered from west to east by their mean position, and their ports stand on
-the north edge on the side of the window where the chain lies. No chain holds
-more than 800 flip-flops. The lengths, domains and end flip-flops of each
-build are written to ``build/elbaite_rbs/reports/chains.txt``, which the test
-program must take, since they move with every layout.
+numbered from west to east by their mean position after the first placement,
+and their ports stand on the north edge on the side of the window where the
+chain then lay. Once the clock trees are built, each domain's flip-flops are
+ordered again by clock leaf into chains of the same lengths on the same ports.
+No chain holds more than 800 flip-flops. The lengths, domains and end
+flip-flops of each build are written to
+``build/elbaite_rbs/reports/chains.txt``, which the test program must take,
+since they move with every layout.
 
 In the layout of the views (run record ``footprint``) the chains hold 746
 flip-flops eleven times, 736 once and 763 seven times in the clk_rx and

@@ -1037,7 +1037,8 @@ Pins stand at least three tracks apart, and 8 um from every corner. The
 pass-through pins sit in a window of 90 um centred over the staging and
 command-queue blocks, bit for bit at the same x on the south and north edges,
 even bits on M5 and odd bits on M7. The other north pins keep out of the
-window. Scan ports go beside the window on the side where their chain lies.
+window. Scan ports go beside the window on the side where their chain lies
+after the first placement.
 
 .. list-table::
    :header-rows: 1
@@ -1190,6 +1191,29 @@ flip-flops. Each build writes its chains, domains and lengths to
 ``build/elbaite_rbs/reports/chains.txt``. At the commit of run record
 ``epoch_entries`` the longest chain held 719 flip-flops.
 
+In shift the trees of all three domains run on scan_clk, and a link between
+flip-flops of two clock leaves (the nets of the last tree buffers) can miss
+hold by the skew between those leaves. The hold repair then puts a delay cell
+in front of the scan input. Once the trees are built, ``flow/restitch.tcl``
+therefore orders each domain's chains again by clock leaf. The leaves follow
+their tree depth first, each subtree entered at the child nearest to where
+the last one ended, so that most neighbouring leaves share a buffer close to
+them. Runs of up to four leaves are then moved where they shorten the links
+or lower the hold skew between neighbours, each ps of skew over 6 ps counting
+as 10 um of wire. The hold skew of a link is the late clock arrival at the
+capturing leaf less the early arrival at the launching leaf, less the
+pessimism of the clock path that both share, in the shift mode at the fast
+corner. Within a leaf the flip-flops run from the one nearest the previous
+leaf to the one nearest the next. The order is cut into as many chains of
+equal length as the domain had, and the chains keep their scan ports and
+their west-to-east order within the domain. No chain ends on a
+synchronizer's first stage. A link longer than 10 um, and the way from each
+chain's last flip-flop to its scan_out buffer, gets a buffer beside the
+launching flip-flop, so that the flip-flop's functional net carries no long
+scan wire. The stage writes the chains to the same report, with the links
+between leaves, their length and the scan inputs under the hold margin before
+and after (run record ``scan_order``).
+
 Every chain lies within one clock tree, so no chain needs a lockup latch, and
 the flow inserts none. A link runs from the inverted output (QN) of one
 flip-flop to the scan input of the next, so a bit is inverted at every
@@ -1317,6 +1341,12 @@ Each is seen to fail on a planted fault (``make checks-test``,
        layer within capacity, the pass-through pins paired, chains whole,
        within one tree and within 800 flip-flops, SLVT at most 28%, signals
        no higher than M7.
+   * - ``make check-chains``
+     - The chain rules of the floorplan check on the final layout: every
+       chain whole, within one tree and within 800 flip-flops, none ending
+       on a synchronizer's first stage, every scan flip-flop in one chain.
+       It also counts the links between clock leaves and the delay cells in
+       front of scan inputs.
    * - ``make check-scan``
      - Shifts a pattern through every chain of the netlist in the
        four-state simulator.
