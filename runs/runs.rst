@@ -204,3 +204,13 @@ Runs
      - 0
      - 0 (router), sign-off routing passes
      - 10,286 um2 of cells, die 33,695 um2, 66,346 cells
+   * - :doc:`scan_order`
+     - clock tree of 5721cab to the final layout with chains ordered by
+       clock leaf (d23e458; f303676 without link buffers before it), own
+       checks; no sign-off
+     - +84.1 ps (router's extraction, func and capture SS)
+     - 0
+     - +7.0 ps (router's extraction, shift FF)
+     - 0
+     - 0 (router)
+     - 10,188 um2 of cells (cell lists), 64,817 cells
