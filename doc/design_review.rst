@@ -176,3 +176,80 @@ the test or flow run that covers it. Bench runs are named by their plusarg
      - The segment path stalls while the target command queue has too few
        free entries for two writes and a marker.
      - ``paused_gpu`` (aligned 64-byte packets to one paused GPU)
+
+Power and area recovery
+-----------------------
+
+The plan for release 1.2, which gives back power and area while keeping every
+target, was reviewed in the same way before it was carried out. The review
+read the constraints, flow scripts and run records of the signed-off block
+and worked cases across modes and budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Clock gates inferred by synthesis stop the chains. A gate inferred for
+       the descriptor store registers takes its enable from flip-flops that
+       hold pattern bits in shift, and its test pin stays low because scan is
+       inserted after synthesis, so those flip-flops miss scan_clk edges.
+       Equivalence runs with scan_en at 0 and cannot see it.
+     - serious
+     - Clocks are gated only through ``rbs_clock_gate`` with its test enable
+       on scan_en, as the earlier gates are; synthesis infers no gates.
+     - ``make check-scan`` on the final netlist and sign-off's gate-level
+       runs of the test-mode bench after the gating change (run record
+       ``power_area``)
+   * - E2
+     - Chains ordered again after the tree can end on a synchronizer's first
+       stage, whose output then also drives the scan_out port buffer. The
+       rule was checked only on the placed database, before any new order.
+     - serious
+     - The new order keeps the end-of-chain rule, and the chain rules of the
+       floorplan check also run on the final database.
+     - ``make check-chains`` on the final database, and its planted chain
+       that ends on a first stage in ``make checks-test`` (run record
+       ``scan_order``)
+   * - E3
+     - The ECO loses its guard band. Derived where router and sign-off read
+       one SPEF, the margin comes out near 0, but nets that the ECO adds or
+       moves are timed on the router's own extraction, so a scan link
+       repaired to +0.5 ps can fail at sign-off while the ECO's reports pass.
+     - serious
+     - The ECO times on the open extractor's SPEF, extracts again after its
+       route and repeats the hold pass until no endpoint is under the margin.
+       The margin stays positive, derived from the difference left on one
+       SPEF (6 ps).
+     - Hold slack of the ECO's last pass against sign-off's, endpoint by
+       endpoint (``scripts/compare_signoff_slacks.py``, run record
+       ``power_area``)
+   * - E4
+     - The first targets could not be met by the causes named. Macro inputs
+       need a delay cell each whatever the flow does, and without the
+       padding, output port and scan input classes about 4,100 hold cells
+       would remain against 3,000 planned, with 25 cells of room under the
+       cell target.
+     - serious
+     - At most 4,000 hold cells and 63,500 cells; the hold cells are split
+       by the endpoint class that they serve, with the count that each
+       cause needs.
+     - The hold-cell table by class before and after (``make hold-classes``,
+       run record ``power_area``)
+   * - E5
+     - Gate enable timing given to the project's clock tree check, which
+       times without derates and in the functional mode alone, so an enable
+       with 10 ps there can fail sign-off's gating check at SS. It would also
+       repeat a check that sign-off makes.
+     - serious
+     - Enable timing is sign-off's slack check in every mode and the flow's
+       repair in every scene; the clock tree check keeps insertion, skew and
+       port offset.
+     - Sign-off's slack in every mode at SS and FF after the gating change
+       (run record ``power_area``)
+

@@ -108,6 +108,13 @@ wrappers: ``rbs_ram_256x128``, ``rbs_ram_256x64``, ``rbs_ram_regfile_128x64``,
 directly are the OR2 that merges the branches of each clock controller and mux,
 and the AO22 of each reset synchronizer's mode select.
 
+Each memory wrapper clocks its macro through a clock gate per port, enabled
+by that port's own enable (the write enable, the read enable, or the chip
+enable of a single-port RAM), so that a macro's clock pin toggles only on the
+edges that access it. The macro's enable pins still see the same enables.
+The read port of the queue-state macros is read in every cycle and keeps its
+clock. The gates' test enable is scan_en, as for every functional clock gate.
+
 Segment path
 ------------
 
@@ -1255,6 +1262,14 @@ report, a review or a failing test, and is recorded with that reason.
      - Failing tests: after a reset of clk_rx a marker failed at once with
        only one generation of its tag out (the ordering model's check
        BOTH_GENERATIONS and three cases of ``make bench-flush-tags``).
+   * - d488533
+     - Each memory wrapper gates its macro's clock pins with the access
+       enable of the port; the queue-state read port keeps its clock.
+     - Sign-off's power report of 5721cab on the workload: of 242.5 mW,
+       123.8 mW was the macros' clock power, which their Liberty charges on
+       every clock edge, while the command queues, records and descriptor
+       banks are written on 2 to 6% of the cycles (run record
+       ``power_area``).
 
 Verification
 ------------
