@@ -307,23 +307,17 @@ for {set index 0} {$index < $chain_count} {incr index} {
   dict set head_net $index [[lindex $first 0] getNet]
   dict lappend port_domain [clock_root [[lindex $first 0] getInst]] $index
 
-  # the sink is the pin nearest the flop that feeds scan_out alone
-  set sink $scan_out
+  # The new last flop drives scan_out's port buffer itself. The inverters
+  # that placement's repairs put on the old flop's way to it go with the
+  # old net, since the part left behind could hold an odd number of them
+  # and turn the chain's output over (chains 6 and 17 once did).
   set net [$scan_out getNet]
-  while {1} {
-    set inst [driver $net]
-    if {$inst eq "" || (![passes $inst] && ![is_scan_flop $inst])} {
-      error "restitch: scan_out\[$index\] is not driven by a scan flop"
-    }
-    set readers [llength [$net getBTerms]]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} { incr readers }
-    }
-    if {[is_scan_flop $inst] || $readers > 1} break
-    set sink [$inst findITerm A]
-    set net [$sink getNet]
+  set port_buffer [driver $net]
+  if {$port_buffer eq "" || ![string match BUF* [[$port_buffer getMaster] getName]]} {
+    error "restitch: scan_out\[$index\] has no port buffer"
   }
-  dict set tail_sink $index [list $sink [expr {$sink ne $scan_out}]]
+  set sink [$port_buffer findITerm A]
+  dict set tail_sink $index [list $sink 1]
 }
 
 # links of the chains as stitched
