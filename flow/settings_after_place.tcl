@@ -42,11 +42,10 @@ set supply_step 2.0
 # ECO on the routed database, in ps on wires that the open extractor gives
 # as sign-off's does. Hold is extracted and repaired again until no end is
 # under the margin, in at most eco_hold_passes rounds. On one SPEF the
-# router's timer still read hold up to 5.2 ps above sign-off's on the
-# endpoints that sign-off put under 30 ps (99th percentile 3.6 ps), and an
-# input port path repaired to +3.5 ps came out at -0.001 ps, so the margin
-# is 6 ps.
-set eco_hold_margin 6
+# router's timer still reads hold up to 7.4 ps above sign-off's on paths
+# from input ports, whose driving cell the two time apart, and up to about
+# 4.6 ps elsewhere, so the margin is 8 ps.
+set eco_hold_margin 8
 set eco_hold_passes 4
 set eco_setup_margin 0
 
