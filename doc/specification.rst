@@ -915,10 +915,9 @@ default is 16 (run record ``epoch_entries``).
 Size
 ~~~~
 
-The synthesized netlist holds 49,488 cells, tie cells included. The layout
-adds 15,616 more, 32% of the netlist, which the plan had put at 6,000 to
-18,000 for the trees and hold repair alone. Measured by stage and cause on
-the clean build of commit 85003ea (run record ``added_cells``):
+The synthesized netlist holds 50,349 cells, tie cells included. The layout
+adds 10,696 more, 21% of the netlist. Measured by stage and cause on the
+build of the flow of e0c197b (run record ``power_area``):
 
 .. list-table::
    :header-rows: 1
@@ -928,32 +927,37 @@ the clean build of commit 85003ea (run record ``added_cells``):
      - Cells
      - Cause
    * - Buffering of timing-driven placement
-     - 4,983
+     - 4,794
      - Setup at 1.2 GHz and 1.0 GHz on high-fanout nets
    * - Port buffers
-     - 2,693
+     - 2,698
      - One buffer behind every data port, and ahead of every output
    * - Tie cells
-     - 812
-     - Constant macro pins (write masks and unused data bits), one tie
-       cell each
+     - 72
+     - Constant macro pins (write masks and unused data bits), shared by
+       up to 16 neighbouring pins within 25 um (run record ``tie_cells``);
+       with the two of synthesis, 74 in the layout
    * - Clock trees
-     - 1,066
+     - 978
      - Tree buffers, balance delays and clock port buffers
+   * - Scan link buffers
+     - 349
+     - Links over 10 um after the chains are ordered by clock leaf (run
+       record ``scan_order``)
    * - Hold repair
-     - 6,194
-     - Delay cells at 5 ps before routing and 3 ps in the ECO, of which
-       about 3,300 pad endpoints that already meet the margin
+     - 2,267
+     - Delay cells for endpoints under the margin (5 ps before routing,
+       8 ps in the ECO); no padding of endpoints that meet it
    * - Setup restructuring and slew repair
-     - 229
+     - 863
      - Gates rebuilt by setup repair, slew buffers, buffers on long nets
        of the test ports' cone
-   * - Removed by stitch, placement and repair
-     - -361
+   * - Removed by stitch, placement, restitch and repair
+     - -1,325
      - Buffers and gates that later steps made redundant
    * - Routed, besides fill and taps
-     - 65,104
-     - 49,488 synthesized and 15,616 added
+     - 61,045
+     - 50,349 synthesized and 10,696 added
 
 Floorplan
 ---------
