@@ -413,3 +413,21 @@ threads. With the new cases the sign-off bench check passes its twelve runs in
 paused_gpu run 1.4 s. Both of these runs also pass in the simulator
 (``make bench-poppy``). The other ten runs were not repeated there, since the
 cases do not touch them.
+
+Draw after the macro clock gates
+--------------------------------
+
+With the RTL of commit d488533, whose memory wrappers gate the macros'
+clocks, sign-off's default draw (``signoff run --only
+lock,design,bench,coverage,mutants -j 3`` on the working tree of ac456c4,
+which has the same RTL) catches 27 of 30 over all modules and 18 of 20 in
+control logic, and so does the record run of 7e90d1f, which numbers the
+draw one higher from the new mutant on. Survivors 5, 25 (26 there), 96 and
+106 are those above. The new one is survivor 20 (21 there), which holds the enable of the read clock gate of command queue
+2 at 1 (``rtl/rbs_clock_gate.sv`` line 8, pin ENA). The macro is then
+clocked on every edge, but its read enable still decides whether it reads,
+so no port changes in any cycle and only the macro's clock power grows. The
+check's proof of equivalence leaves clock gates aside and did not settle it.
+No bench can see it at the ports, and the benches are locked while the power
+and area recovery is under way, so it stays a survivor. The power check
+measures what such a fault would cost.

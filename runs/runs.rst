@@ -214,3 +214,54 @@ Runs
      - 0
      - 0 (router)
      - 10,188 um2 of cells (cell lists), 64,817 cells
+   * - :doc:`power_area`, 5721cab measured
+     - clean flow of 5721cab, 8 router threads; sign-off power and slack
+     - +102.1 ps (sign-off, func and capture SS)
+     - 0
+     - +6.8 ps (sign-off, FF)
+     - 0
+     - 0 (router)
+     - 10,326.5 um2 of cells, 66,123 cells, 242.5 mW
+   * - :doc:`power_area`, gated macro clocks
+     - flow of 5721cab on the RTL of d488533; sign-off power, slack
+     - +54.1 ps (sign-off, func SS)
+     - 0
+     - passed (sign-off, every mode)
+     - 0
+     - 0 (router)
+     - 188.9 mW, 7,499 hold cells
+   * - :doc:`power_area`, ECO on the open extractor at 3 ps
+     - 5721cab's netlist, no padding, 4 router threads; sign-off slack,
+       electrical, clocks
+     - +97.7 ps (router's extraction)
+     - 0
+     - -0.001 ps (sign-off, func and capture FF, rdc_s_data[536]): slack failed
+     - 0
+     - 0 (router)
+     - 3,292 hold cells
+   * - :doc:`power_area`, integrated, ECO at 6 ps
+     - flow of ebaa444, 8 router threads; sign-off slack, power, ir,
+       electrical, lvs, equiv, gatesim (all passed); scan shift failed on
+       chains 6 and 17
+     - +48.0 ps (sign-off, func and capture SS)
+     - 0
+     - +0.50 ps (sign-off, shift FF)
+     - 0
+     - 0 (router)
+     - 61,293 cells, 2,357 hold cells, 74 tie cells, 188.2 mW
+   * - :doc:`power_area`, integrated, ECO at 8 ps
+     - flow of e0c197b, 8 router threads; views, scan shift and chain check
+     - +54.9 ps (router's extraction)
+     - 0
+     - +8.1 ps (router's extraction)
+     - 0
+     - 0 (router)
+     - 10,026.5 um2 of cells, 61,045 cells, 2,267 hold cells, 74 tie cells
+   * - :doc:`power_area`, record run of 7e90d1f
+     - clean ``make signoff --record``: SIGNOFF PASS, every own check
+     - +55.3 ps (sign-off, func and capture SS)
+     - 0
+     - +3.4 ps (sign-off, func and capture FF)
+     - 0
+     - 0 (router, sign-off drc and routing)
+     - 10,026.5 um2 of cells, 61,045 cells, 188.3 mW
