@@ -219,7 +219,7 @@ corner in their clock pins' arcs. The constraints drive each clock pin from a
 BUFx4_ASAP7_75t_R, which gives a transition at SS of 15.5 ps at clk_rx,
 15.6 ps at clk_pcie and 32.5 ps at clk_cfg.
 
-.. list-table:: Clock trees of the release layout, from sign-off's parasitics (run record ``abstract_check``)
+.. list-table:: Clock trees of the layout of the views, from sign-off's parasitics (run record ``power_area``, record run of 7e90d1f)
    :header-rows: 1
 
    * - Clock
@@ -227,17 +227,23 @@ BUFx4_ASAP7_75t_R, which gives a transition at SS of 15.5 ps at clk_rx,
      - Skew SS, TT, FF
      - Port registers off the mean, SS
    * - clk_rx
-     - 307, 236, 197 ps
-     - 51, 42, 40 ps
-     - 17 ps
+     - 285, 217, 181 ps
+     - 55, 45, 41 ps
+     - 14 ps
    * - clk_cfg
-     - 286, 201, 154 ps
-     - 19, 13, 11 ps
+     - 280, 197, 151 ps
+     - 19, 13, 10 ps
      - 1 ps
    * - clk_pcie
-     - 325, 238, 191 ps
-     - 42, 37, 36 ps
-     - 9 ps
+     - 271, 204, 168 ps
+     - 39, 29, 26 ps
+     - 11 ps
+
+The macros' clock pins sit behind clock gates in the memory wrappers, one
+for each port, which pass an edge only when the port is accessed and pass
+every edge while scan_en is high. The gated branches are balanced with the
+rest of each tree, and their enables are timed as setup and hold checks of
+the gates in every mode.
 
 Every clock must run while its domain is in reset. In the test modes clk_rx and
 clk_pcie must keep running as well, because they give the capture pulses and
@@ -354,7 +360,7 @@ flip-flops of each build are written to
 ``build/elbaite_rbs/reports/chains.txt``, which the test program must take,
 since they move with every layout.
 
-In the layout of the views (run record ``footprint``) the chains hold 746
+In the layout of the views (run record ``power_area``) the chains hold 746
 flip-flops eleven times, 736 once and 763 seven times in the clk_rx and
 clk_pcie domains, and 498 in the one clk_cfg chain.
 
@@ -364,8 +370,9 @@ pulse, which comes at most 5.0 ns after the capture edge, and the 420 ps of
 tree follow it.
 
 Every link of a chain runs from a flip-flop's inverted output to the next one's
-scan input, so a bit is inverted once for every flip-flop it passes. The chains
-need no lockup latch, because none crosses a domain. The scan branches of the
+scan input, and the last flip-flop drives the port buffer of scan_out, so a
+bit is inverted once for every flip-flop it passes. The chains need no lockup
+latch, because none crosses a domain. The scan branches of the
 three controllers are balanced against each other, and the hold of paths
 between domains in shift is repaired inside the block. The six registers of
 each fast controller are not scan flip-flops. The project generates no test
@@ -499,7 +506,10 @@ late and early output slack, within 2 ps, and 16 ps on the scan ports. On
 the release layout with the models of commit 6e7c9d1 it passes: the
 functional port groups within 0.76 ps, the reset ports within 0.19 ps and
 the scan ports within 6.85 ps, at both corners (run record
-``abstract_check``, section Clock slews of the models on ideal clocks).
+``abstract_check``, section Clock slews of the models on ideal clocks). On the layout of
+the views, in the record run of 7e90d1f on sign-off's parasitics, it passes
+with the functional port groups within 1.09 ps, the reset ports within
+0.18 ps and the scan ports within 5.42 ps (run record ``power_area``).
 
 Power
 -----
@@ -517,11 +527,16 @@ at least that densely. ``signoff/elbaite_rbs.power.toml`` lists the points,
 and ``make power-sources`` writes them from the grid.
 
 For the drop analysis each single-port macro draws 3 mW and each two-clock
-macro 4 mW. The static drop of the block from its bumps was 1.87% on VDD and
-1.72% on VSS at 244.5 mW (run record ``signoff_grid``, run 3). Drops add
-across the levels and the limit of 2.5% per rail is shared out between them,
-so a chip grid that feeds the block from above may add at most 0.63% on VDD
-and 0.78% on VSS down to the block's M9 straps. Dynamic drop has not been
+macro 4 mW. On sign-off's workload the block draws 188.3 mW, an estimate,
+since the macros' power is their typical-only Liberty and those fixed
+figures: 84.0 mW fixed, 70.2 mW of macro clock and access power (the
+macros' clocks are gated by their ports' enables), 15.8 mW of registers,
+7.7 mW of clock network and 10.5 mW of logic, hold cells and leakage. The static drop of the
+block from its bumps is 1.23% on VDD and 1.11% on VSS at that power (run
+record ``power_area``, record run of 7e90d1f). Drops add across the levels
+and the limit of 2.5% per rail is shared out between them, so a chip grid
+that feeds the block from above may add at most 1.27% on VDD and 1.39% on
+VSS down to the block's M9 straps. Dynamic drop has not been
 judged.
 
 The block's signals use M1 to M7 and its grid M1, M2 and M5 to M9. The LEF
@@ -649,9 +664,10 @@ Known limitations
   of the block and of its models is an estimate for the paths through them.
 * Dynamic drop has not been judged, only static drop.
 * The test modes have no timing model, and the top times them flat.
-* The scan ports' arcs in the models are within 6.85 ps of the flat block,
-  not 2 ps, because one set of clock slews per clock stands for every chain
-  end (run record ``abstract_check``).
+* The scan ports' arcs in the models are within 5.42 ps of the flat block
+  on the layout of the views (6.85 ps on the release layout), not 2 ps,
+  because one set of clock slews per clock stands for every chain end (run
+  records ``abstract_check`` and ``power_area``).
 * The router's own extraction reads port slacks up to 18 ps away from
   sign-off's, so parasitics for the top must come from the views, not from
   the flow's intermediate files.
