@@ -1341,6 +1341,13 @@ Further benches run outside the sign-off bench:
   ``scripts/rx_units_sim.sh`` (clk_rx units) and ``scripts/pcie_units.sh``
   (clk_pcie units, the orderer at 16 and 48 entries) run the unit benches in
   ``tests/units/``.
+* ``scripts/memory_gates_sim.sh`` drives every memory wrapper with random
+  accesses and counts the rising edges at each macro clock pin: with
+  test_enable low only the edges whose port enable is high may pass, with it
+  high every edge, and the ungated queue-state read clock sees every edge;
+  each read is compared with a reference memory. With ``--mutant`` it runs
+  on a command queue wrapper whose read gate has its enable held at 1 (the
+  survivor of sign-off's mutant draw that only power shows) and must fail.
 
 The project's own checks cover the targets that sign-off does not measure.
 Each is seen to fail on a planted fault (``make checks-test``,

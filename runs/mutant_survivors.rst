@@ -431,3 +431,23 @@ check's proof of equivalence leaves clock gates aside and did not settle it.
 No bench can see it at the ports, and the benches are locked while the power
 and area recovery is under way, so it stays a survivor. The power check
 measures what such a fault would cost.
+
+A unit bench of the memory wrappers now catches it
+(``scripts/memory_gates_sim.sh``, ``tests/units/tb_memory_gates.sv``, run in
+CI). It drives all four wrappers from one clock with random accesses, about a
+third and then 3% of the cycles on each port, and counts the rising edges at
+every macro clock pin against the edges whose port enable was high (every
+edge with test_enable high, and every edge at the ungated queue-state read
+clock), comparing each read with a reference memory. On the RTL it passes
+(4,149 reads; the command queue's read clock rose 1,020 times for 1,020
+enabled edges). With ``--mutant`` it runs on a copy of the command queue
+wrapper whose read gate has its enable tied to 1, the survivor above, and
+fails::
+
+    ERROR test_enable low: command queue rclk rose 6258 times, the enables asked for 1020
+    ERROR test_enable high: command queue rclk rose 6560 times, the enables asked for 1322
+    FAIL: 2 misses over 4149 reads and 8 clock pins
+
+Sign-off's mutant check runs the locked sign-off bench, which sees only the
+ports, so its draw still counts this mutant as a survivor (27 of 30, 18 of
+20).
