@@ -437,14 +437,86 @@ step, the clock controller simulation (240 capture sequences, planted fault
 caught) and equivalence of the placed netlist included, in 20.6 minutes
 beside the record run.
 
+Macro clock gates moved up the tree (tried, not kept)
+-----------------------------------------------------
+
+A first attempt at the macro inputs' 44 extra hold cells, on 2026-12-24,
+after the record run. The hold paths of the three macro groups that grew
+most (descriptor banks 13 to 100 cells, command queue 3's write data 0 to
+30, the low queue-state macro 0 to 13), read in func at FF on the layouts
+of 5721cab and 7e90d1f, showed the gated macro clock behind its leaf
+buffer, the wrapper's clock gate and the buffer that the tree builder puts
+after the gate: descriptor bank 1's clock pin at 179.9 ps against 177.1
+before, while its launching registers' leaf moved from 160.4 to 150.4 ps.
+The change to the clock tree stage moved each macro's clock gate up the
+tree, one level at a time, while that brought the macro's arrival nearer
+the tenth percentile of its domain's register arrivals and no earlier than
+its earliest register, so that the skew would not grow. Taking out the
+buffer behind each gate was tried first in the same stage and made every
+macro later (the gate alone drives the pin more slowly), so it was dropped.
+
+At the tree stage (estimated wires, SS) the macros already sat inside the
+registers' spread: clk_rx registers from 184.9 to 208.3 ps after the
+controller output, tenth percentile 189.2, its macro pins from 167.5 to
+209.7 ps; clk_pcie registers from 164.2 to 187.5 ps, its macro pins from
+164.4 to 186.3 ps. Four gates moved up one level (queue-state high write,
+descriptor bank 1, staging lane 7 write, staging lane 0 read); for the rest
+a level up would have passed the earliest register or moved away from the
+target. The
+flow from the tree stage to the final layout (build ``/var/cache/x1``, the
+placement of the record run, 8 router threads):
+
+.. list-table:: Hold cells by endpoint class, macro gates moved up
+   :header-rows: 1
+
+   * - Endpoint class
+     - 5721cab (gates absent)
+     - 7e90d1f
+     - Gates moved up
+   * - Macro inputs
+     - 629 (579 pins)
+     - 673 (627 pins)
+     - 631 (598 pins)
+   * - Registers
+     - 3,250
+     - 1,521
+     - 1,581
+   * - Output ports
+     - 31
+     - 49
+     - 127
+   * - Scan links and first scan inputs
+     - 2,526
+     - 24
+     - 21
+   * - Total
+     - 6,436
+     - 2,267
+     - 2,360
+
+The macro inputs came to 631, still 2 above the plan's bound, while the
+whole layout gained 93 hold cells and 258 cells (61,303 besides fill, taps
+and macros); the router's final setup rose from +54.9 to +60.4 ps and its
+hold was +8.2 ps against +8.1. Moving four gate pins onto higher tree nets changed
+the tree's loads enough to move the other classes by more than the macro
+class gained: the output ports alone went from 49 to 127, within the range
+of 49 to 186 that earlier layouts of the same flow gave (section The
+integrated flow). The change was not kept. What the three layouts show is
+that the macro class follows the draw of the tree by tens of cells (579,
+627 and 598 macro pins with a cell), so a bound of no more than before is
+not decided by one layout; the cause that each macro pin needs a cell, the
+macros' 50 ps hold time against a launching register of the same tree,
+stays.
+
 What was not done or missed
 ---------------------------
 
 * Release 1.2 has not been run. It needs a ``--release`` run of a commit
   that carries this record, about two hours.
 * The macro inputs' hold cells rose from 629 to 673, against the plan's
-  bound of no more than before. The gated branches' arrivals were not
-  pulled earlier than the registers' to win that back.
+  bound of no more than before. One attempt, moving the macros' clock gates
+  up the tree, gave 631 with 93 more hold cells in all and was not kept
+  (section Macro clock gates moved up the tree).
 * The registers fed from input ports still need 1,521 hold cells; clocking
   the ingress entries and the south stage earlier was not tried.
 * Registers were not clock gated, and the queue-state read clock and the
