@@ -508,6 +508,51 @@ not decided by one layout; the cause that each macro pin needs a cell, the
 macros' 50 ps hold time against a launching register of the same tree,
 stays.
 
+Registers behind input ports: their clocks read, not changed
+------------------------------------------------------------
+
+The largest class left, 1,521 hold cells on registers fed from input ports
+in the record run of 7e90d1f, lies almost whole on three groups: the
+ingress entries' stored data and keep bits (666), the south pass-through
+stage (559) and the ingress descriptor pin word and queue (109). Their paths, read
+on that layout in func with sign-off's parasitics (the open extractor's
+SPEF of the final DEF):
+
+* Setup slack at these registers is large: 125.1 ps at SS on the ingress
+  entries, 249.0 ps on the south stage, 186.0 ps on the descriptor pin.
+* Their clocks at SS (late arrival) sit near the domain's mean: the
+  ingress entries' median 336.6 ps against clk_rx's register mean of
+  328.2 ps, the south stage's median 333.7 ps against clk_pcie's 335.9 ps.
+* One south bit at FF, rdc_s_data[0] to u_passthrough.u_south.q[0]: the
+  input delay counts from the reference register's early clock, 149.2 ps;
+  the capturing register's late, derated clock is at 168.1 ps, and the
+  hold uncertainty of 10 ps and the register's hold time of 5.2 ps come on
+  top, so the data must arrive 34.1 ps after the reference. The port's
+  path (input buffer and one AND gate) takes 25.5 ps, so the bit needs one
+  delay cell (21.9 ps here) even though its register is clocked within a
+  few picoseconds of the mean.
+
+So these cells follow from the inputs' minimum delay of 0 at the mean
+arrival, the 10 ps hold uncertainty of the constraints and the derates,
+not from registers that the tree clocks late. Clocking the groups about
+15 ps ahead of the mean would save most of them, within the clock tree
+check's port offset of 30 ps. A step in the clock tree stage tried that on
+the record run's placement (build ``/var/cache/x2``): it moved the highest
+clock gate or buffer whose subtree clocks port registers alone up the
+tree, one level at a time, aiming 12 ps ahead of the domain's mean and no
+further than 22 ps ahead for any of its registers, and rejected a move
+that made the rest of the tree more than 1 ps later on average. On the
+tree's estimated wires the drivers were one buffer above 2,340 ingress
+registers (mean 202.0 ps from the controller output against the domain's
+196.8 ps), the descriptor pin gate (200.5 ps), and one buffer and ten
+leaves above the south stage (171.8 to 175.9 ps against 176.7 ps); no move
+met all three conditions, so nothing changed, and the run was stopped at
+the tree stage. A first version that moved each leaf buffer on its own
+loaded the nets above so much that the later leaves came at up to 450 ps;
+it was stopped at the same stage. Neither was kept. Pulling the port
+registers ahead needs a tree built for it (a branch of its own, started
+early), which was not tried.
+
 What was not done or missed
 ---------------------------
 
@@ -517,8 +562,11 @@ What was not done or missed
   bound of no more than before. One attempt, moving the macros' clock gates
   up the tree, gave 631 with 93 more hold cells in all and was not kept
   (section Macro clock gates moved up the tree).
-* The registers fed from input ports still need 1,521 hold cells; clocking
-  the ingress entries and the south stage earlier was not tried.
+* The registers fed from input ports still need 1,521 hold cells, one a
+  bit for the inputs' minimum delay of 0 at the mean arrival, the 10 ps
+  hold uncertainty and the derates; a step that moved their clock drivers
+  up the tree found no move within the port offset bound (section
+  Registers behind input ports).
 * Registers were not clock gated, and the queue-state read clock and the
   command queues' head reads run on 73 to 100% of the cycles.
 * A new mutant survives (a read clock gate held open), which only power
