@@ -556,8 +556,9 @@ early), which was not tried.
 What was not done or missed
 ---------------------------
 
-* Release 1.2 has not been run. It needs a ``--release`` run of a commit
-  that carries this record, about two hours.
+* Release 1.2 was run after this record was written: commit 6b8b46f,
+  which carries it, gave SIGNOFF PASS with nothing open in a ``--release``
+  run (run record ``release``, section Release 1.2).
 * The macro inputs' hold cells rose from 629 to 673, against the plan's
   bound of no more than before. One attempt, moving the macros' clock gates
   up the tree, gave 631 with 93 more hold cells in all and was not kept

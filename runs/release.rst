@@ -1,6 +1,66 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+``make signoff SIGNOFF_FLAGS="--release -j 12"`` at commit 6b8b46f, in a clean
+clone beside the project folder with ``build/`` linked to an empty folder and an empty
+HOME, on 2026-12-24 from 03:15 to 05:13: synthesis, the flow to GDS at 8
+router threads, the hand-off views, the sign-off run and the project's own
+checks, in one call. Release 1.2 carries the power and area recovery of run
+record ``power_area``; 6b8b46f differs from the record run's commit 7e90d1f
+only in ``runs/signoff.csv`` from that run and in documents. The final DEF
+and netlist equal byte for byte those of the record run.
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 2 s
+   PASS  rebuilt      6 of 6 items passed, 11 s
+   PASS  slack        63 of 63 items passed, 1809 s
+   PASS  power        6 of 6 items passed, 1753 s
+   PASS  ir           2 of 2 items passed, 1966 s
+   PASS  exceptions   3 of 3 items passed, 4440 s
+   PASS  clocks       27 of 27 items passed, 4441 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS elbaite_rbs: 30 passed; not applicable: frozen, antenna, levels, faults
+
+report.json gives verdict PASS, release true and no check left unrun. Every
+other check passed (placement, size, design, structure, grid, equiv, bench,
+lvs, coverage, crossings, rtl, macros, routing, gatesim, drc, parasitics,
+electrical, corners, mutants, constrained and sdc). Its figures equal those
+of the record run: bench_rx_gbps 431.1, bench_first_beat_ns 16.53,
+synth_cells 50,349, placed_cells 61,045, power_mw 188.26 (an estimate:
+the macros have a typical view only, and their power is the
+specification's figure plus their Liberty's internal power),
+setup_slack_ns 0.05525, hold_slack_ns 0.00338, ir_drop_pct 1.23,
+utilisation 59.5%, die 232.042 x 145.21 um. ``make checks`` of the same call:
+
+.. code-block:: text
+
+   scan_shift: PASS, 20 chains, 14781 flops, longest 763, every scan_out carried its pattern
+   check_chains: PASS, build/elbaite_rbs/6_final.odb: 20 chains, 14781 flops, 764 of 14761 links between clock leaves, 14 delay cells on links
+   reset_xcheck: PASS, 13 control outputs known from reset to 1206.284 ns, 21 packets, 100 writes checked
+   clock_tree SS: PASS (insertion/skew/port offset ps: clk_rx 285/55/14, clk_cfg 280/19/1, clk_pcie 271/39/11)
+   clock_tree TT: PASS (insertion/skew/port offset ps: clk_rx 217/45/12, clk_cfg 197/13/1, clk_pcie 204/29/9)
+   clock_tree FF: PASS (insertion/skew/port offset ps: clk_rx 181/41/12, clk_cfg 151/10/1, clk_pcie 168/26/7)
+   layout_targets: PASS, build/elbaite_rbs/6_final.def: outline 1.598:1 (232.04 x 145.21 um), utilization 52.4% at the start and 59.5% placed, SLVT 4.1% of 61045 cells
+   input_registers: PASS, every endpoint is a scan flip-flop's D pin
+   abstract_check: PASS, 0 misses
+   abstract-check-test: PASS, the check failed on the scaled arc of pw_valid
+   views-check-test: PASS, the views check failed on the moved die
+
+The abstract check read this run's own parasitics (functional ports within
+1.09 ps of the flat block, resets 0.18 ps, scan ports 5.42 ps). The make
+call exited 0, and ``signoff/pending`` was empty. Against release 1.1 the
+block has 61,045 cells (66,123), 2,267 hold delay cells (6,436), 74 tie
+cells (815), 188.3 mW on the workload (242.5 mW) and a LEF SIZE equal to
+the die with the origin at its corner; the bench figures and the die are
+unchanged. What stays weak is listed in the README: among it the macro
+inputs' 673 hold cells against the plan's bound of the 629 before the
+macro clock gates (run record ``power_area``).
+
 Release 1.1
 -----------
 

@@ -265,3 +265,30 @@ Runs
      - 0
      - 0 (router, sign-off drc and routing)
      - 10,026.5 um2 of cells, 61,045 cells, 188.3 mW
+   * - :doc:`power_area`, macro clock gates moved up the tree
+     - flow from the tree stage on the record run's placement, 8 router
+       threads, to the final layout; not kept
+     - +60.4 ps (router's extraction)
+     - 0
+     - +8.2 ps (router's extraction)
+     - 0
+     - 0 (router)
+     - 61,303 cells, 2,360 hold cells (631 at macro inputs)
+   * - :doc:`power_area`, port registers' clock drivers moved up
+     - tree stage on the record run's placement; no move met its bounds,
+       stopped there; not kept
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - :doc:`release`, release 1.2 (6b8b46f)
+     - clean ``make signoff --release``: SIGNOFF PASS with nothing open,
+       every own check; final DEF as in the record run
+     - +55.3 ps (sign-off, func and capture SS)
+     - 0
+     - +3.4 ps (sign-off, func and capture FF)
+     - 0
+     - 0 (router, sign-off drc and routing)
+     - 10,026.5 um2 of cells, 61,045 cells, 188.3 mW
