@@ -87,9 +87,30 @@ proc extract_wires {name} {
   read_spef $::build/$name.spef
 }
 
+# The macro inputs take a hold margin of their own: their clock pins get the
+# constraints' hold uncertainty less the difference between the stage's
+# margin and macro_hold_margin, in every mode, for the rest of the stage.
+proc set_macro_hold_margin {margin} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    lappend pins {*}[get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "is_clock"]
+  }
+  if {![llength $pins]} { error "set_macro_hold_margin: no macro clock pin" }
+  set uncertainty [expr {$::hold_uncertainty - ($margin - $::macro_hold_margin)}]
+  foreach mode $::modes {
+    set_mode $mode
+    set_clock_uncertainty -hold $uncertainty $pins
+  }
+  set_mode [lindex $::modes 0]
+  puts [format "repair: macro inputs at a hold margin of %.1f ps (%d clock pins at %.1f ps of uncertainty)" \
+    $::macro_hold_margin [llength $pins] $uncertainty]
+}
+
 # Hold repair with the delay cells let in for it alone. HOLD_REPAIR_OPTIONS
 # keeps the repair from padding ends that already meet the margin.
 proc repair_hold {margin} {
+  set_macro_hold_margin $margin
   unset_dont_use $::hold_cells
   repair_timing -hold -hold_margin $margin {*}$::env(HOLD_REPAIR_OPTIONS)
   set_dont_use $::hold_cells

@@ -46,6 +46,16 @@ set supply_step 2.0
 # from input ports, whose driving cell the two time apart, and up to about
 # 4.6 ps elsewhere, so the margin is 8 ps.
 set eco_hold_margin 8
+
+# The macro inputs' hold margin in both repairs. On the same SPEF the
+# router read the macro inputs' hold within -3.6 to +0.8 ps of sign-off's
+# (466 endpoints under 15 ps at FF), against +4.8 ps on the registers
+# behind input ports and up to +6.8 ps on the first scan inputs (run record
+# power_area), so the macro inputs need no more than 2 ps. The margin is
+# given through the hold uncertainty at the macros' clock pins, which is
+# that of the constraints (10 ps on every clock) less the difference.
+set macro_hold_margin 2
+set hold_uncertainty 10
 set eco_hold_passes 4
 set eco_setup_margin 0
 
