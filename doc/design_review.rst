@@ -225,10 +225,13 @@ and worked cases across modes and budgets.
      - The ECO times on the open extractor's SPEF, extracts again after its
        route and repeats the hold pass until no endpoint is under the margin.
        The margin stays positive, derived from the difference left on one
-       SPEF (6 ps).
+       SPEF: 8 ps, since paths from input ports read up to 7.4 ps above
+       sign-off; the macro inputs, which read within 0.8 ps, take 2 ps in
+       both repairs since 26a32ca.
      - Hold slack of the ECO's last pass against sign-off's, endpoint by
-       endpoint (``scripts/compare_signoff_slacks.py``, run record
-       ``power_area``)
+       endpoint and by endpoint class (``scripts/compare_signoff_slacks.py``,
+       run record ``power_area``, sections The integrated flow and Macro
+       inputs at a hold margin of their own)
    * - E4
      - The first targets could not be met by the causes named. Macro inputs
        need a delay cell each whatever the flow does, and without the

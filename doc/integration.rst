@@ -219,7 +219,7 @@ corner in their clock pins' arcs. The constraints drive each clock pin from a
 BUFx4_ASAP7_75t_R, which gives a transition at SS of 15.5 ps at clk_rx,
 15.6 ps at clk_pcie and 32.5 ps at clk_cfg.
 
-.. list-table:: Clock trees of the layout of the views, from sign-off's parasitics (run record ``power_area``, record run of 7e90d1f)
+.. list-table:: Clock trees of the layout of the views, from sign-off's parasitics (run record ``power_area``, record run of b238129)
    :header-rows: 1
 
    * - Clock
@@ -227,17 +227,17 @@ BUFx4_ASAP7_75t_R, which gives a transition at SS of 15.5 ps at clk_rx,
      - Skew SS, TT, FF
      - Port registers off the mean, SS
    * - clk_rx
-     - 285, 217, 181 ps
+     - 286, 218, 182 ps
      - 55, 45, 41 ps
-     - 14 ps
+     - 13 ps
    * - clk_cfg
      - 280, 197, 151 ps
      - 19, 13, 10 ps
      - 1 ps
    * - clk_pcie
-     - 271, 204, 168 ps
-     - 39, 29, 26 ps
-     - 11 ps
+     - 272, 205, 169 ps
+     - 39, 29, 27 ps
+     - 10 ps
 
 The macros' clock pins sit behind clock gates in the memory wrappers, one
 for each port, which pass an edge only when the port is accessed and pass
@@ -509,7 +509,9 @@ the scan ports within 6.85 ps, at both corners (run record
 ``abstract_check``, section Clock slews of the models on ideal clocks). On the layout of
 the views, in the record run of 7e90d1f on sign-off's parasitics, it passes
 with the functional port groups within 1.09 ps, the reset ports within
-0.18 ps and the scan ports within 5.42 ps (run record ``power_area``).
+0.18 ps and the scan ports within 5.42 ps (run record ``power_area``); on
+the layout of the head's views, in the record run of b238129, it passes
+again (0 misses, resets within 0.19 ps).
 
 Power
 -----
@@ -533,7 +535,8 @@ figures: 84.0 mW fixed, 70.2 mW of macro clock and access power (the
 macros' clocks are gated by their ports' enables), 15.8 mW of registers,
 7.7 mW of clock network and 10.5 mW of logic, hold cells and leakage. The static drop of the
 block from its bumps is 1.23% on VDD and 1.11% on VSS at that power (run
-record ``power_area``, record run of 7e90d1f). Drops add across the levels
+record ``power_area``, record run of 7e90d1f; the head's record run of
+b238129 reads 188.3 mW and 1.23% too). Drops add across the levels
 and the limit of 2.5% per rail is shared out between them, so a chip grid
 that feeds the block from above may add at most 1.27% on VDD and 1.39% on
 VSS down to the block's M9 straps. Dynamic drop has not been

@@ -916,8 +916,9 @@ Size
 ~~~~
 
 The synthesized netlist holds 50,349 cells, tie cells included. The layout
-adds 10,696 more, 21% of the netlist. Measured by stage and cause on the
-build of the flow of e0c197b (run record ``power_area``):
+adds 10,603 more, 21% of the netlist. Measured by stage and cause on the
+build of the flow of 26a32ca, the layout of the committed views (run record
+``power_area``):
 
 .. list-table::
    :header-rows: 1
@@ -945,19 +946,20 @@ build of the flow of e0c197b (run record ``power_area``):
      - Links over 10 um after the chains are ordered by clock leaf (run
        record ``scan_order``)
    * - Hold repair
-     - 2,267
+     - 2,170
      - Delay cells for endpoints under the margin (5 ps before routing,
-       8 ps in the ECO); no padding of endpoints that meet it
+       8 ps in the ECO, 2 ps at macro inputs in both); no padding of
+       endpoints that meet it
    * - Setup restructuring and slew repair
-     - 863
+     - 853
      - Gates rebuilt by setup repair, slew buffers, buffers on long nets
        of the test ports' cone
    * - Removed by stitch, placement, restitch and repair
-     - -1,325
+     - -1,311
      - Buffers and gates that later steps made redundant
    * - Routed, besides fill and taps
-     - 61,045
-     - 50,349 synthesized and 10,696 added
+     - 60,952
+     - 50,349 synthesized and 10,603 added
 
 Floorplan
 ---------

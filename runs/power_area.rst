@@ -553,16 +553,130 @@ it was stopped at the same stage. Neither was kept. Pulling the port
 registers ahead needs a tree built for it (a branch of its own, started
 early), which was not tried.
 
+Macro inputs at a hold margin of their own
+------------------------------------------
+
+The ECO's margin of 8 ps came from the largest difference between the
+router's hold slack and sign-off's on one SPEF, which was on paths from
+input ports. Split by endpoint class (``scripts/compare_signoff_slacks.py``
+with the endpoints sorted by kind; the router's slacks of the build of the
+flow of e0c197b on the open extractor's SPEF of its final layout, against
+sign-off's of the release run of 6b8b46f, whose DEF is the same), for the
+endpoints that sign-off puts under 15 ps at FF:
+
+.. list-table:: Router hold slack less sign-off's, by endpoint class, FF
+   :header-rows: 1
+
+   * - Endpoints
+     - Count
+     - Median
+     - 99th percentile
+     - Range
+   * - Macro inputs
+     - 466
+     - +0.00 ps
+     - +0.76 ps
+     - -3.64 to +0.77 ps
+   * - Registers behind input ports (ingress, south stage, descriptor pin)
+     - 1,276
+     - +4.78 ps
+     - +4.85 ps
+     - -1.74 to +4.86 ps
+   * - Other register inputs
+     - 151
+     - +0.04 ps
+     - +4.83 ps
+     - -1.90 to +4.84 ps
+   * - Scan inputs (SI)
+     - 300
+     - +0.00 ps
+     - +6.72 ps
+     - -0.04 to +6.81 ps
+
+The macro inputs, the second class of hold cells, thus need a margin of
+under 1 ps where the ports' registers need 5 and the first scan inputs 7.
+Both repairs (before routing at 5 ps, in the ECO at 8 ps) now give the
+macro inputs a margin of 2 ps, through the hold uncertainty at the macros'
+clock pins: the constraints' 10 ps less the difference of the margins (7 ps
+before routing, 4 ps in the ECO), set in every mode for the rest of the
+stage (26a32ca). Sign-off and the written constraints keep 10 ps.
+
+From the record run's restitched database (build ``/var/cache/x3``, the
+flow of 26a32ca, 8 router threads), the repair before routing inserted
+1,935 hold cells against 2,025, and the ECO needed one pass (29 cells,
+router worst hold +2.2 ps on the macro inputs, setup +56.4 ps):
+
+.. list-table:: Hold cells by endpoint class, macro inputs at 2 ps
+   :header-rows: 1
+
+   * - Endpoint class
+     - 5721cab (gates absent)
+     - 7e90d1f
+     - Flow of 26a32ca
+   * - Macro inputs
+     - 629 (579 pins)
+     - 673 (627 pins)
+     - 566
+   * - Registers
+     - 3,250
+     - 1,521
+     - 1,534
+   * - Output ports
+     - 31
+     - 49
+     - 46
+   * - Scan links and first scan inputs
+     - 2,526
+     - 24
+     - 24
+   * - Total
+     - 6,436
+     - 2,267
+     - 2,170
+
+The macro inputs now need 566 cells, 63 under the plan's bound of 629, and
+the layout 60,952 cells (``make cell-classes``; the specification's size
+table follows this build). The views and the layout picture were rebuilt
+from it (b238129).
+
+Record run of b238129
+---------------------
+
+``make signoff SIGNOFF_FLAGS="--record -j 12"`` in a clean clone of commit
+b238129 with ``build/`` linked to an empty folder and an empty HOME (06:05
+to 07:52) rebuilt the layout, whose final DEF is byte for byte that of the
+build of the committed views (``/var/cache/x3``), and ended::
+
+    PASS  slack        63 of 63 items passed, 1476 s
+    PASS  power        6 of 6 items passed, 1769 s
+    PASS  ir           2 of 2 items passed, 2018 s
+    PASS  exceptions   3 of 3 items passed, 4190 s
+    PASS  clocks       27 of 27 items passed, 4191 s
+    SIGNOFF PASS elbaite_rbs: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Figures: 60,952 cells, power_mw 188.28 (an estimate, typical-only macro
+views), setup +56.7 ps, hold +2.2 ps (func, shift and capture FF, at
+descriptor bank 0's write data from store_word[22], the macro inputs'
+2 ps margin), drop 1.23%, utilisation 59.5%. Every own check passed: scan
+shift through 20 chains, the chain check (15 delay cells on links), the
+reset check, the clock trees (clk_rx 286/55/13, clk_cfg 280/19/1, clk_pcie
+272/39/10 ps at SS), the layout targets (SLVT 4.4%), the input registers,
+the abstract check and its fault test, and the views check's fault test.
+``runs/signoff.csv`` is from this run. The head has not been released.
+
 What was not done or missed
 ---------------------------
 
 * Release 1.2 was run after this record was written: commit 6b8b46f,
   which carries it, gave SIGNOFF PASS with nothing open in a ``--release``
   run (run record ``release``, section Release 1.2).
-* The macro inputs' hold cells rose from 629 to 673, against the plan's
-  bound of no more than before. One attempt, moving the macros' clock gates
-  up the tree, gave 631 with 93 more hold cells in all and was not kept
-  (section Macro clock gates moved up the tree).
+* In release 1.2 the macro inputs' hold cells rose from 629 to 673,
+  against the plan's bound of no more than before. Moving the macros' clock
+  gates up the tree gave 631 with 93 more hold cells in all and was not
+  kept (section Macro clock gates moved up the tree); a hold margin of 2 ps
+  at the macro inputs, from the measured difference to sign-off, gave 566
+  (section Macro inputs at a hold margin of their own). That change is in
+  the head, not in release 1.2.
 * The registers fed from input ports still need 1,521 hold cells, one a
   bit for the inputs' minimum delay of 0 at the mean arrival, the 10 ps
   hold uncertainty and the derates; a step that moved their clock drivers

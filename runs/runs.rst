@@ -292,3 +292,11 @@ Runs
      - 0
      - 0 (router, sign-off drc and routing)
      - 10,026.5 um2 of cells, 61,045 cells, 188.3 mW
+   * - :doc:`power_area`, record run of b238129 (macro inputs at 2 ps)
+     - clean ``make signoff --record``: SIGNOFF PASS, every own check
+     - +56.7 ps (sign-off, func and capture SS)
+     - 0
+     - +2.2 ps (sign-off, FF, descriptor bank 0 write data)
+     - 0
+     - 0 (router, sign-off drc and routing)
+     - 10,021.1 um2 of cells, 60,952 cells, 2,170 hold cells, 188.3 mW
