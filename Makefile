@@ -18,7 +18,7 @@ FLOW_COMMON := flow/config.mk flow/settings.tcl flow/load.tcl $(SDC_FILES)
 LATE_COMMON := $(FLOW_COMMON) flow/settings_after_place.tcl flow/extract.tcl tools/tools.mk
 
 export DESIGN BUILD PLATFORM_DIR LIBS_SLOW LIBS_FAST TECH_LEF CELL_LEFS MACRO_LEFS DONT_USE OPENROAD HOLD_REPAIR_OPTIONS
-export EPOCH_ENTRIES RESET_PORTS RTL_FILES SYNTH_THREADS FLOW_SDC
+export GRADE EPOCH_ENTRIES RESET_PORTS RTL_FILES SYNTH_THREADS FLOW_SDC
 
 .DEFAULT_GOAL := place
 .PHONY: synth floorplan place cts route eco final gds picture power-sources signoff early check-floorplan check-floorplan-test equiv clean-flow FORCE
@@ -34,10 +34,12 @@ gds: $(BUILD)/6_final.gds
 
 # A stage is redone when the content of its inputs changes: each stamp lists
 # the hashes of its inputs and settings, and is rewritten only when that list
-# changes, so its date moves with the content alone.
+# changes, so its date moves with the content alone. The constraints' grade
+# is in the flow's stamps, since the constraints take it from the environment.
+GRADE_STAMP ?= GRADE=$(GRADE)
 define stamp
 	@mkdir -p $(@D) $(BUILD)/logs
-	@{ echo '$(2)'; sha256sum $(1); } > $@.new
+	@{ echo '$(2) $(GRADE_STAMP)'; sha256sum $(1); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -156,18 +158,25 @@ check-floorplan-test: $(BUILD)/5_place.odb
 equiv: $(BUILD)/5_place.v
 	$(EQUIV) $(BUILD)/5_place.v
 
-# The whole sign-off and the project's own checks, on a layout rebuilt from
-# the sources. Both always run, and either failing fails the target.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv, which the record check
-# holds later runs to
+# The whole sign-off of both speed grades on the one layout, rebuilt from
+# the sources, and the project's own checks. Each configuration writes its
+# own folder (build/signoff/NAME), and they run one after the other, since
+# SIGNOFF_FLAGS=--record renews each one's rows of runs/signoff.csv, which
+# the record check holds later runs to. Everything always runs, and any
+# failing fails the target.
 SIGNOFF_FLAGS ?=
+SIGNOFF_CONFIGS := $(DESIGN) $(DESIGN)_fast
 
 signoff: $(BUILD)/6_final.gds $(BUILD)/6_final.def
-	status=0; signoff run signoff/$(DESIGN).toml -j 4 $(SIGNOFF_FLAGS) || status=1; \
-	  $(MAKE) --no-print-directory checks || status=1; exit $$status
+	status=0; for config in $(SIGNOFF_CONFIGS); do \
+	  signoff run signoff/$$config.toml -j 4 $(SIGNOFF_FLAGS) || status=1; \
+	done; \
+	$(MAKE) --no-print-directory checks || status=1; exit $$status
 
 early: $(BUILD)/5_place.def
-	signoff run signoff/$(DESIGN).toml --early $(BUILD)/5_place.def
+	status=0; for config in $(SIGNOFF_CONFIGS); do \
+	  signoff run signoff/$$config.toml --early $(BUILD)/5_place.def --out build/signoff/early_$$config || status=1; \
+	done; exit $$status
 
 clean-flow:
 	rm -rf $(BUILD)/stamps $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/synth.v

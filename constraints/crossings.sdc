@@ -1,8 +1,11 @@
+# The bounds are the periods of constraints/clocks.sdc, which follow the grade.
+#
 # clk_rx and clk_pcie are asynchronous and meet only at Gray pointers and
-# synchronized flags. Bound their paths by the shorter period so that a
+# synchronized flags. Bound their paths by the shorter period (clk_rx's in
+# both grades) so that a
 # pointer's bits stay within one sampling edge, and drop hold.
-set_max_delay -ignore_clock_latency 833 -from [get_clocks clk_rx] -to [get_clocks clk_pcie]
-set_max_delay -ignore_clock_latency 833 -from [get_clocks clk_pcie] -to [get_clocks clk_rx]
+set_max_delay -ignore_clock_latency $rx_period -from [get_clocks clk_rx] -to [get_clocks clk_pcie]
+set_max_delay -ignore_clock_latency $rx_period -from [get_clocks clk_pcie] -to [get_clocks clk_rx]
 set_false_path -hold -from [get_clocks clk_rx] -to [get_clocks clk_pcie]
 set_false_path -hold -from [get_clocks clk_pcie] -to [get_clocks clk_rx]
 
@@ -10,8 +13,8 @@ set_false_path -hold -from [get_clocks clk_pcie] -to [get_clocks clk_rx]
 # counters cross through synchronizers and held words, bounded by the clk_pcie
 # period.
 if {$mode eq "func"} {
-  set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk_cfg] -to [get_clocks clk_pcie]
-  set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk_pcie] -to [get_clocks clk_cfg]
+  set_max_delay -ignore_clock_latency $pcie_period -from [get_clocks clk_cfg] -to [get_clocks clk_pcie]
+  set_max_delay -ignore_clock_latency $pcie_period -from [get_clocks clk_pcie] -to [get_clocks clk_cfg]
   set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_pcie]
   set_false_path -hold -from [get_clocks clk_pcie] -to [get_clocks clk_cfg]
 }
@@ -19,10 +22,10 @@ if {$mode eq "func"} {
 # scan_clk is asynchronous to the functional clocks. It meets them at the
 # capture triggers of the clock controllers, which are synchronized, at the
 # scan ports, and in capture between clk_cfg's domain and the fast ones.
-set_max_delay -ignore_clock_latency 833 -from [get_clocks scan_clk] -to [get_clocks clk_rx]
-set_max_delay -ignore_clock_latency 833 -from [get_clocks clk_rx] -to [get_clocks scan_clk]
-set_max_delay -ignore_clock_latency 1000 -from [get_clocks scan_clk] -to [get_clocks clk_pcie]
-set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk_pcie] -to [get_clocks scan_clk]
+set_max_delay -ignore_clock_latency $rx_period -from [get_clocks scan_clk] -to [get_clocks clk_rx]
+set_max_delay -ignore_clock_latency $rx_period -from [get_clocks clk_rx] -to [get_clocks scan_clk]
+set_max_delay -ignore_clock_latency $pcie_period -from [get_clocks scan_clk] -to [get_clocks clk_pcie]
+set_max_delay -ignore_clock_latency $pcie_period -from [get_clocks clk_pcie] -to [get_clocks scan_clk]
 set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks clk_rx]
 set_false_path -hold -from [get_clocks clk_rx] -to [get_clocks scan_clk]
 set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks clk_pcie]
@@ -39,14 +42,14 @@ if {$mode eq "func"} {
 # period up to the reset synchronizer (and in test modes up to every register
 # of the domain), with no removal check. In the test modes the tester keeps
 # them still through a capture and clear of the edges that clock their domain.
-set_max_delay -ignore_clock_latency 833 -from [get_ports rst_rx_n]
-set_max_delay -ignore_clock_latency 1000 -from [get_ports rst_pcie_n]
-set_max_delay -ignore_clock_latency 1666 -from [get_ports rst_cfg_n]
+set_max_delay -ignore_clock_latency $rx_period -from [get_ports rst_rx_n]
+set_max_delay -ignore_clock_latency $pcie_period -from [get_ports rst_pcie_n]
+set_max_delay -ignore_clock_latency $cfg_period -from [get_ports rst_cfg_n]
 set_false_path -hold -from [get_ports {rst_rx_n rst_pcie_n rst_cfg_n}]
 
 # test_two_pulses is set before a capture and held, so it is bounded by one
 # clk_rx period into both controllers, with no hold check.
-set_max_delay -ignore_clock_latency 833 -from [get_ports test_two_pulses]
+set_max_delay -ignore_clock_latency $rx_period -from [get_ports test_two_pulses]
 set_false_path -hold -from [get_ports test_two_pulses]
 
 # Outside shift the scan flip-flops take their functional inputs and scan_in

@@ -39,6 +39,10 @@ RESET_PORTS := rst_rx_n rst_pcie_n rst_cfg_n
 
 EPOCH_ENTRIES ?= 16
 
+# speed grade of the constraints (constraints/clocks.sdc): the one layout is
+# built at the fast grade and signed off at both
+GRADE ?= fast
+
 # a Python with the klayout module, for the GDS merge and the picture
 PYTHON_EXE ?= python3
 

@@ -1,13 +1,17 @@
 VIEWS := $(BUILD)/views
 VIEW_CORNERS := slow fast
 VIEW_MODES := func shift capture
+# Mode constraints of both speed grades: the base grade's under the mode's
+# name, the fast grade's with fast_ ahead of it. One set of timing models
+# serves both grades, and is written with the base grade's constraints.
+VIEW_SDC_NAMES := $(VIEW_MODES) $(addprefix fast_,$(VIEW_MODES))
 VIEW_SDC_SOURCES := $(sort $(wildcard constraints/*.sdc)) /opt/signoff/sdc.tcl
 VIEW_CONSTRAINTS := $(BUILD)/view_constraints
 VIEW_SETTINGS := flow/config.mk flow/load.tcl flow/settings.tcl flow/settings_after_place.tcl
 
 VIEW_FILES := $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).lef \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_$(corner).spef) \
-  $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc)
+  $(foreach name,$(VIEW_SDC_NAMES),$(VIEWS)/$(DESIGN)_$(name).sdc)
 
 .PHONY: views views-commit
 
@@ -24,7 +28,7 @@ endef
 
 # small text views for integration, refreshed from the build
 COMMITTED_VIEWS := $(VIEWS)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) \
-  $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc)
+  $(foreach name,$(VIEW_SDC_NAMES),$(VIEWS)/$(DESIGN)_$(name).sdc)
 
 views-commit: $(BUILD)/reports/views_check.txt
 	@mkdir -p views
@@ -34,6 +38,8 @@ views-commit: $(BUILD)/reports/views_check.txt
 # as prerequisites would bring in the flow's stamps, and in a folder that holds
 # only the finished layout every stage would be run again, so each file is
 # followed by its content here.
+# The views serve both grades, so their stamps leave the grade out.
+$(addprefix $(BUILD)/stamps/views_,odb def v gds): GRADE_STAMP :=
 $(addprefix $(BUILD)/stamps/views_,odb def v gds): $(BUILD)/stamps/views_%: FORCE
 	$(call stamp,$(BUILD)/6_final.$*)
 
@@ -79,14 +85,16 @@ $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef) &: $(BUILD)/
 $(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/stamps/views_odb $(VIEWS)/$(DESIGN)_%.spef flow/views_corner.tcl flow/views.mk flow/config.mk \
   $(foreach file,func clocks ports crossings,$(VIEW_CONSTRAINTS)/$(file).sdc) /opt/signoff/sdc.tcl
 	@mkdir -p $(@D)
-	VIEW_CORNER=$* VIEW_SDC=$(VIEW_CONSTRAINTS)/func.sdc VIEW_LATENCY_FREE_PORTS='$(VIEW_LATENCY_FREE_PORTS)' VIEW_OWN_MODEL_PORTS='$(VIEW_OWN_MODEL_PORTS)' \
+	GRADE=base VIEW_CORNER=$* VIEW_SDC=$(VIEW_CONSTRAINTS)/func.sdc VIEW_LATENCY_FREE_PORTS='$(VIEW_LATENCY_FREE_PORTS)' VIEW_OWN_MODEL_PORTS='$(VIEW_OWN_MODEL_PORTS)' \
 	  $(ROUTER) -log $(BUILD)/logs/views_$*.log flow/views_corner.tcl
 	$(call mark_view,/*,flow/views_corner.tcl, */,$(VIEWS)/$(DESIGN)_$*.lib)
 
-# constraints of each mode, with the clock arrivals of the extracted layout
+# constraints of each mode and grade, with the clock arrivals of the
+# extracted layout
 $(VIEWS)/$(DESIGN)_%.sdc: $(BUILD)/stamps/views_odb $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef) \
   flow/views_sdc.tcl flow/views.mk $(VIEW_SETTINGS) $(VIEW_SDC_SOURCES)
-	VIEW_MODE=$* $(ROUTER) -log $(BUILD)/logs/views_sdc_$*.log flow/views_sdc.tcl
+	GRADE=$(if $(filter fast_%,$*),fast,base) VIEW_NAME=$* VIEW_MODE=$(patsubst fast_%,%,$*) \
+	  $(ROUTER) -log $(BUILD)/logs/views_sdc_$*.log flow/views_sdc.tcl
 	$(call mark_view,#,flow/views_sdc.tcl,)
 
 # Every view is read back: the abstract and each corner's parasitics in
@@ -95,7 +103,7 @@ $(VIEWS)/$(DESIGN)_%.sdc: $(BUILD)/stamps/views_odb $(foreach corner,$(VIEW_CORN
 $(BUILD)/reports/views_check.txt: $(VIEW_FILES) $(BUILD)/stamps/views_def flow/views_check.tcl
 	@mkdir -p $(@D)
 	@status=0; for part in lef $(addprefix spef-,$(VIEW_CORNERS)) netlist; do \
-	  VIEW_CHECK=$$part VIEW_CORNERS='$(VIEW_CORNERS)' VIEW_MODES='$(VIEW_MODES)' \
+	  VIEW_CHECK=$$part VIEW_CORNERS='$(VIEW_CORNERS)' VIEW_SDC_NAMES='$(VIEW_SDC_NAMES)' \
 	    $(ROUTER) -log $(BUILD)/logs/views_check_$$part.log flow/views_check.tcl > /dev/null 2>&1 || status=1; \
 	  grep '^views_check' $(BUILD)/logs/views_check_$$part.log || status=1; \
 	done > $@.new; cat $@.new; \
@@ -127,10 +135,11 @@ ABSTRACT_TOLERANCE := 2
 # fifth of that.
 ABSTRACT_SCAN_PORTS := scan_in* scan_out*
 ABSTRACT_SCAN_TOLERANCE := 16
-SIGNOFF_PARASITICS ?= build/signoff/$(DESIGN)/parasitics
+# at both grades, each on its own sign-off run's parasitics
+SIGNOFF_PARASITICS ?= build/signoff/$(DESIGN)$(if $(filter fast,$(GRADE)),_fast)/parasitics
 ABSTRACT_TOLERANCES = ABSTRACT_TOLERANCE=$(ABSTRACT_TOLERANCE) ABSTRACT_SCAN_TOLERANCE=$(ABSTRACT_SCAN_TOLERANCE) \
   ABSTRACT_SCAN_PORTS='$(ABSTRACT_SCAN_PORTS)'
-ABSTRACT := $(BUILD)/abstract
+ABSTRACT := $(BUILD)/abstract_$(GRADE)
 ABSTRACT_INPUTS := $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).lef \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_$(corner).spef) \
   flow/views_abstract.tcl $(VIEW_SDC_SOURCES)
@@ -139,7 +148,7 @@ ABSTRACT_INPUTS := $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).lef \
 
 abstract-check abstract-check-test: ROUTER_THREADS := 4
 
-abstract-check: $(BUILD)/reports/abstract_check.txt
+abstract-check: $(BUILD)/reports/abstract_check_$(GRADE).txt
 
 # each side of each corner in a session of its own
 define abstract_sessions
@@ -150,7 +159,7 @@ define abstract_sessions
 	done; exit $$status
 endef
 
-$(BUILD)/reports/abstract_check.txt: $(ABSTRACT_INPUTS)
+$(BUILD)/reports/abstract_check_$(GRADE).txt: $(ABSTRACT_INPUTS)
 	@mkdir -p $(@D) $(ABSTRACT)
 	$(call abstract_sessions,$(ABSTRACT),$(VIEWS),$(foreach corner,$(VIEW_CORNERS),flat-$(corner) model-$(corner)))
 	@status=0; ABSTRACT_PART=compare ABSTRACT_TABLES=$(ABSTRACT) $(ABSTRACT_TOLERANCES) \

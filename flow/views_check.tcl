@@ -255,7 +255,8 @@ switch $part {
 
     # Each mode's constraints stand alone and match the netlist.
     set mode_clocks {}
-    foreach mode $::env(VIEW_MODES) {
+    # Each grade's constraints of a mode are read as a mode of their own.
+    foreach mode $::env(VIEW_SDC_NAMES) {
       set sdc $views/${design}_$mode.sdc
       set sources [regexp -all -line -inline {^\s*source\s.*$} [read_text $sdc]]
       if {[catch { with_output_to_variable said { read_sdc -mode $mode $sdc } } message]} {

@@ -21,7 +21,7 @@ read_constraints constraints/$mode.sdc -mode $mode
 
 # The driving cells come out bound to the slow corner's library, which a
 # session of the fast corner lacks, so the binding is taken off.
-set sdc $views/${design}_$mode.sdc
+set sdc $views/${design}_$::env(VIEW_NAME).sdc
 write_sdc -mode $mode $sdc
 set channel [open $sdc]
 set text [read $channel]

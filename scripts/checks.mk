@@ -11,11 +11,12 @@ export CHECK_DEF LIBS_TYPICAL
 checks check-scan check-chains check-clocks check-layout check-inputs checks-test: ROUTER_THREADS := 4
 
 # every check runs, whichever misses; the timing models against the flat
-# block, and that check's planted fault, come last, since after a sign-off
+# block at both grades, and that check's planted fault, come last, since after a sign-off
 # run the flat side reads sign-off's own parasitics, and the views check's
 # planted fault of the abstract's outline after them (flow/views.mk)
 checks:
-	@status=0; for check in check-scan check-chains check-xcheck check-clocks check-layout check-inputs abstract-check abstract-check-test views-check-test; do \
+	@status=0; for check in check-scan check-chains check-xcheck check-clocks check-layout check-inputs \
+	    'abstract-check GRADE=base' 'abstract-check GRADE=fast' abstract-check-test views-check-test; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; exit $$status
 

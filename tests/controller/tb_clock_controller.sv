@@ -214,7 +214,8 @@ module tb_clock_controller;
     #(2.0 * SCAN_PERIOD);
   endtask
 
-  realtime periods [2] = '{833.0, 1000.0};
+  // clk_rx of the fast and the base grade, and clk_pcie (the same in both)
+  realtime periods [3] = '{769.0, 833.0, 1000.0};
   realtime scan_en_delays [5] = '{50.0, 2500.0, 5000.0, 7500.0, 9700.0};
   int scenarios;
 
