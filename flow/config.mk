@@ -37,7 +37,7 @@ DONT_USE := DFFHQx4_* DFFLQ* SDF* ICG* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*
 
 RESET_PORTS := rst_rx_n rst_pcie_n rst_cfg_n
 
-EPOCH_ENTRIES ?= 16
+EPOCH_ENTRIES ?= 18
 
 # speed grade of the constraints (constraints/clocks.sdc): the one layout is
 # built at the fast grade and signed off at both

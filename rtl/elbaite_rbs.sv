@@ -1,5 +1,5 @@
 module elbaite_rbs #(
-  parameter int EPOCH_ENTRIES = 16
+  parameter int EPOCH_ENTRIES = 18
 ) (
   input  logic           clk_rx,
   input  logic           clk_pcie,
