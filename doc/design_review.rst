@@ -256,3 +256,58 @@ and worked cases across modes and budgets.
      - Sign-off's slack in every mode at SS and FF after the gating change
        (run record ``power_area``)
 
+
+Faster speed grade
+------------------
+
+The plan for release 1.3, which closes the one layout at a second, faster
+grade (clk_rx 769 ps, clk_cfg 1,538 ps), was reviewed before it was carried
+out, from the statement of work, the plan, the sign-off configuration, the
+bench, the constraints and release 1.2's run records. The column Run gives
+the state at the head; a case is closed only by the run it names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 30
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Run
+   * - S1
+     - The fast grade's power and drop judged at the base grade's activity:
+       with the base grade's design description, sign-off's workload runs
+       clk_rx 8% slower than the fast constraints time it, the power check's
+       period item fails, and drop has no fast-grade power.
+     - serious
+     - ``signoff/elbaite_rbs_fast.toml`` reads ``design_fast.json``, the
+       base grade's description with clk_rx 0.769 ns and clk_cfg 1.538 ns
+       as period and target (``scripts/design_fast.py``, checked in CI).
+     - First layout at the fast grade (run record ``speed_grade``): the
+       power check's period items pass at 0.769 and 1.538 ns, 192.4 mW,
+       drop 1.15%. Open: the figure is within 0.1% of the base grade's and
+       is not yet read by class; record and release runs not yet made.
+   * - S2
+     - The fast grade's bench figures would be the base grade's: an extra
+       bench at 0.769 ns serves coverage and mutants only, so the goals
+       would pass on figures measured at 833 ps.
+     - serious
+     - No extra bench; the fast description makes sign-off's bench run
+       every run at 0.769 ns.
+     - First layout at the fast grade: the fast configuration's bench gave
+       rx_gbps 461.7 and first_beat_ns 16.81 (base 497.2 and 16.53). CI runs
+       the fast configuration's bench. Open: its rows in
+       ``runs/signoff.csv`` need its record run.
+   * - S3
+     - Sixteen epoch entries no longer cover the 400 ns flush round trip:
+       at 27.7 ns epochs they cover (16 - 1) x 27.7 - 40 = 375 ns.
+     - serious
+     - ``EPOCH_ENTRIES`` 16 to 18 (6c24dc7), ``EPOCH_TIME``'s reset value
+       kept; 431 ns at the fast grade, 470 ns at the base grade
+       (specification, Throughput).
+     - The locked bench at both periods, every run passing: 497.2 Gb/s at
+       833 ps and 461.7 Gb/s at 769 ps at 18 entries (run record
+       ``speed_grade``). At 16 entries the bench gave 428.9 Gb/s at 769 ps,
+       not the predicted 398: its epochs do not all reach their time limit,
+       so the rule's bound, not the bench, called for the change.

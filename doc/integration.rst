@@ -174,6 +174,44 @@ and may be tied off. csr_bresp and csr_rresp are constant OKAY.
 Clocks
 ------
 
+Speed grades
+~~~~~~~~~~~~
+
+The block comes in two speed grades on one layout (specification, section
+Speed grades). Work on the fast grade is under way: the head is signed off
+at neither grade yet, and the hand-off views of release 1.2 carry the base
+grade's mode constraints only (README, Status).
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - Base grade
+     - Fast grade
+   * - clk_rx, clk_cfg
+     - 833 ps, 1,666 ps
+     - 769 ps, 1,538 ps
+   * - clk_pcie, scan_clk
+     - 1,000 ps, 10 ns
+     - 1,000 ps, 10 ns
+   * - Signed off by
+     - ``signoff/elbaite_rbs.toml``, constraints with ``GRADE=base``,
+       mode constraints ``elbaite_rbs_MODE.sdc``
+     - ``signoff/elbaite_rbs_fast.toml``, constraints with ``GRADE=fast``,
+       mode constraints ``elbaite_rbs_fast_MODE.sdc``
+   * - ``EPOCH_TIME`` assumed
+     - 36 cycles (reset value), 30.0 ns epochs
+     - 36 cycles (reset value), 27.7 ns epochs
+   * - Flush round trip covered at full rate (18 entries)
+     - 470 ns
+     - 431 ns
+
+The port budgets, uncertainties and derates are the same absolute figures
+in both grades. One set of timing models serves both.
+
+Clocks of the base grade
+~~~~~~~~~~~~~~~~~~~~~~~~
+
 .. list-table::
    :header-rows: 1
    :widths: 12 12 22 54

@@ -3,7 +3,8 @@ Design specification
 
 ``elbaite_rbs`` is the receive buffer selector of one 400 GbE port of a
 dual-port SmartNIC, hardened in ASAP7. The chip holds one instance per port.
-Received packets arrive as 512-bit segments on the clk_rx side (1.2 GHz). The
+Received packets arrive as 512-bit segments on the clk_rx side (1.2 GHz in
+the base grade, 1.3 GHz in the fast grade; Clocks below). The
 block finds the buffer that software posted for each byte in the memory of
 one of eight GPUs, collects the bytes into writes, and issues them as posted
 PCIe writes on the clk_pcie side (1.0 GHz). Writes are grouped into epochs,
@@ -13,7 +14,7 @@ carries the TX builder's 576-bit read-completion bus from its south edge to
 its north edge through two register stages.
 
 The block is one hardened level with 22 SRAM macros and, at the default
-``EPOCH_ENTRIES`` of 16, about 55,000 placed cells before the clock tree. Every
+``EPOCH_ENTRIES`` of 18, about 55,000 placed cells before the clock tree. Every
 port, register and outcome that can be seen at the pins is specified in
 :doc:`interface`, which this document does not repeat. The findings of the
 plan's review and the test that covers each are in :doc:`design_review`.
@@ -418,6 +419,57 @@ Domains meet only at the structures below. Every synchronizer is
 Each crossing is listed with its scheme and reason in
 ``signoff/elbaite_rbs.logic.toml``.
 
+The constraints bound every path between asynchronous clocks by the shorter
+period, without clock latency, in the grade being timed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Base grade
+     - Fast grade
+   * - clk_rx and clk_pcie, both ways; scan_clk and clk_rx; rst_rx_n;
+       test_two_pulses
+     - 833 ps
+     - 769 ps
+   * - clk_cfg and clk_pcie, both ways; scan_clk and clk_pcie; rst_pcie_n
+     - 1,000 ps
+     - 1,000 ps
+   * - rst_cfg_n
+     - 1,666 ps
+     - 1,538 ps
+   * - scan_in and scan_out outside shift
+     - 10 ns
+     - 10 ns
+
+A synchronizer's first flip-flop has its destination's period less its own
+clock-to-output and the second flip-flop's setup time to resolve. For the
+synchronizers' SDFHx1 at SS, from the Liberty at 40 ps of clock and data
+transition and 1.44 fF of load, clock-to-output is 92.5 ps (97.1 ps with the
+5% late derate) and setup 33.2 ps, 130 ps in all:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Destination
+     - Base grade
+     - Fast grade
+   * - clk_rx (command queue read pointers, staging tail, credits, link
+       reset, configuration copy, capture trigger)
+     - 833 - 130 = 703 ps
+     - 769 - 130 = 639 ps
+   * - clk_pcie (command queue write pointers, epoch and record FIFOs, link
+       reset, configuration copy, capture trigger)
+     - 1,000 - 130 = 870 ps
+     - 870 ps
+   * - clk_cfg (event counts, status)
+     - 1,666 - 130 = 1,536 ps
+     - 1,538 - 130 = 1,408 ps
+
+These are bounds from the cell's tables; the wire between the two flip-flops
+of a synchronizer and the tree's skew between them take a few picoseconds
+more, which sign-off's setup check of the second flip-flop includes.
+
 Memories
 --------
 
@@ -473,6 +525,45 @@ of the macros has a layout, and they remain black boxes in the GDS.
 Clocks
 ------
 
+Speed grades
+~~~~~~~~~~~~
+
+One layout serves two speed grades. The base grade runs the statement of
+work's clocks; the fast grade runs clk_rx at 769 ps (1.3 GHz) and clk_cfg,
+still edge-aligned 2:1 with it, at 1,538 ps. clk_pcie is the PCIe
+controller's clock and scan_clk the tester's, the same in both. Every other
+figure is the statement of work's in both grades, in the same absolute
+values: uncertainties, derates, port budgets in picoseconds, insertion and
+skew, the port-register offset, the SLVT share, drop, outline and the bench
+goals. The constraints take the grade from the variable ``GRADE`` (base or
+fast), and every period and every bound derived from one follows it. The
+flow builds the layout at the fast grade; sign-off judges it at the base
+grade (``signoff/elbaite_rbs.toml``) and at the fast grade
+(``signoff/elbaite_rbs_fast.toml``, whose design description gives the
+bench, the workload, gate-level simulation, power and drop the fast clocks).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Base grade
+     - Fast grade
+   * - clk_rx
+     - 833 ps (1.2 GHz)
+     - 769 ps (1.3 GHz)
+   * - clk_cfg
+     - 1,666 ps
+     - 1,538 ps
+   * - clk_pcie
+     - 1,000 ps
+     - 1,000 ps
+   * - scan_clk
+     - 10 ns
+     - 10 ns
+
+Clocks of the base grade
+~~~~~~~~~~~~~~~~~~~~~~~~
+
 .. list-table::
    :header-rows: 1
 
@@ -503,10 +594,10 @@ Clocks
      - Asynchronous to the functional clocks
 
 clk_rx is 833 ps rather than 833.3 ps so that it is never slower than 1.2
-GHz. The constraints time clk_cfg and clk_rx together as related clocks.
+GHz, and 769 ps rather than 769.2 ps in the fast grade for the same reason.
+The constraints time clk_cfg and clk_rx together as related clocks.
 Between asynchronous clocks every path is bounded by the shorter period
-(833 ps between clk_rx and clk_pcie, 1000 ps between clk_cfg and clk_pcie)
-without clock latency, and hold is not checked. Cells and nets are derated by
+(Crossings above) without clock latency, and hold is not checked. Cells and nets are derated by
 5% early and late, the macros by 10%.
 
 Each domain's clock tree starts at the output of its controller or mux, so the
@@ -834,12 +925,37 @@ packet needs 24 segments and one free cycle after its end, plus a few cycles
 for the rewind and install at a buffer end. On clk_pcie it needs at most 25
 beats, and markers and flush requests take no beat.
 
-An epoch entry is busy from its opening to its release, about its 30 ns open
-time plus 40 ns of crossings and issue plus the flush round trip. With epochs
-of 30 ns, N entries keep the port at full rate up to a round trip of
-(N - 1) x 30 - 40 ns, which is 410 ns at 16 entries, 890 ns at 32 and 1,370 ns
-at 48. The testbench's flush round trip is 400 ns. A chip with a longer round
-trip needs a build with more entries.
+An epoch entry is busy from its opening to its release, about its open time
+plus 40 ns of crossings and issue plus the flush round trip. Epochs close
+after ``EPOCH_TIME`` clk_rx cycles, 36 at reset, which is 30.0 ns in the base
+grade and 27.7 ns in the fast grade, so N entries keep the port at full rate
+up to a round trip of (N - 1) x epoch - 40 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Entries
+     - Base grade (30.0 ns epochs)
+     - Fast grade (27.7 ns epochs)
+   * - 16
+     - 410 ns
+     - 375 ns, short of 400 ns
+   * - 18 (default)
+     - 470 ns
+     - 431 ns
+   * - 32
+     - 890 ns
+     - 818 ns
+   * - 48
+     - 1,370 ns
+     - 1,262 ns
+
+The statement of work's rule, that each 16 entries cover 400 ns of flush round
+trip at full rate, therefore holds at both grades from 18 entries on, with
+``EPOCH_TIME`` at its reset value; the default is 18 since the fast grade
+(design review, case S3). The testbench's flush round trip is 400 ns. A chip
+with a longer round trip needs a build with more entries, or a part of the
+fast grade a shorter round trip per entry.
 
 Latency
 ~~~~~~~
@@ -863,13 +979,16 @@ Targets and results
      - Source of the target and run of the result
    * - Receive rate, 1,500-byte packets over 8 GPUs, 400 ns round trip
      - at least 400 Gb/s
-     - 431.1 Gb/s at 16 entries, 497.5 and 497.9 Gb/s at 32 and 48
-     - Statement of work (Function), run ``placement_timing`` and
-       ``epoch_entries``
+     - 497.2 Gb/s in the base grade and 461.7 Gb/s in the fast grade at
+       18 entries (431.1 and 428.9 Gb/s at 16); 497.5 and 497.9 Gb/s at
+       32 and 48 in the base grade
+     - Statement of work (Function), runs ``speed_grade``,
+       ``placement_timing`` and ``epoch_entries``
    * - Segment accepted to first write beat
      - at most 18 ns
-     - 16.53 ns
-     - Statement of work (Targets), run ``placement_timing``
+     - 16.53 ns in the base grade, 16.81 ns in the fast grade
+     - Statement of work (Targets), runs ``placement_timing`` and
+       ``speed_grade``
    * - Placed cells
      - about 50,000
      - 57,802 placed before the clock tree, 65,104 routed (Size below)
@@ -908,9 +1027,11 @@ Targets and results
      - This document
 
 The limits that sign-off applies stand in ``signoff/elbaite_rbs.limits.toml``,
-and the two bench figures are goals in ``signoff/elbaite_rbs.toml``. The
-first placement at the plan's 32 entries held 57,463 cells, which is why the
-default is 16 (run record ``epoch_entries``).
+and the two bench figures are goals in ``signoff/elbaite_rbs.toml`` and, at
+the fast grade's clocks, in ``signoff/elbaite_rbs_fast.toml``. The first
+placement at the plan's 32 entries held 57,463 cells, which is why the
+default was 16 (run record ``epoch_entries``) until the fast grade needed 18
+(run record ``speed_grade``).
 
 Size
 ~~~~
@@ -1276,6 +1397,12 @@ report, a review or a failing test, and is recorded with that reason.
        every clock edge, while the command queues, records and descriptor
        banks are written on 2 to 6% of the cycles (run record
        ``power_area``).
+   * - 6c24dc7
+     - Default ``EPOCH_ENTRIES`` 16 to 18 (a parameter within the legal 16 to
+       48; no cycle of the interface changes).
+     - Design review, case S3: at the fast grade's 27.7 ns epochs, 16 entries
+       cover 375 ns of the 400 ns flush round trip (Throughput above; run
+       record ``speed_grade``).
 
 Verification
 ------------
@@ -1426,7 +1553,9 @@ Departures from the plan
      - As built
    * - EPOCH_ENTRIES default
      - 32
-     - 16, nearest 50,000 placed cells (run record ``epoch_entries``)
+     - 18: 16 came nearest 50,000 placed cells (run record
+       ``epoch_entries``), and 18 keep the 400 ns cover at the fast grade
+       (run record ``speed_grade``)
    * - Buffer end and page cut
      - 15-bit end compare and a page-end compare
      - Carry of the low offset bits in the last block, no page compare since

@@ -300,3 +300,20 @@ Runs
      - 0
      - 0 (router, sign-off drc and routing)
      - 10,021.1 um2 of cells, 60,952 cells, 2,170 hold cells, 188.3 mW
+   * - :doc:`speed_grade`, release 1.2's layout at the fast grade
+     - sign-off ``--only slack`` at both grades: PASS
+     - +14.1 ps fast, +56.7 ps base (sign-off, func and capture SS)
+     - 0
+     - +2.2 ps (sign-off, FF)
+     - not run
+     - not run
+     - layout of b238129
+   * - :doc:`speed_grade`, first layout at the fast grade (6c24dc7)
+     - sign-off of both grades, not a record: 24 checks pass; die goal,
+       clock slew, drc and lvs (no GDS), rebuilt and record fail
+     - +73.9 ps fast, +120.5 ps base (sign-off, SS)
+     - 0
+     - +3.2 ps (sign-off)
+     - 0
+     - not run (no GDS)
+     - 10,192 um2 of cells, 52,329 at synthesis, 192.6 / 192.4 mW
