@@ -33,6 +33,13 @@ set site_width 0.054
 set row_height 0.270
 set sites [expr {int(ceil($core_width / $site_width))}]
 set rows [expr {int(ceil($core_height / $row_height))}]
+# a fixed outline, where the settings give one
+if {[info exists core_sites]} {
+  set sites $core_sites
+  set rows $core_rows
+  puts [format "floorplan: fixed core of %d sites by %d rows, utilization %.1f%% of the synthesized area" \
+    $sites $rows [expr {100.0 * ($cell_area + $macro_area) / ($sites * $site_width * $rows * $row_height)}]]
+}
 
 # The die starts at the origin, so that the abstract's outline is the die. The
 # core starts on the first site and row at or beyond the margin, so the east

@@ -2,7 +2,12 @@
 set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_wire_layer M5
-set port_clock_buffer BUFx4f_ASAP7_75t_SL
+# A port buffer drives registers directly: on scan_clk, the three
+# controllers' scan gates and the two capture triggers. A BUFx4f 60 to 80 um
+# away from them gave the triggers 64.5 ps of clock slew at TT against the
+# limit of 60 (sign-off of the fast grade's first layout, run record
+# speed_grade).
+set port_clock_buffer BUFx6f_ASAP7_75t_SL
 set delay_buffer BUFx2_ASAP7_75t_R
 set balance_tolerance 6.0
 set clock_max_skew 40
