@@ -191,9 +191,12 @@ exceptions and the rest); failed:
   232.960 x 145.750 um. Fixed in the next flow: the outline is held to
   release 1.2's 4,223 sites by 523 rows (232.042 x 145.21 um).
 - clocks: clock slew 64.5 ps at TT at ``u_rx_clock.capture_trigger`` (two
-  of 14,915 pins over 60 ps; 54.8 ps in the record run of b238129). The
-  clk_rx port buffer (BUFx4f) drives the controller's own registers 43 um
-  away. Next flow: BUFx6f at the clock ports.
+  of 14,915 pins over 60 ps, the other ``u_pcie_clock.capture_trigger``;
+  54.8 ps in the record run of b238129). Both capture triggers hang on the
+  scan_clk port buffer (BUFx4f at x = 178.5 um on the north edge) with the
+  three controllers' scan gates, 60 to 80 um away (read from the layout;
+  the router's timer at TT on the flow's parasitics gives 64.50 and
+  64.39 ps, as sign-off). Next flow: BUFx6f at the clock ports.
 - drc, lvs: no GDS (above); rebuilt: no views (above).
 - record: the new RTL moves bench_rx_gbps, synth_cells, excepted endpoints,
   power and setup slack away from release 1.2's record; the fast
@@ -207,5 +210,15 @@ clk_rx domain by about 8%. Listed as open.
 Second layout
 -------------
 
-Fixed outline and BUFx6f port clock buffers, flow started from the
-floorplan; see the README's status for whether it was judged.
+The flow of the head (fixed outline of 4,223 sites by 523 rows, BUFx6f at
+the clock ports), ``make gds`` with eight threads from the floorplan on,
+14:12 to 14:43. Floorplan: die 232.042 x 145.21 um at the origin,
+utilization 52.8% of the synthesized area (``make check-floorplan`` holds it
+within 0.5 points of 52.5%). Router after the ECO at the fast grade: setup
++36.1 ps at SS, hold +2.2 ps. The router's timer at TT on the flow's
+parasitics (which gave sign-off's 64.5 ps on the first layout) finds no
+register clock pin over 50 ps of slew. ``make views`` rebuilt the LEF, both
+timing models and the six mode constraints (three a grade); every item of
+the views check passed (18). Sign-off was not run on this layout, and the
+layout picture was not redrawn (the drawing had not ended after 25
+minutes and was stopped); ``doc/layout.png`` is still release 1.2's.
