@@ -179,8 +179,9 @@ Speed grades
 
 The block comes in two speed grades on one layout (specification, section
 Speed grades). Work on the fast grade is under way: the head is signed off
-at neither grade yet, and the hand-off views of release 1.2 carry the base
-grade's mode constraints only (README, Status).
+at neither grade yet (README, Status). The timing models
+``elbaite_rbs_slow.lib`` and ``elbaite_rbs_fast.lib`` are the SS and FF
+corners and serve both grades; the grade is in the mode constraints' names.
 
 .. list-table::
    :header-rows: 1
