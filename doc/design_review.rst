@@ -284,10 +284,14 @@ the state at the head; a case is closed only by the run it names.
      - ``signoff/elbaite_rbs_fast.toml`` reads ``design_fast.json``, the
        base grade's description with clk_rx 0.769 ns and clk_cfg 1.538 ns
        as period and target (``scripts/design_fast.py``, checked in CI).
-     - First layout at the fast grade (run record ``speed_grade``): the
-       power check's period items pass at 0.769 and 1.538 ns, 192.4 mW,
-       drop 1.15%. Open: the figure is within 0.1% of the base grade's and
-       is not yet read by class; record and release runs not yet made.
+     - Record runs of b93b4d8 (run record ``speed_grade``, sections Record
+       runs of both grades and Power by class): both sign-offs pass, the
+       fast one's power check at 0.769 and 1.538 ns, 192.6 mW (base
+       192.8), drop 1.21% (base 1.19%). Read by class: the fast workload's
+       clocks run at 2.60 G transitions a second (base 2.40 G) and its
+       energy is 5.3% higher, but it lasts 5.4% longer, since the block
+       carries 461.7 against 497.2 Gb/s; hence the equal average power.
+       Open: the release run.
    * - S2
      - The fast grade's bench figures would be the base grade's: an extra
        bench at 0.769 ns serves coverage and mutants only, so the goals
@@ -297,8 +301,9 @@ the state at the head; a case is closed only by the run it names.
        every run at 0.769 ns.
      - First layout at the fast grade: the fast configuration's bench gave
        rx_gbps 461.7 and first_beat_ns 16.81 (base 497.2 and 16.53). CI runs
-       the fast configuration's bench. Open: its rows in
-       ``runs/signoff.csv`` need its record run.
+       the fast configuration's bench. The record run of b93b4d8 gave the
+       same figures and wrote the rows of ``elbaite_rbs_fast`` into
+       ``runs/signoff.csv``. Open: the release run.
    * - S3
      - Sixteen epoch entries no longer cover the 400 ns flush round trip:
        at 27.7 ns epochs they cover (16 - 1) x 27.7 - 40 = 375 ns.

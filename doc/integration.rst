@@ -660,15 +660,20 @@ views with the rebuilt ones, so a stale view fails it.
      - The func mode at each corner (Timed abstract above)
    * - Constraints
      - ``elbaite_rbs_func.sdc``, ``elbaite_rbs_shift.sdc``,
-       ``elbaite_rbs_capture.sdc`` (committed)
+       ``elbaite_rbs_capture.sdc`` for the base grade and
+       ``elbaite_rbs_fast_func.sdc``, ``elbaite_rbs_fast_shift.sdc``,
+       ``elbaite_rbs_fast_capture.sdc`` for the fast grade (committed)
      - Each mode written out flat, with the port budgets referenced to the
        registers at the mean clock arrival of the extracted layout
    * - Scan chains
      - ``build/elbaite_rbs/reports/chains.txt``
      - Lengths, domains and end flip-flops of each chain
 
-The committed views name their generator in their first line. The block is
-not signed off, and every open item stands in ``signoff/pending``.
+The committed views name their generator in their first line. They are
+from the layout of commit b93b4d8, whose record runs signed off at both
+grades (run record ``speed_grade``); release 1.3, the release run of that
+layout, is not yet made. Any item left open by sign-off would stand in
+``signoff/pending``, which is empty.
 
 Verification
 ------------

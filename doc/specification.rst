@@ -991,8 +991,8 @@ Targets and results
        ``speed_grade``
    * - Placed cells
      - about 50,000
-     - 57,802 placed before the clock tree, 65,104 routed (Size below)
-     - Statement of work (introduction), run ``added_cells``
+     - 59,747 placed before the clock tree, 63,441 routed (Size below)
+     - Statement of work (introduction), run ``speed_grade``
    * - Starting utilization
      - 52%
      - 51.9% of the synthesized netlist, 57.2% placed (at 32 entries)
@@ -1011,16 +1011,18 @@ Targets and results
      - This document, run ``placement_timing``
    * - Setup and hold, all modes, SS and FF, routed
      - no negative slack
-     - +25.4 ps setup (func, SS), +10.4 ps hold (shift, FF)
-     - Statement of work (Targets), run ``signoff_grid``
+     - setup +100.1 ps in the base grade and +36.1 ps in the fast grade
+       (func and capture, SS), hold +2.2 ps (FF, every mode)
+     - Statement of work (Targets), run ``speed_grade`` (record runs)
    * - Insertion delay and skew per domain
      - at most 420 ps and 80 ps
-     - 321 ps and 51 ps on clk_rx at SS, the largest of the three domains
-     - Statement of work (Targets), run ``signoff_grid``
+     - 279 ps and 41 ps on clk_rx at SS, the largest of the three domains
+     - Statement of work (Targets), run ``speed_grade`` (record runs)
    * - Static IR drop per rail
      - at most 2.5%
-     - 1.87% VDD, 1.72% VSS
-     - Statement of work (Targets), run ``signoff_grid``
+     - 1.19% on the base grade's workload, 1.21% on the fast grade's
+       (worst rail)
+     - Statement of work (Targets), run ``speed_grade`` (record runs)
    * - Beats per 1,500-byte packet
      - at most 25
      - checked in every workload run
@@ -1036,10 +1038,11 @@ default was 16 (run record ``epoch_entries``) until the fast grade needed 18
 Size
 ~~~~
 
-The synthesized netlist holds 50,349 cells, tie cells included. The layout
-adds 10,603 more, 21% of the netlist. Measured by stage and cause on the
-build of the flow of 26a32ca, the layout of the committed views (run record
-``power_area``):
+The synthesized netlist holds 52,329 cells at 18 epoch entries, tie cells
+included (50,349 at 16). The layout adds 11,112 more, 21% of the netlist.
+Measured by stage and cause with ``make cell-classes`` on the build of the
+record runs of b93b4d8 (run record ``speed_grade``, section Cells and hold
+cells):
 
 .. list-table::
    :header-rows: 1
@@ -1049,38 +1052,37 @@ build of the flow of 26a32ca, the layout of the committed views (run record
      - Cells
      - Cause
    * - Buffering of timing-driven placement
-     - 4,794
-     - Setup at 1.2 GHz and 1.0 GHz on high-fanout nets
+     - 4,806
+     - Setup at the fast grade's 1.3 GHz and at 1.0 GHz on high-fanout nets
    * - Port buffers
-     - 2,698
+     - 2,687
      - One buffer behind every data port, and ahead of every output
    * - Tie cells
-     - 72
+     - 74
      - Constant macro pins (write masks and unused data bits), shared by
-       up to 16 neighbouring pins within 25 um (run record ``tie_cells``);
-       with the two of synthesis, 74 in the layout
+       up to 16 neighbouring pins within 25 um (run record ``tie_cells``)
    * - Clock trees
-     - 978
-     - Tree buffers, balance delays and clock port buffers
+     - 1,068
+     - Tree buffers (1,056), balance delays (9) and clock port buffers (3)
    * - Scan link buffers
-     - 349
+     - 320
      - Links over 10 um after the chains are ordered by clock leaf (run
        record ``scan_order``)
    * - Hold repair
-     - 2,170
+     - 2,425
      - Delay cells for endpoints under the margin (5 ps before routing,
        8 ps in the ECO, 2 ps at macro inputs in both); no padding of
        endpoints that meet it
    * - Setup restructuring and slew repair
-     - 853
+     - 1,122
      - Gates rebuilt by setup repair, slew buffers, buffers on long nets
        of the test ports' cone
    * - Removed by stitch, placement, restitch and repair
-     - -1,311
+     - -1,390
      - Buffers and gates that later steps made redundant
-   * - Routed, besides fill and taps
-     - 60,952
-     - 50,349 synthesized and 10,603 added
+   * - Routed, besides fill, taps and macros
+     - 63,441
+     - 52,329 synthesized and 11,112 added
 
 Floorplan
 ---------
@@ -1109,8 +1111,13 @@ netlist fills 52.4% of the rounded core, within half a point of the
 statement of work's 52%. With h the die height and m the margin, (1.6 h - 2 m)
 (h - 2 m) is the core area. The first synthesis gave a core of 229.2 by
 141.8 um and a die of 233.2 by 145.8 um (run record ``first_placement``).
-Rows use the asap7sc7p5t site (0.054 x 0.270 um). The outline follows each
-synthesis, so it moves slightly with every netlist.
+Rows use the asap7sc7p5t site (0.054 x 0.270 um). Up to release 1.2 the
+outline followed each synthesis. Since the fast grade's 18 epoch entries it
+is held to release 1.2's core of 4,223 sites by 523 rows
+(``core_sites`` and ``core_rows`` in ``flow/settings.tcl``), a die of
+232.042 by 145.21 um (33,695 um2), which the synthesized netlist at 18
+entries fills to 52.8%; the outline at 52.5% would have been 232.960 by
+145.750 um, over the limit (run record ``speed_grade``).
 
 Macro placement
 ~~~~~~~~~~~~~~~

@@ -317,3 +317,13 @@ Runs
      - 0
      - not run (no GDS)
      - 10,192 um2 of cells, 52,329 at synthesis, 192.6 / 192.4 mW
+   * - :doc:`speed_grade`, record runs of both grades (b93b4d8)
+     - clean ``make signoff --record``: SIGNOFF PASS at both grades, every
+       own check
+     - +36.1 ps fast, +100.1 ps base (sign-off, func and capture SS)
+     - 0
+     - +2.2 ps (sign-off, FF)
+     - 0
+     - 0 (router, sign-off drc and routing)
+     - 10,198.6 um2 of cells, 63,441 cells, 2,425 hold cells, 192.8 /
+       192.6 mW

@@ -222,3 +222,145 @@ timing models and the six mode constraints (three a grade); every item of
 the views check passed (18). Sign-off was not run on this layout, and the
 layout picture was not redrawn (the drawing had not ended after 25
 minutes and was stopped); ``doc/layout.png`` is still release 1.2's.
+
+Record runs of both grades
+--------------------------
+
+``make signoff SIGNOFF_FLAGS="--record -j 6"`` in a clean clone of b93b4d8
+(the second layout's commit with its views), with ``build/`` linked to an
+empty folder and an empty HOME, 15:57 to 19:10 (193 minutes: the flow to
+GDS and views in 40, the two sign-offs side by side in 150, the project's
+own checks after them). Exit 0.
+
+- Both configurations: ``SIGNOFF PASS``, 29 checks passed each (lock,
+  rebuilt 9 of 9, slack 63 of 63, corners, clocks 27 of 27, electrical,
+  crossings, constrained, exceptions, sdc, bench, gatesim, equiv, rtl,
+  coverage, mutants, power, ir, drc, lvs, goals and the rest); not
+  applicable: frozen, antenna, levels, faults, record (the record run
+  writes the rows: 16 figures each). ``runs/signoff.csv`` now holds the
+  rows of ``elbaite_rbs`` and ``elbaite_rbs_fast`` from this run.
+- The flow is the same as the second layout's: the views that were
+  committed from that layout passed the rebuilt check.
+- Own checks (``make checks``): scan shift through all 20 chains (14,897
+  flops, longest 780), chain check on the final database, reset X-check,
+  clock trees at SS, TT and FF, layout targets, input registers, the
+  abstract check at both grades on sign-off's parasitics (0 misses, each
+  within 2 ps, scan ports within 16 ps) with its fault test, the views
+  check's fault test: all pass.
+
+.. list-table:: Sign-off of the record runs (commit b93b4d8)
+   :header-rows: 1
+
+   * - Figure
+     - Base grade (``elbaite_rbs``)
+     - Fast grade (``elbaite_rbs_fast``)
+   * - clk_rx / clk_cfg period
+     - 833 / 1,666 ps
+     - 769 / 1,538 ps
+   * - setup, func and capture at SS
+     - +100.1 ps
+     - +36.1 ps
+   * - setup, shift at SS
+     - +170.7 ps
+     - +106.7 ps
+   * - setup at FF (func)
+     - +287.5 ps
+     - +228.7 ps
+   * - hold at FF (every mode) / at SS (func)
+     - +2.2 / +10.9 ps
+     - +2.2 / +10.9 ps
+   * - bench rx_gbps / first_beat_ns / beats per packet
+     - 497.2 / 16.53 / 24.4
+     - 461.7 / 16.81 / 24.48
+   * - power on the workload, TT (estimate)
+     - 192.8 mW
+     - 192.6 mW
+   * - workload time, energy
+     - 12,616.7 ns, 2,432.6 nJ
+     - 13,296.1 ns, 2,561.3 nJ
+   * - static drop (worst rail)
+     - 1.19%
+     - 1.21%
+   * - die, utilization placed
+     - 232.042 x 145.21 um (33,695 um2), 60.1%
+     - the same layout
+   * - placed cells, besides fill and taps
+     - 63,441 (52,329 at synthesis)
+     - the same layout
+   * - clock slew (worst, TT), insertion (worst), port skew
+     - 46.3 ps, 304 ps, 14.6 ps
+     - the same
+   * - mutants, lines, branches
+     - 90.0%, 99.5%, 99.3%
+     - 90.0%, 99.5%, 99.3%
+
+Clock trees by the own check at SS (insertion/skew/port offset): clk_rx
+279/41/12 ps, clk_cfg 280/18/1 ps, clk_pcie 274/36/8 ps; at FF 176/29/11,
+150/9/1 and 171/23/6 ps.
+
+Cells and hold cells
+~~~~~~~~~~~~~~~~~~~~
+
+``make cell-classes`` and ``make hold-classes`` on the record run's
+databases: 63,441 cells besides fill, taps and the 22 macros (release 1.2:
+61,045), 52,329 synthesized and 11,112 added: setup buffering in
+placement 4,806, port buffers 2,687, tie cells 74, clock trees 1,068 (tree
+1,056, balance 9, port buffers 3), scan links 320, hold repair 2,425,
+setup restructuring and slew repair 1,122, less 1,390 removed. Hold delay
+cells by the endpoint that each serves: registers 2,024, macro inputs 368,
+scan ports 17, scan links 16, total 2,425 (release 1.2: 2,267); 51 port
+buffers were sized into delay cells as well. SLVT: 4,023 cells, 6.3% (the
+layout targets check; release 1.2: 4.1%), a quarter of them the clock
+tree's BUFx*f cells (970) and the rest gates and buffers that setup repair
+chose (INVx1 416, AO32x1 236, BUFx3 198 and more). Of the 2,396 cells over
+release 1.2, 1,980 come from synthesis (52,329 against 50,349: the tables
+of the two more epoch entries) and 158 are hold cells.
+
+Power by class (case S1)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/power_classes.py`` on each configuration's power report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Base grade
+     - Fast grade
+   * - macros, fixed figure of the limits
+     - 84.0 mW
+     - 84.0 mW
+   * - macros, their Liberty (staging lanes, command queues, queue state, banks)
+     - 73.1 mW (42.7, 17.8, 11.7, 0.9)
+     - 72.4 mW (40.6, 19.0, 12.0, 0.9)
+   * - registers
+     - 16.3 mW
+     - 16.7 mW
+   * - clock network
+     - 7.9 mW
+     - 8.2 mW
+   * - logic
+     - 10.7 mW
+     - 10.7 mW
+   * - hold delay cells, leakage
+     - 0.6, 0.1 mW
+     - 0.6, 0.1 mW
+   * - total
+     - 192.8 mW
+     - 192.6 mW
+
+The fast grade's figure equals the base grade's because its workload runs
+longer, not because the clocks were left at the base periods: the activity
+file of the fast run counts clk_rx at 2.60 G transitions per second
+(2.40 G in the base run) and clk_cfg at 1.30 G (1.20 G). Sign-off's
+workload is a fixed traffic pattern; at 769 ps it took 13,296 ns against
+12,617 (5.4% longer), since the block carried 461.7 against 497.2 Gb/s:
+the epoch entries' cover of the 400 ns flush round trip binds the rate,
+not clk_rx (at 769 ps, 16 entries gave 428.9 Gb/s and 18 gave 461.7,
+section Epoch entries). Its energy rose
+5.3% (2,561 against 2,433 nJ): clock network +3.0%, registers +2.1%,
+command queues +6.4%, queue state +2.4%. The staging lanes, whose writes
+follow the bytes carried per second, fell 4.9%, with pw_valid high 88.3%
+of the time against 93.0%. Energy over time gives the same average power
+within 0.1%. A workload that kept the fast grade's clk_rx fully loaded
+would draw more; the statement of work judges the base grade's figure.
