@@ -364,3 +364,44 @@ follow the bytes carried per second, fell 4.9%, with pw_valid high 88.3%
 of the time against 93.0%. Energy over time gives the same average power
 within 0.1%. A workload that kept the fast grade's clk_rx fully loaded
 would draw more; the statement of work judges the base grade's figure.
+
+Setup classes on the record layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/setup_classes.tcl`` at the fast grade on the record run's final
+database with sign-off's SS parasitics of the fast configuration, func and
+capture at SS, then ``scripts/setup_classes.py``: 321 endpoints under
+100 ps, none failing (count 0, TNS 0 in every class); func and capture give
+the same rows. The nearest classes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class (func and capture, SS, fast grade)
+     - Worst, ps
+     - Under 64 ps
+   * - clk_rx, queue-state read into the ingress fill counts (macro read)
+     - +36.1
+     - 8
+   * - clk_rx, staging writer (``u_splitter.u_writer``)
+     - +54.4
+     - 1
+   * - clk_rx, offset update (macro read)
+     - +55.1
+     - 2
+   * - clk_rx, ingress issue pointer (macro read)
+     - +59.1
+     - 2
+   * - clk_rx, ingress lookup index; descriptor bank 1 read; descriptor
+       slot fill
+     - +64.4; +68.4; +69.5 (capture) / +70.0 (func)
+     - 0
+   * - staging macro writes, ports, others
+     - +80.3 and over
+     - 0
+
+The worst equals sign-off's +36.1 ps. Against release 1.2's layout
+(section Measure first) the descriptor slot fill moved from +12.9 to
++69.5 ps and the staging writes from +23.8 to +80.3 ps; the queue-state
+read into the ingress fill counts, +15.2 ps there, is now the nearest class
+with 13 endpoints under 64 ps in all classes (457 on release 1.2's layout).
