@@ -405,3 +405,22 @@ The worst equals sign-off's +36.1 ps. Against release 1.2's layout
 +69.5 ps and the staging writes from +23.8 to +80.3 ps; the queue-state
 read into the ingress fill counts, +15.2 ps there, is now the nearest class
 with 13 endpoints under 64 ps in all classes (457 on release 1.2's layout).
+
+Equivalence and CI trial
+------------------------
+
+The CI run of b93b4d8 failed at the equivalence of the placed netlist
+(exit 2, undecided after 1,800 s, 157 points open at ``cr_data``), and
+``make equiv`` on the same layout here gave the same verdict in 22 minutes.
+The completion orderer reads its per-entry tables at a 5-bit index, and
+with 18 entries the values 18 to 31, which no state after reset reaches,
+read x in the RTL. The same commit's netlist synthesized at 16 entries,
+where every index is in range, passed with the old job in 19 s. The job now
+lets an x of the reference take whatever value serves (f822b4e; the
+reasons are in ``tools/README.rst``, section Equivalence): the placed
+netlist passed in 24 s, and a copy with one OAI22 gate in the cone of
+``cr_data[0]`` swapped for an AOI22 ended with exit 1 after 25 minutes.
+
+CI trial: ``bash .ci/run`` in a clean clone of 52fd955 with an empty HOME,
+beside the setup class run only, 19:26 to 19:57 (31.1 minutes), exit 0;
+the equivalence step passed.
