@@ -77,6 +77,11 @@ set_input_delay {*}[at_mean_arrival scan_clk] -min 0 [get_ports scan_in*]
 set_output_delay {*}[at_mean_arrival scan_clk] -max 2500 [get_ports scan_out*]
 set_output_delay {*}[at_mean_arrival scan_clk] -min 0 [get_ports scan_out*]
 
+# scan enable, changed while scan_clk is low and at least 2.5 ns before its
+# rising edge; the other modes hold it by case analysis
+set_input_delay {*}[at_mean_arrival scan_clk] -max 7500 [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival scan_clk] -min 5000 [get_ports scan_en]
+
 # resets, asynchronous and bounded in the crossings
 set_input_delay {*}[at_mean_arrival $rx_clock] 0 [get_ports rst_rx_n]
 set_input_delay {*}[at_mean_arrival $pcie_clock] 0 [get_ports rst_pcie_n]

@@ -380,12 +380,19 @@ A pattern is applied as follows.
    the resets as the pattern needs them.
 #. Shift with scan_en high, one bit per scan_clk rising edge into every chain
    at once.
-#. Lower scan_en between two scan_clk edges. The next scan_clk rising edge is
+#. Lower scan_en while scan_clk is low, at least 5.0 ns after a rising edge
+   and at least 2.5 ns before the next. The next scan_clk rising edge is
    blocked in the fast domains and captures the clk_cfg domain. Three or four
    functional cycles later, depending on phase, each fast controller passes
    one or two pulses of its functional clock. Later scan_clk edges in capture
    clock the clk_cfg domain only.
-#. Raise scan_en and shift the result out while the next pattern shifts in.
+#. Raise scan_en in the same window and shift the result out while the next
+   pattern shifts in.
+
+scan_en reaches every scan flip-flop, clock gate test enable and controller
+through a buffer tree. The capture mode times its paths against that window,
+so the 2.5 ns before the capture edge hold the tree's delay with the slack
+that the layout's sign-off gives in the capture mode.
 
 The block has 20 chains, chain k between scan_in[k] and scan_out[k]. Every
 chain lies within one clock domain, each domain has at least one, and the rest
@@ -435,7 +442,8 @@ Constraints
        of the controllers held off, and clk_cfg removed from timing by case
        analysis, since test_mode holds its mux gate shut
    * - ``constraints/capture.sdc``
-     - Capture mode, with test_mode high, scan_en low and clk_cfg removed
+     - Capture mode, with test_mode high, scan_en timed against scan_clk,
+       the scan branches of the controllers held off, and clk_cfg removed
        from timing as in shift, since its domain runs on scan_clk
    * - ``constraints/clocks.sdc``
      - The four clocks (clk_cfg in the functional mode only), their

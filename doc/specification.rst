@@ -763,6 +763,10 @@ below that the bench breaks. Each rule is measured at the block's pins.
      - test_two_pulses does not change during a capture.
    * - scan_in_still_outside_shift
      - scan_in changes only while test_mode and scan_en are both high.
+   * - scan_en_clear_of_edge
+     - In the test modes scan_en changes at least 5.0 ns after a scan_clk
+       rising edge and at least 2.5 ns before the next one, which is its
+       input budget.
    * - scan_out_after_capture
      - The first shift edge after a capture comes at least 15.5 ns after the
        capture edge.
@@ -859,7 +863,8 @@ unless every run stops on the check of its rule.
      - Outside shift the scan flip-flops take their functional inputs and
        scan_in is held. For the clk_cfg chains in capture the bound equals
        the scan period.
-     - scan_in_still_outside_shift, case analysis of scan_en
+     - scan_in_still_outside_shift, case analysis of scan_en (func),
+       scan_en_clear_of_edge (capture)
    * - ``set_max_delay 10000`` to scan_out (crossings, func and capture)
      - The last flip-flop of each chain
      - scan_out is read only in shift, which starts at least one scan period
@@ -870,14 +875,15 @@ unless every run stops on the check of its rule.
      - These are the values that define the functional mode.
      - Integration guide (Test modes and scan), functional runs of the bench
    * - ``set_case_analysis 0`` on the GCLK pins of the three scan gates
-       (func)
+       (func and capture)
      - The scan_clk branches of both controllers and of the clk_cfg mux
      - Their enables are test_mode and scan_en, or test_mode alone, with the
-       test enable tied low, so test_mode low holds them shut. The timer
+       test enable tied low, so test_mode low holds them shut, and in
+       capture scan_en low holds the controllers' gates shut. The timer
        does not look through the gate's latch, so the output is held
        directly.
      - Logic of ``rbs_clock_controller`` and ``rbs_clock_mux``, equivalence
-       of the netlist
+       of the netlist, scan_en_clear_of_edge with scan_en timed in capture
    * - ``set_case_analysis`` 1 on test_mode and scan_en (shift)
      - As in func
      - These are the values that define the shift mode.
@@ -908,10 +914,21 @@ unless every run stops on the check of its rule.
        CI's early run, against under 3 for the clock.
      - ``make check-inputs``, which fails unless every endpoint of these
        ports is a scan flip-flop's D pin
-   * - ``set_case_analysis`` 1 on test_mode and 0 on scan_en (capture)
+   * - ``set_case_analysis`` 1 on test_mode (capture)
      - As in func
-     - These are the values that define the capture mode.
+     - This is the value that defines the test modes. scan_en is timed in
+       this mode against its input budget, to every scan multiplexer, clock
+       gate test enable, controller scan gate and capture trigger.
      - Integration guide (Test modes and scan), capture run, test-mode bench
+   * - ``set_max_delay 10000`` from scan_en to clk_rx and clk_pcie, with
+       ``set_false_path -hold`` (capture)
+     - The scan multiplexers and clock gate test enables of the fast
+       domains
+     - The fast pulses start at least three functional cycles after the
+       scan_clk edge that first samples scan_en low, so a pin that has
+       settled by that edge is settled for the first pulse. The bound is
+       that edge. The clocks are asynchronous, so there is no hold check.
+     - Controller simulation, scan_en_clear_of_edge
 
 Budgets
 -------

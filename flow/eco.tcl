@@ -10,8 +10,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 extract_wires 6_5_eco_before
 report_scenes $reports/6_5_eco_before.txt
 
-# scan_en and test_mode are held by case analysis in every mode, so their
-# trees carry no transition that repair would see, while sign-off's
+# test_mode is held by case analysis in every mode and scan_en in all but
+# the capture mode, so their trees carry no transition that the functional
+# mode's repair would see, while sign-off's
 # electrical check read up to 424 ps of slew on the scan enable tree and
 # 411 ps on the test_mode net to the reset selects, against 320. These trees
 # are repaired with the constants taken off, and each mode's constants are
@@ -26,6 +27,7 @@ foreach mode $modes {
   close $file
   foreach port $test_ports {
     if {![regexp "set_case_analysis\\s+(\[01\])\\s+\\\[get_ports $port\\\]" $text -> value]} {
+      if {$mode eq "capture" && $port eq "scan_en"} continue
       error "eco: $mode.sdc holds no constant on $port"
     }
     dict set test_case $mode $port $value

@@ -69,6 +69,11 @@ name = "scan_out*"
 output_ns = [0.0, 2.5]
 
 [[timing.port]]
+name = "scan_en"
+modes = ["capture"]
+input_ns = [5.0, 7.5]
+
+[[timing.port]]
 name = "clk_*"
 driver = "BUFx4_ASAP7_75t_R"
 

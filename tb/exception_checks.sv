@@ -23,6 +23,14 @@ module exception_checks (
   // 420 ps of tree follow it before the tester may strobe scan_out.
   localparam realtime CAPTURE_TO_SHIFT = 15.5;
 
+  // scan_en has an input budget of 5.0 to 7.5 ns after the scan_clk rising
+  // edge, so it changes in the low phase and at least 2.5 ns before the next
+  // rising edge. The first timestep's margin absorbs a change scheduled at
+  // the falling edge itself.
+  localparam realtime SCAN_EN_AFTER_EDGE = 5.0;
+  localparam realtime SCAN_EN_BEFORE_EDGE = 2.5;
+  localparam realtime SAME_TIME = 0.001;
+
   // the capture trigger of the clock controllers
   logic capture = 1'b0;
 
@@ -33,6 +41,8 @@ module exception_checks (
   realtime rx_reset_change = -1.0e6;
   realtime pcie_reset_change = -1.0e6;
   realtime cfg_reset_change = -1.0e6;
+  realtime scan_clk_rise = -1.0e6;
+  realtime scan_en_change = -1.0e6;
 
   function automatic void violation(string check, string message);
     $display("BENCH FAIL at %0.3f ns: exception check %s: %s", $realtime, check, message);
@@ -56,6 +66,10 @@ module exception_checks (
 
   // Shift edges clock every domain, and in capture clk_cfg's domain alone.
   always @(posedge scan_clk) begin
+    if (test_mode && $realtime - scan_en_change < SCAN_EN_BEFORE_EDGE - SAME_TIME)
+      violation("scan_en_clear_of_edge", $sformatf("scan_en changed %0.3f ns before a scan_clk rising edge",
+                                                   $realtime - scan_en_change));
+    scan_clk_rise = $realtime;
     if (test_mode && scan_en) begin
       reset_settled("rst_rx_n", rx_reset_change);
       reset_settled("rst_pcie_n", pcie_reset_change);
@@ -92,6 +106,14 @@ module exception_checks (
     if (test_mode)
       reset_moved("rst_cfg_n", test_edge);
     cfg_reset_change = $realtime;
+  end
+
+  // scan_en_clear_of_edge
+  always @(scan_en) begin
+    if ($realtime > 0.0 && test_mode && $realtime - scan_clk_rise < SCAN_EN_AFTER_EDGE - SAME_TIME)
+      violation("scan_en_clear_of_edge", $sformatf("scan_en changed %0.3f ns after a scan_clk rising edge",
+                                                   $realtime - scan_clk_rise));
+    scan_en_change = $realtime;
   end
 
   // two_pulses_still_in_capture

@@ -4,7 +4,7 @@ EXCEPTION_COPY = $(EXCEPTION_FAULTS)/copy
 # planted violation and the check that must stop its run
 EXCEPTION_PLANTS := two_pulses:two_pulses_still_in_capture reset_in_capture:reset_still_in_capture \
   reset_after_edge:reset_clear_of_edge reset_before_edge:reset_clear_of_edge \
-  scan_in:scan_in_still_outside_shift early_shift:scan_out_after_capture
+  scan_in:scan_in_still_outside_shift scan_en_near_edge:scan_en_clear_of_edge early_shift:scan_out_after_capture
 EXCEPTION_TEST_MODE_CHECK := scan_out_after_capture
 
 EXCEPTION_BENCH_SOURCES = $(filter-out tb/exception_checks.sv tb/elbaite_rbs_tb.sv,$(BENCH_SOURCES)) \
