@@ -1,14 +1,9 @@
 # floorplan
-set utilization 0.525
-# The outline is held to that of release 1.2, 232.042 x 145.21 um at the
-# origin (4,223 sites by 523 rows), which the speed grades keep: the larger
-# synthesized area at 18 epoch entries would otherwise give 232.960 x
-# 145.750 um at the same utilization (33,954 um2 against the goal of 33,800).
-# The utilization above then only sizes the report.
-set core_sites 4223
-set core_rows 523
+set utilization 0.52
 set aspect_ratio 1.6
-set core_margin 2.0
+# A margin of 1 um keeps the core at 52% utilization inside the die goal of
+# 33,800 um2, where 2 um needed about 34,200 um2.
+set core_margin 1.0
 set edge_band 8.0
 set macro_halo 2.0
 set site asap7sc7p5t

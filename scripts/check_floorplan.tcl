@@ -62,8 +62,9 @@ if {abs($ratio / $aspect_ratio - 1.0) > 0.01} {
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set synthesized [[odb::dbDoubleProperty_find $block synthesized_area] getValue]
 set start [expr {$synthesized / $core_area}]
-if {abs($start - $utilization) > 0.005} {
-  fail [format "utilization: the synthesized netlist fills %.1f%% of the core, not %.1f%%" [expr {100 * $start}] [expr {100 * $utilization}]]
+set start_utilization 0.52
+if {abs($start - $start_utilization) > 0.005} {
+  fail [format "utilization: the synthesized netlist fills %.1f%% of the core, not %.1f%%" [expr {100 * $start}] [expr {100 * $start_utilization}]]
 }
 set placed_area 0.0
 foreach inst [$block getInsts] {

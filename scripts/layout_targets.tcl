@@ -8,6 +8,7 @@ set def $::env(CHECK_DEF)
 set netlist $::env(BUILD)/synth.v
 set max_slvt_share 0.28
 set ratio_tolerance 0.01
+set start_utilization 0.52
 set utilization_tolerance 0.005
 
 read_lef $::env(TECH_LEF)
@@ -98,9 +99,9 @@ if {[dict size $unknown]} {
   miss "the synthesized netlist uses masters without LEF: [dict keys $unknown]"
 }
 set start [expr {$synthesized / $core_area}]
-if {abs($start - $utilization) > $utilization_tolerance} {
+if {abs($start - $start_utilization) > $utilization_tolerance} {
   miss [format "utilization %.1f%% at the start (%.0f um2 synthesized in %.0f um2 of core), not %.0f%% within %.1f points" \
-    [expr {100 * $start}] $synthesized $core_area [expr {100 * $utilization}] [expr {100 * $utilization_tolerance}]]
+    [expr {100 * $start}] $synthesized $core_area [expr {100 * $start_utilization}] [expr {100 * $utilization_tolerance}]]
 }
 
 # cells by threshold voltage, without taps, fillers and decaps
