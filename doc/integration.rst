@@ -315,7 +315,9 @@ traffic.
        because after the reset every queue asks for four descriptors again and
        an answer to an old request would count as an answer to a new one.
        Software must take back the buffers that were held or asked for, and
-       the packets whose records were not released.
+       the packets whose records were not released. Buffers taken back can
+       still receive the writes that the clk_pcie side finishes until
+       rx_seg_tready rises.
      - When rx_seg_tready rises (STATUS bit 0), after the sweep of 128 clk_rx
        cycles, the load of the configuration copy and the link handshake
        with the clk_pcie side
@@ -723,9 +725,9 @@ Build parameter
 ---------------
 
 ``EPOCH_ENTRIES`` sets the number of epochs that can wait for their flush
-reads, from 16 to 48, and is 16 in the delivered build (``make
-EPOCH_ENTRIES=N`` builds another). Sixteen entries cover the testbench's flush
-round trip of 400 ns with little to spare, as derived in the design
-specification (Budgets). A chip whose round trip from a flush request to its
+reads, from 16 to 48, and is 18 in the delivered build (``make
+EPOCH_ENTRIES=N`` builds another). Eighteen entries cover the testbench's
+flush round trip of 400 ns at both grades, as derived in the design
+specification (Throughput). A chip whose round trip from a flush request to its
 completion is longer needs more entries, at the cost of about 270 cells an
 entry (run record ``epoch_entries``), and a new layout.

@@ -206,7 +206,8 @@ requested descriptor with exactly one descriptor on rx_desc, in any order
 across queues and at any later time. A descriptor for a queue that has no
 request outstanding is a protocol error of the requester, and is dropped.
 rx_desc_tready is high whenever the clk_rx domain is out of reset and its
-initial sweep is done. After a reset of clk_rx, every queue asks for four
+initial sweep is done, except for single cycles of a bank conflict (Where
+requests meet). After a reset of clk_rx, every queue asks for four
 descriptors, queue 0 first.
 
 Posted writes (east, clk_pcie)
@@ -320,8 +321,9 @@ Flush reads and completions (east, clk_pcie)
        request or poisoned completion).
 
 The PCIe controller chooses the address of each zero-length read from the GPU
-number. Flush ordering rule: a flush request for a GPU is never raised before
-the pw_eop beat of every earlier write to that GPU has been transferred. The
+number. Flush ordering rule: a flush request of an epoch for a GPU is never
+raised before the pw_eop beat has been transferred for every write to that
+GPU of the packets whose records that epoch or an older one holds. The
 controller must keep posted writes and the following read to the same GPU in
 order, as PCIe does.
 
@@ -363,10 +365,11 @@ Completion records (east, clk_pcie)
        truncated).
    * - 34:21
      - offset
-     - Offset of the packet's first byte in its first buffer.
+     - Offset of the packet's first byte in its first buffer, 0 when no
+       byte was written.
    * - 50:35
      - buffer_id
-     - buffer_id of the packet's first buffer.
+     - buffer_id of the packet's first buffer, 0 when no byte was written.
    * - 51
      - truncated
      - The packet ran out of descriptors; the rest was discarded.
@@ -379,8 +382,10 @@ Completion records (east, clk_pcie)
      - The packet continued into one or more further buffers of its queue.
    * - 63:54
      - sequence
-     - Packet sequence number, modulo 1,024, counted per block from reset of
-       clk_rx.
+     - Packet sequence number, modulo 1,024, counted from 0 after a reset
+       of clk_rx over the packets whose last segment the block takes in. A
+       packet cut by a reset takes no number, and a packet whose record a
+       reset lost keeps its own.
 
 Records are released in the order in which their packets ended on rx_seg.
 Since packets of one queue end in order, each queue's records are in order.
@@ -455,8 +460,10 @@ Registers
      - STATUS
      - RO
      - 0
-     - Bit 0: the clk_rx side accepts segments. Bit 1: the clk_pcie side is
-       running. Bit 2: a configuration update is in flight.
+     - Bit 0: the clk_rx side is out of reset, its sweep and copy load are
+       done and the link is up. rx_seg_tready can still be low for a stall.
+       Bit 1: the clk_pcie side is running. Bit 2: a configuration update is
+       in flight.
    * - 0x100
      - PACKETS
      - RO
@@ -466,7 +473,9 @@ Registers
      - TRUNCATED
      - RO
      - 0
-     - Packets truncated for want of a descriptor.
+     - Packets truncated for want of a descriptor, counted when the record
+       is built after the packet's last segment. A truncated packet whose
+       record a reset loses may not be counted.
    * - 0x108
      - DROPPED
      - RO
@@ -476,7 +485,8 @@ Registers
      - FLUSH_ERRORS
      - RO
      - 0
-     - Flush completions with fl_cpl_err.
+     - Flush completions with fl_cpl_err, on completions of awaited reads
+       only.
    * - 0x110
      - FLUSH_TIMEOUTS
      - RO
@@ -486,7 +496,9 @@ Registers
      - UNEXPECTED
      - RO
      - 0
-     - Flush completions whose tag was not awaited.
+     - Flush completions whose tag is not out. The late completion of a
+       timed-out read frees its tag and counts in neither this counter nor
+       FLUSH_ERRORS.
    * - 0x118
      - RECORDS
      - RO
@@ -494,7 +506,9 @@ Registers
      - Completion records released.
 
 Counters are 32 bits, wrap, and are cleared by rst_cfg_n alone. An event counts
-within 16 clk_cfg cycles of the transfer that caused it.
+within 16 clk_cfg cycles of the transfer that caused it. A time-out counts
+within 16 clk_cfg cycles of its deadline, and a packet cut by a reset within
+16 clk_cfg cycles of the reset's assertion.
 
 Control register copies
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -504,19 +518,22 @@ FLUSH_TIMEOUT. Each keeps its own copy, cleared to the reset values by its own
 reset only. A copy is updated only from the clk_cfg registers, through an
 update handshake, at these points:
 
-* after a write to CTRL, EPOCH_TIME or FLUSH_TIMEOUT: the clk_rx copy at the
-  next cycle with no packet in progress, the clk_pcie copy at the next cycle
-  with no write in progress;
+* after a write to CTRL or EPOCH_TIME, the clk_rx copy at the first packet
+  end or cycle with no packet open once the update has reached it;
+* after a write to FLUSH_TIMEOUT, the clk_pcie copy at the next cycle in
+  which no write is being read from staging;
 * after the domain's own reset: the copy is loaded with the current register
   values before the domain accepts any transfer. If clk_cfg is itself in
   reset, the domain waits for it.
 
 A reset of clk_cfg alone changes no copy: the running domains keep the last
-values that they loaded, until software writes a register again. A write that
-changes payload_128 in mid-packet applies from the next packet on, so every
-write that the block issues keeps the limit that was in force when its packet
-started. A new EPOCH_TIME applies to epochs opened after the update, and a new
-FLUSH_TIMEOUT to flush reads sent after it.
+values that they loaded, until software writes a register again. With no
+earlier update in flight, an update reaches the clk_rx copy within two clk_rx
+cycles of the write's response. Each packet keeps the payload_128 in force
+when its first segment is accepted, so a packet that starts right after the
+one open at the write can still take the old limit. STATUS bit 2 reads 1
+until both copies have loaded. A new EPOCH_TIME applies to epochs opened
+after the update, and a new FLUSH_TIMEOUT to flush reads sent after it.
 
 Behaviour
 ---------
@@ -546,7 +563,8 @@ write is complete in the staging buffer and whose pw_gpu_ready bit is high.
 The order among GPUs is otherwise free. pw_gpu_ready is sampled when the
 issuer chooses a write, three or more clk_pcie cycles before its first beat is
 shown. A write chosen while its bit was high is issued even if the bit falls
-before its first beat.
+before its first beat, and at most four such writes show their first beat
+after the bit falls.
 
 Epochs and completion records
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -594,7 +612,12 @@ rx_seg_tready is low:
 * at the start of a packet when no completion record slot is free, or no
   epoch entry is free;
 * for up to three cycles when a packet crosses into a new buffer, while the
-  next descriptor is read.
+  next descriptor is read;
+* for up to five cycles, even at light load, when the four-entry segment
+  buffer fills behind the free cycle that follows each packet end, or while
+  a segment is sent back and issued again because an epoch marker has waited
+  two cycles for a cycle without a write push, or because its packet ends
+  while the open epoch holds 16 records or the record builder is full.
 
 A GPU that stays paused (pw_gpu_ready low) therefore stops the whole port once
 its writes leave fewer than seven of the 64 entries of its command queue free
@@ -624,21 +647,25 @@ csr_rvalid are low while clk_cfg is in reset.
      - Queue state and descriptor cache (by a 128-cycle sweep), the
        splitter's packet, residue and epoch, the clk_rx copy of the control
        registers (reloaded before traffic), the staging ring and command
-       queues after the clk_pcie side has finished its current write.
-     - Records already released. The write in progress on pw_*, which
-       completes. Configuration registers and counters.
+       queues after the clk_pcie side has finished the writes that it keeps.
+     - Records already released. The write in progress on pw_* and at most
+       two more that the clk_pcie side has begun to read from staging, which
+       complete. Configuration registers and counters.
      - The packet that the reset cuts (counted in DROPPED, no record), every
-       write that had not started on pw_*, every record and epoch not yet
-       released, and every descriptor held.
+       write that the clk_pcie side had not begun to read from staging,
+       every record and epoch not yet released, and every descriptor held.
    * - rst_pcie_n
      - Write issuer, completion orderer with its epochs and record banks,
        staging ring and command queues, the clk_pcie copy of the control
        registers, the pass-through stages.
-     - Queue state and descriptors on the clk_rx side, and the buffer offset
-       of every queue.
+     - Queue state and descriptors on the clk_rx side, and the offset of
+       each queue after its last placed segment.
      - The packet on rx_seg that the reset cuts (counted in DROPPED, no
-       record), every write not yet issued, and every record not yet
-       released.
+       record), the up to four segments taken in but not yet placed, every
+       write not yet issued, and every record not yet released. A packet
+       that ended among those segments gets no record and no count in
+       DROPPED, and the next packet of its queue starts where it would have
+       started without it.
    * - rst_cfg_n
      - Configuration registers (back to reset values) and counters.
      - Traffic, which runs on the last loaded copies.
@@ -648,9 +675,10 @@ The PCIe controller must be reset together with the clk_pcie domain, so that no
 flush completion issued before the reset can arrive after it.
 
 A reset of clk_rx alone follows this order. The clk_pcie side sees the reset
-through a synchronizer, finishes the write it has started (up to pw_eop),
-issues nothing more, and clears its side of the staging ring, command queues,
-epoch and record FIFOs and its epoch table. Flush reads still outstanding keep
+through a synchronizer, finishes the write on pw_* and at most two more that
+it has begun to read from staging, issues nothing more, and clears its side
+of the staging ring, command queues, epoch and record FIFOs and its epoch
+table. Flush reads still outstanding keep
 their tags out of use until their completions arrive. It then answers with a cleared flag. The clk_rx
 side holds its crossing pointers until that flag arrives, and only then clears
 them. When both sides are clear and the clk_rx sweep and copy load are done,
@@ -665,14 +693,19 @@ when its last segment is accepted at one of the edges below, or not before the
 reset:
 
 * for rst_rx_n, the last clk_rx edge before rst_rx_n is asserted;
-* for rst_pcie_n, the last two clk_rx edges at which rx_seg_tready is high
-  before it falls.
+* for rst_pcie_n, the clk_rx edge at which the reset reaches the clk_rx
+  side, the third to the fifth after rst_pcie_n is asserted, and the edge
+  after it. rx_seg_tready is low from the next edge on.
 
 A packet of one segment accepted at one of these edges is cut as well. Every
-cut packet is counted once in DROPPED and gets no record. Once the block has
-drained, PACKETS therefore equals RECORDS plus DROPPED, except for packets
-that ended before these edges and whose records the reset lost. Those are
-counted in neither.
+cut packet is counted once in DROPPED and gets no record. When rx_seg_tready
+is already low for a stall at the edges of rst_pcie_n, no packet is cut
+there, and a packet whose last segment was taken at the last edge with
+rx_seg_tready high is not counted in DROPPED. Once the block has drained,
+PACKETS therefore equals RECORDS plus DROPPED, except for packets that ended
+before these edges and whose records the reset lost, and packets that ended
+among the segments that a reset of clk_pcie loses before they are placed.
+Those are counted in neither.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -690,11 +723,11 @@ Where requests meet
      - The younger segments are cancelled and replayed after the next
        descriptor is read; each byte lands in the new buffer. rx_seg_tready
        falls for up to three cycles.
-   * - A descriptor arrives for a queue in the same cycle as a lookup of that
-       queue's slots
-     - The lookup sees the slot state before the arrival. A descriptor that
-       arrives for an empty queue is usable by the next segment of that
-       queue.
+   * - A descriptor arrives for a queue shortly before a segment of that
+       queue
+     - The descriptor is usable by every segment of its queue accepted five
+       or more clk_rx cycles after it. For a segment accepted earlier it may
+       or may not be.
    * - Descriptor write and lookup on the same cache bank in one cycle
      - The write waits one cycle (rx_desc_tready low for that cycle); the
        lookup goes first.
@@ -709,6 +742,6 @@ Where requests meet
    * - Epoch marker and a write to the same GPU in one cycle
      - The marker enters the command queue one cycle after the write.
    * - A configuration write while a packet is open
-     - Applies from the next packet (clk_rx) or write (clk_pcie).
+     - The copy loads at the points given in Control register copies.
    * - A reset of one fast domain while the other moves data
      - As in Resets above.
