@@ -2380,6 +2380,24 @@ module elbaite_rbs_tb;
     supply_latency_high = 600;
   endtask
 
+  task automatic run_flush_stall();
+    // packets of 1 to 64 bytes back to back, fl_req_ready low for 250 ns after 1 us, then every write and
+    // record must still leave
+    generator_on = 1;
+    fork
+      while (generator_on) begin
+        @(rx_tick_event);
+        generator_length = rng.range(1, 64);
+      end
+    join_none
+    #(1000.0);
+    fl_ready_percent = 0;
+    #(250.0);
+    fl_ready_percent = 100;
+    #(1000.0);
+    drain(10000.0);
+  endtask
+
   // AXI4-Lite on scan_clk, which clocks the clk_cfg domain in the test modes
   task automatic scan_tick();
     @(posedge scan_clk);
@@ -2550,6 +2568,7 @@ module elbaite_rbs_tb;
       "flush": configure_flush();
       "buffer_end": configure_buffer_end();
       "random": configure_random();
+      "flush_stall": begin buffer_length_high = 4096; buffer_gpu_mask = 8'h07; end
       "reset_pcie": round_trip_ns = 600.0;
       default: ;
     endcase
@@ -2565,6 +2584,7 @@ module elbaite_rbs_tb;
       "flush": run_flush();
       "buffer_end": run_buffer_end();
       "random": run_random();
+      "flush_stall": run_flush_stall();
       "capture": run_capture();
       "xcheck": run_short();
       default: fail($sformatf("no run named %s", test));
