@@ -507,13 +507,16 @@ module rbs_write_issuer (
   assign writes_done_next = writes_done + 4'(pw_ready_q && out_shown_eop);
 
   // every stored marker is checked against the writes done of the next
-  // cycle into a register of its own, and the head's result is selected
+  // cycle into a register of its own, and the head's result is selected.
+  // A due marker stays due until its entry is reused, because it can wait
+  // behind mk_ready while any number of later writes complete, and the 4-bit
+  // counts would wrap past it.
   always_ff @(posedge clk) begin
     for (int m = 0; m < 4; m++) begin
       if (pop_marker && mark_wr == 2'(m)) begin
         mark_ready[m] <= writes_before_done(writes_chosen, writes_done_next);
       end else begin
-        mark_ready[m] <= writes_before_done(mark_store[m][3:0], writes_done_next);
+        mark_ready[m] <= mark_ready[m] || writes_before_done(mark_store[m][3:0], writes_done_next);
       end
     end
   end
