@@ -602,6 +602,10 @@ or, with the writes of every GPU, fewer than five of the 128 staging lines.
 Other GPUs' writes that are already complete keep issuing. When the GPU
 resumes, the port recovers without loss.
 
+A stall of fl_req_ready of any length holds the flush reads, and with them the
+epochs and their records, which can stop the port. When fl_req_ready rises,
+the port recovers without loss.
+
 Resets
 ~~~~~~
 

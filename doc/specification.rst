@@ -306,8 +306,12 @@ released lines only, one per cycle, so its Gray code changes one bit at a time.
 
 Markers wait in a store of four. A marker becomes due once every write chosen
 before it has sent pw_eop, which makes the flush ordering rule of the interface
-specification hold. The due check of every stored marker is registered from
-the count of writes done in the next cycle.
+specification hold. Each stored marker keeps the 4-bit count of writes chosen
+before it and a due bit. The bit is registered from the count of writes done in
+the next cycle, is set once that count has reached the marker's, and then stays
+set until the entry takes a new marker. A marker can wait behind mk_ready, and
+so behind fl_req_ready, for any time while writes to other GPUs complete, and
+the counts would wrap past it.
 
 Completion orderer
 ------------------
@@ -1410,6 +1414,12 @@ report, a review or a failing test, and is recorded with that reason.
      - Design review, case S3: at the fast grade's 27.7 ns epochs, 16 entries
        cover 375 ns of the 400 ns flush round trip (Throughput above; run
        record ``speed_grade``).
+   * - 08d4c83
+     - A marker in the write issuer's store stays due, once it has become
+       due, until its entry takes the next marker.
+     - A failing test: with fl_req_ready low for 250 ns, the 4-bit count of
+       writes done wrapped past stored markers, which were then never due,
+       and the block stopped for good (bench run ``flush_stall``).
 
 Verification
 ------------
@@ -1453,6 +1463,10 @@ below make up the sign-off bench (``make bench``), which takes about 15 s
        its entry is reused, a tag wanted again while still busy, a spanning
        packet whose first epoch fails, FLUSH_TIMEOUT lowered behind a lost
        read, unexpected completions.
+   * - flush_stall
+     - Packets of 1 to 64 bytes to random queues back to back, buffers of
+       4 KB on GPUs 0 to 2, 400 ns flush round trip, and fl_req_ready held low
+       for 250 ns after 1 us. Every write and record must leave within 10 us.
    * - buffer_end
      - A 16 KB buffer filled to its end, back-to-back segments across buffer
        ends into other GPUs, pages at both limits, short tails in each
