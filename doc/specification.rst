@@ -1467,6 +1467,8 @@ below make up the sign-off bench (``make bench``), which takes about 15 s
      - Packets of 1 to 64 bytes to random queues back to back, buffers of
        4 KB on GPUs 0 to 2, 400 ns flush round trip, and fl_req_ready held low
        for 250 ns after 1 us. Every write and record must leave within 10 us.
+       It runs in ``make bench`` only, because sign-off's bench takes twelve
+       runs at most.
    * - buffer_end
      - A 16 KB buffer filled to its end, back-to-back segments across buffer
        ends into other GPUs, pages at both limits, short tails in each
