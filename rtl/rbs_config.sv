@@ -164,7 +164,7 @@ module rbs_config (
     if (!rst_n) begin
       rx_dirty <= 1'b0;
       rx_update_req <= 1'b0;
-    end else if (!rx_update_req && !rx_ack_seen && (rx_dirty || rx_changed || rx_load_seen)) begin
+    end else if (!rx_update_req && !rx_ack_seen && (rx_dirty || rx_load_seen)) begin
       rx_dirty <= rx_changed;
       rx_update_req <= 1'b1;
     end else begin
@@ -177,7 +177,7 @@ module rbs_config (
     if (!rst_n) begin
       pcie_dirty <= 1'b0;
       pcie_update_req <= 1'b0;
-    end else if (!pcie_update_req && !pcie_ack_seen && (pcie_dirty || pcie_changed || pcie_load_seen)) begin
+    end else if (!pcie_update_req && !pcie_ack_seen && (pcie_dirty || pcie_load_seen)) begin
       pcie_dirty <= pcie_changed;
       pcie_update_req <= 1'b1;
     end else begin
@@ -186,16 +186,19 @@ module rbs_config (
     end
   end
 
-  // The published values have no reset. A reset of this side drops the
-  // request but must not change what a fast domain may still be loading.
+  // The published values have no reset, because a reset of this side must not
+  // change what a fast domain may still be loading. They follow the registers
+  // while no request is up. A write only marks its copy dirty, and the request
+  // rises from that flag a cycle later, once the registers hold the written
+  // value.
   always_ff @(posedge clk) begin
-    if (rst_n && !rx_update_req && !rx_ack_seen && (rx_dirty || rx_changed || rx_load_seen)) begin
+    if (rst_n && !rx_update_req) begin
       rx_values <= {epoch_time, payload_128};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && !pcie_update_req && !pcie_ack_seen && (pcie_dirty || pcie_changed || pcie_load_seen)) begin
+    if (rst_n && !pcie_update_req) begin
       pcie_values <= flush_timeout;
     end
   end
