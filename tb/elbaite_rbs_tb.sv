@@ -1898,6 +1898,47 @@ module elbaite_rbs_tb;
       fail($sformatf("STATUS reads 0x%08h at rest", value));
   endtask
 
+  // CTRL rewritten at once after a reset of clk_cfg alone, while a long packet holds the clk_rx copy
+  task automatic run_reset_cfg_copy();
+    csr_write(CTRL, 32'h1);
+    wait_update();
+    for (int round = 0; round < 4; round++) begin
+      int long_queue = 40 + 2 * round;
+      int short_queue = long_queue + 1;
+      int checked = 0;
+      bit done = 0;
+      wait_queue_full(long_queue);
+      wait_queue_full(short_queue);
+      send(long_queue, 9600);
+      wait_segment(9600, 20);
+      reset_cfg(CTRL, 32'h1);
+      for (int i = 0; i < 8; i++)
+        send(short_queue, rng.range(200, 600));
+
+      // every write of a packet that starts after the response keeps the 128-byte limit
+      fork
+        begin
+          drain();
+          done = 1;
+        end
+        while (!done) begin
+          @(pcie_tick_event);
+          if (pw_valid_sampled && pw_sop_sampled && pw_ready && int'(pw_hdr_sampled[66:60]) == short_queue) begin
+            int length = int'(pw_hdr_sampled[56:48]);
+            int offset = int'(pw_hdr_sampled[6:0]);
+            checked++;
+            if (offset + length > 128)
+              fail($sformatf("round %0d: write of queue %0d at 0x%0h has %0d bytes across a 128-byte boundary",
+                             round, short_queue, pw_hdr_sampled[47:0], length));
+          end
+        end
+      join
+      if (checked < 16)
+        fail($sformatf("round %0d: only %0d writes of queue %0d seen", round, checked, short_queue));
+      note($sformatf("round %0d: %0d writes of queue %0d checked against the 128-byte limit", round, checked, short_queue));
+    end
+  endtask
+
   task automatic run_starvation();
     // queue 20 needs a refill while the first sweep waits at queue 25, and must wait for the sweep to wrap
     wait_queue_full(20);
@@ -2560,6 +2601,7 @@ module elbaite_rbs_tb;
       "reset_rx": run_reset_domain("rx");
       "reset_pcie": run_reset_domain("pcie");
       "reset_cfg": run_reset_cfg();
+      "reset_cfg_copy": run_reset_cfg_copy();
       "starvation": run_starvation();
       "paused_gpu": run_paused_gpu();
       "flush": run_flush();

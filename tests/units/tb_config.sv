@@ -370,6 +370,23 @@ module tb_config;
     end
   end
 
+  // values carried by each handshake, taken as its request rises
+  logic [8:0]  rx_carried [$];
+  logic [15:0] pcie_carried [$];
+  logic        rx_request_last;
+  logic        pcie_request_last;
+
+  always @(negedge clk_cfg) begin
+    rx_request_last <= rx_update_req;
+    pcie_request_last <= pcie_update_req;
+    if (rx_update_req === 1'b1 && rx_request_last !== 1'b1) begin
+      rx_carried.push_back(rx_published);
+    end
+    if (pcie_update_req === 1'b1 && pcie_request_last !== 1'b1) begin
+      pcie_carried.push_back(pcie_published);
+    end
+  end
+
   logic [8:0]  rx_before;
   logic [15:0] pcie_before;
 
@@ -523,6 +540,37 @@ module tb_config;
     rst_cfg_n = 1'b1;
     wait_loaded("clk_rx after clk_cfg");
     check(rx_copy == {8'h24, 1'b0}, $sformatf("clk_rx copy 0x%03h from the reset registers", rx_copy));
+
+    // after a clk_cfg reset alone, a rewrite publishes the written values only
+    csr_write(CTRL, 32'h1, 4'b0001);
+    csr_write(FLUSH_TIMEOUT, 32'h0000_0060, 4'b0011);
+    cfg_cycles(40);
+    check(rx_copy == {8'h24, 1'b1} && pcie_copy == 16'h0060,
+          $sformatf("copies 0x%03h and 0x%04h before the clk_cfg reset", rx_copy, pcie_copy));
+    rst_cfg_n = 1'b0;
+    cfg_cycles(8);
+    rst_cfg_n = 1'b1;
+    rx_between = 1'b0;
+    pcie_between = 1'b0;
+    rx_carried.delete();
+    pcie_carried.delete();
+    csr_write(CTRL, 32'h1, 4'b0001);
+    csr_write(FLUSH_TIMEOUT, 32'h0000_0060, 4'b0011);
+    cfg_cycles(40);
+    rx_between = 1'b1;
+    pcie_between = 1'b1;
+    cfg_cycles(40);
+    check(rx_carried.size() > 0 && pcie_carried.size() > 0, "no handshake after the rewrite");
+    foreach (rx_carried[index]) begin
+      check(rx_carried[index] == {8'h24, 1'b1},
+            $sformatf("clk_rx handshake %0d after the rewrite carries 0x%03h", index, rx_carried[index]));
+    end
+    foreach (pcie_carried[index]) begin
+      check(pcie_carried[index] == 16'h0060,
+            $sformatf("clk_pcie handshake %0d after the rewrite carries 0x%04h", index, pcie_carried[index]));
+    end
+    check(rx_copy == {8'h24, 1'b1} && pcie_copy == 16'h0060,
+          $sformatf("copies 0x%03h and 0x%04h after the rewrite", rx_copy, pcie_copy));
 
     if (errors == 0) begin
       $display("PASS: configuration, %0d checks", checks);
