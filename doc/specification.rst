@@ -362,12 +362,13 @@ Configuration
 The AXI4-Lite slave, the registers and the counters run on clk_cfg. The
 clk_rx side uses payload_128 and EPOCH_TIME (9 bits) and the clk_pcie side
 FLUSH_TIMEOUT (16 bits), each from a copy of its own. A copy loads through a
-four-phase handshake. clk_cfg holds the values and raises a request, and the
-copy loads on the synchronized request at the next point between packets
-(clk_rx) or between writes (clk_pcie) and then answers. After its own reset
-a copy holds the reset values and asks clk_cfg for a load, and the domain
-accepts no transfer until that load is done. A reset of clk_cfg leaves both
-copies as they are.
+four-phase handshake. A register write marks the copy dirty, and in the next
+cycle clk_cfg takes the values from the registers, holds them and raises a
+request. The copy loads on the synchronized request at the next point between
+packets (clk_rx) or between writes (clk_pcie) and then answers. After its own
+reset a copy holds the reset values and asks clk_cfg for a load, and the
+domain accepts no transfer until that load is done. A reset of clk_cfg leaves
+both copies as they are.
 
 Events are counted in 6-bit Gray counts in their own domain and added into
 32-bit totals on clk_cfg. A count restarts only while clk_cfg is in reset too,
@@ -1410,6 +1411,15 @@ report, a review or a failing test, and is recorded with that reason.
      - Design review, case S3: at the fast grade's 27.7 ns epochs, 16 entries
        cover 375 ns of the 400 ns flush round trip (Throughput above; run
        record ``speed_grade``).
+   * - 915a9a6
+     - A register write only marks its copy dirty, and the update handshake
+       starts from that flag in the next clk_cfg cycle. The published values
+       follow the registers while no request is up.
+     - A failing test: after a reset of clk_cfg alone, CTRL = 1 written again
+       during a 9,600-byte packet first published the reset value of CTRL,
+       and the next two packets were cut at 256 bytes (bench run
+       ``reset_cfg_copy``). FLUSH_TIMEOUT had the same fault (unit bench
+       of the configuration).
 
 Verification
 ------------
@@ -1466,6 +1476,11 @@ below make up the sign-off bench (``make bench``), which takes about 15 s
 
 Further benches run outside the sign-off bench:
 
+* ``make bench`` also runs ``reset_cfg_copy``, which sign-off leaves out
+  because its bench takes twelve runs at most. rst_cfg_n is asserted alone
+  during a 9,600-byte packet at the 128-byte limit, and CTRL = 1 is written in
+  the first cycle after it, four times. Every write of the packets of 200 to
+  600 bytes that follow must stay within a 128-byte block.
 * ``make bench-epochs`` runs the workload at 32 and 48 entries, and ``make
   bench-xcheck`` a short four-state run in which no control output may be
   unknown once reset has acted.
