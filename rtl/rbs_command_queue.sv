@@ -97,8 +97,9 @@ module rbs_command_queue (
   assign rd_bin_up = rd_bin + 7'd1;
   assign rd_addr = take ? rd_bin_up[5:0] : rd_bin[5:0];
 
+  // the read pointer is cleared by the link clear only, for the same reason
   always_ff @(posedge rd_clk) begin
-    if (!rd_rst_n || rd_clear) begin
+    if (rd_clear) begin
       rd_bin <= '0;
       rd_gray <= '0;
     end else if (take) begin

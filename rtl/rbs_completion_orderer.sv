@@ -620,8 +620,10 @@ module rbs_completion_orderer #(
   assign records_released_next = records_released + 10'(rec_read);
   assign epochs_released_next = epochs_released + 7'(rel_finish);
 
+  // the credits are cleared by the link clear only, as clk_rx reads them
+  // through a reset of this side
   always_ff @(posedge clk) begin
-    if (!rst_n || link_clear) begin
+    if (link_clear) begin
       records_released <= '0;
       records_released_gray <= '0;
       epochs_released <= '0;

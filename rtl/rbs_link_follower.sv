@@ -30,14 +30,16 @@ module rbs_link_follower (
     .q   (leader_seen)
   );
 
-  // handshake
+  // A reset of this side stops it and lowers follower_up at once but leaves
+  // link_clear low, so the crossing pointers hold while the leader may still
+  // read them. The clear follows in the drain once the leader is seen low.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state <= FOLLOWER_CLEAR;
+      state <= FOLLOWER_DRAIN;
       count <= '0;
       follower_up <= 1'b0;
       link_stop <= 1'b1;
-      link_clear <= 1'b1;
+      link_clear <= 1'b0;
       link_up <= 1'b0;
     end else begin
       case (state)
@@ -49,7 +51,7 @@ module rbs_link_follower (
           end
         end
         FOLLOWER_DRAIN: begin
-          if (idle) begin
+          if (idle && leader_was_low) begin
             state <= FOLLOWER_CLEAR;
             count <= '0;
             link_clear <= 1'b1;

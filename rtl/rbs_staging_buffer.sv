@@ -112,8 +112,10 @@ module rbs_staging_buffer (
     end
   end
 
+  // the link clear alone moves the tail back, so a reset of clk_pcie alone
+  // leaves it in place while clk_rx still reads it
   always_ff @(posedge rd_clk) begin
-    if (!rd_rst_n || rd_clear) begin
+    if (rd_clear) begin
       tail <= '0;
       tail_gray <= '0;
     end else if (advance) begin

@@ -19,7 +19,7 @@ module tb_completion_orderer;
   logic rst_n = 1'b0;
   logic scan_en = 1'b0;
   logic link_stop = 1'b0;
-  logic link_clear = 1'b0;
+  logic link_clear = 1'b1;
   logic idle;
   logic [15:0] flush_timeout = 16'(LIMIT);
 
@@ -454,6 +454,8 @@ module tb_completion_orderer;
     wait_cycles(5);
     rst_n = 1'b1;
     wait_cycles(5);
+    // the credits to clk_rx are cleared by the link clear alone
+    link_clear = 1'b0;
 
     // out of order answers under back-pressure
     fl_ready_pct = 70;
