@@ -656,8 +656,9 @@ side holds its crossing pointers until that flag arrives, and only then clears
 them. When both sides are clear and the clk_rx sweep and copy load are done,
 rx_seg_tready rises. A reset of clk_pcie alone is handled the same way, with
 the clk_rx side dropping its packet in progress and clearing its crossing
-state once it sees the reset. Records released before a reset stay released;
-no record is released twice.
+state once it sees the reset. The clk_pcie side holds its crossing pointers
+through its reset and clears them only after the clk_rx side has stopped.
+Records released before a reset stay released; no record is released twice.
 
 A packet is cut by a reset when it has a segment accepted on rx_seg and the
 reset reaches it before its last segment has been taken in. This is the case

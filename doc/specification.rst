@@ -674,19 +674,31 @@ cache's per-queue state takes its reset through one more register, to give
 the fan-out to 128 queues a whole cycle.
 
 A reset of clk_rx or clk_pcie clears the whole crossing path on both sides
-through the link handshake. The clk_pcie side (follower) is told through a
-synchronizer. It finishes the posted write it has started, issues nothing
-more, drains its flush and record output buffers, then clears its side of
-the staging ring, command queues, FIFOs and epoch table for eight cycles and
-lowers follower_up. The clk_rx side (leader) holds its crossing pointers until
-it sees follower_up low, clears for eight cycles and raises leader_up. The
-follower comes up on a rising leader_up that follows a low one, once its
-configuration copy is loaded, and the leader then raises link_up. The write
-pointers on the clk_rx side are cleared only by the link clear, so a reset of
-clk_rx alone never moves a pointer that the clk_pcie side is still reading. A
-leader that waits 64 cycles without an answer lowers leader_up and starts
-over, so a follower reset during the handshake still gets a fresh rising
-edge.
+through the link handshake. After a reset of clk_rx, the clk_pcie side
+(follower) sees leader_up low through a synchronizer. It finishes the posted
+write it has started, issues nothing more, drains its flush and record output
+buffers, then clears its side of the staging ring, command queues, FIFOs and
+epoch table for eight cycles and lowers follower_up. The clk_rx side (leader)
+holds its crossing pointers until it sees follower_up low, clears for eight
+cycles and raises leader_up. The follower comes up on a rising leader_up that
+follows a low one, once its configuration copy is loaded, and the leader then
+raises link_up. The leader's clear lasts until it sees follower_up high.
+
+A reset of clk_pcie alone stops the follower and lowers follower_up at once,
+but the follower starts its clear only after it has seen leader_up low. The
+leader lowers leader_up and link_up together when follower_up falls and
+starts its own clear in the next cycle, so the clk_rx side pushes nothing and
+ignores the clk_pcie pointers before any of them moves. Until then the clk_rx
+side goes on pushing against pointers that hold still.
+
+Every pointer and count that crosses between clk_rx and clk_pcie is cleared
+by the link clear of its own side only, never by a reset: the command queue
+write and read pointers, the staging ring tail, the epoch and record FIFO
+pointers and the two credit counts. A reset of one fast domain alone therefore
+moves no pointer that the other side still reads, and both sides hold zero
+when the link comes up. A leader that waits 64 cycles without an answer
+lowers leader_up and starts over, so a follower reset during the handshake
+still gets a fresh rising edge.
 
 .. list-table:: A reset of one domain alone, by unit
    :header-rows: 1
@@ -1410,6 +1422,16 @@ report, a review or a failing test, and is recorded with that reason.
      - Design review, case S3: at the fast grade's 27.7 ns epochs, 16 entries
        cover 375 ns of the 400 ns flush round trip (Throughput above; run
        record ``speed_grade``).
+   * - 8633dbc
+     - The command queue read pointers, the staging tail and the released
+       record and epoch counts are cleared by the link clear only. A reset
+       of the follower leaves link_clear low, and its drain starts the clear
+       once leader_up has been seen low.
+     - A failing test: at a reset of clk_pcie alone these pointers jumped to
+       zero while clk_rx still decoded them and pushed, which can make a
+       command queue look full as it is pushed (push_only_with_room fired in
+       random traffic with repeated resets of clk_pcie). The crossing reset
+       unit bench fails on the previous RTL.
 
 Verification
 ------------
@@ -1473,10 +1495,16 @@ Further benches run outside the sign-off bench:
   counts every pulse. Sign-off takes it for coverage and mutants.
 * ``scripts/controller_sim.sh`` simulates the clock controller through one- and
   two-pulse captures and fails on a planted fault with ``--mutant``.
-* ``scripts/units_sim.sh`` (link reset, configuration),
+* ``scripts/units_sim.sh`` (link reset, configuration, crossing resets),
   ``scripts/rx_units_sim.sh`` (clk_rx units) and ``scripts/pcie_units.sh``
   (clk_pcie units, the orderer at 16 and 48 entries) run the unit benches in
-  ``tests/units/``.
+  ``tests/units/``. The crossing reset bench runs the link with eight command
+  queues, the staging ring, the epoch and record FIFOs and the orderer under
+  random traffic, and resets clk_pcie alone 24 times and clk_rx 6 times at
+  random points. It fails when a crossing Gray pointer takes more than one
+  step in a cycle while the link of the side that reads it is up, when a
+  pointer is not zero as the link comes up, or when an assertion of the
+  design fires.
 * ``scripts/memory_gates_sim.sh`` drives every memory wrapper with random
   accesses and counts the rising edges at each macro clock pin: with
   test_enable low only the edges whose port enable is high may pass, with it
