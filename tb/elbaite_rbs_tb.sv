@@ -2520,6 +2520,173 @@ module elbaite_rbs_tb;
     drain();
   endtask
 
+  // each reset a quarter period after an edge while every port offers a transfer
+  task automatic run_reset_edge();
+    bit reading = 1;
+    generator_length_mode = 2;
+    generator_on = 1;
+
+    // no ready or valid output high while a reset pin is low, checked from 1 ps after the fall
+    fork
+      forever begin
+        @(negedge rst_rx_n);
+        #(0.001);
+        while (!rst_rx_n) begin
+          if ({rx_seg_tready, rx_desc_tready, rx_dreq_valid} !== 3'b000) begin
+            fail($sformatf("clk_rx port offers a transfer after rst_rx_n fell (tready %b/%b, rx_dreq_valid %b)",
+                           rx_seg_tready, rx_desc_tready, rx_dreq_valid));
+            wait (rst_rx_n);
+          end
+          #(0.01);
+        end
+      end
+      forever begin
+        @(negedge rst_pcie_n);
+        #(0.001);
+        while (!rst_pcie_n) begin
+          if ({pw_valid, fl_req_valid, cr_valid} !== 3'b000 || rdc_n_data !== '0) begin
+            fail($sformatf("clk_pcie port offers a transfer after rst_pcie_n fell (pw %b, fl_req %b, cr %b, rdc_n_data %s)",
+                           pw_valid, fl_req_valid, cr_valid, rdc_n_data === '0 ? "zero" : "not zero"));
+            wait (rst_pcie_n);
+          end
+          #(0.01);
+        end
+      end
+      forever begin
+        @(negedge rst_cfg_n);
+        #(0.001);
+        while (!rst_cfg_n) begin
+          if ({csr_awready, csr_wready, csr_arready, csr_bvalid, csr_rvalid} !== 5'b00000) begin
+            fail($sformatf("AXI4-Lite channel offers a transfer after rst_cfg_n fell (aw %b, w %b, ar %b, b %b, r %b)",
+                           csr_awready, csr_wready, csr_arready, csr_bvalid, csr_rvalid));
+            wait (rst_cfg_n);
+          end
+          #(0.01);
+        end
+      end
+      forever begin
+        logic [31:0] value;
+        realtime started;
+        realtime finished;
+        wait (reading);
+        csr_read(PACKETS, value, started, finished);
+        repeat (3)
+          @(cfg_tick_event);
+      end
+    join_none
+    wait_packets(40);
+
+    for (int round = 0; round < 4; round++) begin
+      realtime asserted = 0.0;
+      int cycles = 0;
+      bit address_pending = 1;
+      bit data_pending = 1;
+
+      // clk_rx with a segment and a descriptor offered
+      wait_packets(8);
+      @(rx_tick_event);
+      for (int i = 0; i < 2000 && !(seg_ready_sampled && rx_seg_tvalid); i++)
+        @(rx_tick_event);
+      #(rx_period / 4.0 - SKEW);
+      seg_ready_sampled = 0;
+      desc_ready_sampled = 0;
+      dreq_valid_sampled = 0;
+      generator_on = 0;
+      fork
+        reset_rx(0);
+        begin
+          #(0.001);
+          rx_seg_tvalid = 1'b1;
+          rx_desc_tvalid = 1'b1;
+          rx_dreq_ready = 1'b1;
+        end
+      join
+      generator_on = 1;
+
+      // clk_pcie with every ready high
+      wait_packets(8);
+      supply_wait_pcie = 1;
+      @(pcie_tick_event);
+      for (int i = 0; i < 2000 && !pw_valid_sampled; i++)
+        @(pcie_tick_event);
+      #(PCIE_PERIOD / 4.0 - SKEW);
+      pw_valid_sampled = 0;
+      fl_valid_sampled = 0;
+      cr_valid_sampled = 0;
+      rst_pcie_n = 1'b0;
+      pw_ready = 1'b1;
+      fl_req_ready = 1'b1;
+      cr_ready = 1'b1;
+      fl_cpl_valid = 1'b0;
+      reset_pcie();
+      #(100.0);
+      supply_wait_pcie = 0;
+
+      // clk_cfg with a write to EPOCH_TIME offered, carried on through the reset
+      wait_packets(8);
+      reading = 0;
+      while (csr_busy)
+        @(cfg_tick_event);
+      csr_busy = 1;
+      @(cfg_tick_event);
+      while (csr_awready !== 1'b1 || csr_wready !== 1'b1)
+        @(cfg_tick_event);
+      csr_awvalid = 1'b1;
+      csr_awaddr = EPOCH_TIME;
+      csr_wvalid = 1'b1;
+      csr_wdata = 32'h24;
+      csr_wstrb = 4'hf;
+      csr_bready = 1'b1;
+      #(rx_period / 2.0 - SKEW);
+      rst_cfg_n = 1'b0;
+      asserted = cfg_edge;
+      note("rst_cfg_n asserted");
+      forever begin
+        bit address_taken;
+        bit data_taken;
+        bit response;
+        #(cfg_edge + 2.0 * rx_period - 0.005 - $realtime);
+        address_taken = address_pending && csr_awvalid && csr_awready === 1'b1;
+        data_taken = data_pending && csr_wvalid && csr_wready === 1'b1;
+        response = !address_pending && !data_pending && csr_bvalid === 1'b1;
+        @(cfg_tick_event);
+        if (++cycles == RESET_CYCLES) begin
+          rst_cfg_n = 1'b1;
+          model.cfg_reset(asserted, cfg_edge, 20 * 2 * rx_period);
+          note("rst_cfg_n released");
+        end
+        if (address_taken) begin
+          address_pending = 0;
+          csr_awvalid = 1'b0;
+        end
+        if (data_taken) begin
+          data_pending = 0;
+          csr_wvalid = 1'b0;
+        end
+        if ((address_taken || data_taken) && !address_pending && !data_pending)
+          model.control_written(EPOCH_TIME, 32'h24, 4'hf, cfg_edge);
+        if (response)
+          break;
+        if (cycles > 200) begin
+          fail(address_pending || data_pending ? "write to EPOCH_TIME not accepted after rst_cfg_n"
+                                               : "write to EPOCH_TIME taken around rst_cfg_n without a response");
+          rst_cfg_n = 1'b1;
+          break;
+        end
+      end
+      csr_awvalid = 1'b0;
+      csr_wvalid = 1'b0;
+      csr_bready = 1'b0;
+      csr_busy = 0;
+      wait_update();
+      reading = 1;
+    end
+
+    reading = 0;
+    wait_packets(20);
+    drain();
+  endtask
+
   // main
 
   initial begin
@@ -2567,6 +2734,7 @@ module elbaite_rbs_tb;
       "random": run_random();
       "capture": run_capture();
       "xcheck": run_short();
+      "reset_edge": run_reset_edge();
       default: fail($sformatf("no run named %s", test));
     endcase
     model.check_refill_quiet();
