@@ -131,6 +131,33 @@ module elbaite_rbs #(
     .rst_n_sync (cfg_rst_n)
   );
 
+  // The ready and valid outputs are registers with a synchronous reset, so
+  // each is masked with its domain's reset, which falls at the assertion.
+  // No port then accepts a transfer at the first edge in reset.
+  logic rx_seg_tready_unmasked;
+  logic rx_desc_tready_unmasked;
+  logic rx_dreq_valid_unmasked;
+  logic pw_valid_unmasked;
+  logic fl_req_valid_unmasked;
+  logic cr_valid_unmasked;
+  logic csr_awready_unmasked;
+  logic csr_wready_unmasked;
+  logic csr_bvalid_unmasked;
+  logic csr_arready_unmasked;
+  logic csr_rvalid_unmasked;
+
+  assign rx_seg_tready = rx_seg_tready_unmasked & rx_rst_n;
+  assign rx_desc_tready = rx_desc_tready_unmasked & rx_rst_n;
+  assign rx_dreq_valid = rx_dreq_valid_unmasked & rx_rst_n;
+  assign pw_valid = pw_valid_unmasked & pcie_rst_n;
+  assign fl_req_valid = fl_req_valid_unmasked & pcie_rst_n;
+  assign cr_valid = cr_valid_unmasked & pcie_rst_n;
+  assign csr_awready = csr_awready_unmasked & cfg_rst_n;
+  assign csr_wready = csr_wready_unmasked & cfg_rst_n;
+  assign csr_bvalid = csr_bvalid_unmasked & cfg_rst_n;
+  assign csr_arready = csr_arready_unmasked & cfg_rst_n;
+  assign csr_rvalid = csr_rvalid_unmasked & cfg_rst_n;
+
   // link reset of the crossing path
   logic leader_up;
   logic follower_up;
@@ -191,19 +218,19 @@ module elbaite_rbs #(
     .clk                      (cfg_clock),
     .rst_n                    (cfg_rst_n),
     .csr_awvalid              (csr_awvalid),
-    .csr_awready              (csr_awready),
+    .csr_awready              (csr_awready_unmasked),
     .csr_awaddr               (csr_awaddr),
     .csr_wvalid               (csr_wvalid),
-    .csr_wready               (csr_wready),
+    .csr_wready               (csr_wready_unmasked),
     .csr_wdata                (csr_wdata),
     .csr_wstrb                (csr_wstrb),
-    .csr_bvalid               (csr_bvalid),
+    .csr_bvalid               (csr_bvalid_unmasked),
     .csr_bready               (csr_bready),
     .csr_bresp                (csr_bresp),
     .csr_arvalid              (csr_arvalid),
-    .csr_arready              (csr_arready),
+    .csr_arready              (csr_arready_unmasked),
     .csr_araddr               (csr_araddr),
-    .csr_rvalid               (csr_rvalid),
+    .csr_rvalid               (csr_rvalid_unmasked),
     .csr_rready               (csr_rready),
     .csr_rdata                (csr_rdata),
     .csr_rresp                (csr_rresp),
@@ -304,17 +331,17 @@ module elbaite_rbs #(
     .cfg_between           (rx_between),
     .running               (rx_running),
     .rx_seg_tvalid         (rx_seg_tvalid),
-    .rx_seg_tready         (rx_seg_tready),
+    .rx_seg_tready         (rx_seg_tready_unmasked),
     .rx_seg_tdata          (rx_seg_tdata),
     .rx_seg_tkeep          (rx_seg_tkeep),
     .rx_seg_tqueue         (rx_seg_tqueue),
     .rx_seg_tsop           (rx_seg_tsop),
     .rx_seg_teop           (rx_seg_teop),
     .rx_desc_tvalid        (rx_desc_tvalid),
-    .rx_desc_tready        (rx_desc_tready),
+    .rx_desc_tready        (rx_desc_tready_unmasked),
     .rx_desc_tqueue        (rx_desc_tqueue),
     .rx_desc_tdata         (rx_desc_tdata),
-    .rx_dreq_valid         (rx_dreq_valid),
+    .rx_dreq_valid         (rx_dreq_valid_unmasked),
     .rx_dreq_ready         (rx_dreq_ready),
     .rx_dreq_queue         (rx_dreq_queue),
     .rx_dreq_count         (rx_dreq_count),
@@ -377,7 +404,7 @@ module elbaite_rbs #(
     .idle                  (pcie_idle),
     .between               (pcie_between),
     .flush_timeout         (pcie_values),
-    .pw_valid              (pw_valid),
+    .pw_valid              (pw_valid_unmasked),
     .pw_ready              (pw_ready),
     .pw_sop                (pw_sop),
     .pw_eop                (pw_eop),
@@ -385,14 +412,14 @@ module elbaite_rbs #(
     .pw_data               (pw_data),
     .pw_be                 (pw_be),
     .pw_gpu_ready          (pw_gpu_ready),
-    .fl_req_valid          (fl_req_valid),
+    .fl_req_valid          (fl_req_valid_unmasked),
     .fl_req_ready          (fl_req_ready),
     .fl_req_gpu            (fl_req_gpu),
     .fl_req_tag            (fl_req_tag),
     .fl_cpl_valid          (fl_cpl_valid),
     .fl_cpl_tag            (fl_cpl_tag),
     .fl_cpl_err            (fl_cpl_err),
-    .cr_valid              (cr_valid),
+    .cr_valid              (cr_valid_unmasked),
     .cr_ready              (cr_ready),
     .cr_data               (cr_data),
     .records_released_gray (records_released_gray),

@@ -1,5 +1,6 @@
 module rbs_pipe_stage #(
-  parameter int WIDTH = 576
+  parameter int WIDTH = 576,
+  parameter bit SYNC_RESET = 1'b1
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -8,7 +9,7 @@ module rbs_pipe_stage #(
 );
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (SYNC_RESET && !rst_n) begin
       q <= '0;
     end else begin
       q <= d;

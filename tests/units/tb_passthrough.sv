@@ -28,15 +28,15 @@ module tb_passthrough;
     return word;
   endfunction
 
-  // two stages, both cleared in reset; the reset is released just after an
-  // edge, as the reset synchronizer does
+  // two stages, the south one cleared in reset and the output zero while
+  // the reset is low; the reset falls and rises 100 ps after an edge
   always @(posedge clk) begin
     model_south <= rst_n ? rdc_s_data : '0;
-    model_north <= rst_n ? model_south : '0;
+    model_north <= model_south;
   end
 
   always @(negedge clk) begin
-    if (rdc_n_data !== model_north) begin
+    if (rdc_n_data !== (rst_n ? model_north : '0)) begin
       errors++;
       $display("ERROR at %0t: output differs from two stages", $time);
     end
@@ -48,9 +48,11 @@ module tb_passthrough;
 
   task automatic reset_for(input int cycles);
     @(posedge clk);
-    rst_n <= 1'b0;
+    #0.1;
+    rst_n = 1'b0;
     repeat (cycles) @(posedge clk);
-    rst_n <= 1'b1;
+    #0.1;
+    rst_n = 1'b1;
   endtask
 
   initial begin
@@ -60,9 +62,9 @@ module tb_passthrough;
     zero_cycles = 0;
     reset_for(4);
     repeat (50) @(posedge clk);
-    // the first edge in reset clears the stages, so a reset seen at four
-    // edges gives three cycles of zero in reset and two after it
-    if (zero_cycles != 5) begin
+    // a reset held over four edges gives four cycles of zero in reset and
+    // two after it, while the cleared south stage drains
+    if (zero_cycles != 6) begin
       errors++;
       $display("ERROR: output zero for %0d cycles around a four-cycle reset", zero_cycles);
     end
