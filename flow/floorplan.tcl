@@ -191,7 +191,11 @@ proc band {name registers y_low y_high} {
   }
   puts "floorplan: [llength $registers] registers in $name"
 }
-band south_band [get_fanout -from [get_ports rdc_s_data*] -endpoints_only -only_cells] $core_lly $band_low
-band north_band [get_fanin -to [get_ports rdc_n_data*] -startpoints_only -only_cells] $band_high $core_ury
+# The north stage is found from the south one, because the fan-in of
+# rdc_n_data also holds the clk_pcie reset synchronizer through its mask.
+set south_registers [get_fanout -from [get_ports rdc_s_data*] -endpoints_only -only_cells]
+set south_outputs [get_pins -of_objects $south_registers -filter "direction == output"]
+band south_band $south_registers $core_lly $band_low
+band north_band [get_fanout -from $south_outputs -endpoints_only -only_cells] $band_high $core_ury
 
 save_stage 1_floorplan
