@@ -15,7 +15,9 @@ All valid/ready ports follow the AXI4-Stream handshake: a transfer happens in a
 cycle in which valid and ready are both high at the rising edge, valid does not
 depend on ready, and payload and valid are held until the transfer. Every input
 is captured by a register before any logic, and every output comes from a
-register.
+register. The ready and valid outputs and rdc_n_data then pass through an AND
+with their domain's synchronized reset, so they fall at the assertion of the
+reset and not at the next clock edge.
 
 Ports
 -----
@@ -404,8 +406,9 @@ Read-completion pass-through (south to north, clk_pcie)
      - 576
      - The same bus, two clk_pcie cycles later, north edge.
 
-The bus is copied unchanged through exactly two register stages. Both stages
-read as zero while clk_pcie is in reset and for the first two cycles after it.
+The bus is copied unchanged through exactly two register stages. It reads as
+zero while clk_pcie is in reset, from the assertion on, and for the first two
+cycles after it.
 
 Configuration (north, clk_cfg)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

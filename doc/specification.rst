@@ -1410,6 +1410,16 @@ report, a review or a failing test, and is recorded with that reason.
      - Design review, case S3: at the fast grade's 27.7 ns epochs, 16 entries
        cover 375 ns of the 400 ns flush round trip (Throughput above; run
        record ``speed_grade``).
+   * - 88ca0fb
+     - The ready and valid outputs and rdc_n_data are masked with their
+       domain's synchronized reset. The north pass-through stage has no
+       reset of its own and is masked instead, which trades its 576 reset
+       gates for 576 mask gates, so only the 11 gates of the handshakes are
+       added.
+     - A failing test: a reset falling a quarter period after an edge left
+       every ready and valid output high until the next edge, so a port
+       accepted a transfer in reset and a CSR write was taken with no
+       response (bench case ``reset_edge``).
 
 Verification
 ------------
@@ -1442,6 +1452,11 @@ below make up the sign-off bench (``make bench``), which takes about 15 s
    * - reset_cfg
      - rst_cfg_n alone in mid-packet at the 128-byte limit, a limit written
        in mid-packet, rst_rx_n alone with the limit, register map.
+   * - reset_edge
+     - Each reset falling a quarter period after an edge, four times per
+       domain, while every port offers a transfer. No ready or valid output
+       may be high while the reset pin is low, rdc_n_data must be zero, and
+       a CSR write offered across the reset must be answered.
    * - starvation
      - Descriptor starvation and truncation, refill order after a reset,
        descriptors that no request asked for.
