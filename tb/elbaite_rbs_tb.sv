@@ -2587,6 +2587,8 @@ module elbaite_rbs_tb;
       @(rx_tick_event);
       for (int i = 0; i < 2000 && !(seg_ready_sampled && rx_seg_tvalid); i++)
         @(rx_tick_event);
+      if (!(seg_ready_sampled && rx_seg_tvalid))
+        fail("bench: no segment met rx_seg_tready before the clk_rx reset");
       #(rx_period / 4.0 - SKEW);
       seg_ready_sampled = 0;
       desc_ready_sampled = 0;
@@ -2609,6 +2611,8 @@ module elbaite_rbs_tb;
       @(pcie_tick_event);
       for (int i = 0; i < 2000 && !pw_valid_sampled; i++)
         @(pcie_tick_event);
+      if (!pw_valid_sampled)
+        fail("bench: pw_valid never high before the clk_pcie reset");
       #(PCIE_PERIOD / 4.0 - SKEW);
       pw_valid_sampled = 0;
       fl_valid_sampled = 0;
@@ -2629,8 +2633,10 @@ module elbaite_rbs_tb;
         @(cfg_tick_event);
       csr_busy = 1;
       @(cfg_tick_event);
-      while (csr_awready !== 1'b1 || csr_wready !== 1'b1)
+      for (int i = 0; i < 2000 && (csr_awready !== 1'b1 || csr_wready !== 1'b1); i++)
         @(cfg_tick_event);
+      if (csr_awready !== 1'b1 || csr_wready !== 1'b1)
+        fail("bench: csr_awready and csr_wready never high before the clk_cfg reset");
       csr_awvalid = 1'b1;
       csr_awaddr = EPOCH_TIME;
       csr_wvalid = 1'b1;
