@@ -718,8 +718,9 @@ edge.
 
 No port accepts a transfer while the logic behind it is in reset. The ready
 and valid outputs of each interface are reset registers of the domain that
-drives them, and rx_seg_tready rises only when the clk_rx sweep and copy load
-are done and the link is up. The exact port behaviour of each reset, and the
+drives them, each masked with that domain's synchronized reset, so that they
+fall at the assertion and not at the next edge. rx_seg_tready rises only when
+the clk_rx sweep and copy load are done and the link is up. The exact port behaviour of each reset, and the
 rule that the PCIe controller is reset with clk_pcie, are in the interface
 specification (Resets).
 
