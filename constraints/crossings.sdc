@@ -47,6 +47,16 @@ set_max_delay -ignore_clock_latency $pcie_period -from [get_ports rst_pcie_n]
 set_max_delay -ignore_clock_latency $cfg_period -from [get_ports rst_cfg_n]
 set_false_path -hold -from [get_ports {rst_rx_n rst_pcie_n rst_cfg_n}]
 
+# In the test modes a reset pin also reaches its domain's ready and valid
+# outputs and rdc_n_data straight through their reset masks. These paths take
+# the clk_cfg period, the longest reset bound, which the tester's 2.0 ns
+# before every scan_clk edge covers, in place of the domain's own period.
+if {$mode ne "func"} {
+  set masked_outputs [get_ports {rx_seg_tready rx_desc_tready rx_dreq_valid pw_valid fl_req_valid cr_valid
+    csr_awready csr_wready csr_arready csr_bvalid csr_rvalid rdc_n_data*}]
+  set_max_delay -ignore_clock_latency $cfg_period -from [get_ports {rst_rx_n rst_pcie_n rst_cfg_n}] -to $masked_outputs
+}
+
 # test_two_pulses is set before a capture and held, so it is bounded by one
 # clk_rx period into both controllers, with no hold check.
 set_max_delay -ignore_clock_latency $rx_period -from [get_ports test_two_pulses]

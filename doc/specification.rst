@@ -837,6 +837,16 @@ unless every run stops on the check of its rule.
      - A reset is asserted asynchronously and released through two stages.
        In the test modes the pin settles within one period of its domain.
      - Synchronizer structure, sign-off crossing check, reset_clear_of_edge
+   * - ``set_max_delay`` of the clk_cfg period from the three resets to the
+       ready and valid outputs and rdc_n_data (crossings, shift and
+       capture)
+     - The reset masks of those outputs, which the pin drives through the
+       select cell
+     - In the test modes a reset pin changes at least 2.0 ns before a
+       scan_clk edge, which covers the longest reset bound. The domain's own
+       period would hold a reset to an output port with both port budgets
+       inside it (37 ps short at SS in shift).
+     - reset_clear_of_edge
    * - ``set_false_path -hold`` from the three resets (crossings, all
        modes)
      - The same paths, with their removal checks
