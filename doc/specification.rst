@@ -735,8 +735,9 @@ still gets a fresh rising edge.
 
 No port accepts a transfer while the logic behind it is in reset. The ready
 and valid outputs of each interface are reset registers of the domain that
-drives them, and rx_seg_tready rises only when the clk_rx sweep and copy load
-are done and the link is up. The exact port behaviour of each reset, and the
+drives them, each masked with that domain's synchronized reset, so that they
+fall at the assertion and not at the next edge. rx_seg_tready rises only when
+the clk_rx sweep and copy load are done and the link is up. The exact port behaviour of each reset, and the
 rule that the PCIe controller is reset with clk_pcie, are in the interface
 specification (Resets).
 
@@ -857,6 +858,16 @@ unless every run stops on the check of its rule.
      - A reset is asserted asynchronously and released through two stages.
        In the test modes the pin settles within one period of its domain.
      - Synchronizer structure, sign-off crossing check, reset_clear_of_edge
+   * - ``set_max_delay`` of the clk_cfg period from the three resets to the
+       ready and valid outputs and rdc_n_data (crossings, shift and
+       capture)
+     - The reset masks of those outputs, which the pin drives through the
+       select cell
+     - In the test modes a reset pin changes at least 2.0 ns before a
+       scan_clk edge, which covers the longest reset bound. The domain's own
+       period would hold a reset to an output port with both port budgets
+       inside it (37 ps short at SS in shift).
+     - reset_clear_of_edge
    * - ``set_false_path -hold`` from the three resets (crossings, all
        modes)
      - The same paths, with their removal checks
@@ -1469,6 +1480,16 @@ report, a review or a failing test, and is recorded with that reason.
        command queue look full as it is pushed (push_only_with_room fired in
        random traffic with repeated resets of clk_pcie). The crossing reset
        unit bench fails on the previous RTL.
+   * - 88ca0fb
+     - The ready and valid outputs and rdc_n_data are masked with their
+       domain's synchronized reset. The north pass-through stage has no
+       reset of its own and is masked instead, which trades its 576 reset
+       gates for 576 mask gates, so only the 11 gates of the handshakes are
+       added.
+     - A failing test: a reset falling a quarter period after an edge left
+       every ready and valid output high until the next edge, so a port
+       accepted a transfer in reset and a CSR write was taken with no
+       response (bench case ``reset_edge``).
 
 Verification
 ------------
@@ -1501,6 +1522,11 @@ below make up the sign-off bench (``make bench``), which takes about 15 s
    * - reset_cfg
      - rst_cfg_n alone in mid-packet at the 128-byte limit, a limit written
        in mid-packet, rst_rx_n alone with the limit, register map.
+   * - reset_edge
+     - Each reset falling a quarter period after an edge, four times per
+       domain, while every port offers a transfer. No ready or valid output
+       may be high while the reset pin is low, rdc_n_data must be zero, and
+       a CSR write offered across the reset must be answered.
    * - starvation
      - Descriptor starvation and truncation, refill order after a reset,
        descriptors that no request asked for.
