@@ -1425,8 +1425,7 @@ report, a review or a failing test, and is recorded with that reason.
      - The ready and valid outputs and rdc_n_data are masked with their
        domain's synchronized reset. The north pass-through stage has no
        reset of its own and is masked instead, which trades its 576 reset
-       gates for 576 mask gates, so only the 11 gates of the handshakes are
-       added.
+       gates for 576 mask gates.
      - A failing test: a reset falling a quarter period after an edge left
        every ready and valid output high until the next edge, so a port
        accepted a transfer in reset and a CSR write was taken with no
