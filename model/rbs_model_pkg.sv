@@ -91,6 +91,7 @@ package rbs_model_pkg;
     int buffer_id = 0;
     bit ended = 0;
     bit dropped = 0;
+    bit released = 0;
     int expect_flush_error = 0;
     rbs_piece pieces[$];
     realtime last_eop[GPUS] = '{default: 0.0};
@@ -99,8 +100,11 @@ package rbs_model_pkg;
     int phase = 0;
   endclass
 
+  typedef class rbs_choice;
+
   class rbs_queue;
     rbs_descriptor held[$];
+    rbs_descriptor taken[$];
     rbs_descriptor current;
     int offset = 0;
     int owed = 0;
@@ -108,14 +112,51 @@ package rbs_model_pkg;
     bit requested = 0;
     realtime last_segment_time = 0.0;
 
+    // states that a reset of clk_pcie may have left, until a packet shows which one
+    rbs_choice choices[$];
+    rbs_packet trial;
+
     function void clear();
       held.delete();
+      taken.delete();
       current = null;
       offset = 0;
       owed = 0;
       uncertain = 0;
       requested = 0;
       last_segment_time = -1.0e9;
+      choices.delete();
+      trial = null;
+    endfunction
+
+    function bit settled();
+      return !uncertain && choices.size() == 0 && trial == null;
+    endfunction
+
+    // the state before the given step, with the descriptors taken since then back in front of held
+    function rbs_queue rewound(rbs_descriptor step_current, int step_offset, int step_taken);
+      rbs_queue q = new;
+      q.current = step_current;
+      q.offset = step_offset;
+      for (int i = 0; i < step_taken; i++)
+        q.taken.push_back(taken[i]);
+      for (int i = step_taken; i < taken.size(); i++)
+        q.held.push_back(taken[i]);
+      foreach (held[i])
+        q.held.push_back(held[i]);
+      q.owed = owed;
+      q.requested = requested;
+      q.last_segment_time = last_segment_time;
+      return q;
+    endfunction
+
+    function void adopt(rbs_queue q);
+      held = q.held;
+      taken = q.taken;
+      current = q.current;
+      offset = q.offset;
+      choices.delete();
+      trial = null;
     endfunction
 
     function bit current_full();
@@ -139,6 +180,29 @@ package rbs_model_pkg;
         total += held[i].length;
       return total;
     endfunction
+  endclass
+
+  // one placement step: a segment, or the rest of a segment after a buffer end
+  class rbs_step;
+    int segment = 0;
+    int queue = 0;
+    rbs_packet packet;
+    int first_byte = 0;
+    rbs_descriptor current;
+    int offset = 0;
+    int taken = 0;
+    bit stale = 0;
+  endclass
+
+  // a queue state left by a link drop, with the cut points (steps placed) that give it
+  class rbs_choice;
+    rbs_descriptor current;
+    int offset = 0;
+    int taken = 0;
+    int cut_low = 0;
+    int cut_high = 0;
+    rbs_queue queue;
+    rbs_packet packet;
   endclass
 
   class rbs_flush;
@@ -211,6 +275,14 @@ package rbs_model_pkg;
     // packets open when rst_pcie_n falls or started after it, before the clk_rx side has seen the link drop
     bit link_dropping = 0;
     rbs_packet after_link_reset[$];
+
+    // placement steps of the last segments, and the cut points still open after a link drop
+    rbs_step steps[$];
+    int segments_kept = 0;
+    int window_start = 0;
+    int cut_low = 0;
+    int cut_high = 0;
+    rbs_packet trials[$];
 
     // clk_rx copy of payload_128 and the register behind it
     bit payload_128 = 0;
@@ -326,6 +398,9 @@ package rbs_model_pkg;
       d = new;
       d.decode(data, now);
       q.held.push_back(d);
+      foreach (q.choices[i])
+        if (q.choices[i].queue != null)
+          q.choices[i].queue.held.push_back(d);
       return 1;
     endfunction
 
@@ -333,7 +408,7 @@ package rbs_model_pkg;
       foreach (queues[i]) begin
         rbs_queue q = queues[i];
         int total = q.owed + q.live();
-        if (q.uncertain)
+        if (!q.settled())
           continue;
         if (!(total == SLOTS || (total == SLOTS - 1 && q.current_full())))
           fail($sformatf("queue %0d at rest holds %0d and has %0d asked for; four slots expected", i, q.live(), q.owed));
@@ -366,6 +441,8 @@ package rbs_model_pkg;
           fail($sformatf("bench: packet sent to queue %0d whose state a reset left unknown", queue_number));
         if (link_dropping)
           after_link_reset.push_back(p);
+        if (queues[queue_number].choices.size() > 0)
+          start_trial(p);
         open = p;
       end
       if (open == null) begin
@@ -382,8 +459,14 @@ package rbs_model_pkg;
       for (int k = 0; k < count; k++)
         p.data[p.accepted + k] = data[8 * k +: 8];
       queues[p.queue].last_segment_time = now;
-      if (!p.dropped)
-        place(p, p.accepted, count, now);
+      if (!p.dropped) begin
+        segments_kept++;
+        add_step(p, p.accepted);
+        place(p, queues[p.queue], p.accepted, count, now);
+        if (queues[p.queue].trial == p)
+          foreach (queues[p.queue].choices[i])
+            place(queues[p.queue].choices[i].packet, queues[p.queue].choices[i].queue, p.accepted, count, now, 1);
+      end
       p.accepted += count;
       if (eop) begin
         if (p.accepted != p.length)
@@ -397,19 +480,29 @@ package rbs_model_pkg;
         sequence_next = (sequence_next + 1) % 1024;
         if (p.pieces.size() > 0)
           p.pieces[$].closed = 1;
+        if (queues[p.queue].trial == p)
+          foreach (queues[p.queue].choices[i]) begin
+            rbs_packet shadow = queues[p.queue].choices[i].packet;
+            shadow.ended = 1;
+            if (shadow.pieces.size() > 0)
+              shadow.pieces[$].closed = 1;
+          end
         if (p.truncated)
           truncated_events.push_back(now);
         records.push_back(p);
       end
     endfunction
 
-    function void place(rbs_packet p, int start, int count, realtime now);
-      rbs_queue q = queues[p.queue];
+    function void place(rbs_packet p, rbs_queue q, int start, int count, realtime now, bit shadow = 0);
       rbs_piece piece;
       int take = 0;
+      bit later = 0;
       while (count > 0) begin
         if (p.truncated)
           return;
+        if (later && !shadow)
+          add_step(p, start);
+        later = 1;
         if (q.current_full() || q.current == null) begin
           if (q.held.size() == 0) begin
             p.truncated = 1;
@@ -418,6 +511,7 @@ package rbs_model_pkg;
             return;
           end
           q.current = q.held.pop_front();
+          q.taken.push_back(q.current);
           q.offset = 0;
           if (p.has_buffer)
             p.next_buffer = 1;
@@ -431,7 +525,8 @@ package rbs_model_pkg;
           piece.first_byte = start;
           piece.first_byte_time = now;
           p.pieces.push_back(piece);
-          pending[piece.gpu].push_back(piece);
+          if (!shadow)
+            pending[piece.gpu].push_back(piece);
           if (!p.has_buffer) begin
             p.has_buffer = 1;
             p.offset = q.offset;
@@ -449,6 +544,131 @@ package rbs_model_pkg;
         count -= take;
         if (q.offset >= q.current.length)
           piece.closed = 1;
+      end
+    endfunction
+
+    function void add_step(rbs_packet p, int first_byte);
+      rbs_queue q = queues[p.queue];
+      rbs_step step = new;
+      step.segment = segments_kept;
+      step.queue = p.queue;
+      step.packet = p;
+      step.first_byte = first_byte;
+      step.current = q.current;
+      step.offset = q.offset;
+      step.taken = q.taken.size();
+      steps.push_back(step);
+      while (!link_dropping && steps.size() > 0 && steps[0].segment <= segments_kept - 4)
+        void'(steps.pop_front());
+    endfunction
+
+    // the first packet of a queue with choices is placed once for each of them
+    function void start_trial(rbs_packet p);
+      rbs_queue q = queues[p.queue];
+      foreach (q.choices[i]) begin
+        rbs_choice c = q.choices[i];
+        c.queue = q.rewound(c.current, c.offset, c.taken);
+        c.packet = new;
+        c.packet.id = p.id;
+        c.packet.queue = p.queue;
+        c.packet.length = p.length;
+      end
+      q.trial = p;
+      trials.push_back(p);
+    endfunction
+
+    function void insert_event(ref realtime events[$], input realtime when);
+      int i = events.size();
+      while (i > 0 && events[i - 1] > when)
+        i--;
+      events.insert(i, when);
+    endfunction
+
+    function void remove_event(ref realtime events[$], input realtime when);
+      for (int i = events.size() - 1; i >= 0; i--)
+        if (events[i] == when) begin
+          events.delete(i);
+          return;
+        end
+    endfunction
+
+    // the packet takes the placement of the chosen state, and later packets of its queue follow from it
+    function void resolve(rbs_packet p, rbs_choice c, string evidence);
+      rbs_queue q = queues[p.queue];
+      rbs_packet shadow = c.packet;
+      foreach (pending[g]) begin
+        rbs_piece kept[$];
+        for (int i = 0; i < pending[g].size(); i++)
+          if (pending[g][i].packet != p)
+            kept.push_back(pending[g][i]);
+        pending[g] = kept;
+      end
+      p.pieces = shadow.pieces;
+      foreach (p.pieces[k]) begin
+        rbs_piece piece = p.pieces[k];
+        int i = pending[piece.gpu].size();
+        piece.packet = p;
+        while (i > 0 && pending[piece.gpu][i - 1].packet.id > p.id)
+          i--;
+        pending[piece.gpu].insert(i, piece);
+      end
+      if (p.ended && shadow.truncated && !p.truncated)
+        insert_event(truncated_events, p.eop_time);
+      if (p.ended && !shadow.truncated && p.truncated)
+        remove_event(truncated_events, p.eop_time);
+      p.truncated = shadow.truncated;
+      p.next_buffer = shadow.next_buffer;
+      p.has_buffer = shadow.has_buffer;
+      p.offset = shadow.offset;
+      p.buffer_id = shadow.buffer_id;
+      p.written_length = shadow.written_length;
+      if (c.cut_low > cut_low)
+        cut_low = c.cut_low;
+      if (c.cut_high < cut_high)
+        cut_high = c.cut_high;
+      note($sformatf("queue %0d resumes at offset %0d after the link drop (%s), as if %0d to %0d of its last steps were placed",
+                     p.queue, shadow.has_buffer ? shadow.offset : c.offset, evidence, c.cut_low, c.cut_high));
+      q.adopt(c.queue);
+      foreach (trials[i])
+        if (trials[i] == p) begin
+          trials.delete(i);
+          break;
+        end
+      foreach (steps[i])
+        if (steps[i].queue == p.queue)
+          steps[i].stale = 1;
+    endfunction
+
+    function bit open_choice(rbs_choice c);
+      return c.cut_high >= cut_low && c.cut_low <= cut_high;
+    endfunction
+
+    function void resolve_by_write(rbs_write w);
+      foreach (trials[i]) begin
+        rbs_queue q = queues[trials[i].queue];
+        foreach (q.choices[k]) begin
+          rbs_choice c = q.choices[k];
+          if (!open_choice(c) || c.packet.pieces.size() == 0)
+            continue;
+          if (c.packet.pieces[0].gpu == w.gpu && c.packet.pieces[0].address == w.address) begin
+            resolve(trials[i], c, $sformatf("first write at 0x%0h on GPU %0d", w.address, w.gpu));
+            return;
+          end
+        end
+      end
+    endfunction
+
+    function void resolve_by_record(rbs_packet p, int length, int offset, int buffer_id, bit truncated, bit next_buffer);
+      rbs_queue q = queues[p.queue];
+      foreach (q.choices[k]) begin
+        rbs_packet shadow = q.choices[k].packet;
+        if (!open_choice(q.choices[k]))
+          continue;
+        if (shadow.written_length == length && shadow.truncated == truncated && shadow.next_buffer == next_buffer
+            && (!shadow.has_buffer || (shadow.offset == offset && shadow.buffer_id == buffer_id))) begin
+          resolve(p, q.choices[k], "record");
+          return;
+        end
       end
     endfunction
 
@@ -476,6 +696,8 @@ package rbs_model_pkg;
       bit fits_256 = 0;
       bit fits_128 = 0;
       bit last_expected = 0;
+      if (trials.size() > 0)
+        resolve_by_write(w);
       forever begin
         if (pending[w.gpu].size() == 0) begin
           fail($sformatf("write to GPU %0d at 0x%0h, %0d bytes, that no packet needs", w.gpu, w.address, w.length));
@@ -726,7 +948,13 @@ package rbs_model_pkg;
                                   p.queue, p.sequence_number, p.written_length, p.offset, p.buffer_id, p.truncated, p.next_buffer);
       string seen = $sformatf("queue %0d, sequence %0d, length %0d, offset %0d, buffer %0d, truncated %0d, next_buffer %0d",
                               queue_number, sequence_number, length, offset, buffer_id, truncated, next_buffer);
+      if (queues[p.queue].trial == p) begin
+        resolve_by_record(p, length, offset, buffer_id, truncated, next_buffer);
+        expected = $sformatf("queue %0d, sequence %0d, length %0d, offset %0d, buffer %0d, truncated %0d, next_buffer %0d",
+                             p.queue, p.sequence_number, p.written_length, p.offset, p.buffer_id, p.truncated, p.next_buffer);
+      end
       records_checked++;
+      p.released = 1;
       if (queue_number != p.queue || sequence_number != p.sequence_number || length != p.written_length || truncated != p.truncated
           || next_buffer != p.next_buffer || (p.has_buffer && (offset != p.offset || buffer_id != p.buffer_id))) begin
         fail($sformatf("record %s; expected %s", seen, expected));
@@ -821,6 +1049,8 @@ package rbs_model_pkg;
       old_records_deadline = deadline;
       foreach (queues[i])
         queues[i].clear();
+      trials.delete();
+      steps.delete();
       sequence_next = 0;
       sweep_next = 0;
       last_deadline = -1.0e9;
@@ -830,6 +1060,14 @@ package rbs_model_pkg;
 
     function void pcie_reset(realtime now, realtime window);
       after_link_reset.delete();
+      window_start = segments_kept - 4;
+      foreach (queues[i])
+        if (queues[i].choices.size() > 0 || queues[i].trial != null) begin
+          queues[i].choices.delete();
+          queues[i].trial = null;
+          queues[i].uncertain = 1;
+        end
+      trials.delete();
       if (open != null)
         if (!open.dropped) begin
           after_link_reset.push_back(open);
@@ -870,6 +1108,73 @@ package rbs_model_pkg;
       end
       after_link_reset.delete();
       link_dropping = 0;
+      offer_choices();
+    endfunction
+
+    // Up to four segments taken in before the link drop may be lost before they are placed. They are
+    // placed in order, so the lost ones follow a cut point in the steps of the last four segments taken
+    // before rst_pcie_n fell and those taken after. Each queue with steps there may resume from the
+    // state before any of its steps, and all queues must agree on one cut point.
+    function void offer_choices();
+      rbs_step window[$];
+      foreach (steps[i])
+        if (steps[i].segment > window_start)
+          window.push_back(steps[i]);
+      cut_low = 0;
+      cut_high = window.size();
+
+      // a step whose packet has a released record or a byte written from that step on was placed
+      foreach (window[i]) begin
+        bit placed = window[i].packet.released;
+        foreach (window[i].packet.pieces[k]) begin
+          rbs_piece piece = window[i].packet.pieces[k];
+          if (piece.written > 0 && piece.first_byte + piece.written > window[i].first_byte)
+            placed = 1;
+        end
+        if (placed)
+          cut_low = i + 1;
+      end
+
+      foreach (window[i]) begin
+        rbs_queue q = queues[window[i].queue];
+        string text = "";
+        if (!q.settled())
+          continue;
+        foreach (window[j])
+          if (window[j].queue == window[i].queue && window[j].stale)
+            q.uncertain = 1;
+        if (q.uncertain)
+          continue;
+        for (int cut = cut_low; cut <= window.size(); cut++) begin
+          rbs_choice c = new;
+          int j = cut;
+          while (j < window.size() && window[j].queue != window[i].queue)
+            j++;
+          if (j < window.size()) begin
+            c.current = window[j].current;
+            c.offset = window[j].offset;
+            c.taken = window[j].taken;
+          end else begin
+            c.current = q.current;
+            c.offset = q.offset;
+            c.taken = q.taken.size();
+          end
+          c.cut_low = cut;
+          c.cut_high = cut;
+          if (q.choices.size() > 0 && q.choices[$].current == c.current && q.choices[$].offset == c.offset
+              && q.choices[$].taken == c.taken)
+            q.choices[$].cut_high = cut;
+          else
+            q.choices.push_back(c);
+        end
+        if (q.choices.size() < 2) begin
+          q.choices.delete();
+          continue;
+        end
+        foreach (q.choices[k])
+          text = {text, $sformatf(" %0d", q.choices[k].offset)};
+        note($sformatf("queue %0d may resume from offsets%s after the link drop", window[i].queue, text));
+      end
     endfunction
 
     function void cfg_reset(realtime asserted, realtime released, realtime margin);

@@ -391,7 +391,7 @@ module elbaite_rbs_tb;
   // clk_rx side
 
   function automatic bit queue_may_start(int queue);
-    if (queue_blocked[queue] || model.queues[queue].uncertain)
+    if (queue_blocked[queue] || model.queues[queue].uncertain || model.queues[queue].trial != null)
       return 0;
     if (rx_desc_tvalid && rx_desc_tqueue == queue)
       return 0;
@@ -1630,7 +1630,7 @@ module elbaite_rbs_tb;
   endtask
 
   function automatic int settled_queue(int queue);
-    while (model.queues[queue % QUEUES].uncertain)
+    while (!model.queues[queue % QUEUES].settled())
       queue++;
     return queue % QUEUES;
   endfunction
