@@ -1480,6 +1480,22 @@ PCIe model checks the flush ordering rule at every flush request. The runs
 below make up the sign-off bench (``make bench``), which takes about 15 s
 (run record ``mutant_survivors``).
 
+At a reset of clk_pcie alone, the model leaves out the queue of the packet
+that the reset cuts and every queue that took a segment in the last 50 ns.
+Segments taken earlier can still wait in the ingress while clk_rx is stalled,
+and the interface specification allows any number of the last four to be
+lost before they are placed. The model therefore notes the placement steps
+of the last four segments taken before rst_pcie_n falls and of those taken
+after, one step per segment and one more after each buffer end. A step whose
+packet has a released record or a written byte from that step on counts as
+placed. Each other queue with steps there may resume from its state before
+any of its open steps. The next packet of such a queue is placed for each of
+these states, and its first write, or its record, selects one of them. The
+queue then follows that state, and every queue must agree with a single cut
+point in the steps, since segments are placed in order. A further packet of
+the queue waits until the choice is made, and a queue still undecided at the
+next reset of clk_pcie is left out from then on.
+
 .. list-table::
    :header-rows: 1
    :widths: 18 82
