@@ -133,7 +133,7 @@ The resets and test_two_pulses count from scan_clk in shift, and are bounded
 as in the other modes.
 
 The abstract of the views (run record ``footprint``) has its 2,867 signal
-pins on the edges as follows. The block is 232.042 um by 145.21 um, the
+pins on the edges as follows. The block is 231.554 um by 144.830 um, the
 LEF's SIZE, with its origin at the die's lower left corner as in the DEF and
 the GDS. ``make views`` holds the LEF's SIZE and ORIGIN to the final DEF's
 die.

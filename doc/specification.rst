@@ -1040,12 +1040,12 @@ Targets and results
      - Statement of work (introduction), run ``speed_grade``
    * - Starting utilization
      - 52%
-     - 51.9% of the synthesized netlist, 57.2% placed (at 32 entries)
-     - Statement of work (Targets), run ``first_placement``
+     - 51.9% of the synthesized netlist, PLACED_UTIL placed
+     - Statement of work (Targets), run ``reset_repairs``
    * - Outline
      - 1.6:1, long side east-west
-     - 1.6:1, core 229.2 x 141.8 um (at 32 entries)
-     - Statement of work (Targets), run ``first_placement``
+     - 1.599:1, die 231.554 x 144.830 um, core 229.554 x 142.83 um
+     - Statement of work (Targets), run ``reset_repairs``
    * - SLVT share of cells
      - at most 28%
      - 7.4% placed (at 32 entries)
@@ -1141,28 +1141,20 @@ east. It is written in ``flow/floorplan.tcl`` with the sizes of
 Outline
 ~~~~~~~
 
-The core is sized so that the synthesized cells and macros fill 52.5% of it,
-and the die, not the core, takes the ratio of 1.6:1, with a core margin of
-about 2 um on every side. The die's lower left corner is the origin, and
-the core starts on the first site and row at or beyond 2 um (2.052, 2.16 um),
-so the margins to the east and north come out at 1.948 and 1.84 um. The
-specification's limits also hold the die to at most
-33,800 um2, the outline that 52% gave the netlist before commit 4647f50. That
-commit's generation bits added about 120 um2 of cells, and at 52.0% the die
-came out at 233.12 by 145.75 um (33,977 um2), and at 52.3% at 232.47 by
-145.48 um (33,820 um2), since the rows and sites round the core up. At 52.5%
-the die is about 232.0 by 145.2 um, under the limit, and the synthesized
-netlist fills 52.4% of the rounded core, within half a point of the
-statement of work's 52%. With h the die height and m the margin, (1.6 h - 2 m)
-(h - 2 m) is the core area. The first synthesis gave a core of 229.2 by
-141.8 um and a die of 233.2 by 145.8 um (run record ``first_placement``).
-Rows use the asap7sc7p5t site (0.054 x 0.270 um). Up to release 1.2 the
-outline followed each synthesis. Since the fast grade's 18 epoch entries it
-is held to release 1.2's core of 4,223 sites by 523 rows
-(``core_sites`` and ``core_rows`` in ``flow/settings.tcl``), a die of
-232.042 by 145.21 um (33,695 um2), which the synthesized netlist at 18
-entries fills to 52.8%; the outline at 52.5% would have been 232.960 by
-145.750 um, over the limit (run record ``speed_grade``).
+The core is sized so that the synthesized cells and macros fill 52% of it,
+the statement of work's starting utilization, and the die, not the core,
+takes the ratio of 1.6:1, with a core margin of about 1 um on every side.
+With h the die height and m the margin, (1.6 h - 2 m)(h - 2 m) is the core
+area. The die's lower left corner is the origin, and the core starts on the
+first site and row at or beyond 1 um (1.026, 1.08 um), so the margins to the
+east and north come out slightly under it. Rows use the asap7sc7p5t site
+(0.054 x 0.270 um).
+
+The specification's limits also hold the die to at most 33,800 um2. With a
+2 um margin, the netlist at 18 epoch entries needs a die of about 34,200 um2
+at 52%, so the margin is 1 um. The synthesized cells and macros (17,032 um2) then fill
+51.9% of a core of 4,251 sites by 529 rows, in a die of 231.554 by 144.830 um
+(33,536 um2) (run record ``reset_repairs``).
 
 Macro placement
 ~~~~~~~~~~~~~~~
