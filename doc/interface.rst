@@ -531,7 +531,7 @@ update handshake, at these points:
 
 A reset of clk_cfg alone changes no copy: the running domains keep the last
 values that they loaded, until software writes a register again. With no
-earlier update in flight, an update reaches the clk_rx copy within two clk_rx
+earlier update in flight, an update reaches the clk_rx copy within four clk_rx
 cycles of the write's response. Each packet keeps the payload_128 in force
 when its first segment is accepted, so a packet that starts right after the
 one open at the write can still take the old limit. STATUS bit 2 reads 1
@@ -671,8 +671,8 @@ csr_rvalid are low while clk_cfg is in reset.
        record), the up to four segments taken in but not yet placed, every
        write not yet issued, and every record not yet released. A packet
        that ended among those segments gets no record and no count in
-       DROPPED, and the next packet of its queue starts where it would have
-       started without it.
+       DROPPED, and the next packet of its queue starts after the last
+       segment of that queue that was placed.
    * - rst_cfg_n
      - Configuration registers (back to reset values) and counters.
      - Traffic, which runs on the last loaded copies.

@@ -1040,7 +1040,7 @@ Targets and results
      - Statement of work (introduction), run ``speed_grade``
    * - Starting utilization
      - 52%
-     - 51.9% of the synthesized netlist, PLACED_UTIL placed
+     - 51.9% of the synthesized netlist, 57.7% placed
      - Statement of work (Targets), run ``reset_repairs``
    * - Outline
      - 1.6:1, long side east-west
