@@ -3,11 +3,12 @@ set mode capture
 # capture: the controllers pass functional-rate pulses, clk_cfg's domain runs on scan_clk
 set_case_analysis 1 [get_ports test_mode]
 # scan_en is timed here (constraints/ports.sdc). It is low from before the
-# capture edge to the end of the capture, so the scan gates of the
+# capture edge to the end of the capture, so the scan gates of the two
 # controllers are shut. Their outputs are held for the same reason as in the
 # functional mode: a timer that does not look through the gate's latch would
-# clock every domain with scan_clk as well.
-set_case_analysis 0 [get_pins *.u_scan_gate.u_icg/GCLK]
+# clock the fast domains with scan_clk as well. The clk_cfg mux's scan gate
+# stays open on test_mode.
+set_case_analysis 0 [get_pins {u_rx_clock.u_scan_gate.u_icg/GCLK u_pcie_clock.u_scan_gate.u_icg/GCLK}]
 
 # clk_cfg's domain runs on scan_clk through its mux, whose functional gate is
 # held shut by test_mode, so clk_cfg reaches no register even while it runs

@@ -903,7 +903,7 @@ unless every run stops on the check of its rule.
      - These are the values that define the functional mode.
      - Integration guide (Test modes and scan), functional runs of the bench
    * - ``set_case_analysis 0`` on the GCLK pins of the three scan gates
-       (func and capture)
+       (func) and of the two controllers' scan gates (capture)
      - The scan_clk branches of both controllers and of the clk_cfg mux
      - Their enables are test_mode and scan_en, or test_mode alone, with the
        test enable tied low, so test_mode low holds them shut, and in
