@@ -408,9 +408,10 @@ flip-flops of each build are written to
 ``build/elbaite_rbs/reports/chains.txt``, which the test program must take,
 since they move with every layout.
 
-In the layout of the views (run record ``power_area``) the chains hold 746
-flip-flops eleven times, 736 once and 763 seven times in the clk_rx and
-clk_pcie domains, and 498 in the one clk_cfg chain.
+In the layout of the views (run record ``reset_repairs``) the chains hold
+746 flip-flops eleven times and 736 once in the clk_rx domain, 780 six
+times and 777 once in the clk_pcie domain, and 498 in the one clk_cfg
+chain.
 
 Shifting must start at least 15.5 ns after the capture edge. Outside shift
 scan_out is bounded only by the scan period of 10 ns from the last capture
