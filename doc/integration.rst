@@ -392,9 +392,10 @@ A pattern is applied as follows.
    pattern shifts in.
 
 scan_en reaches every scan flip-flop, clock gate test enable and controller
-through a buffer tree. The capture mode times its paths against that window,
-so the 2.5 ns before the capture edge hold the tree's delay with the slack
-that the layout's sign-off gives in the capture mode.
+through a buffer tree, whose paths the capture mode times against that
+window. At SS the slowest path takes 1.11 ns from the pin, so the layout
+meets the 2.5 ns before the capture edge with 1.00 ns to spare (run record
+``reset_repairs``).
 
 The block has 20 chains, chain k between scan_in[k] and scan_out[k]. Every
 chain lies within one clock domain, each domain has at least one, and the rest

@@ -327,3 +327,13 @@ Runs
      - 0 (router, sign-off drc and routing)
      - 10,198.6 um2 of cells, 63,441 cells, 2,425 hold cells, 192.8 /
        192.6 mW
+   * - :doc:`reset_repairs`, record runs of both grades (7a50f90)
+     - ``make signoff --record`` on the built layout: SIGNOFF PASS at both
+       grades, every own check but the abstract check (one port over its
+       2 ps tolerance)
+     - +53.3 ps fast, +113.7 ps base (sign-off, func and capture SS)
+     - 0
+     - +2.3 ps (sign-off, FF)
+     - 2 tracks at the end of global routing
+     - 0 (router, sign-off drc and routing)
+     - 10,117.2 um2 of cells, 62,364 cells, 1,789 hold cells, 192.1 mW
