@@ -195,8 +195,24 @@ fails at both grades on one port:
 
 The models give less setup slack than the flat block there and more hold
 slack, which is the unsafe side. Its fault test fails too, since it passes
-only when the planted fault is the one miss. The cause is not traced; the
-miss stands in ``signoff/pending``.
+only when the planted fault is the one miss. The flat hold path on sign-off's
+FF parasitics shows the cause:
+
+.. code-block:: text
+
+   Fanout     Cap    Slew   Delay    Time   Description
+        1    7.38   24.34   11.83  163.75 v rx_seg_tdata[360] (in)
+        2    7.34   24.12   25.13  188.87 v rebuffer867/Y (BUFx2_ASAP7_75t_R)
+        1    0.62    8.40   21.40  210.27 v hold12382/Y (HB1xp67_ASAP7_75t_R)
+
+The pin drives 7.38 fF of wire to rebuffer867, where its neighbour
+rx_seg_tdata[361] drives 0.63 fF to its port buffer. rebuffer867 is already
+in the placed netlist: the timing-driven placement buffered the port net,
+and the following step, which gives every data port a buffer of its own,
+took that buffer for the port's. Eight data ports of the final netlist are
+driven straight into such a buffer; this one is the only one over the
+tolerance. The mend belongs in the placement script and needs a new
+layout; the miss stands in ``signoff/pending`` until then.
 
 scan_en in the capture mode, on sign-off's SS parasitics and constraints of
 that run: the slowest path reaches a clk_rx scan flip-flop's SE pin
