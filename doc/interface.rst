@@ -590,7 +590,7 @@ every record whose data touched a failed epoch carries flush_error.
 The tag of a flush read is {generation, entry, gpu}: bit 9 is the generation
 that the entry keeps for that GPU, bits 8:3 the epoch entry, and bits 2:0 the
 GPU. A
-completion whose tag is not awaited is dropped and counted in UNEXPECTED; it
+completion whose tag is not out is dropped and counted in UNEXPECTED; it
 releases nothing. A tag whose read timed out stays out of use until its late
 completion arrives or the clk_pcie domain is reset, so a late completion can
 never match a newer read. The entry's next read to that GPU takes the other

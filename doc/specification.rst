@@ -716,8 +716,9 @@ still gets a fresh rising edge.
      - Clears the ingress, splitter and epoch unit, sweeps the queue-state
        macros over 128 cycles, empties the descriptor slots, reloads the
        clk_rx copy, and drives the link handshake, which lets the clk_pcie
-       side finish its current write and clear. Every queue then asks for
-       four descriptors from queue 0.
+       side finish the write on pw_* and at most two more that it has begun
+       to read from staging, and clear (interface specification, Resets).
+       Every queue then asks for four descriptors from queue 0.
      - The packet in progress (counted in DROPPED, with no record), the open
        write and residue, every command and line not yet issued, every
        epoch and record not yet released, and every descriptor held
@@ -726,9 +727,12 @@ still gets a fresh rising edge.
        the clk_pcie copy and the pass-through stages, and drives the link
        handshake, in which the clk_rx side drops its packet in progress and
        clears its crossing state.
-     - The packet in progress on rx_seg (counted in DROPPED), every write
-       not yet issued and every record not yet released. Queue state,
-       offsets and held descriptors are kept.
+     - The packet in progress on rx_seg (counted in DROPPED), the up to
+       four segments taken in but not yet placed, every write not yet
+       issued and every record not yet released. A packet that ended among
+       those segments gets no record and no count in DROPPED. Queue state
+       and held descriptors are kept, and each queue keeps the offset after
+       its last placed segment (interface specification, Resets).
    * - rst_cfg_n
      - Returns the registers to their reset values and clears the counters.
      - Nothing in flight. Both fast domains keep their last loaded copies.
