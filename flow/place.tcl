@@ -8,25 +8,81 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # timing-driven placement
 global_placement -timing_driven -density $place_density
 
-# every data port meets a buffer of its own
+# Every data port meets a buffer of its own. buffer_ports passes over a port
+# whose net already ends at a buffer, such as one that the timing-driven
+# placement put on it, wherever that stands, and over the ports that the
+# functional mode holds constant (scan_en, test_mode). Only a port buffer
+# made here counts: any other port gets one at its pin. The port buffers and
+# port nets are then left as they are, so that no repair resizes a port
+# buffer, takes it away or puts cells ahead of it.
+set existing [dict create]
+foreach inst [$block getInsts] {
+  dict set existing [$inst getName] 1
+}
 buffer_ports -buffer_cell $port_buffer
 
-# The ports that the functional mode holds constant (scan_en, test_mode) are
-# passed over by buffer_ports, so they get theirs here. No repair may then
-# take a port's buffer away or put cells ahead of it, which once left
-# rst_rx_n without one after the ECO's setup repair.
-set clock_ports {clk_rx clk_pcie clk_cfg scan_clk}
-foreach bterm [$block getBTerms] {
+proc own_port_buffer {iterm pin} {
+  set inst [$iterm getInst]
+  expr {![dict exists $::existing [$inst getName]] && [[$inst getMaster] getName] eq $::port_buffer
+        && [[$iterm getMTerm] getName] eq $pin}
+}
+
+# A port buffer at the pin's centre, drawn into the core by a micron. The
+# port keeps its net; the cells on it move to a new net behind the buffer.
+proc add_port_buffer {bterm} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set dbu [$block getDbUnitsPerMicron]
   set net [$bterm getNet]
-  if {[$bterm getName] in $clock_ports || [$net getSigType] ne "SIGNAL"} continue
+  set index [incr ::added]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::port_buffer] port_buffer_$index]
+  set inner [odb::dbNet_create $block port_buffer_net_$index]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner
+  }
   if {[$bterm getIoType] eq "INPUT"} {
-    set loads [$net getITerms]
-    set buffered [expr {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]}]
-    if {[llength $loads] && !$buffered} {
-      insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name input_held -net_name input_held
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $inner
+  } else {
+    [$inst findITerm Y] connect $net
+    [$inst findITerm A] connect $inner
+  }
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $dbu), [$core xMax] - $dbu)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $dbu), [$core yMax] - $dbu)}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+set clock_ports {clk_rx clk_pcie clk_cfg scan_clk}
+set port_buffers {}
+set added 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set net [$bterm getNet]
+  if {$name in $clock_ports || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  set iterms [$net getITerms]
+  if {![llength $iterms]} {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      error "place: output $name has no driver"
     }
+    # an input that the block does not read
+    $net setDoNotTouch 1
+    continue
+  }
+  set pin [expr {[$bterm getIoType] eq "INPUT" ? "A" : "Y"}]
+  if {[llength $iterms] == 1 && [own_port_buffer [lindex $iterms 0] $pin]} {
+    lappend port_buffers [[lindex $iterms 0] getInst]
+  } else {
+    lappend port_buffers [add_port_buffer $bterm]
   }
   $net setDoNotTouch 1
+}
+puts "place: [llength $port_buffers] port buffers, $added of them added after buffer_ports"
+foreach inst $port_buffers {
+  $inst setDoNotTouch 1
 }
 estimate_parasitics -placement
 

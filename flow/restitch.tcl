@@ -297,6 +297,7 @@ proc leaf_order {flops entry target} {
 set port_domain {}
 set head_net {}
 set tail_sink {}
+set scan_out_buffers {}
 for {set index 0} {$index < $chain_count} {incr index} {
   set scan_in [$block findBTerm "scan_in\[$index\]"]
   set scan_out [$block findBTerm "scan_out\[$index\]"]
@@ -318,6 +319,10 @@ for {set index 0} {$index < $chain_count} {incr index} {
   }
   set sink [$port_buffer findITerm A]
   dict set tail_sink $index [list $sink 1]
+  # The placement leaves port buffers untouched; this step alone moves the
+  # input of scan_out's buffer, and leaves the buffer untouched again.
+  $port_buffer setDoNotTouch 0
+  lappend scan_out_buffers $port_buffer
 }
 
 # links of the chains as stitched
@@ -451,6 +456,9 @@ dict for {index entry} $chains {
       incr link_buffers
     }
   }
+}
+foreach port_buffer $scan_out_buffers {
+  $port_buffer setDoNotTouch 1
 }
 detailed_placement
 check_placement

@@ -5,17 +5,17 @@ CLOCK_CORNERS := slow typical fast
 LIBS_TYPICAL := $(call cell_libs,TT) $(MACRO_LIBS)
 export CHECK_DEF LIBS_TYPICAL
 
-.PHONY: checks checks-test check-scan check-chains check-xcheck check-clocks check-layout check-inputs cell-classes hold-classes
+.PHONY: checks checks-test check-scan check-chains check-xcheck check-clocks check-layout check-inputs check-ports cell-classes hold-classes
 
 # four threads for the checks, whatever the flow's stages take
-checks check-scan check-chains check-clocks check-layout check-inputs checks-test: ROUTER_THREADS := 4
+checks check-scan check-chains check-clocks check-layout check-inputs check-ports checks-test: ROUTER_THREADS := 4
 
 # every check runs, whichever misses; the timing models against the flat
 # block at both grades, and that check's planted fault, come last, since after a sign-off
 # run the flat side reads sign-off's own parasitics, and the views check's
 # planted fault of the abstract's outline after them (flow/views.mk)
 checks:
-	@status=0; for check in check-scan check-chains check-xcheck check-clocks check-layout check-inputs \
+	@status=0; for check in check-scan check-chains check-xcheck check-clocks check-layout check-inputs check-ports \
 	    'abstract-check GRADE=base' 'abstract-check GRADE=fast' abstract-check-test views-check-test; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; exit $$status
@@ -49,6 +49,15 @@ check-inputs:
 	@status=0; CHECK_NETLIST=$(CHECK_NETLIST) $(ROUTER) -log $(CHECKS)/input_registers.log scripts/input_registers.tcl \
 	  > /dev/null 2>&1 || status=1; grep '^input_registers' $(CHECKS)/input_registers.log; exit $$status
 
+# each data port meets a port buffer of its own beside its pin, on the routed
+# database once it exists
+PORT_ODB ?= $(firstword $(wildcard $(BUILD)/6_final.odb) $(BUILD)/5_place.odb)
+
+check-ports:
+	@mkdir -p $(CHECKS)
+	@status=0; PORT_ODB=$(PORT_ODB) $(ROUTER) -log $(CHECKS)/port_buffers.log scripts/port_buffers.tcl \
+	  > /dev/null 2>&1 || status=1; grep '^port_buffers' $(CHECKS)/port_buffers.log; exit $$status
+
 check-layout:
 	@mkdir -p $(CHECKS)
 	@status=0; $(ROUTER) -log $(CHECKS)/layout_targets.log scripts/layout_targets.tcl > /dev/null 2>&1 || status=1; \
@@ -69,6 +78,7 @@ checks-test:
 	$(call expect_failure,clock_tree,CHECK_FAULT=1 CLOCK_CORNER=typical $(ROUTER) scripts/clock_tree.tcl)
 	$(call expect_failure,layout_targets,CHECK_FAULT=1 $(ROUTER) scripts/layout_targets.tcl)
 	$(call expect_failure,check_chains,CHECK_FAULT=1 CHAIN_ODB=$(CHAIN_ODB) $(ROUTER) scripts/check_chains.tcl)
+	$(call expect_failure,port_buffers,CHECK_FAULT=1 PORT_ODB=$(PORT_ODB) $(ROUTER) scripts/port_buffers.tcl)
 	$(call expect_failure,input_registers,CHECK_FAULT=1 CHECK_NETLIST=$(CHECK_NETLIST) $(ROUTER) scripts/input_registers.tcl)
 	@echo "checks-test: PASS, each check failed on its planted fault"
 
