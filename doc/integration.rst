@@ -164,7 +164,9 @@ through the block. Every other pin is on one of the two layers listed for its
 edge, as the pin placer chose, and its position is in the block's DEF. Pins are
 at least three tracks apart and 8 um from every corner.
 
-Inside the block each data port meets a BUFx3_ASAP7_75t_R of its own. The
+Inside the block each data port that the block reads or drives meets a
+BUFx3_ASAP7_75t_R of its own, within 15 um of its pin; the inputs that the
+block does not read have none. The
 constraints assume that each input is driven by a BUFx2_ASAP7_75t_R, each
 clock by a BUFx4_ASAP7_75t_R, and that each output drives 3 fF.
 
@@ -715,6 +717,9 @@ Verification
        flip-flop's D pin, which the false path of the shift mode needs
    * - ``make check-clocks``
      - Insertion delay and skew of each clock tree at SS, TT and FF
+   * - ``make check-ports``
+     - Fails unless each data port that the block reads or drives meets a
+       BUFx3_ASAP7_75t_R of its own within 15 um of its pin
 
 Known limitations
 -----------------

@@ -1630,6 +1630,13 @@ Each is seen to fail on a planted fault (``make checks-test``,
        typical and fast corners.
    * - ``make check-layout``
      - Outline, starting utilization and SLVT share on the final layout.
+   * - ``make check-ports``
+     - Each data port that the block reads or drives meets a
+       BUFx3_ASAP7_75t_R of its own: an input's net reaches that buffer's
+       A pin alone, an output's net is driven by its Y pin alone, and the
+       pin stands within 15 um of the port's pin. Inputs that the block
+       does not read are counted. On the placed design in CI, and on the
+       final layout.
    * - ``make check-xcheck``
      - No control output of the final netlist unknown once reset has acted,
        in the four-state simulator.

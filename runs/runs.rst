@@ -337,3 +337,13 @@ Runs
      - 2 tracks at the end of global routing
      - 0 (router, sign-off drc and routing)
      - 10,117.2 um2 of cells, 62,364 cells, 1,789 hold cells, 192.1 mW
+   * - :doc:`port_buffers`, partial record runs of both grades (30ef64d)
+     - sign-off ``--only placement,routing,slack,power --record``: those
+       four pass at both grades; every own check passes, the abstract
+       check and the new port-buffer check among them
+     - +54.0 ps fast, +109.3 ps base (sign-off, func and capture SS)
+     - 0
+     - +2.2 ps (sign-off, FF)
+     - 0
+     - 0 (router, sign-off routing); DRC not run
+     - 10,260.3 um2 of cells, 63,416 cells, 2,549 hold cells, 193.1 mW
