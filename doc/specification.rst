@@ -1040,8 +1040,8 @@ Targets and results
        ``speed_grade``
    * - Placed cells
      - about 50,000
-     - 59,747 placed before the clock tree, 63,441 routed (Size below)
-     - Statement of work (introduction), run ``speed_grade``
+     - 59,304 placed before the clock tree, 63,416 routed (Size below)
+     - Statement of work (introduction), run ``port_buffers``
    * - Starting utilization
      - 52%
      - 51.9% of the synthesized netlist, 57.7% placed
@@ -1087,11 +1087,10 @@ default was 16 (run record ``epoch_entries``) until the fast grade needed 18
 Size
 ~~~~
 
-The synthesized netlist holds 52,329 cells at 18 epoch entries, tie cells
-included (50,349 at 16). The layout adds 11,112 more, 21% of the netlist.
-Measured by stage and cause with ``make cell-classes`` on the build of the
-record runs of b93b4d8 (run record ``speed_grade``, section Cells and hold
-cells):
+The synthesized netlist holds 52,706 cells at 18 epoch entries, tie cells
+included. The layout adds 10,710 more, 20% of the netlist. Measured by
+stage and cause with ``make cell-classes`` on the build of 30ef64d (run
+record ``port_buffers``):
 
 .. list-table::
    :header-rows: 1
@@ -1101,37 +1100,39 @@ cells):
      - Cells
      - Cause
    * - Buffering of timing-driven placement
-     - 4,806
+     - 4,237
      - Setup at the fast grade's 1.3 GHz and at 1.0 GHz on high-fanout nets
    * - Port buffers
-     - 2,687
-     - One buffer behind every data port, and ahead of every output
+     - 2,768
+     - One BUFx3_ASAP7_75t_R behind every data input that the block reads
+       and ahead of every output; 76 of them placed after the port-buffer
+       step, for ports whose net already ended at a buffer
    * - Tie cells
-     - 74
+     - 73
      - Constant macro pins (write masks and unused data bits), shared by
        up to 16 neighbouring pins within 25 um (run record ``tie_cells``)
    * - Clock trees
-     - 1,068
-     - Tree buffers (1,056), balance delays (9) and clock port buffers (3)
+     - 1,141
+     - Tree buffers (1,129), balance delays (9) and clock port buffers (3)
    * - Scan link buffers
-     - 320
+     - 318
      - Links over 10 um after the chains are ordered by clock leaf (run
        record ``scan_order``)
    * - Hold repair
-     - 2,425
+     - 2,549
      - Delay cells for endpoints under the margin (5 ps before routing,
        8 ps in the ECO, 2 ps at macro inputs in both); no padding of
        endpoints that meet it
    * - Setup restructuring and slew repair
-     - 1,122
+     - 808
      - Gates rebuilt by setup repair, slew buffers, buffers on long nets
        of the test ports' cone
    * - Removed by stitch, placement, restitch and repair
-     - -1,390
+     - -1,184
      - Buffers and gates that later steps made redundant
    * - Routed, besides fill, taps and macros
-     - 63,441
-     - 52,329 synthesized and 11,112 added
+     - 63,416
+     - 52,706 synthesized and 10,710 added
 
 Floorplan
 ---------

@@ -7,7 +7,7 @@ set stages [lrange $argv 1 end]
 
 # name patterns of the cells that the flow's steps add, first match wins
 set causes {
-  {^input_held}              {port buffer, held port}
+  {^port_buffer_[0-9]+$}     {port buffer, added after the port-buffer step}
   {^(input|output)[0-9]+$}   {port buffer}
   {^clock_port}              {clock port buffer}
   {^clock_balance_}          {clock balance delay}
