@@ -1,6 +1,111 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+``make signoff SIGNOFF_FLAGS="--release -j 6"`` at commit 3bdae9c, in a clean
+clone beside the project folder with ``build/`` linked to an empty folder and
+an empty HOME, on 2026-12-25 from 12:17 to 13:54: synthesis, the flow to GDS
+at 8 router threads, the hand-off views, the sign-off runs of both
+configurations side by side (``signoff/elbaite_rbs.toml`` at the base grade,
+``signoff/elbaite_rbs_fast.toml`` at the fast grade) and the project's own
+checks, in one call. Release 1.3 carries the fast grade (run record
+``speed_grade``), the six repairs of run record ``reset_repairs`` and the
+port buffers of run record ``port_buffers``. Its final DEF and netlist equal
+byte for byte those of the working-copy build of b74c6ad from which the
+committed views and the partial record runs came.
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  rebuilt      9 of 9 items passed, 5 s
+   PASS  slack        63 of 63 items passed, 784 s
+   PASS  bench        18 of 18 items passed, 1192 s
+   PASS  power        6 of 6 items passed, 1779 s
+   PASS  ir           2 of 2 items passed, 1978 s
+   PASS  drc          3 of 3 items passed, 2134 s
+   PASS  mutants      2 of 2 items passed, 2406 s
+   PASS  exceptions   3 of 3 items passed, 4239 s
+   PASS  clocks       27 of 27 items passed, 4240 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS elbaite_rbs: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS elbaite_rbs_fast: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Both report.json files give verdict PASS, release true and no check left
+unrun. Every other check passed in both (size, structure, placement,
+design, crossings, lvs, grid, equiv, parasitics, electrical, corners, rtl,
+routing, coverage, macros, gatesim, constrained and sdc).
+
+.. list-table:: Figures of the release run
+   :header-rows: 1
+
+   * - Figure
+     - Base grade
+     - Fast grade
+   * - Period of clk_rx
+     - 0.833 ns
+     - 0.769 ns
+   * - Worst setup (SS), worst hold (FF)
+     - +109.3 ps, +2.2 ps
+     - +54.0 ps, +2.2 ps
+   * - bench_rx_gbps, bench_first_beat_ns
+     - 498.0, 16.53
+     - 461.7, 16.81
+   * - Power on the workload (estimate; the macros have a typical view
+       only, and their power is the specification's figure plus their
+       Liberty's internal power)
+     - 193.09 mW
+     - 193.09 mW
+   * - Static drop, VDD and VSS
+     - 1.12%, 1.14%
+     - 1.14%, 1.16%
+   * - Mutants, all modules and control logic (release bars: the own
+       bench alone)
+     - 26 of 30, 18 of 20
+     - 26 of 30, 18 of 20
+   * - Coverage, lines and branches
+     - 99.5%, 99.3%
+     - 99.5%, 99.3%
+
+Both: synth_cells 52,706, die 231.554 x 144.830 um (33,536 um2), cell area
+10,260 um2, wire length 695,090 um, 40 exceptions. ``make checks`` of the
+same call:
+
+.. code-block:: text
+
+   scan_shift: PASS, 20 chains, 14897 flops, longest 780, every scan_out carried its pattern
+   check_chains: PASS, build/elbaite_rbs/6_final.odb: 20 chains, 14897 flops, 872 of 14877 links between clock leaves, 20 delay cells on links
+   reset_xcheck: PASS, 13 control outputs known from reset to 1206.284 ns, 21 packets, 100 writes checked
+   clock_tree SS: PASS (insertion/skew/port offset ps: clk_rx 284/41/15, clk_cfg 277/19/1, clk_pcie 274/37/9)
+   clock_tree TT: PASS (insertion/skew/port offset ps: clk_rx 217/33/13, clk_cfg 194/13/1, clk_pcie 205/31/9)
+   clock_tree FF: PASS (insertion/skew/port offset ps: clk_rx 181/31/13, clk_cfg 149/10/1, clk_pcie 169/30/9)
+   layout_targets: PASS, build/elbaite_rbs/6_final.def: outline 1.599:1 (231.55 x 144.83 um), utilization 51.9% at the start and 59.2% placed, SLVT 5.3% of 63416 cells
+   input_registers: PASS, every endpoint is a scan flip-flop's D pin
+   port_buffers: PASS, build/elbaite_rbs/6_final.odb: 2863 data ports, 95 of them inputs that the block does not read, farthest single load or driver 11.8 um from its pin (rdc_s_data[525])
+   abstract_check: PASS, 0 misses        (base grade)
+   abstract_check: PASS, 0 misses        (fast grade)
+   abstract-check-test: PASS, the check failed on the scaled arc of pw_valid
+   views-check-test: PASS, the views check failed on the moved die
+
+The abstract check read each configuration's own parasitics from this run:
+functional ports within 0.97 ps of the flat block, reset ports 0.81 ps, scan
+ports 5.82 ps (16 ps allowed), at both grades. The make call exited 0, and
+``signoff/pending`` was empty.
+
+The mutants that sign-off's bench does not catch (``mutants/mutants.csv``
+of the run) are 5, 18, 20 and 25 over all modules and 96 and 106 in control
+logic. Survivors 5, 25, 96 and 106 are traced in run record
+``mutant_survivors`` (draw of 06db60e). Survivor 20 holds a command queue's
+read clock gate open, which costs only power; the memory gate unit bench
+(``scripts/memory_gates_sim.sh --mutant``, in CI) fails on it. Survivor 18
+keeps the clk_rx capture controller from arming, so that a capture gives no
+pulse; the sign-off bench runs in the functional mode only. Written by hand
+into a scratch copy of the RTL, it fails the clock controller bench
+(``scripts/controller_sim.sh``, in CI): "FAIL: clock controller, 360 errors
+in 4920 checks", "0 functional pulses, expected 2".
+
 Release 1.2
 -----------
 

@@ -347,3 +347,12 @@ Runs
      - 0
      - 0 (router, sign-off routing); DRC not run
      - 10,260.3 um2 of cells, 63,416 cells, 2,549 hold cells, 193.1 mW
+   * - :doc:`release`, release 1.3 (3bdae9c)
+     - clean clone, ``make signoff --release``: SIGNOFF PASS at both
+       grades, every own check
+     - +54.0 ps fast, +109.3 ps base (sign-off, func and capture SS)
+     - 0
+     - +2.2 ps (sign-off, FF)
+     - 0
+     - 0 (router, sign-off drc and routing)
+     - 10,260.3 um2 of cells, 63,416 cells, 2,549 hold cells, 193.1 mW
