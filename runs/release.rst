@@ -106,6 +106,26 @@ into a scratch copy of the RTL, it fails the clock controller bench
 (``scripts/controller_sim.sh``, in CI): "FAIL: clock controller, 360 errors
 in 4920 checks", "0 functional pulses, expected 2".
 
+Record runs and CI trial after the release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff SIGNOFF_FLAGS="--record -j 6"`` in a clean clone of fd980a9
+(3bdae9c with documents only), ``build/`` empty and an empty HOME, from
+13:56 to 15:47: ``SIGNOFF PASS`` for both configurations, 29 checks each
+(record not applicable in a record run), and every own check passing. Its
+final DEF equals the release run's byte for byte, and the figures that it
+wrote to ``runs/signoff.csv`` equal the committed file's, so the file is
+unchanged: its rows are now those of a whole record run from a clean
+checkout. Sign-off's mutant check, which in a record run also counts
+catches outside the own bench, gave 27 of 30 and 18 of 20. The partial
+record runs of 30ef64d (run record ``port_buffers``) had written the same
+layout figures before the release.
+
+``bash .ci/run`` in a clean clone of fd980a9 with an empty HOME, beside
+that record run: exit 0 in 2,028 s (33.8 minutes), with ``make
+check-ports`` on the placement (farthest buffer 11.4 um, rdc_n_data[51])
+and the port-buffer check's planted fault in ``make checks-test``.
+
 Release 1.2
 -----------
 

@@ -356,3 +356,12 @@ Runs
      - 0
      - 0 (router, sign-off drc and routing)
      - 10,260.3 um2 of cells, 63,416 cells, 2,549 hold cells, 193.1 mW
+   * - :doc:`release`, record runs after release 1.3 (fd980a9)
+     - clean clone, ``make signoff --record``: SIGNOFF PASS at both grades,
+       every own check; ``runs/signoff.csv`` unchanged
+     - +54.0 ps fast, +109.3 ps base (sign-off, func and capture SS)
+     - 0
+     - +2.2 ps (sign-off, FF)
+     - 0
+     - 0 (router, sign-off drc and routing)
+     - the release's layout, byte for byte
