@@ -132,8 +132,8 @@ delays in shift from a virtual clock of that mode, ``unsampled``, and
 The resets and test_two_pulses count from scan_clk in shift, and are bounded
 as in the other modes.
 
-The abstract of the views (run record ``footprint``) has its 2,867 signal
-pins on the edges as follows. The block is 231.554 um by 144.830 um, the
+The abstract of the delivered views (``views/elbaite_rbs.lef``, layout of
+release 1.3) has its 2,867 signal pins on the edges as follows. The block is 231.554 um by 144.830 um, the
 LEF's SIZE, with its origin at the die's lower left corner as in the DEF and
 the GDS. ``make views`` holds the LEF's SIZE and ORIGIN to the final DEF's
 die.
@@ -146,19 +146,20 @@ die.
      - Layers
    * - West
      - 750
-     - 429 on M4, 321 on M6
+     - 437 on M4, 313 on M6
    * - East
      - 809
-     - 467 on M4, 342 on M6
+     - 470 on M4, 339 on M6
    * - South
      - 576
      - 288 on M5, 288 on M7
    * - North
      - 732
-     - 377 on M5, 355 on M7
+     - 380 on M5, 352 on M7
 
-The window runs from x = 86.1 um to x = 175.9 um, about 90 um wide, and is
-centred over the block's staging and command-queue macros. rdc_s_data[k] and rdc_n_data[k] stand at the same x,
+The window is 90 um wide and centred over the block's staging and
+command-queue macros; its pins stand from x = 85.74 um to x = 175.63 um
+(pin centres). rdc_s_data[k] and rdc_n_data[k] stand at the same x,
 even bits on M5 and odd bits on M7, so the TX builder's bus can run straight
 through the block. Every other pin is on one of the two layers listed for its
 edge, as the pin placer chose, and its position is in the block's DEF. Pins are
@@ -180,8 +181,8 @@ Speed grades
 ~~~~~~~~~~~~
 
 The block comes in two speed grades on one layout (specification, section
-Speed grades). Work on the fast grade is under way: the head is signed off
-at neither grade yet (README, Status). The timing models
+Speed grades). Release 1.3 is signed off at both grades (README, Status;
+run record ``release``, section Release 1.3). The timing models
 ``elbaite_rbs_slow.lib`` and ``elbaite_rbs_fast.lib`` are the SS and FF
 corners and serve both grades; the grade is in the mode constraints' names.
 
@@ -257,10 +258,9 @@ The port budgets count from the mean clock arrival at the block's registers,
 so they hold only when the chip's clock reaches the neighbours' registers at
 about the same time. The Liberty views carry the insertion delay of each
 corner in their clock pins' arcs. The constraints drive each clock pin from a
-BUFx4_ASAP7_75t_R, which gives a transition at SS of 15.5 ps at clk_rx,
-15.6 ps at clk_pcie and 32.5 ps at clk_cfg.
+BUFx4_ASAP7_75t_R.
 
-.. list-table:: Clock trees of the layout of the views, from sign-off's parasitics (run record ``power_area``, record run of b238129)
+.. list-table:: Clock trees of the delivered layout, from sign-off's parasitics (``make check-clocks`` in the release run of 1.3, run record ``release``)
    :header-rows: 1
 
    * - Clock
@@ -268,17 +268,17 @@ BUFx4_ASAP7_75t_R, which gives a transition at SS of 15.5 ps at clk_rx,
      - Skew SS, TT, FF
      - Port registers off the mean, SS
    * - clk_rx
-     - 286, 218, 182 ps
-     - 55, 45, 41 ps
-     - 13 ps
+     - 284, 217, 181 ps
+     - 41, 33, 31 ps
+     - 15 ps
    * - clk_cfg
-     - 280, 197, 151 ps
+     - 277, 194, 149 ps
      - 19, 13, 10 ps
      - 1 ps
    * - clk_pcie
-     - 272, 205, 169 ps
-     - 39, 29, 27 ps
-     - 10 ps
+     - 274, 205, 169 ps
+     - 37, 31, 30 ps
+     - 9 ps
 
 The macros' clock pins sit behind clock gates in the memory wrappers, one
 for each port, which pass an edge only when the port is accessed and pass
@@ -395,9 +395,8 @@ A pattern is applied as follows.
 
 scan_en reaches every scan flip-flop, clock gate test enable and controller
 through a buffer tree, whose paths the capture mode times against that
-window. At SS the slowest path takes 1.11 ns from the pin, so the layout
-meets the 2.5 ns before the capture edge with 1.00 ns to spare (run record
-``reset_repairs``).
+window; the delivered layout meets them at every corner and both grades
+(release run of 1.3, run record ``release``).
 
 The block has 20 chains, chain k between scan_in[k] and scan_out[k]. Every
 chain lies within one clock domain, each domain has at least one, and the rest
@@ -411,10 +410,10 @@ flip-flops of each build are written to
 ``build/elbaite_rbs/reports/chains.txt``, which the test program must take,
 since they move with every layout.
 
-In the layout of the views (run record ``reset_repairs``) the chains hold
-746 flip-flops eleven times and 736 once in the clk_rx domain, 780 six
-times and 777 once in the clk_pcie domain, and 498 in the one clk_cfg
-chain.
+In the delivered layout (``chains.txt`` of the release run of 1.3, run
+record ``release``) the chains hold 746 flip-flops eleven times and 736
+once in the clk_rx domain, 780 six times and 777 once in the clk_pcie
+domain, and 498 in the one clk_cfg chain.
 
 Shifting must start at least 15.5 ns after the capture edge. Outside shift
 scan_out is bounded only by the scan period of 10 ns from the last capture
@@ -555,16 +554,11 @@ them.
 
 ``make abstract-check`` times the block flat and through each model with the
 func-mode constraints, and compares every port's setup and hold slack, or
-late and early output slack, within 2 ps, and 16 ps on the scan ports. On
-the release layout with the models of commit 6e7c9d1 it passes: the
-functional port groups within 0.76 ps, the reset ports within 0.19 ps and
-the scan ports within 6.85 ps, at both corners (run record
-``abstract_check``, section Clock slews of the models on ideal clocks). On the layout of
-the views, in the record run of 7e90d1f on sign-off's parasitics, it passes
-with the functional port groups within 1.09 ps, the reset ports within
-0.18 ps and the scan ports within 5.42 ps (run record ``power_area``); on
-the layout of the head's views, in the record run of b238129, it passes
-again (0 misses, resets within 0.19 ps).
+late and early output slack, within 2 ps, and 16 ps on the scan ports. For
+the delivered models, in the release run of 1.3 on each configuration's own
+parasitics, it passes at both grades and both corners: the functional ports
+within 0.97 ps, the reset ports within 0.81 ps and the scan ports within
+5.82 ps (run record ``release``).
 
 Power
 -----
@@ -582,18 +576,15 @@ at least that densely. ``signoff/elbaite_rbs.power.toml`` lists the points,
 and ``make power-sources`` writes them from the grid.
 
 For the drop analysis each single-port macro draws 3 mW and each two-clock
-macro 4 mW. On sign-off's workload the block draws 188.3 mW, an estimate,
-since the macros' power is their typical-only Liberty and those fixed
-figures: 84.0 mW fixed, 70.2 mW of macro clock and access power (the
-macros' clocks are gated by their ports' enables), 15.8 mW of registers,
-7.7 mW of clock network and 10.5 mW of logic, hold cells and leakage. The static drop of the
-block from its bumps is 1.23% on VDD and 1.11% on VSS at that power (run
-record ``power_area``, record run of 7e90d1f; the head's record run of
-b238129 reads 188.3 mW and 1.23% too). Drops add across the levels
-and the limit of 2.5% per rail is shared out between them, so a chip grid
-that feeds the block from above may add at most 1.27% on VDD and 1.39% on
-VSS down to the block's M9 straps. Dynamic drop has not been
-judged.
+macro 4 mW. On sign-off's workload the block draws 193.1 mW at both grades,
+an estimate, since the macros' power is their typical-only Liberty and those
+fixed figures. The static drop of the block from its bumps is 1.12% on VDD
+and 1.14% on VSS at the base grade, and 1.14% on VDD and 1.16% on VSS at the
+fast grade (release run of 1.3, run record ``release``). Drops add across
+the levels and the limit of 2.5% per rail is shared out between them, so a
+chip grid that feeds the block from above may add at most 1.36% on VDD and
+1.34% on VSS down to the block's M9 straps, what the fast grade, the worse
+of the two, leaves. Dynamic drop has not been judged.
 
 The block's signals use M1 to M7 and its grid M1, M2 and M5 to M9. The LEF
 abstract blocks every layer over the whole block, so the chip does not route
@@ -684,10 +675,11 @@ views with the rebuilt ones, so a stale view fails it.
      - Lengths, domains and end flip-flops of each chain
 
 The committed views name their generator in their first line. They are
-from the layout of commit b93b4d8, whose record runs signed off at both
-grades (run record ``speed_grade``); release 1.3, the release run of that
-layout, is not yet made. Any item left open by sign-off would stand in
-``signoff/pending``, which is empty.
+from the layout of release 1.3 (tag ``v1.3``), signed off at both grades:
+its release run rebuilt the layout from the RTL, and its final DEF and
+netlist equal byte for byte those from which the views were written (run
+record ``release``, section Release 1.3). Any item left open by sign-off
+would stand in ``signoff/pending``, which is empty.
 
 Verification
 ------------
@@ -728,13 +720,12 @@ Known limitations
   of the block and of its models is an estimate for the paths through them.
 * Dynamic drop has not been judged, only static drop.
 * The test modes have no timing model, and the top times them flat.
-* The scan ports' arcs in the models are within 5.42 ps of the flat block
-  on the layout of the views (6.85 ps on the release layout), not 2 ps,
-  because one set of clock slews per clock stands for every chain end (run
-  records ``abstract_check`` and ``power_area``).
-* The router's own extraction reads port slacks up to 18 ps away from
-  sign-off's, so parasitics for the top must come from the views, not from
-  the flow's intermediate files.
+* The scan ports' arcs in the models are within 5.82 ps of the flat block,
+  not 2 ps, because one set of clock slews per clock stands for every chain
+  end (release run of 1.3, run record ``release``).
+* The router's own extraction differs from sign-off's, so parasitics for
+  the top must come from the views, not from the flow's intermediate
+  files.
 
 Build parameter
 ---------------

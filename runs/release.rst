@@ -106,6 +106,38 @@ into a scratch copy of the RTL, it fails the clock controller bench
 (``scripts/controller_sim.sh``, in CI): "FAIL: clock controller, 360 errors
 in 4920 checks", "0 functional pulses, expected 2".
 
+Figures of the delivered layout in the integration guide
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Read from this run's reports and from the committed views of 30ef64d,
+which sign-off's rebuilt check found equal to the views that this run
+wrote; nothing was run again for them.
+
+* Static drop per rail (``ir/VDD.log``, ``ir/VSS.log`` of each
+  configuration): 1.12% and 1.14% at the base grade, 1.14% and 1.16% at the
+  fast grade. Of the 2.5% per rail that the levels share, the worse grade
+  leaves 1.36% on VDD and 1.34% on VSS to the chip's grid.
+* Scan chains (``build/elbaite_rbs/reports/chains.txt``): 746 flip-flops in
+  eleven chains and 736 in one in the clk_rx domain, 780 in six and 777 in
+  one in the clk_pcie domain, 498 in the one clk_cfg chain.
+* scan_en in the capture mode: sign-off's slack check of both
+  configurations passed at SS, TT and FF. Its SS setup report lists
+  scan_en only to the clk_cfg domain's scan enable pins, with 1.37 ns of
+  slack at the base grade; the slowest path into the clk_rx and clk_pcie
+  domains is not among the listed paths and was not read.
+* Abstract check (``abstract_check_base.txt``, ``abstract_check_fast.txt``):
+  the same worst differences at both grades, 0.97 ps on the functional
+  ports, 0.81 ps on the reset ports and 5.82 ps on the scan ports.
+* Signal pins of ``views/elbaite_rbs.lef``, each counted at the die edge
+  nearest its rectangle's centre: west 437 on M4 and 313 on M6, east 470
+  on M4 and 339 on M6, south 288 on M5 and 288 on M7, north 380 on M5 and
+  352 on M7, 2,867 in all. The pass-through pins' centres run from
+  x = 85.74 um to x = 175.63 um.
+
+The integration guide took these figures in place of those of earlier
+layouts; the breakdown of the power into macros, registers, clock network
+and logic was not measured on this layout and was left out of it.
+
 Record runs and CI trial after the release
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
