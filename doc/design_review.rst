@@ -160,7 +160,7 @@ the test or flow run that covers it. Bench runs are named by their plusarg
      - serious
      - Link reset: the clk_pcie side finishes its write, stops and clears,
        and only then does the clk_rx side clear its pointers.
-     - ``reset_rx``; the link unit bench (46 reset sessions)
+     - ``reset_rx``; the link unit bench (resets of each side and of both, and a follower that becomes ready just after the leader has timed out)
    * - R4
      - After a reset of clk_rx alone, writes can exceed the configured
        maximum payload.

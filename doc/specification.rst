@@ -685,9 +685,15 @@ write it has started, issues nothing more, drains its flush and record output
 buffers, then clears its side of the staging ring, command queues, FIFOs and
 epoch table for eight cycles and lowers follower_up. The clk_rx side (leader)
 holds its crossing pointers until it sees follower_up low, clears for eight
-cycles and raises leader_up. The follower comes up on a rising leader_up that
-follows a low one, once its configuration copy is loaded, and the leader then
-raises link_up. The leader's clear lasts until it sees follower_up high.
+cycles and raises leader_up. If it sees follower_up high at any cycle of its
+eight-cycle clear, it keeps leader_up low, waits again until it sees
+follower_up low and starts the eight cycles afresh: such a follower_up is an
+answer to an earlier rising edge that the leader has already withdrawn, which
+the follower's synchronizer still showed when its configuration copy was
+loaded. The follower comes up on a rising leader_up that follows a low one,
+once its configuration copy is loaded, and the leader then raises link_up.
+The leader's clear lasts until it sees follower_up high after it has raised
+leader_up.
 
 A reset of clk_pcie alone stops the follower and lowers follower_up at once,
 but the follower starts its clear only after it has seen leader_up low. The

@@ -44,7 +44,11 @@ module rbs_link_leader (
         end
         LEADER_CLEAR: begin
           count <= count + 6'd1;
-          if (count == 6'(CLEAR_CYCLES - 1)) begin
+          if (follower_seen) begin
+            // follower_up rose during the clear: an answer to an edge that
+            // this side has withdrawn, so wait for it to fall and clear again
+            state <= LEADER_WAIT_LOW;
+          end else if (count == 6'(CLEAR_CYCLES - 1)) begin
             state <= LEADER_WAIT_UP;
             count <= '0;
             leader_up <= 1'b1;

@@ -51,6 +51,7 @@ module tb_link;
   logic pcie_clear;
   logic pcie_up;
   logic pcie_idle;
+  logic follower_ready;
 
   rbs_link_leader u_leader (
     .clk               (clk_rx),
@@ -65,7 +66,7 @@ module tb_link;
     .clk             (clk_pcie),
     .rst_n           (pcie_rst_n),
     .idle            (pcie_idle),
-    .ready           (1'b1),
+    .ready           (follower_ready),
     .leader_up_async (leader_up),
     .follower_up     (follower_up),
     .link_stop       (pcie_stop),
@@ -192,6 +193,23 @@ module tb_link;
     end
   end
 
+  // once up, the leader's link_up falls only after a reset of either side,
+  // since a fall cuts the session that the clk_rx side has begun
+  int resets;
+  int resets_at_up;
+
+  always @(negedge rst_rx_n or negedge rst_pcie_n) begin
+    resets <= resets + 1;
+  end
+
+  always @(posedge clk_rx) begin
+    if (rx_up && !rx_up_last) begin
+      resets_at_up <= resets;
+    end else if (!rx_up && rx_up_last && rx_rst_n) begin
+      check(resets != resets_at_up, "link_up of clk_rx falls with no reset since it rose");
+    end
+  end
+
   task automatic expect_link_up(input string step, input int limit_ns);
     int waited;
     waited = 0;
@@ -218,6 +236,9 @@ module tb_link;
     popped = 0;
     push_enable = 1'b0;
     drain_cycles = 3;
+    follower_ready = 1'b1;
+    resets = 0;
+    resets_at_up = 0;
     write_session = '0;
     write_sequence = '0;
     rst_rx_n = 1'b0;
@@ -278,6 +299,22 @@ module tb_link;
     rst_pcie_n = 1'b1;
     expect_link_up("overlapping recoveries", 400);
     traffic(200);
+
+    // the clk_pcie configuration copy loaded late: the follower is held
+    // unready over a reset of clk_pcie, the leader times out at least once,
+    // and ready rises within one clk_pcie cycle after leader_up falls, while
+    // the follower's synchronizer still shows leader_up high
+    for (int trial = 0; trial < 8; trial++) begin
+      follower_ready = 1'b0;
+      rst_pcie_n = 1'b0;
+      #5000;
+      rst_pcie_n = 1'b1;
+      repeat (2 + trial % 3) @(negedge leader_up);
+      #(trial * 125);
+      follower_ready = 1'b1;
+      expect_link_up($sformatf("ready after a leader time-out %0d", trial), 400);
+      traffic(100);
+    end
 
     // random resets of either side
     for (int trial = 0; trial < 40; trial++) begin
