@@ -1492,6 +1492,17 @@ report, a review or a failing test, and is recorded with that reason.
        every ready and valid output high until the next edge, so a port
        accepted a transfer in reset and a CSR write was taken with no
        response (bench case ``reset_edge``).
+   * - 7391480
+     - The link leader returns from its clear to wait for follower_up low
+       whenever it sees follower_up high during the clear, and then clears
+       for eight cycles afresh.
+     - A failing test: after resets of clk_pcie and clk_cfg together, the
+       clk_pcie copy was loaded just as a leader time-out withdrew
+       leader_up, the follower came up on its synchronizer's stale level,
+       and the leader took that as the answer to its next rising edge, so
+       rx_seg_tready rose and a packet begun after it was cut
+       (raise_after_clear fired). The link unit bench, with ready raised
+       just after a leader time-out, fails on the previous RTL.
 
 Verification
 ------------

@@ -38,6 +38,13 @@ if {[llength $antenna_layers]} {
 # repair on the global routes
 global_route -start_incremental
 repair_design -case_ports -slew_margin $slew_margin
+# Global routes can make a gated clock later than the placement estimate,
+# which the repair before routing had timed: at one layout the staging lanes'
+# write clocks came 15 to 17 ps later. The setup repair mends hold misses
+# that it finds with the buffers that it may use, two or so to a pin, since
+# the delay cells are kept from it; a hold repair ahead of it mends them
+# with delay cells first. The hold repair after it mends what it changed.
+repair_hold $hold_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_hold $hold_margin
 detailed_placement
