@@ -133,7 +133,7 @@ The resets and test_two_pulses count from scan_clk in shift, and are bounded
 as in the other modes.
 
 The abstract of the delivered views (``views/elbaite_rbs.lef``, layout of
-release 1.3) has its 2,867 signal pins on the edges as follows. The block is 231.554 um by 144.830 um, the
+release 1.4) has its 2,867 signal pins on the edges as follows. The block is 231.500 um by 144.830 um, the
 LEF's SIZE, with its origin at the die's lower left corner as in the DEF and
 the GDS. ``make views`` holds the LEF's SIZE and ORIGIN to the final DEF's
 die.
@@ -146,19 +146,19 @@ die.
      - Layers
    * - West
      - 750
-     - 437 on M4, 313 on M6
+     - 444 on M4, 306 on M6
    * - East
      - 809
-     - 470 on M4, 339 on M6
+     - 471 on M4, 338 on M6
    * - South
      - 576
      - 288 on M5, 288 on M7
    * - North
      - 732
-     - 380 on M5, 352 on M7
+     - 377 on M5, 355 on M7
 
 The window is 90 um wide and centred over the block's staging and
-command-queue macros; its pins stand from x = 85.74 um to x = 175.63 um
+command-queue macros; its pins stand from x = 85.74 um to x = 175.57 um
 (pin centres). rdc_s_data[k] and rdc_n_data[k] stand at the same x,
 even bits on M5 and odd bits on M7, so the TX builder's bus can run straight
 through the block. Every other pin is on one of the two layers listed for its
@@ -181,8 +181,8 @@ Speed grades
 ~~~~~~~~~~~~
 
 The block comes in two speed grades on one layout (specification, section
-Speed grades). Release 1.3 is signed off at both grades (README, Status;
-run record ``release``, section Release 1.3). The timing models
+Speed grades). Release 1.4 is signed off at both grades (README, Status;
+run record ``release``, section Release 1.4). The timing models
 ``elbaite_rbs_slow.lib`` and ``elbaite_rbs_fast.lib`` are the SS and FF
 corners and serve both grades; the grade is in the mode constraints' names.
 
@@ -260,7 +260,7 @@ about the same time. The Liberty views carry the insertion delay of each
 corner in their clock pins' arcs. The constraints drive each clock pin from a
 BUFx4_ASAP7_75t_R.
 
-.. list-table:: Clock trees of the delivered layout, from sign-off's parasitics (``make check-clocks`` in the release run of 1.3, run record ``release``)
+.. list-table:: Clock trees of the delivered layout, from sign-off's parasitics (``make check-clocks`` in the release run of 1.4, run record ``release``)
    :header-rows: 1
 
    * - Clock
@@ -268,17 +268,17 @@ BUFx4_ASAP7_75t_R.
      - Skew SS, TT, FF
      - Port registers off the mean, SS
    * - clk_rx
-     - 284, 217, 181 ps
-     - 41, 33, 31 ps
-     - 15 ps
+     - 283, 219, 184 ps
+     - 45, 38, 35 ps
+     - 17 ps
    * - clk_cfg
-     - 277, 194, 149 ps
-     - 19, 13, 10 ps
+     - 279, 196, 150 ps
+     - 18, 12, 9 ps
      - 1 ps
    * - clk_pcie
-     - 274, 205, 169 ps
-     - 37, 31, 30 ps
-     - 9 ps
+     - 267, 204, 170 ps
+     - 36, 29, 26 ps
+     - 11 ps
 
 The macros' clock pins sit behind clock gates in the memory wrappers, one
 for each port, which pass an edge only when the port is accessed and pass
@@ -396,7 +396,7 @@ A pattern is applied as follows.
 scan_en reaches every scan flip-flop, clock gate test enable and controller
 through a buffer tree, whose paths the capture mode times against that
 window; the delivered layout meets them at every corner and both grades
-(release run of 1.3, run record ``release``).
+(release run of 1.4, run record ``release``).
 
 The block has 20 chains, chain k between scan_in[k] and scan_out[k]. Every
 chain lies within one clock domain, each domain has at least one, and the rest
@@ -410,7 +410,7 @@ flip-flops of each build are written to
 ``build/elbaite_rbs/reports/chains.txt``, which the test program must take,
 since they move with every layout.
 
-In the delivered layout (``chains.txt`` of the release run of 1.3, run
+In the delivered layout (``chains.txt`` of the release run of 1.4, run
 record ``release``) the chains hold 746 flip-flops eleven times and 736
 once in the clk_rx domain, 780 six times and 777 once in the clk_pcie
 domain, and 498 in the one clk_cfg chain.
@@ -555,10 +555,10 @@ them.
 ``make abstract-check`` times the block flat and through each model with the
 func-mode constraints, and compares every port's setup and hold slack, or
 late and early output slack, within 2 ps, and 16 ps on the scan ports. For
-the delivered models, in the release run of 1.3 on each configuration's own
+the delivered models, in the release run of 1.4 on each configuration's own
 parasitics, it passes at both grades and both corners: the functional ports
-within 0.97 ps, the reset ports within 0.81 ps and the scan ports within
-5.82 ps (run record ``release``).
+within 0.98 ps, the reset ports within 0.18 ps and the scan ports within
+4.88 ps (run record ``release``).
 
 Power
 -----
@@ -576,11 +576,11 @@ at least that densely. ``signoff/elbaite_rbs.power.toml`` lists the points,
 and ``make power-sources`` writes them from the grid.
 
 For the drop analysis each single-port macro draws 3 mW and each two-clock
-macro 4 mW. On sign-off's workload the block draws 193.1 mW at both grades,
+macro 4 mW. On sign-off's workload the block draws 193.5 mW at both grades,
 an estimate, since the macros' power is their typical-only Liberty and those
 fixed figures. The static drop of the block from its bumps is 1.12% on VDD
 and 1.14% on VSS at the base grade, and 1.14% on VDD and 1.16% on VSS at the
-fast grade (release run of 1.3, run record ``release``). Drops add across
+fast grade (release run of 1.4, run record ``release``). Drops add across
 the levels and the limit of 2.5% per rail is shared out between them, so a
 chip grid that feeds the block from above may add at most 1.36% on VDD and
 1.34% on VSS down to the block's M9 straps, what the fast grade, the worse
@@ -675,10 +675,10 @@ views with the rebuilt ones, so a stale view fails it.
      - Lengths, domains and end flip-flops of each chain
 
 The committed views name their generator in their first line. They are
-from the layout of release 1.3 (tag ``v1.3``), signed off at both grades:
+from the layout of release 1.4 (tag ``v1.4``), signed off at both grades:
 its release run rebuilt the layout from the RTL, and its final DEF and
 netlist equal byte for byte those from which the views were written (run
-record ``release``, section Release 1.3). Any item left open by sign-off
+record ``release``, section Release 1.4). Any item left open by sign-off
 would stand in ``signoff/pending``, which is empty.
 
 Verification
@@ -720,9 +720,9 @@ Known limitations
   of the block and of its models is an estimate for the paths through them.
 * Dynamic drop has not been judged, only static drop.
 * The test modes have no timing model, and the top times them flat.
-* The scan ports' arcs in the models are within 5.82 ps of the flat block,
+* The scan ports' arcs in the models are within 4.88 ps of the flat block,
   not 2 ps, because one set of clock slews per clock stands for every chain
-  end (release run of 1.3, run record ``release``).
+  end (release run of 1.4, run record ``release``).
 * The router's own extraction differs from sign-off's, so parasitics for
   the top must come from the views, not from the flow's intermediate
   files.

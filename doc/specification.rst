@@ -1046,16 +1046,16 @@ Targets and results
        ``speed_grade``
    * - Placed cells
      - about 50,000
-     - 59,304 placed before the clock tree, 63,416 routed (Size below)
-     - Statement of work (introduction), run ``port_buffers``
+     - 59,545 placed before the clock tree, 63,486 routed (Size below)
+     - Statement of work (introduction), run ``link_handshake``
    * - Starting utilization
      - 52%
      - 51.9% of the synthesized netlist, 57.7% placed
      - Statement of work (Targets), run ``reset_repairs``
    * - Outline
      - 1.6:1, long side east-west
-     - 1.599:1, die 231.554 x 144.830 um, core 229.554 x 142.83 um
-     - Statement of work (Targets), run ``reset_repairs``
+     - 1.598:1, die 231.500 x 144.830 um, core 229.500 x 142.83 um
+     - Statement of work (Targets), run ``link_handshake``
    * - SLVT share of cells
      - at most 28%
      - 7.4% placed (at 32 entries)
@@ -1066,18 +1066,18 @@ Targets and results
      - This document, run ``placement_timing``
    * - Setup and hold, all modes, SS and FF, routed
      - no negative slack
-     - setup +100.1 ps in the base grade and +36.1 ps in the fast grade
-       (func and capture, SS), hold +2.2 ps (FF, every mode)
-     - Statement of work (Targets), run ``speed_grade`` (record runs)
+     - setup +88.9 ps in the base grade and +24.9 ps in the fast grade
+       (func and capture, SS), hold +2.4 ps (FF, every mode)
+     - Statement of work (Targets), run ``release`` (Release 1.4)
    * - Insertion delay and skew per domain
      - at most 420 ps and 80 ps
-     - 279 ps and 41 ps on clk_rx at SS, the largest of the three domains
-     - Statement of work (Targets), run ``speed_grade`` (record runs)
+     - 283 ps and 45 ps on clk_rx at SS, the largest of the three domains
+     - Statement of work (Targets), run ``release`` (Release 1.4)
    * - Static IR drop per rail
      - at most 2.5%
-     - 1.19% on the base grade's workload, 1.21% on the fast grade's
+     - 1.14% on the base grade's workload, 1.16% on the fast grade's
        (worst rail)
-     - Statement of work (Targets), run ``speed_grade`` (record runs)
+     - Statement of work (Targets), run ``release`` (Release 1.4)
    * - Beats per 1,500-byte packet
      - at most 25
      - checked in every workload run
@@ -1093,10 +1093,10 @@ default was 16 (run record ``epoch_entries``) until the fast grade needed 18
 Size
 ~~~~
 
-The synthesized netlist holds 52,706 cells at 18 epoch entries, tie cells
-included. The layout adds 10,710 more, 20% of the netlist. Measured by
-stage and cause with ``make cell-classes`` on the build of 30ef64d (run
-record ``port_buffers``):
+The synthesized netlist holds 52,632 cells at 18 epoch entries, tie cells
+included. The layout adds 10,854 more, 21% of the netlist. Measured by
+stage and cause with ``make cell-classes`` on the build of a738898 (run
+record ``link_handshake``):
 
 .. list-table::
    :header-rows: 1
@@ -1106,39 +1106,40 @@ record ``port_buffers``):
      - Cells
      - Cause
    * - Buffering of timing-driven placement
-     - 4,237
+     - 4,518
      - Setup at the fast grade's 1.3 GHz and at 1.0 GHz on high-fanout nets
    * - Port buffers
      - 2,768
      - One BUFx3_ASAP7_75t_R behind every data input that the block reads
-       and ahead of every output; 76 of them placed after the port-buffer
+       and ahead of every output; 87 of them placed after the port-buffer
        step, for ports whose net already ended at a buffer
    * - Tie cells
-     - 73
+     - 72
      - Constant macro pins (write masks and unused data bits), shared by
        up to 16 neighbouring pins within 25 um (run record ``tie_cells``)
    * - Clock trees
-     - 1,141
-     - Tree buffers (1,129), balance delays (9) and clock port buffers (3)
+     - 994
+     - Tree buffers (982), balance delays (9) and clock port buffers (3)
    * - Scan link buffers
-     - 318
+     - 344
      - Links over 10 um after the chains are ordered by clock leaf (run
        record ``scan_order``)
    * - Hold repair
-     - 2,549
+     - 2,739
      - Delay cells for endpoints under the margin (5 ps before routing,
        8 ps in the ECO, 2 ps at macro inputs in both); no padding of
-       endpoints that meet it
+       endpoints that meet it. 2,732 of them are in the routed layout
+       (``make hold-classes``)
    * - Setup restructuring and slew repair
-     - 808
+     - 308
      - Gates rebuilt by setup repair, slew buffers, buffers on long nets
        of the test ports' cone
    * - Removed by stitch, placement, restitch and repair
-     - -1,184
+     - -889
      - Buffers and gates that later steps made redundant
    * - Routed, besides fill, taps and macros
-     - 63,416
-     - 52,706 synthesized and 10,710 added
+     - 63,486
+     - 52,632 synthesized and 10,854 added
 
 Floorplan
 ---------
@@ -1163,9 +1164,9 @@ east and north come out slightly under it. Rows use the asap7sc7p5t site
 
 The specification's limits also hold the die to at most 33,800 um2. With a
 2 um margin, the netlist at 18 epoch entries needs a die of about 34,200 um2
-at 52%, so the margin is 1 um. The synthesized cells and macros (17,032 um2) then fill
-51.9% of a core of 4,251 sites by 529 rows, in a die of 231.554 by 144.830 um
-(33,536 um2) (run record ``reset_repairs``).
+at 52%, so the margin is 1 um. The synthesized cells and macros (17,026 um2) then fill
+51.9% of a core of 4,250 sites by 529 rows, in a die of 231.500 by 144.830 um
+(33,528 um2) (run record ``link_handshake``).
 
 Macro placement
 ~~~~~~~~~~~~~~~

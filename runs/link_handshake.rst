@@ -149,3 +149,15 @@ placement; the release run gives them on sign-off's parasitics.
 The committed views, ``doc/layout.png`` and ``doc/floorplan.png`` are of
 this build. ``make power-sources`` leaves ``signoff/elbaite_rbs.power.toml``
 as it was.
+Release
+-------
+
+Release 1.4 is commit 2c9c1d6, the commit of the views and these partial
+record runs. Its release run from a clean clone rebuilt the same layout
+byte for byte and gave ``SIGNOFF PASS`` at both grades with every own check
+passing (run record ``release``, section Release 1.4). A CI trial of
+2c9c1d6 ran beside it (same section).
+
+No ECO script or metal patch was written for this mend: the flow was run
+again from synthesis, and nothing in the tree applies only to an earlier
+layout.

@@ -1,6 +1,145 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+``make signoff SIGNOFF_FLAGS="--release -j 6"`` at commit 2c9c1d6, in a clean
+clone beside the project folder with ``build/`` linked to an empty folder and
+an empty HOME, on 2026-12-25 from 23:13 to 01:04 the next day (111 minutes,
+the first 36 of them beside a CI trial): synthesis, the flow to GDS at 8
+router threads, the hand-off views, the sign-off runs of both
+configurations side by side and the project's own checks, in one call.
+Release 1.4 carries the link handshake mend (7391480) and the hold repair
+ahead of the setup repair at global route (a738898), both of run record
+``link_handshake``. Its final DEF and netlist equal byte for byte those of
+the working-copy build of a738898 from which the committed views and the
+partial record runs came.
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  rebuilt      9 of 9 items passed, 6 s
+   PASS  slack        63 of 63 items passed, 1593 s
+   PASS  bench        18 of 18 items passed, 1804 s
+   PASS  power        6 of 6 items passed, 2076 s
+   PASS  ir           2 of 2 items passed, 2255 s
+   PASS  drc          3 of 3 items passed, 2314 s
+   PASS  mutants      2 of 2 items passed, 2564 s
+   PASS  exceptions   3 of 3 items passed, 5131 s
+   PASS  clocks       27 of 27 items passed, 5132 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS elbaite_rbs: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS elbaite_rbs_fast: 30 passed; not applicable: frozen, antenna, levels, faults
+
+(The lines above are the base grade's; the fast grade's goals check has 5
+items.) Both report.json files give verdict PASS, release true and no
+check left unrun. Every other check passed in both (size, structure,
+placement, design, crossings, lvs, grid, equiv, parasitics, electrical,
+corners, rtl, routing, coverage, macros, gatesim, constrained and sdc).
+
+.. list-table:: Figures of the release run
+   :header-rows: 1
+
+   * - Figure
+     - Base grade
+     - Fast grade
+   * - Period of clk_rx
+     - 0.833 ns
+     - 0.769 ns
+   * - Worst setup (SS), worst hold (FF)
+     - +88.9 ps, +2.4 ps
+     - +24.9 ps, +2.4 ps
+   * - bench_rx_gbps, bench_first_beat_ns
+     - 498.0, 16.53
+     - 461.7, 16.81
+   * - Power on the workload (estimate; the macros have a typical view
+       only, and their power is the specification's figure plus their
+       Liberty's internal power)
+     - 193.49 mW
+     - 193.49 mW
+   * - Static drop, VDD and VSS
+     - 1.12%, 1.14%
+     - 1.14%, 1.16%
+   * - Mutants, all modules and control logic (release bars: the own
+       bench alone)
+     - 26 of 30, 18 of 20
+     - 26 of 30, 18 of 20
+   * - Coverage, lines and branches
+     - 99.3%, 99.1%
+     - 99.3%, 99.1%
+
+Both: synth_cells 52,632, placed_cells 63,486, die 231.500 x 144.830 um
+(33,528 um2), cell area 10,325 um2, wire length 706,170 um, 40 exceptions.
+``make checks`` of the same call:
+
+.. code-block:: text
+
+   scan_shift: PASS, 20 chains, 14897 flops, longest 780, every scan_out carried its pattern
+   check_chains: PASS, build/elbaite_rbs/6_final.odb: 20 chains, 14897 flops, 763 of 14877 links between clock leaves, 15 delay cells on links
+   reset_xcheck: PASS, 13 control outputs known from reset to 1206.284 ns, 21 packets, 100 writes checked
+   clock_tree SS: PASS (insertion/skew/port offset ps: clk_rx 283/45/17, clk_cfg 279/18/1, clk_pcie 267/36/11)
+   clock_tree TT: PASS (insertion/skew/port offset ps: clk_rx 219/38/17, clk_cfg 196/12/1, clk_pcie 204/29/10)
+   clock_tree FF: PASS (insertion/skew/port offset ps: clk_rx 184/35/17, clk_cfg 150/9/1, clk_pcie 170/26/9)
+   layout_targets: PASS, build/elbaite_rbs/6_final.def: outline 1.598:1 (231.50 x 144.83 um), utilization 51.9% at the start and 59.4% placed, SLVT 5.2% of 63486 cells
+   input_registers: PASS, every endpoint is a scan flip-flop's D pin
+   port_buffers: PASS, build/elbaite_rbs/6_final.odb: 2863 data ports, 95 of them inputs that the block does not read, farthest single load or driver 11.7 um from its pin (rdc_s_data[524])
+   abstract_check: PASS, 0 misses        (base grade)
+   abstract_check: PASS, 0 misses        (fast grade)
+   abstract-check-test: PASS, the check failed on the scaled arc of pw_valid
+   views-check-test: PASS, the views check failed on the moved die
+
+The make call exited 0, and ``signoff/pending`` was empty.
+
+The mutants that sign-off's bench does not catch are 5, 18, 21 and 25 over
+all modules and 96 and 106 in control logic. Survivors 5, 25, 96 and 106
+are those traced in run record ``mutant_survivors``. Survivor 21 holds the
+enable of command queue 2's read clock gate at 1, which costs only power;
+the memory gate unit bench (``scripts/memory_gates_sim.sh --mutant``, in
+CI) fails on that fault. Survivor 18 keeps the clk_rx capture controller
+from arming, as in release 1.3; the clock controller bench fails on a
+hand-written copy of it (section Release 1.3).
+
+Figures of the delivered layout in the integration guide
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Read from this run's reports and from the committed views of a738898,
+which sign-off's rebuilt check found equal to the views that this run
+wrote.
+
+* Static drop per rail (``ir/VDD.log``, ``ir/VSS.log``): as in release
+  1.3, 1.12% and 1.14% at the base grade and 1.14% and 1.16% at the fast
+  grade, so the chip's grid keeps at most 1.36% on VDD and 1.34% on VSS.
+* Scan chains (``chains.txt``): as in release 1.3, 746 flip-flops in
+  eleven chains and 736 in one in the clk_rx domain, 780 in six and 777 in
+  one in the clk_pcie domain, 498 in the clk_cfg chain.
+* Clock trees: ``make check-clocks`` above.
+* Abstract check (``abstract_check_base.txt``, ``abstract_check_fast.txt``):
+  the same worst differences at both grades, 0.98 ps on the functional
+  ports (csr_rdata[24], clock-to-output, slow corner), 0.18 ps on the reset
+  ports and 4.88 ps on the scan ports.
+* scan_en in the capture mode: sign-off's slack check passed at every
+  corner and both grades. The base grade's SS setup report lists scan_en
+  paths into the clk_pcie and clk_rx scan gates with 1.48 ns of slack;
+  no other scan_en path was read.
+* Signal pins of ``views/elbaite_rbs.lef``, each counted at the die edge
+  nearest its rectangle's centre (a script outside the tree, which gave
+  release 1.3's figures on that release's LEF): west 444 on M4 and 306 on
+  M6, east 471 on M4 and 338 on M6, south 288 on M5 and 288 on M7, north
+  377 on M5 and 355 on M7, 2,867 in all. The pass-through pins' centres
+  run from x = 85.74 um to x = 175.57 um.
+
+CI trial
+~~~~~~~~
+
+``bash .ci/run`` in a clean clone of 2c9c1d6 with an empty HOME, beside
+the first 36 minutes of the release run: it ran to its last step in
+35.8 minutes, with the link unit bench's new trials in
+``scripts/units_sim.sh``. Its coverage report lists five uncovered items,
+two of them in ``rbs_link_leader``: the new branch of the clear and the
+time-out.
+
 Release 1.3
 -----------
 

@@ -365,3 +365,31 @@ Runs
      - 0
      - 0 (router, sign-off drc and routing)
      - the release's layout, byte for byte
+   * - :doc:`link_handshake`, layout 1 (7391480)
+     - GDS and views; sign-off ``--only placement,routing,slack,power``:
+       those four pass at both grades; every own check passes
+     - +35.1 ps fast, +99.1 ps base (sign-off, func and capture SS)
+     - 0
+     - +2.2 ps (sign-off, FF)
+     - 0
+     - 0 (router, sign-off routing); DRC not run
+     - 63,690 cells, over the bound of 63,500; 2,941 hold cells;
+       193.6 mW
+   * - :doc:`link_handshake`, layout 2, partial record runs (a738898)
+     - GDS and views; sign-off ``--only placement,routing,slack,power
+       --record``: those four pass at both grades; every own check passes
+     - +24.9 ps fast, +88.9 ps base (sign-off, func and capture SS)
+     - 0
+     - +2.4 ps (sign-off, FF)
+     - 0
+     - 0 (router, sign-off routing); DRC not run
+     - 10,324.9 um2 of cells, 63,486 cells, 2,732 hold cells, 193.5 mW
+   * - :doc:`release`, release 1.4 (2c9c1d6)
+     - clean clone, ``make signoff --release``: SIGNOFF PASS at both
+       grades, every own check
+     - +24.9 ps fast, +88.9 ps base (sign-off, func and capture SS)
+     - 0
+     - +2.4 ps (sign-off, FF)
+     - 0
+     - 0 (router, sign-off drc and routing)
+     - 10,324.9 um2 of cells, 63,486 cells, 2,732 hold cells, 193.5 mW
